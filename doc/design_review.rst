@@ -1,0 +1,137 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings, fixes and the runs that cover them
+.. ----------------------------------------------------------------------
+
+========================
+Mauke-FR Design Review
+========================
+
+The architecture was reviewed against the Mauke-FR requirements before design
+work, by working concrete cases through it and recomputing its budgets.
+Findings R1 to R9 come from that review. R10 to R12 come from the same kind of
+review of the revised architecture. Each finding is listed in the next table
+with its failing case, severity, fix, and the testbench run or flow run that
+covers it. The fixes are part of the Mauke-FR Specification. A status of open
+means that the covering run has not yet been recorded as passing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - With a stall decided one cycle ahead, the buffer sees a block that
+       entered in the same cycle as occupying 16 slots, so sparse blocks run
+       at one per two cycles. Ignoring that block instead puts 28 quads of two
+       full blocks into 24 slots.
+     - serious
+     - Admission in the buffer's own cycle from the free count after packing
+       and head retirement, a one-block skid register, and a stall set when
+       the skid will be occupied.
+     - Testbench runs workload (``block_rate_pct`` and ``quad_rate_pct`` at
+       100) and random (every quad exactly once).
+     - open
+   * - R2
+     - A transfer is handed over while the stall is high, and the gated
+       transfer register either misses it or overwrites the transfer whose
+       block 3 is not yet stepped.
+     - serious
+     - ``setup_ready`` is registered from the same one-cycle-ahead decision
+       as the stall.
+     - Testbench run random (back-to-back transfers with output
+       backpressure).
+     - open
+   * - R3
+     - Counted from the handshake, two-pass block 3 is buffered after 19 or
+       20 cycles, and under backpressure the count has no bound.
+     - moderate
+     - Latency counts stall-free cycles from a block's stepping to the write
+       of its last quad (11 cycles, 15 from the handshake for block 3).
+     - Testbench run workload (largest block latency).
+     - open
+   * - R4
+     - Both resets fall and rise together. The divider is held, so
+       ``axi_clk`` has no edge while ``s_axi_aresetn`` is low, and pending
+       ``bvalid`` or ``rvalid`` survive.
+     - serious
+     - The AXI reset length is counted in ``axi_clk`` edges while ``rst_n``
+       is high, at least 2 after ``rst_n`` rises.
+     - Testbench run reset_both from a random start, and the four-state reset
+       simulation.
+     - open
+   * - R5
+     - A transfer is handed over in the cycle in which ``rst_n`` falls,
+       before the registered reset acts, and is then cleared.
+     - moderate
+     - ``setup_ready`` is ANDed with the ``rst_n`` pin (a 108.8 ps
+       port-to-port path).
+     - Testbench run reset_core (``setup_ready`` low in every cycle with
+       ``rst_n`` low) and sign-off timing of that path.
+     - open
+   * - R6
+     - Row 3's scan outputs on the north edge and the ties of its southbound
+       inputs have no route, because the north edge is the die edge.
+     - moderate
+     - Tile scan ports on the west edge, stitched in the west channel, and a
+       4 um margin above row 3 for the ties.
+     - Scan shift simulation through every chain, and the floorplan check.
+     - open
+   * - R7
+     - With the shared launch set at the centre, the shared data crosses the
+       west half twice and the worst cut needs about 2,400 tracks against
+       about 1,640 in a 45 um strip.
+     - serious
+     - Shared launch set beside edge setup at the west end. The worst cut
+       then needs about 1,590 tracks in a 45 to 70 um strip.
+     - Top global route without overflow, with its congestion map.
+     - open
+   * - R8
+     - A divider balanced with the core registers gives 741 ps or more of
+       ``axi_clk`` insertion against 714 ps.
+     - serious
+     - Divider on an early tap of the top trunk, left out of balancing.
+     - Insertion-delay script on the routed top at the slow corner.
+     - open
+   * - R9
+     - A column's base and alignment registers share only the clock root
+       with row 0, and about 32 ps of OCV makes hold fail by 4 to 11 ps on
+       about 1,000 bits.
+     - moderate
+     - Each column's base and alignment registers hang on that column's own
+       trunk.
+     - Flat timing of the whole die, hold at the fast corner.
+     - open
+   * - R10
+     - Empty blocks take 16 buffer slots, so a stream with block 0 fully
+       covered and blocks 1 to 3 empty takes more than four cycles per
+       transfer.
+     - serious
+     - A block with no surviving quad is dropped at the buffer input without
+       needing slots or the skid.
+     - Testbench run workload (mixed stream at four cycles per transfer).
+     - open
+   * - R11
+     - After a joint reset, the first transfers read a sample count and
+       positions that have not yet had an ``axi_clk`` edge under
+       ``s_axi_aresetn``.
+     - serious
+     - ``setup_ready`` stays low after a core reset until the core cycle
+       after the second ``axi_clk`` rising edge.
+     - Testbench run reset_both (first transfer uses the reset values).
+     - open
+   * - R12
+     - A core reset arriving in a cycle with ``axi_phase`` high cancels the
+       announced ``axi_clk`` edge, so the master counts a handshake that the
+       slave never sampled.
+     - serious
+     - Divider and ``axi_phase`` both use the registered reset, so every
+       announced edge occurs.
+     - Testbench run reset_both (``rst_n`` falling in each phase of each AXI
+       handshake).
+     - open

@@ -1,0 +1,680 @@
+.. ----------------------------------------------------------------------
+.. specification.rst
+.. Mauke-FR design specification with floorplan and clocking
+.. ----------------------------------------------------------------------
+
+=========================
+Mauke-FR Specification
+=========================
+
+Mauke-FR is the fine-raster quad coverage array of a GPU raster engine. It
+takes one triangle and one 16x16-pixel tile per transfer from the coarse
+stage, tests up to eight sample positions in every pixel against the three
+edge functions, and delivers up to four covered 2x2 quads per cycle to shader
+launch. It is built in the ASAP7 PDK at 1.125 GHz as a top level (``mauke_fr``)
+and 16 placed instances of one hardened, logic-only tile (``mauke_tile``) in a
+4x4 grid. The top steps each tile as four 8x8 blocks and sends the edge values
+north through the columns. Each tile owns one quad of the block, tests its
+samples and sends its mask south. The top collects the masks, drops the empty
+quads in a compaction buffer and packs the rest onto a four-lane output.
+
+The ports, handshakes and register map are specified in the Mauke-FR
+Interface document, and the rules for placing the block in the GPU in the
+Mauke-FR Integration Notes. The sizing parameter ``SAMPLE_LANES`` (L) is
+8 by default and accepts 4 to 8. Widths below are given for general L, and
+figures are given at L = 8 unless stated.
+
+1 Function and arithmetic
+=========================
+
+1.1 Coordinates and edge functions
+----------------------------------
+
+Coordinates are in sixteenths of a pixel from the tile's top-left corner,
+with x to the east and y down. Edge e (0 to 2) has 32-bit two's-complement
+coefficients A, B and C, and its edge function is E = A·x + B·y + C'. Block b
+(0 to 3) of the tile has bx = b[0] and by = b[1], in row-major order. Quad
+(c, k) of a block has column c and row k (0 to 3, row 0 at the smallest y),
+and its index in the block is q = 4k + c. Pixel p of a quad (0 top-left,
+1 top-right, 2 bottom-left, 3 bottom-right) has px = p[0] and py = p[1], and
+its centre is at
+
+   x = 128·bx + 32·c + 16·px + 8,  y = 128·by + 32·k + 16·py + 8.
+
+Sample s (0 to 7) adds its offset (sx_s, sy_s), each a 4-bit two's-complement
+value in [-8, 7], from the ``SAMPLE_POS_LO`` and ``SAMPLE_POS_HI`` registers.
+
+1.2 Top-left rule and coverage
+------------------------------
+
+An edge is a left edge when A > 0, and a top edge when A = 0 and B > 0. On
+every other edge, a degenerate edge with A = B = 0 included, C' = C - 1.
+Otherwise C' = C. Sample s of pixel p is covered when
+
+   E_0(p, s) >= 0 and E_1(p, s) >= 0 and E_2(p, s) >= 0 and s < sample_count,
+
+where E_e(p, s) = A_e·(x + sx_s) + B_e·(y + sy_s) + C'_e is exact.
+
+1.3 Hardware decomposition
+--------------------------
+
+The hardware forms E in steps that give exactly the value above. The steps
+are listed in the next table, with the stage that forms each term.
+
+=================  ==============================================  ===============
+Term               Value                                           Formed in
+=================  ==============================================  ===============
+Column base        C' + A·(128·bx + 32·c + 8) + B·(128·by + 8)     top, S1 and launch
+Row base           column base + 32·k·B                            tile row step
+Pixel value        row base + 16·px·A + 16·py·B                    tile
+Sample increment   inc_s = A·sx_s + B·sy_s                         top, S1 and launch
+Sample value       pixel value + inc_s (covered when >= 0)         tile sign test
+=================  ==============================================  ===============
+
+The increments use radix-4 Booth recoding of the 4-bit offsets, with the
+partial products kept in carry-save form until the launch stage, as in
+"Asynchronous 16bit Multiplier with micropipelined structure", section 2. The
+tile's sign tests and row step use carry-select adders after "Design of a Low
+Power High Speed Conditional Select Adder/Subtractor for Next Generation ASIC
+Library", sections II and III.
+
+1.4 Value widths
+----------------
+
+Every sum that the hardware forms has the shape A·u + B·v + C' with
+0 <= u, v <= 264. The largest coordinate is the row step of row 3, which
+leaves the column's north end unused (v = 128 + 8 + 4·32 = 264). The
+magnitudes of A and B are at most 2^31 and that of C' at most 2^31 + 1, so ::
+
+   abs(A·u + B·v + C') <= 2^31·528 + 2^31 + 1 < 2^41
+
+and edge values are carried as 42-bit two's-complement numbers that never
+wrap. At the sample points themselves u, v <= 255 and abs(E) < 2^40. An
+increment is bounded by abs(A·sx + B·sy) <= 2^31·8 + 2^31·8 = 2^35, and +2^35
+occurs (A = B = -2^31, sx = sy = -8), so increments need 37 bits. C' can reach
+-2^31 - 1 and is carried in the 42-bit width from the start.
+
+1.5 Quad mask and record
+------------------------
+
+A quad's coverage mask has 32 bits, bit 8·p + s for pixel p and sample s.
+Inside a tile the mask has 4L bits, bit L·p + s, and the top widens it. A quad
+survives when its mask, after the lanes at or above the sample count are
+cleared, is non-zero. The 64-bit quad record is laid out as in the next table.
+
+=======  ============  =============================================
+Bits     Field         Value
+=======  ============  =============================================
+31:0     mask          bit 8·p + s
+44:32    quad x        setup_tile_x·8 + 4·bx + c (13 bits)
+57:45    quad y        setup_tile_y·8 + 4·by + k (13 bits)
+63:58    triangle ID   setup_triangle_id
+=======  ============  =============================================
+
+1.6 Output order
+----------------
+
+Quads leave in transfer order, in block order 0 to 3 within a transfer and in
+quad order q = 0 to 15 within a block. Only surviving quads leave. A beat is
+filled from lane 0 and can carry quads of two blocks or two transfers.
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+A transfer accepted at core clock edge 0 is held in the transfer register
+for four block cycles, and one block is stepped at every edge while
+``stall`` is low. The stage of block b at each edge, counted without stall,
+is given in the next table. Row k is counted from the south.
+
+=========  ==========================================================================
+Edge       Stage
+=========  ==========================================================================
+0          Transfer register loads the setup fields, the sample count and the eight positions
+b+1        S1: top-left adjustment, block origin sums, block step, Booth partial products in carry-save form
+b+2        Launch register: shared set (A, B and increments, 192 + 111·L bits), one base set per column (4 x 126 bits) and the block valid, and the block tag enters the tag pipeline
+b+3+k      Tile row k input register (row step for row k+1 follows it)
+b+4+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
+b+4+2k     Row k mask in slot k of row 0's southbound register
+b+5+2k     Top capture register (four columns of row 0's four slots)
+b+11       Alignment output: capture slots 0, 1 and 2 delayed by 6, 4 and 2 cycles, all 16 masks aligned
+b+12       Block written into the compaction buffer, or into the skid register
+=========  ==========================================================================
+
+``setup_ready`` is high in cycle 3 of a transfer (its fourth cycle), so a
+back-to-back transfer loads at edge 4, when block 3 of the previous one is
+stepped. The block tag holds the triangle ID, the quad x and y bases, the
+lane enables (bit s set when s < sample_count) and the pass bits. It travels
+nine stages from the launch register to the alignment output.
+
+2.2 Tile
+--------
+
+A tile has exactly one register per direction. Its input register holds the
+northbound bus (valid, three column bases, A, B and the 3L increments). The
+valid flop loads in every cycle with ``stall`` low, and the data flops load
+only when ``stall`` is low and ``northbound_in_valid`` is 1, through clock
+gates. The northbound outputs are the input register, except the base, which
+leaves with the row step 32·B added. The tile's own mask is formed from the
+input register. The southbound register (4 slots of 4L bits) loads when
+``stall`` is low, with the own mask in slot 0 and incoming slot j in slot j+1.
+No tile therefore needs to know its row. The tile does not gate its mask with
+valid, because the top tracks validity through the tag pipeline. The tile's
+ports and pin edges are listed in section 8.2.
+
+2.3 Latency
+-----------
+
+A block is accepted when it is stepped from the transfer register. Its latency
+is the number of cycles without stall from that edge (b+1) to the write of its
+last quad into the compaction buffer (b+12), which is 11 cycles. Counted from
+the transfer handshake, block 3 is written at edge 15. Both readings are
+within the specification's 17 cycles. In two-pass mode the latency counts from
+the block's first pass and is 12 cycles (section 4).
+
+3 Collector
+===========
+
+3.1 Compaction buffer
+---------------------
+
+The compaction buffer holds 24 quad slots, each a 64-bit record and a survive
+flag. A block enters as 16 slots in quad order. In every cycle the packer
+takes the first (up to) four surviving slots among the 16 oldest, moves them
+into the output register in order and clears their flags. Slots whose flags
+are clear leave from the head in the same cycle. The flag update is a
+one-cycle loop, and it drives the four 16:1 output selects.
+
+The output register loads new quads only when it is empty or is being emptied
+in this cycle (``quad_ready`` high), and it holds ``quad_valid`` and
+``quad_data`` while ``quad_ready`` is low. The 24 slots hold one entering
+block beside up to eight remaining slots of the block ahead, so a block that
+leaves at most eight slots after its first packing cycle does not hold up the
+next one.
+
+3.2 Admission, skid and stall
+-----------------------------
+
+A block is admitted in the buffer's own cycle when the slots that are free
+after this cycle's packing and head retirement number 16 or more. Admission
+therefore follows ``quad_ready`` in the same cycle. A registered stall alone
+would see the buffer one cycle late and would either halve the block rate of
+sparse blocks or lose quads of two full blocks.
+
+A one-block skid register (16 masks and the block tag) sits between the
+alignment output and the buffer. The skid is offered to the buffer first when
+it holds a block. When the skid is empty and ``stall`` is low, the alignment
+output block is offered, and a refused block goes into the skid. The stall
+register is set for the next cycle when the skid will hold a block then. A
+stall freezes every pipeline register of the top (transfer register, stepper,
+S1, launch, capture, alignment delays and tag pipeline) and of all 16 tiles
+in the same cycle, through clock gates. It does not freeze the skid, the
+buffer, the packer or the output register. The array is never stalled by a
+wave, because a wave moving north would drop or repeat southbound slots.
+
+``setup_ready`` is registered from the same one-cycle-ahead decision
+(``stall_next``) as the stall, so it is high only in a cycle in which the
+transfer register will load. A transfer offered during a stall waits and is
+never overwritten.
+
+3.3 Empty blocks
+----------------
+
+A block with no surviving quad after the lane mask is dropped at the buffer
+input. It needs no free slots and never enters the skid. Without the drop, a
+stream of transfers with block 0 fully covered and blocks 1 to 3 empty would
+wait for 16 free slots behind the full block, and each empty block would
+occupy slots until the full block ahead had left. With the drop, the full
+block drains at four quads per cycle while the empty blocks pass, and the
+stream runs at four cycles per transfer.
+
+3.4 Throughput
+--------------
+
+One block is stepped per cycle and every tile row takes one block per cycle.
+With at most four surviving quads per block and ``quad_ready`` high, the packer
+takes every survivor of a block in its first buffer cycle, all 16 slots leave,
+and the next block is admitted, so one 8x8 block is accepted per cycle. With
+fully covered blocks a block is admitted each time eight of the previous
+block's quads remain, and the packer always has four survivors, so the output
+carries four quads per cycle. Blocks with five or more surviving quads are
+limited by the output. A block that still holds more than eight slots after
+its first packing cycle (for example five survivors in slots 0 to 4) holds the
+next block for a cycle. The testbench measures the two rates and the mixed
+stream of section 3.3.
+
+4 Two-pass mode
+===============
+
+Two passes are used when the sample count exceeds L, which is possible only
+when L < 8 and the count is 8. Each block is stepped twice in consecutive
+cycles. Pass 0 carries samples 0 to L-1, and pass 1 carries samples L to 2L-1,
+of which those at 8 or above (lanes 8-L and above) are ignored. The transfer
+is held for eight block cycles and ``setup_ready`` can be high in cycle 7. The
+collector holds the pass-0 half masks until the block's pass 1 arrives and
+merges them before the buffer (pass 0 lane s to sample s, pass 1 lane s to
+sample L+s). Only the merged block is offered to the buffer. The block rate is
+then one block per two cycles. Block b's pass 0 is stepped at edge 2b+1 and
+the merged block is written at edge 2b+13, so the latency is 12 cycles. At
+L = 8 the pass logic is removed by the parameter.
+
+5 Clocks
+========
+
+The design has two clocks, listed in the next table with their limits from
+the Mauke-FR requirements, item 2 and item 3.
+
+==========  ==============================  ==========  ================  ==========
+Clock       Source                          Period      Insertion limit   Skew limit
+==========  ==============================  ==========  ================  ==========
+core_clk    port ``clk``                    888.8 ps    595 ps            100 ps
+axi_clk     ``div_q``, through the mux      1,777.6 ps  714 ps            100 ps
+==========  ==============================  ==========  ================  ==========
+
+In the ``shift`` mode ``core_clk`` runs at 10 ns and clocks every register.
+
+``axi_clk`` is ``core_clk`` divided by 2 by one register at the top
+(``div_q <= core_rst_n_q ? ~div_q : 0``), passed through ``mauke_clock_mux``
+(``axi_clk = test_mode ? clk : div_q``). Its rising edges coincide with
+core edges, and paths between the two clocks are timed as synchronous paths.
+The divider is held at 0 during a core reset, so ``axi_clk`` stops low and
+restarts in a known phase.
+
+``axi_phase = ~div_q & core_rst_n_q`` is high in the core cycle that ends on a
+rising edge of ``axi_clk``. The divider and ``axi_phase`` use the same
+registered reset. When ``axi_phase`` is high in a cycle, ``core_rst_n_q`` is
+high in it and ``div_q`` rises at its end, so every announced edge occurs,
+even when ``rst_n`` falls in that cycle. ``axi_phase`` is low in every cycle
+in which ``core_rst_n_q`` is low.
+
+6 Resets
+========
+
+6.1 Behaviour
+-------------
+
+Both resets are synchronous and active low, and no register has an
+asynchronous reset. The effect of each reset and of both together is listed in
+the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - ``core_rst_n_q`` follows ``rst_n`` one cycle later and goes to every
+       tile, which registers it again. It clears every valid and control
+       register of the top and the tiles, forces every clock-gate enable
+       open and holds the divider at 0, so ``axi_clk`` stops. Transfers in
+       flight and quads not yet delivered are discarded. The AXI registers and
+       any AXI handshake in progress keep their state and continue when
+       ``axi_clk`` restarts.
+   * - ``s_axi_aresetn`` alone
+     - At every ``axi_clk`` rising edge that samples it low, the AXI handshake
+       state is cleared and the registers return to their reset values. A
+       write in progress is discarded, or overwritten by the reset values if
+       it was already performed, and no response is returned. A read in
+       progress returns no data. The core keeps running, and every
+       transfer keeps the positions and count it sampled when it was
+       accepted.
+   * - Both
+     - The core reset as above. Because ``axi_clk`` stops during the core
+       reset, the AXI reset acts only at the ``axi_clk`` edges after
+       ``rst_n`` rises, which is why its length is counted there.
+
+``setup_ready`` is the AND of its register and the ``rst_n`` pin, so no
+transfer is accepted in a cycle in which ``rst_n`` is low, including the first
+one, before the registered reset has acted. ``quad_valid`` is its register
+ANDed with ``core_rst_n_q``, so it can be high in that first cycle only, and a
+beat taken then is complete. After the core reset ends, ``setup_ready_q``
+stays low until the core cycle after the second ``axi_clk`` rising edge. The
+first transfer after a joint reset therefore samples AXI registers that have
+been reset.
+
+6.2 Minimum lengths
+-------------------
+
+Cycle 0 is the first core cycle with ``rst_n`` low, and edge n ends cycle
+n-1. The registers that the core reset clears are listed in the next table
+with the edge at which each is first cleared.
+
+===========  ========================================================================
+Edge         Cleared or set
+===========  ========================================================================
+(cycle 0)    ``setup_ready`` low by the pin AND
+1            ``core_rst_n_q`` low, so ``quad_valid`` and ``axi_phase`` are low from cycle 1
+2            every top valid and control register (transfer, stepper, launch valid, tag pipeline, skid, survive flags, output valids, ``stall``, ``setup_ready_q``, reset hold), ``div_q``, and ``tile_rst_n_q`` in all 16 tiles
+3            every tile valid flop
+===========  ========================================================================
+
+The top's gated registers are clocked at edge 2 because their clock-gate
+enables are forced open during cycle 1, and the tiles' at edge 3 for the same
+reason. The last flop is therefore cleared at edge 3 even with ``rst_n`` low
+for one cycle, because the tile's own reset register stretches the reset by
+one cycle. The setup port sets the bound instead. ``setup_ready_q`` is first
+low in cycle 2, so ``rst_n`` must still be low in cycle 1 to keep
+``setup_ready`` low until then. The core reset therefore needs at least 2
+cycles. The specification's minimum is 4 core cycles, which leaves a margin of
+2 cycles.
+
+The AXI register file clears its handshake state (address and data holding
+registers, write in progress, ``bvalid``, read in progress, ``rvalid``) and
+loads the register reset values at one ``axi_clk`` rising edge that samples
+``s_axi_aresetn`` low. When ``rst_n`` rises at the start of cycle N,
+``core_rst_n_q`` is high from cycle N+1, ``axi_phase`` is high in it, and the
+first ``axi_clk`` rising edges after the core reset are edges N+2 and N+4.
+``setup_ready`` can first be high in cycle N+4, and the first transfer is
+accepted at edge N+5 at the earliest, sampling the AXI registers of cycle N+4.
+The specification's minimum is 2 ``axi_clk`` rising edges with
+``s_axi_aresetn`` low, counted only while ``rst_n`` is high. In a joint reset,
+``s_axi_aresetn`` is then still low at edges N+2 and N+4, so that first
+transfer samples the reset values. The register file uses ``s_axi_aresetn``
+directly in its synchronous reset terms, so one edge clears the AXI state
+alone. The second edge covers the whole setup hold.
+
+7 Scan and test
+===============
+
+The design uses full scan. Every flop is replaced by an SDFH scan flop in the
+flow, and clock gates are ICG cells whose test enable is ``test_mode``, so
+every flop is clocked in every test cycle. ``test_mode`` also selects
+``clk`` for the AXI registers, so ``shift`` has one clock. Shift runs at
+100 MHz. Capture cycles run with ``test_mode`` high and ``scan_en`` low.
+
+Eight top chains each run through one column's four tiles, as shown in the
+next table. The tile's scan ports are on its west edge and are stitched in the
+column's west channel, because row 3's north edge is the die edge and no top
+signal runs over a tile.
+
+===========  ====================================================================
+Chain i      Path
+===========  ====================================================================
+0 to 7       ``scan_in[i]``, top flops, tile (0, i/2) chain i%2, tiles (1..3, i/2) chain i%2, ``scan_out[i]``
+===========  ====================================================================
+
+A tile holds 1,336 flops at L = 8 (1,207 input, 128 southbound and the reset
+register), and the flow stitches them by location into two chains of about
+668 flops. Each top chain then carries about 2,672 tile flops after its share
+of the top's own flops. In RTL the scan ports
+are unread or tied to 0, and the top connects the tile scan ports in this
+order.
+
+8 Floorplan
+===========
+
+8.1 Tile outline
+----------------
+
+The tile outline is set from the first synthesis at 52% starting utilization
+and a 3:2 aspect ratio:
+
+   A_tile = A_cell / 0.52,  W = sqrt(1.5·A_tile),  H = W / 1.5,
+
+rounded up to the placement grid (row height 0.270 um, site width 0.054 um)
+and the pin layer pitches. A_cell is the tile's standard-cell area after the
+first synthesis. It is a value that the tile flow reports and uses, and this
+document does not record it. At the estimated 24,000 cells, or about
+2,890 um² of cells, the outline is about 91 x 61 um.
+
+8.2 Tile pins
+-------------
+
+The tile's ports and their edges are given in the next table, with widths for
+general L and at L = 8.
+
+===========================  ===  ===========  ======  =======
+Port                         Dir  Width        L = 8   Edge
+===========================  ===  ===========  ======  =======
+northbound_in_valid          in   1            1       south
+northbound_in_base           in   126          126     south
+northbound_in_edge_a         in   96           96      south
+northbound_in_edge_b         in   96           96      south
+northbound_in_increment      in   111·L        888     south
+southbound_out_mask          out  16·L         128     south
+northbound_out_*             out  319 + 111·L  1,207   north
+southbound_in_mask           in   12·L         96      north
+clk, rst_n, stall            in   1 each       3       west
+test_mode, scan_en           in   1 each       2       west
+scan_in, scan_out            in,  2 each       4       west
+                             out
+===========================  ===  ===========  ======  =======
+
+The north edge carries 1,303 pins and the south edge 1,335. Pins are placed
+by script, bit-sliced and mirrored, so that ``northbound_out`` bit i on the
+north edge has the same x as ``northbound_in`` bit i on the south edge.
+Southbound slots are interleaved (slot s of mask bit j at position 4j + s on
+both edges), so the slot shift is a one-pitch jog inside the tile and each
+incoming slot faces the same slot of the tile above. North and south pins use
+M3 and M5 at one pin in every two tracks, and the west pins use M4.
+
+The capacity of an edge of width W follows from the vertical pitches (M3
+36 nm, M5 48 nm) at two tracks per pin:
+
+   W / 0.072 + W / 0.096 = 24.3 pins per um.
+
+A 91 um edge holds about 2,210 pins. About 7% of the M5 positions lie under
+the M5 straps, which leaves about 2,140, so the south edge uses about 62% of
+its positions. The pins alone would fit on a 55 um edge.
+
+8.3 Die
+-------
+
+The four columns each have a 10 um channel on their west side, rows are
+4 um apart and a 4 um margin above row 3 carries the ties of row 3's
+southbound inputs. Every tile is placed in R0, row 0 at the south and column 0
+at the west, so each tile-to-tile pin faces its partner across a channel and
+the top routes straight wires between them. The die dimensions follow from
+the tile size (W, H) and the strip height h in the next table.
+
+==============  ==========================  ===============
+Dimension       Formula                     At 91 x 61 um
+==============  ==========================  ===============
+Column pitch    W + 10                      101 um
+Row pitch       H + 4                       65 um
+Die width       4·(W + 10)                  404 um
+Array height    4·H + 3·4 + 4               260 um
+Die height      h + 4·H + 16                305 to 330 um
+==============  ==========================  ===============
+
+Channel widths are rounded to the placement grid and never exceed 10 um.
+
+8.4 Strip height
+----------------
+
+The top's logic is a strip under the array, and its height is set by wiring,
+not by cell area. At the tile's average cell size the top's 16,000 cells fill
+about 11% of a 45 um strip. The transfer register, edge setup and the shared
+launch set sit at the west end, so data flows one way and no bus crosses the
+strip twice. The worst vertical cut of the strip then carries the shared set
+to the columns east of it, the base sets and valids of those columns, and the
+aligned masks of the columns on its far side from the centre:
+
+   1,080 + 3·127 + 128 = 1,589, about 1,590 horizontal tracks.
+
+The horizontal track densities follow from the kit's track plan. M2 has six
+signal tracks per 0.270 um row (22.2 per um) but serves the cells' pins, M4
+has a 48 nm pitch (20.8 per um) and M6 a 64 nm pitch (15.6 per um). With M4
+and M6 alone (36.5 per um) the cut needs 43.6 um at full use. The power vias
+from the rails to the M7 straps and the cells' own wiring take part of both
+layers, and a long bus can use about 70% of them, which gives
+
+   1,590 / (0.70 · 36.5) = 62 um.
+
+The strip is therefore 45 to 70 um high, and the top's first global route
+fixes the height as the lowest one without overflow. Its congestion map is
+kept with the run records.
+
+8.5 Top placement and routing
+-----------------------------
+
+Each column's base set and mask alignment are under its column, and the skid,
+compaction buffer and output register are at the centre. Setup, AXI4-Lite,
+reset and test ports sit on the west edge of the strip, with ``setup_ready``
+beside ``rst_n``, and the ``quad_`` ports and ``clk`` on the south edge at the
+centre. Tiles route on M2 to M6 and the top on M2 to M7. No top signal runs
+over a tile. Clock, reset, stall and the scan chains run in the west channels
+with their buffers placed there.
+
+9 Power grid
+============
+
+The power grid of each level is listed in the next table.
+
+=======  ===============================  =======================================
+Level    Layers                           Use
+=======  ===============================  =======================================
+Tile     M1 and M2                        follow-pin rails on every row
+Tile     M5 and M6                        straps (the M6 straps are the supply pins)
+Top      M1 and M2                        follow-pin rails in the strip
+Top      M7                               straps over the tiles joining their M6 pins
+Top      M8 and M9                        meshes
+Top      M9                               supply pins, where the package bumps land
+=======  ===============================  =======================================
+
+A cell in a tile sees the top's drop at the tile's M6 pins plus the tile's
+own drop, because the two levels are in series. The specification's 3% static
+drop per rail is therefore split as 1.0% in the tile and 2.0% at the top, and
+each level is signed off against its own share.
+
+10 Clock tree
+=============
+
+Each column has an H-tree in its west channel with equal wire to each tile's
+``clk`` pin. The 595 ps insertion limit is split as 250 ps inside the tile and
+345 ps at the top. The top's own registers are balanced to the tiles' mean
+insertion. Each column's base and alignment registers hang on that column's
+own trunk, so their short paths to and from row 0 share most of the clock path
+with the tile. A register on the top's common trunk would have a non-common
+path of about 565 ps at SS and 325 ps at FF to row 0, whose 5% OCV (about
+32 ps) exceeds the hold margin of those paths. Skew is held to 100 ps per clock
+over all registers of the die. ``stall`` is distributed by the same kind of
+tree, so that it reaches all 16 tiles in one cycle.
+
+The divider is clocked from an early tap of the top trunk and is left out of
+balancing, so that the tap delay, the divider's clock-to-output, the clock
+multiplexer and the ``axi_clk`` tree fit within 714 ps. The budget at SS is
+given in the next table.
+
+==============================  ============
+Segment                         Delay
+==============================  ============
+Early tap of the core trunk     545 ps at most
+Divider clock-to-output         66 to 89 ps
+Clock multiplexer               about 45 ps
+``axi_clk`` tree                35 ps or more
+Total                           714 ps at most
+==============================  ============
+
+The tap is chosen so that the AXI registers land near the core registers'
+mean arrival, which keeps the timed paths between the two clocks short of
+skew. A divider balanced with the core registers would reach 741 ps or more.
+
+11 Tile port budgets
+====================
+
+Tile port budgets are set against the tile's mean clock arrival with the
+888.8 ps period and 25 ps setup uncertainty, and are listed in the next table.
+
+======================================  =====  ========  ========  ==============
+Ports                                   Dir    Max       Min       Inside tile
+======================================  =====  ========  ========  ==============
+northbound_in_*, southbound_in_mask     in     600 ps    15 ps     263.8 ps
+northbound_out_*, southbound_out_mask   out    320 ps    0 ps      543.8 ps
+rst_n                                   in     400 ps    0 ps      463.8 ps
+stall                                   in     450 ps    0 ps      413.8 ps
+scan_in                                 in     400 ps    0 ps      463.8 ps
+scan_out                                out    300 ps    0 ps      563.8 ps
+test_mode, scan_en                      in     static    static    none
+======================================  =====  ========  ========  ==============
+
+The neighbor budgets come from a path that starts at a register of tile A,
+passes its row-step adder to a north pin, crosses a row channel and ends at
+the input register of tile B. Tile A keeps 888.8 - 25 - 320 = 543.8 ps for
+the adder, and tile B keeps 888.8 - 25 - 600 = 263.8 ps for the pin and its
+clock-gate enables. The allowance for the channel wire is 10 ps (a 4 um
+crossing and the pin access), and the OCV allowance is 5% of the whole
+863.8 ps path, 43.2 ps. Both budgets then hold with 3.0 ps to spare:
+
+   600 >= 543.8 + 10 + 43.2 = 597.0
+   320 >= 10 + 263.8 + 43.2 = 317.0
+
+The minimum delays do not bound neighbor hold by themselves. Tile B assumes
+that its inputs change no earlier than 15 ps after its mean clock, while tile
+A promises only 8 ps (its output minimum of 0 ps plus the hold uncertainty).
+In practice every neighbor output is a register or the row-step adder after a
+register, and an SLVT SDFHx1 scan flop at the FF corner, at its smallest load
+and input slew, has a clock-to-output of 22.9 ps in the kit's Liberty. Neighbor hold across
+the channels is checked by flat timing of the whole die at the fast corner,
+not by these budgets.
+
+``rst_n`` feeds only the tile's reset register, so the top has 400 ps to
+distribute ``core_rst_n_q`` through the west channels. ``stall`` drives the
+clock-gate enables, whose check is against the gate's own earlier clock, so
+the tile keeps the larger share. The scan budgets bound the scan wiring in the
+channels in ``func``. Scan data moves only in ``shift``, at 10 ns.
+
+12 Top budgets and verification
+===============================
+
+12.1 Top port budgets
+---------------------
+
+The top's port budgets are the specification's, set against the mean clock
+arrival at the port registers with a BUFx2_ASAP7_75t_R driver and a 4 fF
+load, and are listed in the next table.
+
+==============================================  =====  ==========  =========  ==============
+Ports                                           Dir    Max         Clock      Inside top
+==============================================  =====  ==========  =========  ==============
+setup_*, quad_ready, rst_n, scan_in, controls   in     355 ps      core_clk   508.8 ps
+quad_*, setup_ready, axi_phase, scan_out        out    400 ps      core_clk   463.8 ps
+s_axi_* inputs                                  in     890 ps      axi_clk    862.6 ps
+s_axi_* outputs                                 out    890 ps      axi_clk    862.6 ps
+rst_n to setup_ready                            path   355 + 400   core_clk   108.8 ps
+==============================================  =====  ==========  =========  ==============
+
+Minimum delays are 0 ps. Every output is driven from a register, or from a
+register ANDed with ``core_rst_n_q`` (``quad_valid``, ``axi_phase``), except
+``setup_ready``, whose only input-to-output path is the AND with ``rst_n``.
+Both pins sit side by side. ``quad_ready`` arrives 355 ps into the cycle and
+drives the admission decision, ``stall_next`` and ``setup_ready_q`` within the
+remaining 508.8 ps.
+
+12.2 Cell mix
+-------------
+
+SLVT cells are at most 35% of each level's cells.
+
+12.3 Verification plan
+----------------------
+
+A reference model computes coverage and quad records from the
+definitions in section 1 and writes vectors. The self-checking top testbench
+is written from this specification and the Mauke-FR Interface, checks every
+quad bit for bit in order and exactly once, and uses ``axi_phase`` as the AXI
+master's enable. Its runs are listed in the next table.
+
+===========  ============================================================================
+Run          Coverage
+===========  ============================================================================
+workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3 at four cycles per transfer, and the largest block latency
+random       random traffic with random ``quad_ready`` and ``setup_valid`` gaps, sample counts and positions, several seeds
+reset_core   core reset alone in mid-traffic at its minimum length, ``setup_ready`` low with ``rst_n`` low, a transfer in the first ready cycle after it
+reset_axi    AXI reset alone in each cycle of a write and of a read, an access in the first cycle after it, the core running on its sampled positions
+reset_both   both resets from a random start, and ``rst_n`` falling in each phase of each AXI handshake
+axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5, and ``quad_ready`` low with the buffer full
+extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's vectors
+===========  ============================================================================
+
+The tile has its own testbench for gate simulation and mutants. The project's
+own scripts cover a scan shift simulation through every chain, a four-state
+reset simulation in which no control output is unknown after reset, flat
+timing of the whole die in both modes at the slow and fast corners, insertion
+delay and skew, and the floorplan check (utilization, SLVT share, channel
+widths, pin sides and facing, routing layers and scan chains), as well as the
+sum of the two levels' static drop. The ``signoff`` command covers the rest.
+None of these runs has a result recorded in this document.
