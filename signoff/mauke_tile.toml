@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------
+# mauke_tile.toml
+# Tile sign-off configuration
+# ----------------------------------------------------------------------
+include = "signoff/mauke_tile.limits.toml"
+design  = "designs/mauke_tile.json"
+
+[files]
+synth = "build/mauke_tile/synth.v"
+odb   = "build/mauke_tile/final.odb"
+gds   = "build/mauke_tile/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["sdc/mauke_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/mauke_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Port budgets derived from the neighbor paths
+# ----------------------------------------------------------------------
+[[timing.port]]
+name      = "*"
+input_ns  = [0.015, 0.4]
+output_ns = [0.0, 0.3]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "northbound_in_*"
+input_ns  = [0.015, 0.6]
+
+[[timing.port]]
+name      = "southbound_in_*"
+input_ns  = [0.015, 0.6]
+
+[[timing.port]]
+name      = "northbound_out_*"
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "southbound_out_*"
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name      = "stall"
+input_ns  = [0.015, 0.45]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
