@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------
+# global_place.tcl
+# Global placement and scan chain stitching
+# ----------------------------------------------------------------------
+source flow/common/flow.tcl
+flow_read_kit
+read_db $build/pdn.odb
+flow_read_constraints
+flow_dont_use
+set_routing_layers -signal $route_min_layer-$route_max_layer
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+# ----------------------------------------------------------------------
+# Scan chains by location
+# ----------------------------------------------------------------------
+# Flops are split into one group per chain by x, west group first, and
+# each group is threaded in horizontal bands from south to north, with
+# the direction alternating from band to band. SDFH has only QN, so the
+# chain inverts at every flop, which the shift pattern allows for.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+set flops       [lsort -real -index 1 $flops]
+set chain_count [llength $place_scan_chains]
+set flop_count  [llength $flops]
+
+set report [open $build/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $place_scan_chains $chain] scan_input scan_output
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last  [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set group [lrange $flops $first $last]
+
+  set x_values [lmap flop $group {lindex $flop 1}]
+  set y_values [lmap flop $group {lindex $flop 2}]
+  set group_width  [expr {max(1.0, [tcl::mathfunc::max {*}$x_values] - [tcl::mathfunc::min {*}$x_values])}]
+  set group_bottom [tcl::mathfunc::min {*}$y_values]
+  set group_height [expr {max(1.0, [tcl::mathfunc::max {*}$y_values] - $group_bottom)}]
+
+  # An even band count ends the chain on its starting (west) side.
+  set bands [expr {max(2, 2 * round(sqrt([llength $group] * $group_height / (2.0 * $group_width)) / 2.0))}]
+  set band_height [expr {$group_height / $bands * 1.000001}]
+  set ordered {}
+  for {set band 0} {$band < $bands} {incr band} {
+    set members {}
+    foreach flop $group {
+      if {int(([lindex $flop 2] - $group_bottom) / $band_height) == $band} {
+        lappend members $flop
+      }
+    }
+    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+    lappend ordered {*}[lsort -real $direction -index 1 $members]
+  }
+
+  set previous [[$block findBTerm $scan_input] getNet]
+  foreach flop $ordered {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  set output_term [$block findBTerm $scan_output]
+  set tie_net [$output_term getNet]
+  $output_term disconnect
+  $output_term connect $previous
+
+  puts $report [format "%-12s %-12s %6d flops %4d bands" $scan_input $scan_output [llength $ordered] $bands]
+}
+close $report
+puts [exec cat $build/reports/scan_chains.txt]
+
+# The scan outputs were tied low in RTL: remove ties and buffers that
+# now drive nothing.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        incr loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      set removed 1
+    }
+  }
+}
+
+flow_check_constraints
+flow_write_db global_place
