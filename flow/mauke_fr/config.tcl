@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------
+# config.tcl
+# Top flow settings by stage
+# ----------------------------------------------------------------------
+# Lengths in um, times in ps.
+
+set design_name             mauke_fr
+set design_sdc              sdc/mauke_fr_func.sdc
+
+# The first threshold voltage gives flops, clock gates and ties.
+set design_vt               {RVT LVT}
+
+# The hardened tile, placed 16 times
+set tile_master             mauke_tile
+set tile_rows               4
+set tile_columns            4
+set design_macro_lefs       [list build/mauke_fr/tile_views/mauke_tile.lef]
+set design_macro_libs       [list build/mauke_fr/tile_views/mauke_tile_ss.lib]
+set design_macro_fast_libs  [list build/mauke_fr/tile_views/mauke_tile_ff.lib]
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+set synth_period_ps         888.8
+set synth_blackboxes        {mauke_tile}
+set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# The strip height comes from the first global route of the top: the
+# lowest height with no overflow (runs/ keeps the congestion map).
+set floorplan_strip_height  54.0
+set floorplan_west_channel  10.0
+set floorplan_row_channel   4.0
+set floorplan_north_margin  4.0
+
+# The stage's stock outline is replaced by the array's own, so these
+# only size that first outline.
+set floorplan_utilization   0.52
+set floorplan_aspect        1.3
+set floorplan_margin        0.54
+set floorplan_grid_x        0.432
+set floorplan_grid_y        2.16
+set floorplan_keepouts      {}
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+set pins_plan               flow/mauke_fr/pins.tcl
+set pins_west_layers        {M4 M6}
+set pins_south_layers       {M5 M7}
+set pins_track_spacing      2
+set pins_length             0.4
+set pins_corner_keepout     1.08
+set pins_south_span         64.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+set pdn_rail_width          0.018
+set pdn_rail_pitch          0.54
+set pdn_m7_width            0.544
+set pdn_m7_pitch            10.8
+set pdn_m7_offset           1.0
+set pdn_m8_width            1.6
+set pdn_m8_pitch            25.0
+set pdn_m8_offset           2.0
+set pdn_m9_width            1.6
+set pdn_m9_pitch            25.0
+set pdn_tile_halo           0.54
+
+# Bumps on M9: a checkerboard of VDD and VSS at this pitch, centred on the
+# die, each with a 16 um pad.
+set pdn_bump_pitch          50.0
+set pdn_bump_pad            16.0
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+set route_min_layer         M2
+set route_max_layer         M7
+set route_layer_adjustment  0.25
+set place_density           0.62
+set place_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
+
+# The top's flops head the eight chains ahead of the tiles. Those chains
+# end on tile pins rather than ports, so scan_chains.tcl threads them in
+# place of the stage's own stitching, which is given no chain here.
+set place_scan_chains       {}
+
+# Strip placement guides are off: with them, global placement of the top
+# did not converge (overflow rising from 0.57 to 0.72 over 1,500
+# iterations).
+set place_strip_guides      0
+
+# Strip placement guides, from the west end: the front end takes the
+# strip under column 0 below the column band, each column's base set and
+# mask alignment the band at the top of the strip under that column, and
+# the collector core (skid, compaction buffer, output register) the
+# centre below the band.
+set place_front_end_width   95.0
+set place_column_band       10.0
+set place_collector_width   100.0

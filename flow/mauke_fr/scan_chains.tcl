@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------
+# scan_chains.tcl
+# Top chain segments ahead of the tile columns
+# ----------------------------------------------------------------------
+# Chain i runs scan_in[i] -> top flops -> u_tile_r0_c(i/2)/scan_in[i%2],
+# and the RTL already joins the tiles of a column and row 3 to scan_out.
+# The top's flops are cut into eight slices by x, west first, so chains
+# 2c and 2c+1 take the flops nearest column c. Each slice is threaded in
+# horizontal bands, alternating direction. SDFH has only QN, so every
+# flop inverts the shifted data.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set flops       [lsort -real -index 1 $flops]
+set flop_count  [llength $flops]
+set chain_count 8
+set band_height 5.4
+
+set report [open $build/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set slice [lrange $flops [expr {$chain * $flop_count / $chain_count}] \
+                             [expr {($chain + 1) * $flop_count / $chain_count - 1}]]
+
+    # Bands from south to north, alternating direction
+    set ordered {}
+    set bands [dict create]
+    foreach flop $slice { dict lappend bands [expr {int([lindex $flop 2] / $band_height)}] $flop }
+    set band_index 0
+    foreach band [lsort -integer [dict keys $bands]] {
+        set direction [expr {$band_index % 2 ? "-decreasing" : "-increasing"}]
+        lappend ordered {*}[lsort -real $direction -index 1 [dict get $bands $band]]
+        incr band_index
+    }
+
+    # Splice the slice between the port and the tile
+    set scan_input [$block findBTerm "scan_in\[$chain\]"]
+    set tile       [$block findInst u_tile_r0_c[expr {$chain / 2}]]
+    set tile_input [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    if {$scan_input eq "NULL" || $tile eq "NULL" || $tile_input eq "NULL"} {
+        error "scan chains: chain $chain has no scan_in port or tile input"
+    }
+    if {[$tile_input getNet] ne [$scan_input getNet]} {
+        error "scan chains: scan_in\[$chain\] does not reach [$tile getName]/scan_in\[[expr {$chain % 2}]\] in the netlist"
+    }
+    set previous [$scan_input getNet]
+    foreach flop $ordered {
+        set inst [lindex $flop 0]
+        [$inst findITerm SI] connect $previous
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block scan_chain${chain}_[$inst getId]]
+        }
+        set previous [$output getNet]
+    }
+    $tile_input disconnect
+    $tile_input connect $previous
+
+    puts $report [format "scan_in\[%d\] -> %-16s %6d flops %4d bands" $chain \
+                      [$tile getName]/scan_in\[[expr {$chain % 2}]\] [llength $ordered] $band_index]
+}
+close $report
+puts [exec cat $build/reports/scan_chains.txt]
