@@ -1,0 +1,154 @@
+// ----------------------------------------------------------------------
+// mauke_compaction_buffer.v
+// 24-slot quad buffer with admission and head retirement
+// ----------------------------------------------------------------------
+module mauke_compaction_buffer (
+    input          clk,
+    input          core_rst_n_q,
+    input          test_mode,
+    input          write_request,
+    input  [511:0] write_mask,
+    input  [15:0]  write_survive,
+    input  [5:0]   write_triangle_id,
+    input  [12:0]  write_quad_x,
+    input  [12:0]  write_quad_y,
+    input          quad_ready,
+    output         buffer_free,
+    output [3:0]   quad_valid,
+    output [255:0] quad_data
+);
+
+    // ------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------
+    // Every block keeps the 16 slots it was written to. At most two blocks
+    // are held: the head block, whose cleared leading slots count as
+    // retired, and the next block. A block with no survivor left is
+    // retired whole. Blocks advance the tail by 16 slots, so they start at
+    // slot 0, 8 or 16 and the three groups of eight are tracked one-hot.
+    // The occupied slots run from the head block's first survivor to the
+    // tail, which is the count that a shifting queue would give.
+    reg  [15:0]  head_survive_q;
+    reg  [15:0]  next_survive_q;
+    reg  [2:0]   tail_group_q;
+    wire [767:0] slot_mask;
+    wire [251:0] group_tag;
+
+    wire         pack;
+    wire [15:0]  head_rest;
+    wire [15:0]  next_rest;
+    wire         head_over_four;
+    wire         pack_fit;
+
+    wire next_held = |next_survive_q;
+
+    // Head block 16 slots behind the tail, or 32 with a next block
+    wire [2:0] head_group = next_held ? {tail_group_q[0], tail_group_q[2:1]} : {tail_group_q[1:0], tail_group_q[2]};
+
+    // ------------------------------------------------------------------
+    // Admission and flag update
+    // ------------------------------------------------------------------
+    // Both outcomes of the output handshake are built from registered
+    // state, and quad_ready only selects between them at the end.
+    // Room without packing: no next block, head block's lower half retired
+    wire hold_fit = ~next_held & ~(|head_survive_q[7:0]);
+
+    assign buffer_free = pack ? pack_fit : hold_fit;
+
+    wire admit      = write_request & buffer_free;
+    wire pack_admit = write_request & pack_fit;
+    wire hold_admit = write_request & hold_fit;
+
+    // With packing, the head block retires when it had four survivors or fewer
+    wire [15:0] pack_head_kept = head_over_four ? head_rest : next_rest;
+    wire [15:0] pack_next_kept = head_over_four ? next_survive_q : 16'b0;
+    wire        pack_head_held = head_over_four | (|next_rest);
+
+    wire [15:0] pack_head = pack_head_held ? pack_head_kept : (write_survive & {16{pack_admit}});
+    wire [15:0] pack_next = pack_head_held ? (pack_next_kept | (write_survive & {16{pack_admit}})) : 16'b0;
+
+    // Without packing, only an empty buffer moves a block to the head
+    wire        hold_head_held = |head_survive_q;
+    wire [15:0] hold_head = hold_head_held ? head_survive_q : (write_survive & {16{hold_admit}});
+    wire [15:0] hold_next = hold_head_held ? (next_survive_q | (write_survive & {16{hold_admit}})) : 16'b0;
+
+    always @(posedge clk) begin
+        if (!core_rst_n_q) begin
+            head_survive_q <= 16'b0;
+            next_survive_q <= 16'b0;
+            tail_group_q   <= 3'b001;
+        end else begin
+            head_survive_q <= pack ? pack_head : hold_head;
+            next_survive_q <= pack ? pack_next : hold_next;
+            if (admit)
+                tail_group_q <= {tail_group_q[0], tail_group_q[2:1]};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Quad slots, written in groups of eight
+    // ------------------------------------------------------------------
+    // Quad coordinates are added here, away from the output crossbar.
+    wire [12:0] column_x [0:3];
+    wire [12:0] row_y    [0:3];
+
+    genvar step;
+    generate
+        for (step = 0; step < 4; step = step + 1) begin : coordinate
+            assign column_x[step] = write_quad_x + step;
+            assign row_y[step]    = write_quad_y + step;
+        end
+    endgenerate
+
+    genvar slot_group;
+    generate
+        for (slot_group = 0; slot_group < 3; slot_group = slot_group + 1) begin : group_write
+            wire         group_clk;
+            reg  [255:0] slot_mask_q;
+            reg  [83:0]  group_tag_q;
+            wire         upper_half = tail_group_q[(slot_group + 2) % 3];
+
+            // A block fills the tail group and the one after it
+            mauke_clock_gate group_gate (
+                .clk         (clk),
+                .enable      ((admit & ~tail_group_q[(slot_group + 1) % 3]) | ~core_rst_n_q),
+                .test_enable (test_mode),
+                .gated_clk   (group_clk)
+            );
+
+            always @(posedge group_clk) begin
+                slot_mask_q <= upper_half ? write_mask[511:256] : write_mask[255:0];
+                group_tag_q <= {write_triangle_id,
+                                upper_half ? row_y[3] : row_y[1],
+                                upper_half ? row_y[2] : row_y[0],
+                                column_x[3], column_x[2], column_x[1], column_x[0]};
+            end
+
+            assign slot_mask[256*slot_group +: 256] = slot_mask_q;
+            assign group_tag[84*slot_group +: 84]   = group_tag_q;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Packer
+    // ------------------------------------------------------------------
+    mauke_packer packer (
+        .clk            (clk),
+        .core_rst_n_q   (core_rst_n_q),
+        .test_mode      (test_mode),
+        .head_survive   (head_survive_q),
+        .next_survive   (next_survive_q),
+        .head_group     (head_group),
+        .slot_mask      (slot_mask),
+        .group_tag      (group_tag),
+        .quad_ready     (quad_ready),
+        .pack           (pack),
+        .head_rest      (head_rest),
+        .next_rest      (next_rest),
+        .head_over_four (head_over_four),
+        .pack_fit       (pack_fit),
+        .quad_valid     (quad_valid),
+        .quad_data      (quad_data)
+    );
+
+endmodule

@@ -1,0 +1,207 @@
+// ----------------------------------------------------------------------
+// mauke_packer.v
+// Survivor selection, output crossbar and output register
+// ----------------------------------------------------------------------
+module mauke_packer (
+    input          clk,
+    input          core_rst_n_q,
+    input          test_mode,
+    input  [15:0]  head_survive,
+    input  [15:0]  next_survive,
+    input  [2:0]   head_group,
+    input  [767:0] slot_mask,
+    input  [251:0] group_tag,
+    input          quad_ready,
+    output         pack,
+    output [15:0]  head_rest,
+    output [15:0]  next_rest,
+    output         head_over_four,
+    output         pack_fit,
+    output [3:0]   quad_valid,
+    output [255:0] quad_data
+);
+
+    // ------------------------------------------------------------------
+    // Survivor counts
+    // ------------------------------------------------------------------
+    // Counts are thermometer codes (bit n set for n or more survivors).
+    // Head and next block are counted in parallel, and the head total is
+    // added to the next block's counts afterwards.
+    wire [6*16-1:0] head_through;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6*16-1:0] next_through;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    mauke_packer_prefix head_prefix (
+        .survive (head_survive),
+        .through (head_through)
+    );
+
+    mauke_packer_prefix next_prefix (
+        .survive (next_survive),
+        .through (next_through)
+    );
+
+    wire [5:0] head_total = head_through[6*15 +: 6];
+
+    assign head_over_four = head_total[5];
+
+    // ------------------------------------------------------------------
+    // Ranks and taken slots
+    // ------------------------------------------------------------------
+    // A next-block slot is in the window of the 16 oldest slots while it
+    // comes before the head block's first survivor in slot order.
+    wire [4*16-1:0] head_lane;
+    wire [4*16-1:0] next_lane;
+    wire [15:0]     head_take;
+    wire [15:0]     next_take;
+
+    genvar slot;
+    genvar lane;
+    generate
+        for (slot = 0; slot < 16; slot = slot + 1) begin : slot_rank
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [5:0] head_before;
+            wire [5:0] next_before;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire       next_in_window = ~head_through[6*slot + 1];
+
+            if (slot == 0) begin : first
+                assign head_before = 6'b000001;
+                assign next_before = head_total;
+            end else begin : later
+                assign head_before = head_through[6*(slot-1) +: 6];
+                mauke_packer_count_merge offset_merge (
+                    .first  (head_total),
+                    .second (next_through[6*(slot-1) +: 6]),
+                    .total  (next_before)
+                );
+            end
+
+            for (lane = 0; lane < 4; lane = lane + 1) begin : lane_rank
+                assign head_lane[16*lane + slot] = head_survive[slot] & head_before[lane] & ~head_before[lane + 1];
+                assign next_lane[16*lane + slot] = next_survive[slot] & next_in_window & next_before[lane] & ~next_before[lane + 1];
+            end
+
+            assign head_take[slot] = head_survive[slot] & ~head_before[4];
+            assign next_take[slot] = next_survive[slot] & next_in_window & ~next_before[4];
+        end
+    endgenerate
+
+    assign head_rest = head_survive & ~head_take;
+    assign next_rest = next_survive & ~next_take;
+
+    // A block fits when at most 8 slots stay occupied after packing and
+    // retirement. Alone, the head block must keep its lower half empty,
+    // so its fifth survivor, the next first slot, lies in slots 8 to 15.
+    // With a next block, the head block must retire and the next block
+    // must lose every survivor of its lower half.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [5:0] low_half_total;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    mauke_packer_count_merge low_half_merge (
+        .first  (head_total),
+        .second (next_through[6*7 +: 6]),
+        .total  (low_half_total)
+    );
+
+    assign pack_fit = (|next_survive) ? ~low_half_total[5] : ~head_through[6*7 + 5];
+
+    // ------------------------------------------------------------------
+    // Output handshake
+    // ------------------------------------------------------------------
+    reg  [3:0] lane_valid_q;
+    wire [3:0] lane_fill;
+
+    assign pack = ~(|lane_valid_q) | quad_ready;
+
+    always @(posedge clk) begin
+        if (!core_rst_n_q)
+            lane_valid_q <= 4'b0000;
+        else if (pack)
+            lane_valid_q <= lane_fill;
+    end
+
+    assign quad_valid = lane_valid_q & {4{core_rst_n_q}};
+
+    // ------------------------------------------------------------------
+    // Crossbar and output register, one lane each
+    // ------------------------------------------------------------------
+    // The head block starts at slot 8*g of its head group g. The next
+    // block follows 16 slots later, so its upper half shares the head
+    // block's lower group, which has been retired by then.
+    genvar group;
+    genvar offset;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : lane_output
+            wire [23:0] lane_slot;
+            wire [11:0] lane_column;
+            wire [5:0]  lane_row;
+            wire [2:0]  lane_group;
+            reg  [31:0] lane_mask;
+            reg  [5:0]  lane_triangle_id;
+            reg  [12:0] lane_quad_x;
+            reg  [12:0] lane_quad_y;
+            wire        lane_clk;
+            reg  [63:0] lane_data_q;
+            integer     source;
+            integer     index;
+
+            assign lane_fill[lane] = |{head_lane[16*lane +: 16], next_lane[16*lane +: 16]};
+
+            // Physical slot of the lane's survivor
+            for (group = 0; group < 3; group = group + 1) begin : slot_group
+                for (offset = 0; offset < 8; offset = offset + 1) begin : slot_offset
+                    assign lane_slot[8*group + offset] = (head_group[group]           & (head_lane[16*lane + offset] | next_lane[16*lane + 8 + offset]))
+                                                       | (head_group[(group + 2) % 3] & head_lane[16*lane + 8 + offset])
+                                                       | (head_group[(group + 1) % 3] & next_lane[16*lane + offset]);
+                end
+
+                for (offset = 0; offset < 4; offset = offset + 1) begin : column_select
+                    assign lane_column[4*group + offset] = lane_slot[8*group + offset] | lane_slot[8*group + 4 + offset];
+                end
+
+                assign lane_row[2*group]     = |lane_slot[8*group +: 4];
+                assign lane_row[2*group + 1] = |lane_slot[8*group + 4 +: 4];
+                assign lane_group[group]     = |lane_slot[8*group +: 8];
+            end
+
+            always @* begin
+                lane_mask = 32'b0;
+                for (source = 0; source < 24; source = source + 1) begin
+                    lane_mask = lane_mask | ({32{lane_slot[source]}} & slot_mask[32*source +: 32]);
+                end
+            end
+
+            // Group tag: x of columns 0 to 3, y of the two rows, triangle ID
+            always @* begin
+                lane_quad_x      = 13'b0;
+                lane_quad_y      = 13'b0;
+                lane_triangle_id = 6'b0;
+                for (index = 0; index < 3; index = index + 1) begin
+                    lane_triangle_id = lane_triangle_id | ({6{lane_group[index]}} & group_tag[84*index + 78 +: 6]);
+                    lane_quad_y      = lane_quad_y | ({13{lane_row[2*index]}} & group_tag[84*index + 52 +: 13]);
+                    lane_quad_y      = lane_quad_y | ({13{lane_row[2*index + 1]}} & group_tag[84*index + 65 +: 13]);
+                end
+                for (index = 0; index < 12; index = index + 1) begin
+                    lane_quad_x = lane_quad_x | ({13{lane_column[index]}} & group_tag[84*(index / 4) + 13*(index % 4) +: 13]);
+                end
+            end
+
+            mauke_clock_gate lane_gate (
+                .clk         (clk),
+                .enable      ((pack & lane_fill[lane]) | ~core_rst_n_q),
+                .test_enable (test_mode),
+                .gated_clk   (lane_clk)
+            );
+
+            always @(posedge lane_clk) begin
+                lane_data_q <= {lane_triangle_id, lane_quad_y, lane_quad_x, lane_mask};
+            end
+
+            assign quad_data[64*lane +: 64] = lane_data_q;
+        end
+    endgenerate
+
+endmodule

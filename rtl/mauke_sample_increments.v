@@ -1,0 +1,110 @@
+// ----------------------------------------------------------------------
+// mauke_sample_increments.v
+// Sample increments of a transfer, four samples per cycle
+// ----------------------------------------------------------------------
+module mauke_sample_increments (
+    input              clk,
+    input              core_rst_n_q,
+    input              test_mode,
+    input              stall,
+    input              accept,
+    input              first_step,
+    input      [31:0]  sample_position_lo,
+    input      [31:0]  transfer_position_hi_q,
+    input      [95:0]  transfer_edge_a_q,
+    input      [95:0]  transfer_edge_b_q,
+    input      [98:0]  transfer_minus_a_q,
+    input      [98:0]  transfer_minus_b_q,
+    output     [443:0] half_increment,
+    output reg [443:0] first_half_q
+);
+
+    // ------------------------------------------------------------------
+    // Booth digit register
+    // ------------------------------------------------------------------
+    // Samples 0 to 3 are recoded when a transfer is accepted and used while
+    // its first block is stepped. Samples 4 to 7 are loaded at that step
+    // and used while the block is launched. The transfer register holds
+    // the transfer until its last block is stepped, so both halves belong
+    // to the same transfer.
+    wire [47:0] lo_digits;
+    wire [47:0] hi_digits;
+    reg  [47:0] digits_q;
+
+    genvar sample;
+    generate
+        for (sample = 0; sample < 4; sample = sample + 1) begin : sample_recoder
+            mauke_booth_recoder u_lo_x_recoder (
+                .offset (sample_position_lo[8*sample +: 4]),
+                .digits (lo_digits[12*sample +: 6])
+            );
+
+            mauke_booth_recoder u_lo_y_recoder (
+                .offset (sample_position_lo[8*sample+4 +: 4]),
+                .digits (lo_digits[12*sample+6 +: 6])
+            );
+
+            mauke_booth_recoder u_hi_x_recoder (
+                .offset (transfer_position_hi_q[8*sample +: 4]),
+                .digits (hi_digits[12*sample +: 6])
+            );
+
+            mauke_booth_recoder u_hi_y_recoder (
+                .offset (transfer_position_hi_q[8*sample+4 +: 4]),
+                .digits (hi_digits[12*sample+6 +: 6])
+            );
+        end
+    endgenerate
+
+    wire digits_clk;
+    wire digits_enable = accept | (~stall & first_step) | ~core_rst_n_q;
+
+    mauke_clock_gate u_digits_gate (
+        .clk         (clk),
+        .enable      (digits_enable),
+        .test_enable (test_mode),
+        .gated_clk   (digits_clk)
+    );
+
+    always @(posedge digits_clk) begin
+        digits_q <= accept ? lo_digits : hi_digits;
+    end
+
+    // ------------------------------------------------------------------
+    // Increment units
+    // ------------------------------------------------------------------
+    genvar edge_index;
+    generate
+        for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : edge_slice
+            for (sample = 0; sample < 4; sample = sample + 1) begin : sample_slice
+                mauke_sample_offset u_sample_offset (
+                    .edge_a       (transfer_edge_a_q[32*edge_index +: 32]),
+                    .minus_edge_a (transfer_minus_a_q[33*edge_index +: 33]),
+                    .edge_b       (transfer_edge_b_q[32*edge_index +: 32]),
+                    .minus_edge_b (transfer_minus_b_q[33*edge_index +: 33]),
+                    .x_digits     (digits_q[12*sample +: 6]),
+                    .y_digits     (digits_q[12*sample+6 +: 6]),
+                    .increment    (half_increment[37*(4*edge_index+sample) +: 37])
+                );
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // First half register
+    // ------------------------------------------------------------------
+    wire first_half_clk;
+    wire first_half_enable = (~stall & first_step) | ~core_rst_n_q;
+
+    mauke_clock_gate u_first_half_gate (
+        .clk         (clk),
+        .enable      (first_half_enable),
+        .test_enable (test_mode),
+        .gated_clk   (first_half_clk)
+    );
+
+    always @(posedge first_half_clk) begin
+        first_half_q <= half_increment;
+    end
+
+endmodule

@@ -1,0 +1,74 @@
+// ----------------------------------------------------------------------
+// mauke_skid_register.v
+// One-block skid register, buffer offer and stall
+// ----------------------------------------------------------------------
+module mauke_skid_register (
+    input          clk,
+    input          core_rst_n_q,
+    input          test_mode,
+    input          block_valid,
+    input  [511:0] block_mask,
+    input  [15:0]  block_survive,
+    input  [5:0]   block_triangle_id,
+    input  [12:0]  block_quad_x,
+    input  [12:0]  block_quad_y,
+    input          buffer_free,
+    output         write_request,
+    output [511:0] write_mask,
+    output [15:0]  write_survive,
+    output [5:0]   write_triangle_id,
+    output [12:0]  write_quad_x,
+    output [12:0]  write_quad_y,
+    output         stall,
+    output         stall_next
+);
+
+    // The skid holds a block exactly when the stall register is set, so
+    // one register serves as both.
+    reg          stall_q;
+    wire         skid_clk;
+    reg  [511:0] skid_mask_q;
+    reg  [15:0]  skid_survive_q;
+    reg  [5:0]   skid_triangle_id_q;
+    reg  [12:0]  skid_quad_x_q;
+    reg  [12:0]  skid_quad_y_q;
+
+    // Offer
+    wire aligned_offer = block_valid & ~stall_q;
+
+    assign write_request = stall_q | (aligned_offer & (|block_survive));
+    assign stall_next    = write_request & ~buffer_free;
+
+    always @(posedge clk) begin
+        if (!core_rst_n_q)
+            stall_q <= 1'b0;
+        else
+            stall_q <= stall_next;
+    end
+
+    assign stall = stall_q;
+
+    // Skid data, loaded when the aligned block is refused
+    mauke_clock_gate skid_gate (
+        .clk         (clk),
+        .enable      ((aligned_offer & stall_next) | ~core_rst_n_q),
+        .test_enable (test_mode),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge skid_clk) begin
+        skid_mask_q        <= block_mask;
+        skid_survive_q     <= block_survive;
+        skid_triangle_id_q <= block_triangle_id;
+        skid_quad_x_q      <= block_quad_x;
+        skid_quad_y_q      <= block_quad_y;
+    end
+
+    // Skid first
+    assign write_mask        = stall_q ? skid_mask_q        : block_mask;
+    assign write_survive     = stall_q ? skid_survive_q     : block_survive;
+    assign write_triangle_id = stall_q ? skid_triangle_id_q : block_triangle_id;
+    assign write_quad_x      = stall_q ? skid_quad_x_q      : block_quad_x;
+    assign write_quad_y      = stall_q ? skid_quad_y_q      : block_quad_y;
+
+endmodule
