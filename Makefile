@@ -12,7 +12,7 @@ YOSYS    := yosys
 
 .SECONDARY:
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci-flow check-floorplan-bad check-floorplan-selftest
+.PHONY: FORCE ci ci-flow check-floorplan-bad check-floorplan-selftest
 
 # ----------------------------------------------------------------------
 # Inputs
@@ -119,3 +119,8 @@ ci-flow:
 	$(MAKE) --no-print-directory CHECK_STAGE=global_place check-floorplan-mauke_tile check-floorplan-selftest
 
 -include flow/*/targets.mk
+-include scripts/checks.mk
+
+# Landing checks; the README names this target.
+ci:
+	bash scripts/ci.sh
