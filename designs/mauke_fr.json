@@ -65,6 +65,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=reset_core +seed=3",
       "+test=reset_axi +seed=4",
       "+test=reset_both +seed=5",
