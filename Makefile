@@ -118,6 +118,7 @@ check-floorplan-selftest:
 ci-flow:
 	$(MAKE) --no-print-directory CHECK_STAGE=global_place check-floorplan-mauke_tile check-floorplan-selftest
 
+include flow/common/backend.mk
 -include flow/*/targets.mk
 -include scripts/checks.mk
 

@@ -5,10 +5,13 @@
 include = "signoff/mauke_tile.limits.toml"
 design  = "designs/mauke_tile.json"
 
+[vars]
+tile_build = "build/mauke_tile"
+
 [files]
-synth = "build/mauke_tile/synth.v"
-odb   = "build/mauke_tile/final.odb"
-gds   = "build/mauke_tile/final.gds"
+synth = "$tile_build/synth.v"
+odb   = "$tile_build/final.odb"
+gds   = "$tile_build/final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -30,6 +33,10 @@ input_ns  = [0.015, 0.4]
 output_ns = [0.0, 0.3]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 4.0
+
+[[timing.port]]
+name      = "northbound_in_valid"
+input_ns  = [0.015, 0.4]
 
 [[timing.port]]
 name      = "northbound_in_*"

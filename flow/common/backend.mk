@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------
+# backend.mk
+# Clock tree, routing, final views and timing models
+# ----------------------------------------------------------------------
+
+backend_tcl  = $(common_tcl) flow/common/backend.tcl flow/common/backend_defaults.tcl
+level_sdc    = $(wildcard sdc/$(1)_*.sdc)
+
+# The global route stage runs in a GUI session on an offscreen display,
+# because OpenROAD fills the congestion heat map only there.
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
+
+# ----------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------
+build/%/cts.hash: build/%/place.odb FORCE
+	@$(stamp) "Placement Clock_tree" $< flow/common/cts.tcl $(backend_tcl) $(call level_sdc,$*)
+
+build/%/global_route.hash: build/%/cts.odb FORCE
+	@$(stamp) "Placement Clock_tree Global_routing" $< flow/common/global_route.tcl \
+	  flow/common/congestion_image.py $(backend_tcl) $(call level_sdc,$*)
+
+build/%/route.hash: build/%/global_route.odb FORCE
+	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< flow/common/detail_route.tcl \
+	  $(backend_tcl) $(call level_sdc,$*)
+
+build/%/final.hash: build/%/route.odb FORCE
+	@$(stamp) "Clock_tree Finishing" $< flow/common/finish.tcl flow/common/gds.py \
+	  $(backend_tcl) $(call level_sdc,$*)
+
+build/%/views.hash: build/%/final.odb FORCE
+	@$(stamp) "Views" $< build/$*/final.spef flow/common/views.tcl $(backend_tcl) $(call level_sdc,$*)
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+build/%/cts.odb: build/%/cts.hash
+	$(call run_stage,$(OPENROAD) flow/common/cts.tcl,clock tree,cts)
+
+build/%/global_route.odb: build/%/global_route.hash
+	$(call run_stage,$(OPENROAD_GUI) flow/common/global_route.tcl,global route,global_route)
+
+build/%/route.odb: build/%/route.hash
+	$(call run_stage,$(OPENROAD) flow/common/detail_route.tcl,detailed route,detail_route)
+
+build/%/final.odb: build/%/final.hash
+	$(call run_stage,$(OPENROAD) flow/common/finish.tcl,finishing,finish)
+
+build/%/final.def build/%/final.v build/%/final_power.v build/%/final.spef build/%/final.gds: build/%/final.odb ;
+
+# ----------------------------------------------------------------------
+# Views for the level above
+# ----------------------------------------------------------------------
+# Each Liberty view comes from a session with one corner loaded: with
+# both, the fast view gets the slow clock-to-output.
+build/%/views/abstract.done: build/%/views.hash
+	$(call run_stage,VIEW=lef $(OPENROAD) flow/common/views.tcl,abstract,views_lef)
+	@touch $@
+
+build/%/views/ss.done: build/%/views.hash
+	$(call run_stage,VIEW=SS $(OPENROAD) flow/common/views.tcl,slow timing model,views_ss)
+	@touch $@
+
+build/%/views/ff.done: build/%/views.hash
+	$(call run_stage,VIEW=FF $(OPENROAD) flow/common/views.tcl,fast timing model,views_ff)
+	@touch $@
+
+cts-%:          build/%/cts.odb ;
+global-route-%: build/%/global_route.odb ;
+route-%:        build/%/route.odb ;
+final-%:        build/%/final.odb ;
+views-%:        build/%/views/abstract.done build/%/views/ss.done build/%/views/ff.done ;

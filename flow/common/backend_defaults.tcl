@@ -1,0 +1,85 @@
+# ----------------------------------------------------------------------
+# backend_defaults.tcl
+# Back-end settings unless the level sets them
+# ----------------------------------------------------------------------
+# Lengths in um, times in ps. The level's config.tcl is read first, so
+# every value here gives way to one set there.
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, while the tree is
+# routed on M4 to M6 and M5 has 19, so clock nets are estimated as M5.
+if {![info exists cts_wire_layer]} {
+  set cts_wire_layer        M5
+}
+if {![info exists cts_buffer]} {
+  set cts_buffer            BUFx12f
+}
+
+# Clock buffers in LVT take about a fifth off the insertion delay, for
+# the leakage of some sixty cells.
+if {![info exists cts_vt]} {
+  set cts_vt                LVT
+}
+
+# Sinks per leaf buffer, at the flow's fanout limit (place_max_fanout),
+# which the leaves broke at 28 without it. The builder adds a dummy load
+# to some leaves to balance them, so those carry one load more. With 15
+# sinks a leaf, skew at the slow corner rose from 16 to 35 ps.
+if {![info exists cts_cluster_size]} {
+  if {[info exists place_max_fanout]} {
+    set cts_cluster_size    $place_max_fanout
+  } else {
+    set cts_cluster_size    20
+  }
+}
+if {![info exists cts_route_min_layer]} {
+  set cts_route_min_layer   M4
+}
+
+# Flat timing of a hierarchy read hold inside a block 4 to 6 ps worse
+# than the block alone, so hold is repaired with this much in hand.
+if {![info exists repair_hold_margin]} {
+  set repair_hold_margin    6
+}
+if {![info exists repair_setup_margin]} {
+  set repair_setup_margin   10
+}
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+# Capacity kept back on each layer, as layer and fraction pairs. With
+# the platform's 0.25 on every layer the tile overflowed only in the
+# band of input registers, input and hold buffers along the south edge
+# (82% of its rows filled), mostly on the vertical layers. M2 keeps 0.25
+# for pin access, and M3 to M6 give up less.
+if {![info exists route_adjustments]} {
+  set route_adjustments     {M2 0.25   M3 0.15   M4 0.15   M5 0.15   M6 0.15}
+}
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+if {![info exists route_end_iteration]} {
+  set route_end_iteration   64
+}
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+# Decap first, largest first, then plain fillers for the gaps left.
+if {![info exists finish_fill_cells]} {
+  set finish_fill_cells     {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
+}
+if {![info exists finish_rcx_rules]} {
+  set finish_rcx_rules      $kit_dir/rcx_patterns.rules
+}
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+if {![info exists views_corners]} {
+  set views_corners         {SS FF}
+}

@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# global_route.tcl
+# Global route, repair on its parasitics, antennas
+# ----------------------------------------------------------------------
+source flow/common/flow.tcl
+source flow/common/backend.tcl
+backend_read_kit
+read_db $build/cts.odb
+backend_read_constraints
+flow_dont_use
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $cts_route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+# Overflow is allowed here so that the congestion map and the layer
+# table are written; the stage then fails on it below.
+utl::teeStringBegin
+global_route -allow_congestion -verbose \
+  -congestion_report_file $build/reports/global_route_congestion.rpt
+set route_log [utl::teeStringEnd]
+
+backend_report_congestion global_route_initial $route_log
+backend_parasitics global_routing
+backend_report_timing global_route_initial
+
+# ----------------------------------------------------------------------
+# Repair on global route parasitics
+# ----------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+backend_parasitics global_routing
+repair_timing -setup -hold \
+  -setup_margin $repair_setup_margin \
+  -hold_margin  $repair_hold_margin \
+  -repair_tns 100 \
+  -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+
+# The incremental runs print no layer table, and a full route of the
+# tile takes seconds, so the repaired placement is routed again whole.
+utl::teeStringBegin
+global_route -allow_congestion -verbose \
+  -congestion_report_file $build/reports/global_route_congestion.rpt
+set route_log [utl::teeStringEnd]
+
+# ----------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------
+# The kit's technology LEF has no antenna rules and its library has no
+# diode cell, so there is nothing to repair: repair_antennas without a
+# diode also drops the global route (EST-0005 after it). The check must
+# find nothing, and a violation stops the stage.
+check_antennas -report_file $build/reports/global_route_antennas.txt
+set antenna_violations [ant::antenna_violation_count]
+if {$antenna_violations != 0} {
+  error "global_route: $antenna_violations antenna violations"
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+backend_parasitics global_routing
+set overflow [backend_report_congestion global_route $route_log]
+backend_report_clocks global_route
+backend_report_timing global_route
+
+if {$overflow > 0} {
+  flow_write_db global_route_overflow
+  error "global_route: total overflow $overflow"
+}
+flow_check_constraints
+flow_write_db global_route
