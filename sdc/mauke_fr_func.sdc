@@ -48,6 +48,11 @@ if {![info exists ::sdc_no_driving_cell] || !$::sdc_no_driving_cell} {
 }
 set_load 4 [all_outputs]
 
+# The tile models carry no slew limit on their pins, so the kit's own
+# limit is set for the whole design. Without it the stall and reset nets
+# to the 16 tiles are left unbuffered.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------
 # Setup, quad, reset and test ports (core_clk)
 # ----------------------------------------------------------------------
@@ -61,6 +66,11 @@ set_input_delay  {*}$core_outside -max 355 $core_inputs
 set_input_delay  {*}$core_outside -min 0   $core_inputs
 set_output_delay {*}$core_outside -max 400 $core_outputs
 set_output_delay {*}$core_outside -min 0   $core_outputs
+
+# scan_out is the last flop of each chain and is observed only in shift
+# mode, where the shift constraints time it. In functional mode nothing
+# samples it, so its paths are false here.
+set_false_path -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------
 # AXI4-Lite slave (axi_clk)

@@ -37,6 +37,10 @@ if {![info exists ::sdc_no_driving_cell] || !$::sdc_no_driving_cell} {
 }
 set_load 4 [all_outputs]
 
+# The tile models carry no slew limit on their pins, so the kit's own
+# limit is set for the whole design.
+set_max_transition 320 [current_design]
+
 # ----------------------------------------------------------------------
 # Every port (core_clk)
 # ----------------------------------------------------------------------

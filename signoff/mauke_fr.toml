@@ -32,6 +32,19 @@ name = "shift"
 sdc  = ["sdc/mauke_fr_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Scan shift ports
+# ----------------------------------------------------------------------
+# The locked budgets bind the functional mode; shift keeps the same
+# figures against core_clk, the only clock in that mode.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.4]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]

@@ -9,7 +9,12 @@ flow_read_constraints
 flow_dont_use
 set_routing_layers -signal $route_min_layer-$route_max_layer
 
-global_placement -timing_driven -routability_driven -density $place_density
+# A level can replace the placer's modes, for example where the
+# timing-driven mode fails on its hardened blocks.
+if {![info exists place_global_modes]} {
+  set place_global_modes {-timing_driven -routability_driven}
+}
+global_placement {*}$place_global_modes -density $place_density
 
 # ----------------------------------------------------------------------
 # Scan chains by location
@@ -75,6 +80,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts $report [format "%-12s %-12s %6d flops %4d bands" $scan_input $scan_output [llength $ordered] $bands]
 }
 close $report
+
+# A level whose chains do not end on its own ports threads them itself.
+if {[info exists place_scan_script]} {
+  source $place_scan_script
+}
 puts [exec cat $build/reports/scan_chains.txt]
 
 # The scan outputs were tied low in RTL: remove ties and buffers that

@@ -21,7 +21,12 @@ set design_macro_fast_libs  [list build/mauke_fr/tile_views/mauke_tile_ff.lib]
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
-set synth_period_ps         888.8
+# ABC maps every path to one delay target: the logic share of a register
+# path (888.8 ps less clock to QN, setup, uncertainty, derate and wire).
+# Every top output leaves a register, so no cone needs its own target.
+set synth_abc_delay_ps      550
+set synth_output_cones      {}
+set synth_adder_map         +/choices/kogge-stone.v
 set synth_blackboxes        {mauke_tile}
 set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
@@ -82,23 +87,32 @@ set route_min_layer         M2
 set route_max_layer         M7
 set route_layer_adjustment  0.25
 set place_density           0.62
+
+# Without a fanout limit, slew repair strings the scan enable's 7,000
+# loads on long chains of buffers.
+set place_max_fanout        16
 set place_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
+
+# Wirelength-driven global placement. The timing-driven mode aborts in
+# OpenSTA (RequiredCmp::requiredsSave, signal 6) on this netlist with the
+# tile models, and the routability-driven mode diverges, because its
+# congestion estimate counts every gcell under a tile as overflowed.
+set place_global_modes      {}
 
 # The top's flops head the eight chains ahead of the tiles. Those chains
 # end on tile pins rather than ports, so scan_chains.tcl threads them in
 # place of the stage's own stitching, which is given no chain here.
 set place_scan_chains       {}
+set place_scan_script       flow/mauke_fr/scan_chains.tcl
 
-# Strip placement guides are off: with them, global placement of the top
-# did not converge (overflow rising from 0.57 to 0.72 over 1,500
-# iterations).
-set place_strip_guides      0
-
-# Strip placement guides, from the west end: the front end takes the
-# strip under column 0 below the column band, each column's base set and
-# mask alignment the band at the top of the strip under that column, and
-# the collector core (skid, compaction buffer, output register) the
-# centre below the band.
+# Strip register groups, pre-placed by regions.tcl in the pins stage:
+# the front end at the west end below column 0's band, each column's base
+# set and mask alignment in the band at the top of the strip under that
+# column, and the skid, compaction buffer and output register at the
+# centre below the bands. Hard regions for the same groups did not
+# converge in global placement (overflow rising from 0.57 to 0.72 over
+# 1,500 iterations).
+set place_strip_guides      1
 set place_front_end_width   95.0
 set place_column_band       10.0
 set place_collector_width   100.0

@@ -1,10 +1,12 @@
 # ----------------------------------------------------------------------
 # regions.tcl
-# Strip placement guides by register name
+# Strip register groups, pre-placed by name
 # ----------------------------------------------------------------------
-# Registers and clock gates keep their RTL names through synthesis (with
-# escaped brackets in the database), so the guides hold those. The logic
-# between them follows by connectivity.
+# Registers keep their RTL names through synthesis (with escaped
+# brackets in the database). Each group is spread evenly over its own
+# rectangle of the strip and set FIRM, so that global placement keeps it
+# there and places the logic between the groups by wirelength. The
+# global placement stage sets them PLACED again before legalization.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -13,84 +15,127 @@ set die   [$block getDieArea]
 proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 
 # ----------------------------------------------------------------------
-# Strip geometry from the placed tiles
+# Rows and strip geometry
 # ----------------------------------------------------------------------
-set strip_bottom [expr {[$die yMin] + [um 0.54]}]
-set strip_top    [[[$block findInst u_tile_r0_c0] getBBox] yMin]
-set band_bottom  [expr {$strip_top - [um $place_column_band]}]
-
-set column_spans {}
-for {set column 0} {$column < $tile_columns} {incr column} {
-    set box [[$block findInst u_tile_r0_c$column] getBBox]
-    set left [expr {$column == 0 ? [$die xMin] : [lindex $column_spans end 1]}]
-    lappend column_spans [list $left [$box xMax]]
+set site NULL
+foreach library [[ord::get_db] getLibs] {
+    set found [$library findSite $kit_site]
+    if {$found ne "NULL"} { set site $found }
 }
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+set row_orient [dict create]
+foreach row [$block getRows] {
+    dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+
+# The tap stage cuts the rows in a halo under the tiles, so the strip
+# ends at the highest row top below row 0.
+set tile_box     [[$block findInst u_tile_r0_c0] getBBox]
+set strip_bottom [expr {[$die yMin] + [um 1.08]}]
+set strip_top    [$die yMin]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > [$tile_box xMin] && [$box xMin] < [$tile_box xMax] && [$box yMax] <= [$tile_box yMin]} {
+        set strip_top [expr {max($strip_top, [$box yMax])}]
+    }
+}
+set band_bottom  [expr {$strip_top - [um $place_column_band]}]
+set centre       [expr {([$die xMin] + [$die xMax]) / 2}]
 
 # ----------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------
-# Each column's base set (bits 126c to 126c+125 of launch_base_q) and its
-# mask alignment go under that column. The collector's own registers and
-# the output register go to the centre. Every other register of the data
-# path is front end. The reset, divider and stall registers fan out to the
-# whole die and stay free.
-set free_registers {core_rst_n_q* div_q* stall*}
-
+# Front end: transfer register, edge setup, Booth stage and the shared
+# launch set, west end below column 0's band. The rank orders a group
+# from south to north, so the shared set lies nearest the tiles. Each
+# column's base set (bits 126c to 126c+125 of launch_base_q) and its mask
+# alignment fill the band under that column, the base set on top. The
+# skid, buffer and output register take the centre below the bands. The
+# reset, divider, stall, AXI and tag pipeline registers stay free.
 proc register_group {name} {
     if {[regexp {^launch_base_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
-        return column[expr {$bit / 126}]
+        return [list column[expr {$bit / 126}] 1]
     }
     if {[regexp {^u_collector\.column_align\\?\[([0-9]+)\\?\]\.} $name -> column]} {
-        return column$column
+        return [list column$column 0]
     }
-    if {[string match u_collector.* $name] || [string match quad_* $name]} {
-        return collector
+    if {[regexp {^u_collector\.(aligned_|skid\.|buffer\.)} $name] || [string match quad_* $name]} {
+        return [list collector 0]
     }
-    foreach pattern $::free_registers {
-        if {[string match $pattern $name]} { return "" }
+    if {[regexp {^launch_(edge_a|edge_b|increment)_q} $name]} {
+        return [list front_end 2]
     }
-    return front_end
+    if {[regexp {^(s1_|first_half_q|u_sample_increments\.|u_setup_stage\.)} $name]} {
+        return [list front_end 1]
+    }
+    if {[regexp {^(transfer_|u_transfer_register\.|sample_)} $name]} {
+        return [list front_end 0]
+    }
+    return ""
 }
 
 set members [dict create]
-set areas   [dict create]
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^(SDFH|DFF|ICG)} [$master getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set group [register_group [$inst getName]]
     if {$group eq ""} continue
-    dict lappend members $group $inst
-    dict incr areas $group [expr {[$master getWidth] * [$master getHeight]}]
+    lassign $group name rank
+    dict lappend members $name [list $rank [$inst getName] $inst]
 }
 
 # ----------------------------------------------------------------------
-# Guides
+# Rectangles
 # ----------------------------------------------------------------------
-set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set guides [dict create \
-    front_end [list [$die xMin] $strip_bottom [expr {[$die xMin] + [um $place_front_end_width]}] $band_bottom] \
+set west_end  [expr {[$die xMin] + [um 1.08]}]
+set rectangles [dict create \
+    front_end [list $west_end $strip_bottom [expr {$west_end + [um $place_front_end_width]}] [expr {$band_bottom - [um 0.54]}]] \
     collector [list [expr {$centre - [um $place_collector_width] / 2}] $strip_bottom \
-                    [expr {$centre + [um $place_collector_width] / 2}] $band_bottom]]
+                    [expr {$centre + [um $place_collector_width] / 2}] [expr {$band_bottom - [um 0.54]}]]]
 for {set column 0} {$column < $tile_columns} {incr column} {
-    lassign [lindex $column_spans $column] left right
-    dict set guides column$column [list $left $band_bottom $right $strip_top]
+    set box [[$block findInst u_tile_r0_c$column] getBBox]
+    dict set rectangles column$column [list [expr {[$box xMin] + [um 0.54]}] $band_bottom \
+                                            [expr {[$box xMax] - [um 0.54]}] $strip_top]
 }
 
+# ----------------------------------------------------------------------
+# Pre-placement
+# ----------------------------------------------------------------------
+# Rows from south to north, each filled from west to east in rank and
+# name order, with the same spacing in every row.
 set report [open $build/reports/regions.txt w]
-puts $report [format "%-10s %8s %10s %10s %8s" group registers "area um2" "guide um2" "fill %"]
-dict for {group box} $guides {
-    if {![dict exists $members $group]} { error "regions: no register matches the $group guide" }
-    set region [odb::dbRegion_create $block $group]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region {*}$box
-    set instance_group [odb::dbGroup_create $region $group]
-    foreach inst [dict get $members $group] { $instance_group addInst $inst }
-
+puts $report [format "%-10s %9s %12s %10s %8s" group registers "rectangle um" "area um2" "fill %"]
+dict for {group box} $rectangles {
+    if {![dict exists $members $group]} { error "regions: no register matches the $group group" }
+    set ordered [lsort -index 0 -integer [lsort -index 1 -dictionary [dict get $members $group]]]
     lassign $box x1 y1 x2 y2
-    set guide_area    [expr {($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
-    set register_area [expr {[dict get $areas $group] / double($dbu * $dbu)}]
-    puts $report [format "%-10s %8d %10.1f %10.1f %8.1f" $group [llength [dict get $members $group]] \
-                      $register_area $guide_area [expr {100.0 * $register_area / $guide_area}]]
+    set first_row [expr {($y1 + $row_height - 1) / $row_height}]
+    set rows      [expr {($y2 - $first_row * $row_height) / $row_height}]
+    set per_row   [expr {([llength $ordered] + $rows - 1) / $rows}]
+    set pitch     [expr {($x2 - $x1) / $per_row}]
+
+    set register_area 0
+    set index 0
+    foreach entry $ordered {
+        set inst   [lindex $entry 2]
+        set master [$inst getMaster]
+        set row    [expr {$first_row + $index / $per_row}]
+        set x      [expr {$x1 + ($index % $per_row) * $pitch}]
+        set x      [expr {($x / $site_width) * $site_width}]
+        set y      [expr {$row * $row_height}]
+        if {![dict exists $row_orient $y]} { error "regions: no row at y [expr {$y / double($dbu)}] for $group" }
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr register_area [expr {[$master getWidth] * [$master getHeight]}]
+        incr index
+    }
+
+    set area [expr {($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
+    puts $report [format "%-10s %9d %5.1f x %4.1f %10.1f %8.1f" $group [llength $ordered] \
+                      [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] $area \
+                      [expr {100.0 * $register_area / double($dbu * $dbu) / $area}]]
 }
 close $report
 puts [exec cat $build/reports/regions.txt]

@@ -12,6 +12,14 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The pins stage pre-placed the strip registers FIRM for global
+# placement only, so legalization and repair may move them again.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match SDFH* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -66,4 +74,3 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                       [$tile getName]/scan_in\[[expr {$chain % 2}]\] [llength $ordered] $band_index]
 }
 close $report
-puts [exec cat $build/reports/scan_chains.txt]

@@ -6,29 +6,55 @@
 # ----------------------------------------------------------------------
 # Tile views for the top
 # ----------------------------------------------------------------------
-# Abstract and timing models come from the tile's latest database. Until
-# the tile is routed that is its placement, and every figure of the top
-# that rests on these views is an estimate.
-TILE_DATABASE ?= $(lastword $(wildcard build/mauke_tile/place.odb build/mauke_tile/final.odb))
-TILE_VIEWS    := build/mauke_fr/tile_views
+# The routed tile's own views are used once the tile flow has written all
+# three. Until then they are written here from the placed tile, with
+# ideal clocks and estimated parasitics, and every figure of the top that
+# rests on them is an estimate. The views are rebuilt only when the hash
+# of their sources changes.
+TILE_VIEWS        := build/mauke_fr/tile_views
+TILE_ROUTED_VIEWS := $(wildcard build/mauke_tile/views/mauke_tile.lef build/mauke_tile/views/mauke_tile_ss.lib \
+                       build/mauke_tile/views/mauke_tile_ff.lib)
 
-$(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile.lef: $(TILE_DATABASE) flow/mauke_fr/tile_views.tcl sdc/mauke_tile_func.sdc
+ifeq ($(words $(TILE_ROUTED_VIEWS)),3)
+build/mauke_fr/tile_views.hash: FORCE
+	@mkdir -p $(@D)
+	@FLOW_THREADS=$(THREADS) flow/common/stamp.sh $@ flow/mauke_tile/config.tcl "Views" $(TILE_ROUTED_VIEWS)
+
+$(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile_ff.lib $(TILE_VIEWS)/mauke_tile.lef &: build/mauke_fr/tile_views.hash
+	@mkdir -p $(TILE_VIEWS)
+	cp $(TILE_ROUTED_VIEWS) $(TILE_VIEWS)/
+	for corner in ss ff; do echo "copied from build/mauke_tile/views" > $(TILE_VIEWS)/mauke_tile_$$corner.source; done
+else
+TILE_DATABASE := build/mauke_tile/place.odb
+
+build/mauke_fr/tile_views.hash: FORCE
+	@mkdir -p $(@D)
+	@FLOW_THREADS=$(THREADS) flow/common/stamp.sh $@ flow/mauke_tile/config.tcl "Views" $(TILE_DATABASE) \
+	  flow/mauke_fr/tile_views.tcl flow/common/kit.tcl sdc/mauke_tile_func.sdc
+
+$(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile.lef &: build/mauke_fr/tile_views.hash
 	@mkdir -p build/mauke_fr/logs
-	VIEW_CORNER=SS VIEW_DATABASE=$< VIEW_DIR=$(TILE_VIEWS) FLOW_THREADS=$(THREADS) \
+	VIEW_CORNER=SS VIEW_DATABASE=$(TILE_DATABASE) VIEW_DIR=$(TILE_VIEWS) FLOW_THREADS=$(THREADS) \
 	  $(OPENROAD) flow/mauke_fr/tile_views.tcl > build/mauke_fr/logs/tile_views_ss.log 2>&1
 
-$(TILE_VIEWS)/mauke_tile_ff.lib: $(TILE_DATABASE) flow/mauke_fr/tile_views.tcl sdc/mauke_tile_func.sdc
+$(TILE_VIEWS)/mauke_tile_ff.lib: build/mauke_fr/tile_views.hash
 	@mkdir -p build/mauke_fr/logs
-	VIEW_CORNER=FF VIEW_DATABASE=$< VIEW_DIR=$(TILE_VIEWS) FLOW_THREADS=$(THREADS) \
+	VIEW_CORNER=FF VIEW_DATABASE=$(TILE_DATABASE) VIEW_DIR=$(TILE_VIEWS) FLOW_THREADS=$(THREADS) \
 	  $(OPENROAD) flow/mauke_fr/tile_views.tcl > build/mauke_fr/logs/tile_views_ff.log 2>&1
+endif
 
 tile-views: $(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile.lef $(TILE_VIEWS)/mauke_tile_ff.lib
 
-build/mauke_fr/floorplan.odb: $(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile_ff.lib $(TILE_VIEWS)/mauke_tile.lef
+TILE_VIEW_FILES := $(TILE_VIEWS)/mauke_tile.lef $(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile_ff.lib
 
 # ----------------------------------------------------------------------
 # Top stages beyond the common ones
 # ----------------------------------------------------------------------
+# The floorplan also follows the contents of the tile views.
+build/mauke_fr/floorplan.hash: build/mauke_fr/synth.v $(TILE_VIEW_FILES) FORCE
+	@FLOW_THREADS=$(THREADS) flow/common/stamp.sh $@ flow/mauke_fr/config.tcl "Synthesis Floorplan" $< \
+	  flow/common/floorplan.tcl $(common_tcl) flow/mauke_fr/floorplan.tcl $(wildcard sdc/mauke_fr_*.sdc) $(TILE_VIEW_FILES)
+
 # The placement guides are built in the pins stage, after scan
 # replacement, so that stage also follows regions.tcl and the placement
 # settings. The grid stage follows the bump sites.
@@ -39,6 +65,10 @@ build/mauke_fr/pins.hash: build/mauke_fr/floorplan.odb FORCE
 build/mauke_fr/pdn.hash: build/mauke_fr/pins.odb FORCE
 	@FLOW_THREADS=$(THREADS) flow/common/stamp.sh $@ flow/mauke_fr/config.tcl "Power_grid" $< \
 	  flow/common/pdn.tcl $(common_tcl) flow/mauke_fr/pdn.tcl flow/mauke_fr/bumps.tcl
+
+build/mauke_fr/global_place.hash: build/mauke_fr/pdn.odb FORCE
+	@FLOW_THREADS=$(THREADS) flow/common/stamp.sh $@ flow/mauke_fr/config.tcl "Placement" $< \
+	  flow/common/global_place.tcl $(common_tcl) flow/mauke_fr/scan_chains.tcl $(wildcard sdc/mauke_fr_*.sdc)
 
 TOP_STAGE = FLOW_LEVEL=mauke_fr FLOW_BUILD=build/mauke_fr FLOW_THREADS=$(THREADS)
 
