@@ -31,7 +31,8 @@
     "plusargs": [
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=extreme +seed=3"
+      "+test=extreme +seed=3",
+      "+test=carry +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ module mauke_fr_port_checker (
     input  logic [255:0] quad_data,
     input  logic         quad_ready,
     input  logic         axi_phase,
+    input  logic         test_mode,
     input  logic         s_axi_aresetn,
     input  logic         s_axi_awready,
     input  logic         s_axi_wready,
@@ -144,10 +145,11 @@ always @(posedge clk) begin
     reset_model = rst_n;
     reset_known = started;
 
-    // AXI outputs move only on axi_clk edges
+    // AXI outputs move only on axi_clk edges. With test_mode high, axi_clk
+    // is clk itself.
     if (started && previous_core_edge_quiet && axi_outputs !== previous_axi)
         report_error("an AXI output changed on a core_clk edge that was not an axi_clk edge");
-    previous_core_edge_quiet = started && !axi_phase;
+    previous_core_edge_quiet = started && !axi_phase && !test_mode;
     previous_axi = axi_outputs;
 
     // AXI responses hold until taken

@@ -107,6 +107,8 @@ wire           axi_phase;
 logic          test_mode = 1'b0;
 logic          scan_en = 1'b0;
 logic [7:0]    scan_in = '0;
+// scan_out is not checked. It is tied low in RTL, and in gate simulation
+// it carries the scan chains, whose contents the testbench does not model.
 wire  [7:0]    scan_out;
 
 mauke_fr dut (
@@ -158,6 +160,7 @@ mauke_fr_port_checker port_checker (
     .quad_data     (quad_data),
     .quad_ready    (quad_ready),
     .axi_phase     (axi_phase),
+    .test_mode     (test_mode),
     .s_axi_aresetn (s_axi_aresetn),
     .s_axi_awready (s_axi_awready),
     .s_axi_wready  (s_axi_wready),
@@ -858,6 +861,40 @@ task automatic reset_core(int core_cycles);
     rst_n = 1'b1;
 endtask
 
+// Both resets again from an idle, ready state with a write response
+// pending, so that every run sees setup_ready gated by rst_n and bvalid
+// cleared by the AXI reset. With test_mode set, test_mode is high for one
+// cycle inside the core reset, where axi_clk then follows clk.
+task automatic warm_reset(bit with_test_mode);
+    logic [1:0] response;
+    bit         aborted;
+    wait (setup_ready === 1'b1);
+    fork
+        axi_write(ADDRESS_POS_HI, random_word(), 4'hF, 0, 0, 1000, response, aborted);
+        begin
+            wait (s_axi_bvalid === 1'b1);
+            wait_cycles(int'(random_range(1, 3)));
+            if (setup_ready !== 1'b1)
+                report_error("setup_ready low before the reset, so its gating by rst_n is not exercised");
+            axi_reset_hold = 1'b1;
+            s_axi_aresetn = 1'b0;
+            rst_n = 1'b0;
+            wait_cycles(2);
+            test_mode = with_test_mode;
+            wait_cycles(1);
+            test_mode = 1'b0;
+            wait_cycles(CORE_RESET_CYCLES - 3);
+            rst_n = 1'b1;
+            axi_reset_edges_left = AXI_RESET_EDGES;
+            axi_reset_hold = 1'b0;
+            wait (s_axi_aresetn);
+            programmed = REGISTER_DEFAULTS;
+        end
+    join
+    if (!aborted)
+        report_error("a write response held across both resets was not cut");
+endtask
+
 // The first transfer after a core reset must be taken in the cycle after
 // the second axi_clk edge. Called at the falling edge that releases rst_n.
 task automatic expect_ready_after_reset();
@@ -1428,6 +1465,125 @@ task automatic run_axi();
 endtask
 
 // ----------------------------------------------------------------------
+// Run: compaction buffer windows and admission
+// ----------------------------------------------------------------------
+// The directed shapes below are half-planes whose bounds keep every sample
+// of a quad on one side, so their survivor sets hold for any sample
+// positions and count.
+function automatic transfer_t with_side(transfer_t transfer, int e, int side, longint bound);
+    case (side)
+        0:       return with_edge(transfer, e, 1, 0, -bound);         // x >= bound
+        1:       return with_edge(transfer, e, -1, 0, bound + 1);     // x <= bound
+        2:       return with_edge(transfer, e, 0, 1, -bound);         // y >= bound
+        default: return with_edge(transfer, e, 0, -1, bound + 1);     // y <= bound
+    endcase
+endfunction
+
+function automatic transfer_t open_edges(transfer_t transfer);
+    for (int e = 0; e < 3; e++)
+        transfer = with_edge(transfer, e, 0, 0, 1);
+    return transfer;
+endfunction
+
+// Rows 2 and 3 of blocks 2 and 3: eight survivors each, all in slots 8 to 15
+function automatic transfer_t lower_rows_transfer();
+    return with_side(open_edges(blank_transfer()), 0, 2, 192);
+endfunction
+
+// Quads 0 and 1 of block 0
+function automatic transfer_t first_quads_transfer();
+    transfer_t transfer = with_side(open_edges(blank_transfer()), 0, 1, 62);
+    return with_side(transfer, 1, 3, 30);
+endfunction
+
+// Columns 1 to 3 and rows 1 to 3 of block 3: nine survivors, the last in slot 15
+function automatic transfer_t corner_block_transfer(longint bound);
+    transfer_t transfer = with_side(open_edges(blank_transfer()), 0, 0, bound);
+    return with_side(transfer, 1, 2, bound);
+endfunction
+
+// Quad 14 of block 0, and quad 13 as well when left is 32
+function automatic transfer_t bottom_quads_transfer(longint left);
+    transfer_t transfer = with_side(open_edges(blank_transfer()), 0, 0, left);
+    transfer = with_side(transfer, 1, 2, 96);
+    return with_edge(transfer, 2, -1, -1, 191);
+endfunction
+
+// Three sides of a random rectangle: from one quad to whole rows or columns
+function automatic transfer_t rectangle_transfer();
+    transfer_t transfer = open_edges(blank_transfer());
+    int        open_side = int'(random_range(0, 3));
+    int        e = 0;
+    longint    low_x = 32 * random_range(0, 7) + random_range(-8, 8);
+    longint    low_y = 32 * random_range(0, 7) + random_range(-8, 8);
+    longint    high_x = low_x + 32 * random_range(0, 4) + random_range(0, 31);
+    longint    high_y = low_y + 32 * random_range(0, 4) + random_range(0, 31);
+    longint    bound [4] = '{low_x, high_x, low_y, high_y};
+    for (int side = 0; side < 4; side++)
+        if (side != open_side) begin
+            transfer = with_side(transfer, e, side, bound[side]);
+            e++;
+        end
+    return transfer;
+endfunction
+
+task automatic check_periods(int first_index, string stream);
+    for (int i = first_index + 1; i < accept_edges.size(); i++)
+        if (accept_edges[i] - accept_edges[i-1] != 4)
+            report_error($sformatf("%s: transfer %0d taken %0d cycles after the one before, expected 4",
+                                   stream, i - first_index, accept_edges[i] - accept_edges[i-1]));
+endtask
+
+task automatic run_packing();
+    int first_index;
+
+    reset_both(CORE_RESET_CYCLES);
+    program_registers(random_registers());
+    quad_ready_percent = 100;
+    quad_ready_hold = 1;
+    setup_gap_percent = 0;
+
+    // A block offered while the head block takes its last four quads and
+    // a next block with an empty lower half waits behind it is admitted in
+    // that cycle, so this stream never stalls.
+    first_index = accept_edges.size();
+    for (int i = 0; i < 12; i++) begin
+        send(lower_rows_transfer());
+        send(first_quads_transfer());
+    end
+    wait_drained(2000);
+    check_periods(first_index, "lower rows and first quads");
+
+    // The head block's slot 15 beside the next block's slots 13 and 14,
+    // with the output free and then held
+    for (int i = 0; i < 8; i++) begin
+        if (i >= 4)
+            send(full_transfer());
+        send(corner_block_transfer((i % 2 == 0) ? 160 : 224));
+        send(bottom_quads_transfer((i / 2 % 2 == 0) ? 64 : 32));
+        if (i >= 4) begin
+            quad_ready_percent = 0;
+            wait_cycles(int'(random_range(8, 30)));
+            quad_ready_percent = 100;
+        end
+        wait_drained(2000);
+    end
+
+    // Rectangles of 1 to 16 quads per block behind random backpressure
+    for (int phase = 0; phase < 6; phase++) begin
+        quad_ready_percent = (phase == 0) ? 100 : int'(random_range(25, 90));
+        quad_ready_hold = (phase % 2 == 0) ? 1 : int'(random_range(2, 12));
+        for (int i = 0; i < 40; i++)
+            send(rectangle_transfer());
+        wait (send_q.size() == 0);
+        program_registers(random_registers());
+    end
+    quad_ready_percent = 100;
+    quad_ready_hold = 1;
+    wait_drained(4000);
+endtask
+
+// ----------------------------------------------------------------------
 // Run: extreme coefficients, ties and vectors
 // ----------------------------------------------------------------------
 task automatic run_extreme();
@@ -1563,6 +1719,9 @@ initial begin
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random64());
 
+    reset_both(CORE_RESET_CYCLES);
+    warm_reset(test_name == "reset_both");
+
     case (test_name)
         "workload":   run_workload();
         "random":     run_random();
@@ -1571,6 +1730,7 @@ initial begin
         "reset_both": run_reset_both();
         "axi":        run_axi();
         "extreme":    run_extreme();
+        "packing":    run_packing();
         "vectors":    run_vectors();
         default:      report_error($sformatf("unknown test %s", test_name));
     endcase

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 level=${1:-mauke_fr}
 shift || true
 design=${DESIGN:-designs/$level.json}
-work=build/bench/$level
+work=${BENCH_WORK:-build/bench/$level}
 threads=4
 
 if [ ! -f "$design" ]; then
