@@ -27,6 +27,7 @@
     "rtl/mauke_setup_stage.v",
     "rtl/mauke_skid_register.v",
     "rtl/mauke_transfer_register.v",
+    "rtl/mauke_transfer_precompute.v",
     "rtl/mauke_fr.v"
   ],
   "inc": [],
@@ -71,6 +72,7 @@
       "+test=reset_both +seed=5",
       "+test=axi +seed=6",
       "+test=extreme +seed=7",
+      "+test=packing +seed=8",
       "+test=vectors"
     ]
   },

@@ -122,8 +122,6 @@ module mauke_fr #(
     wire [95:0] transfer_edge_a_q;
     wire [95:0] transfer_edge_b_q;
     wire [95:0] transfer_edge_c_q;
-    wire [98:0] transfer_minus_a_q;
-    wire [98:0] transfer_minus_b_q;
     wire [5:0]  transfer_triangle_id_q;
     wire [9:0]  transfer_tile_x_q;
     wire [9:0]  transfer_tile_y_q;
@@ -159,8 +157,6 @@ module mauke_fr #(
         .transfer_edge_a_q       (transfer_edge_a_q),
         .transfer_edge_b_q       (transfer_edge_b_q),
         .transfer_edge_c_q       (transfer_edge_c_q),
-        .transfer_minus_a_q      (transfer_minus_a_q),
-        .transfer_minus_b_q      (transfer_minus_b_q),
         .transfer_triangle_id_q  (transfer_triangle_id_q),
         .transfer_tile_x_q       (transfer_tile_x_q),
         .transfer_tile_y_q       (transfer_tile_y_q),
@@ -171,6 +167,58 @@ module mauke_fr #(
     // The rst_n pin closes the handshake in the first cycle of a core
     // reset, before the registered reset has acted.
     assign setup_ready = setup_ready_q & rst_n;
+
+    // ------------------------------------------------------------------
+    // Precompute stage
+    // ------------------------------------------------------------------
+    wire         precompute_valid_q;
+    wire         precompute_first_q;
+    wire         precompute_first_step;
+    wire [98:0]  precompute_offset_q;
+    wire [5:0]   precompute_triangle_id_q;
+    wire [12:0]  precompute_quad_x_q;
+    wire [12:0]  precompute_quad_y_q;
+    wire [7:0]   precompute_lane_enable_q;
+    wire         precompute_pass_q;
+    wire         precompute_last_pass_q;
+    wire [95:0]  precompute_edge_a_q;
+    wire [95:0]  precompute_edge_b_q;
+    wire [2:0]   precompute_keep_q;
+    wire [125:0] precompute_origin_q;
+
+    mauke_transfer_precompute u_transfer_precompute (
+        .clk                      (clk),
+        .core_rst_n_q             (core_rst_n_q),
+        .test_mode                (test_mode),
+        .stall                    (stall),
+        .transfer_valid_q         (transfer_valid_q),
+        .block_q                  (block_q),
+        .pass                     (pass),
+        .last_pass                (last_pass),
+        .first_block              (first_block),
+        .first_step               (first_step),
+        .transfer_edge_a_q        (transfer_edge_a_q),
+        .transfer_edge_b_q        (transfer_edge_b_q),
+        .transfer_edge_c_q        (transfer_edge_c_q),
+        .transfer_triangle_id_q   (transfer_triangle_id_q),
+        .transfer_tile_x_q        (transfer_tile_x_q),
+        .transfer_tile_y_q        (transfer_tile_y_q),
+        .transfer_sample_count_q  (transfer_sample_count_q),
+        .precompute_valid_q       (precompute_valid_q),
+        .precompute_first_q       (precompute_first_q),
+        .precompute_first_step    (precompute_first_step),
+        .precompute_offset_q      (precompute_offset_q),
+        .precompute_triangle_id_q (precompute_triangle_id_q),
+        .precompute_quad_x_q      (precompute_quad_x_q),
+        .precompute_quad_y_q      (precompute_quad_y_q),
+        .precompute_lane_enable_q (precompute_lane_enable_q),
+        .precompute_pass_q        (precompute_pass_q),
+        .precompute_last_pass_q   (precompute_last_pass_q),
+        .precompute_edge_a_q      (precompute_edge_a_q),
+        .precompute_edge_b_q      (precompute_edge_b_q),
+        .precompute_keep_q        (precompute_keep_q),
+        .precompute_origin_q      (precompute_origin_q)
+    );
 
     // ------------------------------------------------------------------
     // Edge setup stage
@@ -184,33 +232,38 @@ module mauke_fr #(
     wire [7:0]   s1_lane_enable_q;
     wire         s1_pass_q;
     wire         s1_last_pass_q;
+    wire [95:0]  s1_edge_a_q;
+    wire [101:0] s1_triple_a_q;
 
     mauke_setup_stage u_setup_stage (
-        .clk                     (clk),
-        .core_rst_n_q            (core_rst_n_q),
-        .test_mode               (test_mode),
-        .stall                   (stall),
-        .transfer_valid_q        (transfer_valid_q),
-        .block_q                 (block_q),
-        .pass                    (pass),
-        .last_pass               (last_pass),
-        .first_block             (first_block),
-        .transfer_edge_a_q       (transfer_edge_a_q),
-        .transfer_edge_b_q       (transfer_edge_b_q),
-        .transfer_edge_c_q       (transfer_edge_c_q),
-        .transfer_triangle_id_q  (transfer_triangle_id_q),
-        .transfer_tile_x_q       (transfer_tile_x_q),
-        .transfer_tile_y_q       (transfer_tile_y_q),
-        .transfer_sample_count_q (transfer_sample_count_q),
-        .s1_valid_q              (s1_valid_q),
-        .s1_first_q              (s1_first_q),
-        .s1_origin_q             (s1_origin_q),
-        .s1_triangle_id_q        (s1_triangle_id_q),
-        .s1_quad_x_q             (s1_quad_x_q),
-        .s1_quad_y_q             (s1_quad_y_q),
-        .s1_lane_enable_q        (s1_lane_enable_q),
-        .s1_pass_q               (s1_pass_q),
-        .s1_last_pass_q          (s1_last_pass_q)
+        .clk                      (clk),
+        .core_rst_n_q             (core_rst_n_q),
+        .test_mode                (test_mode),
+        .stall                    (stall),
+        .precompute_valid_q       (precompute_valid_q),
+        .precompute_first_q       (precompute_first_q),
+        .precompute_first_step    (precompute_first_step),
+        .precompute_offset_q      (precompute_offset_q),
+        .precompute_triangle_id_q (precompute_triangle_id_q),
+        .precompute_quad_x_q      (precompute_quad_x_q),
+        .precompute_quad_y_q      (precompute_quad_y_q),
+        .precompute_lane_enable_q (precompute_lane_enable_q),
+        .precompute_pass_q        (precompute_pass_q),
+        .precompute_last_pass_q   (precompute_last_pass_q),
+        .precompute_edge_a_q      (precompute_edge_a_q),
+        .precompute_keep_q        (precompute_keep_q),
+        .precompute_origin_q      (precompute_origin_q),
+        .s1_valid_q               (s1_valid_q),
+        .s1_first_q               (s1_first_q),
+        .s1_origin_q              (s1_origin_q),
+        .s1_triangle_id_q         (s1_triangle_id_q),
+        .s1_quad_x_q              (s1_quad_x_q),
+        .s1_quad_y_q              (s1_quad_y_q),
+        .s1_lane_enable_q         (s1_lane_enable_q),
+        .s1_pass_q                (s1_pass_q),
+        .s1_last_pass_q           (s1_last_pass_q),
+        .s1_edge_a_q              (s1_edge_a_q),
+        .s1_triple_a_q            (s1_triple_a_q)
     );
 
     // ------------------------------------------------------------------
@@ -226,12 +279,11 @@ module mauke_fr #(
         .stall                  (stall),
         .accept                 (accept),
         .first_step             (first_step),
+        .precompute_first_step  (precompute_first_step),
         .sample_position_lo     (sample_position[31:0]),
         .transfer_position_hi_q (transfer_position_hi_q),
         .transfer_edge_a_q      (transfer_edge_a_q),
         .transfer_edge_b_q      (transfer_edge_b_q),
-        .transfer_minus_a_q     (transfer_minus_a_q),
-        .transfer_minus_b_q     (transfer_minus_b_q),
         .half_increment         (half_increment),
         .first_half_q           (first_half_q)
     );
@@ -267,8 +319,9 @@ module mauke_fr #(
         .s1_lane_enable_q     (s1_lane_enable_q),
         .s1_pass_q            (s1_pass_q),
         .s1_last_pass_q       (s1_last_pass_q),
-        .transfer_edge_a_q    (transfer_edge_a_q),
-        .transfer_edge_b_q    (transfer_edge_b_q),
+        .s1_edge_a_q          (s1_edge_a_q),
+        .s1_triple_a_q        (s1_triple_a_q),
+        .precompute_edge_b_q  (precompute_edge_b_q),
         .half_increment       (half_increment),
         .first_half_q         (first_half_q),
         .launch_valid_q       (launch_valid_q),

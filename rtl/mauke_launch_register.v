@@ -18,8 +18,9 @@ module mauke_launch_register #(
     input  [7:0]                  s1_lane_enable_q,
     input                         s1_pass_q,
     input                         s1_last_pass_q,
-    input  [95:0]                 transfer_edge_a_q,
-    input  [95:0]                 transfer_edge_b_q,
+    input  [95:0]                 s1_edge_a_q,
+    input  [101:0]                s1_triple_a_q,
+    input  [95:0]                 precompute_edge_b_q,
     input  [443:0]                half_increment,
     input  [443:0]                first_half_q,
     output reg                    launch_valid_q,
@@ -40,7 +41,7 @@ module mauke_launch_register #(
     // ------------------------------------------------------------------
     // The shared set (A, B and the eight increments of each edge) is the
     // same for every block of a transfer, so it loads with the first
-    // block only. The transfer register still holds that transfer then.
+    // block only. The precompute stage still holds B of that transfer then.
     wire block_clk;
     wire shared_clk;
     wire block_enable  = (~stall & s1_valid_q) | ~core_rst_n_q;
@@ -80,29 +81,25 @@ module mauke_launch_register #(
     reg [887:0] increment_q;
 
     always @(posedge shared_clk) begin
-        launch_edge_a_q <= transfer_edge_a_q;
-        launch_edge_b_q <= transfer_edge_b_q;
+        launch_edge_a_q <= s1_edge_a_q;
+        launch_edge_b_q <= precompute_edge_b_q;
         increment_q     <= increment_set;
     end
 
     // ------------------------------------------------------------------
     // Column bases
     // ------------------------------------------------------------------
-    // Column c starts 32*c sixteenths east of the block origin. A is the
-    // value that the shared set holds after this edge.
+    // Column c starts 32*c sixteenths east of the block origin
     wire [503:0] base;
 
     generate
         for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : base_adder
-            wire [31:0] edge_a     = s1_first_q ? transfer_edge_a_q[32*edge_index +: 32]
-                                                : launch_edge_a_q[32*edge_index +: 32];
-            wire [41:0] origin     = s1_origin_q[42*edge_index +: 42];
-            wire [41:0] step_32    = {{5{edge_a[31]}}, edge_a, 5'd0};
-            wire [41:0] step_64    = {{4{edge_a[31]}}, edge_a, 6'd0};
-            wire [41:0] step_sum   = origin ^ step_32 ^ step_64;
-            wire [41:0] step_carry = {(origin[40:0] & step_32[40:0]) |
-                                      (origin[40:0] & step_64[40:0]) |
-                                      (step_32[40:0] & step_64[40:0]), 1'b0};
+            wire [31:0] edge_a   = s1_edge_a_q[32*edge_index +: 32];
+            wire [33:0] triple_a = s1_triple_a_q[34*edge_index +: 34];
+            wire [41:0] origin   = s1_origin_q[42*edge_index +: 42];
+            wire [41:0] step_32  = {{5{edge_a[31]}}, edge_a, 5'd0};
+            wire [41:0] step_64  = {{4{edge_a[31]}}, edge_a, 6'd0};
+            wire [41:0] step_96  = {{3{triple_a[33]}}, triple_a, 5'd0};
 
             assign base[42*edge_index +: 42] = origin;
 
@@ -127,8 +124,8 @@ module mauke_launch_register #(
             mauke_prefix_adder #(
                 .WIDTH (42)
             ) u_column_3 (
-                .a        (step_sum),
-                .b        (step_carry),
+                .a        (origin),
+                .b        (step_96),
                 .carry_in (1'b0),
                 .sum      (base[3*126+42*edge_index +: 42])
             );

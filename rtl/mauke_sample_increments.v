@@ -9,12 +9,11 @@ module mauke_sample_increments (
     input              stall,
     input              accept,
     input              first_step,
+    input              precompute_first_step,
     input      [31:0]  sample_position_lo,
     input      [31:0]  transfer_position_hi_q,
     input      [95:0]  transfer_edge_a_q,
     input      [95:0]  transfer_edge_b_q,
-    input      [98:0]  transfer_minus_a_q,
-    input      [98:0]  transfer_minus_b_q,
     output     [443:0] half_increment,
     output reg [443:0] first_half_q
 );
@@ -22,11 +21,10 @@ module mauke_sample_increments (
     // ------------------------------------------------------------------
     // Booth digit register
     // ------------------------------------------------------------------
-    // Samples 0 to 3 are recoded when a transfer is accepted and used while
-    // its first block is stepped. Samples 4 to 7 are loaded at that step
-    // and used while the block is launched. The transfer register holds
-    // the transfer until its last block is stepped, so both halves belong
-    // to the same transfer.
+    // Samples 0 to 3 are recoded when a transfer is accepted and samples
+    // 4 to 7 when its first block enters the precompute stage. The
+    // transfer register holds the transfer until its last block has left
+    // it, so both halves belong to the same transfer.
     wire [47:0] lo_digits;
     wire [47:0] hi_digits;
     reg  [47:0] digits_q;
@@ -71,20 +69,59 @@ module mauke_sample_increments (
     end
 
     // ------------------------------------------------------------------
-    // Increment units
+    // Partial products
     // ------------------------------------------------------------------
+    wire [887:0] partial;
+
     genvar edge_index;
     generate
         for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : edge_slice
             for (sample = 0; sample < 4; sample = sample + 1) begin : sample_slice
                 mauke_sample_offset u_sample_offset (
-                    .edge_a       (transfer_edge_a_q[32*edge_index +: 32]),
-                    .minus_edge_a (transfer_minus_a_q[33*edge_index +: 33]),
-                    .edge_b       (transfer_edge_b_q[32*edge_index +: 32]),
-                    .minus_edge_b (transfer_minus_b_q[33*edge_index +: 33]),
-                    .x_digits     (digits_q[12*sample +: 6]),
-                    .y_digits     (digits_q[12*sample+6 +: 6]),
-                    .increment    (half_increment[37*(4*edge_index+sample) +: 37])
+                    .edge_a          (transfer_edge_a_q[32*edge_index +: 32]),
+                    .edge_b          (transfer_edge_b_q[32*edge_index +: 32]),
+                    .x_digits        (digits_q[12*sample +: 6]),
+                    .y_digits        (digits_q[12*sample+6 +: 6]),
+                    .increment_sum   (partial[74*(4*edge_index+sample) +: 37]),
+                    .increment_carry (partial[74*(4*edge_index+sample)+37 +: 37])
+                );
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Partial product register
+    // ------------------------------------------------------------------
+    // Loads samples 0 to 3 with the first block's precompute step and
+    // samples 4 to 7 with its S1 step.
+    wire         partial_clk;
+    wire         partial_enable = (~stall & (first_step | precompute_first_step)) | ~core_rst_n_q;
+    reg  [887:0] partial_q;
+
+    mauke_clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      (partial_enable),
+        .test_enable (test_mode),
+        .gated_clk   (partial_clk)
+    );
+
+    always @(posedge partial_clk) begin
+        partial_q <= partial;
+    end
+
+    // ------------------------------------------------------------------
+    // Final adders
+    // ------------------------------------------------------------------
+    generate
+        for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : edge_adder
+            for (sample = 0; sample < 4; sample = sample + 1) begin : sample_adder
+                mauke_prefix_adder #(
+                    .WIDTH (37)
+                ) u_final_adder (
+                    .a        (partial_q[74*(4*edge_index+sample) +: 37]),
+                    .b        (partial_q[74*(4*edge_index+sample)+37 +: 37]),
+                    .carry_in (1'b0),
+                    .sum      (half_increment[37*(4*edge_index+sample) +: 37])
                 );
             end
         end
@@ -94,7 +131,7 @@ module mauke_sample_increments (
     // First half register
     // ------------------------------------------------------------------
     wire first_half_clk;
-    wire first_half_enable = (~stall & first_step) | ~core_rst_n_q;
+    wire first_half_enable = (~stall & precompute_first_step) | ~core_rst_n_q;
 
     mauke_clock_gate u_first_half_gate (
         .clk         (clk),

@@ -7,18 +7,19 @@ module mauke_setup_stage (
     input              core_rst_n_q,
     input              test_mode,
     input              stall,
-    input              transfer_valid_q,
-    input      [1:0]   block_q,
-    input              pass,
-    input              last_pass,
-    input              first_block,
-    input      [95:0]  transfer_edge_a_q,
-    input      [95:0]  transfer_edge_b_q,
-    input      [95:0]  transfer_edge_c_q,
-    input      [5:0]   transfer_triangle_id_q,
-    input      [9:0]   transfer_tile_x_q,
-    input      [9:0]   transfer_tile_y_q,
-    input      [3:0]   transfer_sample_count_q,
+    input              precompute_valid_q,
+    input              precompute_first_q,
+    input              precompute_first_step,
+    input      [98:0]  precompute_offset_q,
+    input      [5:0]   precompute_triangle_id_q,
+    input      [12:0]  precompute_quad_x_q,
+    input      [12:0]  precompute_quad_y_q,
+    input      [7:0]   precompute_lane_enable_q,
+    input              precompute_pass_q,
+    input              precompute_last_pass_q,
+    input      [95:0]  precompute_edge_a_q,
+    input      [2:0]   precompute_keep_q,
+    input      [125:0] precompute_origin_q,
     output reg         s1_valid_q,
     output reg         s1_first_q,
     output reg [125:0] s1_origin_q,
@@ -27,37 +28,44 @@ module mauke_setup_stage (
     output reg [12:0]  s1_quad_y_q,
     output reg [7:0]   s1_lane_enable_q,
     output reg         s1_pass_q,
-    output reg         s1_last_pass_q
+    output reg         s1_last_pass_q,
+    output reg [95:0]  s1_edge_a_q,
+    output reg [101:0] s1_triple_a_q
 );
 
     // ------------------------------------------------------------------
-    // Edge setup
+    // Block origins
     // ------------------------------------------------------------------
+    // The top-left rule enters as the carry: C was lowered by one in the
+    // tile origin.
     wire [125:0] origin;
+    wire [101:0] triple_a;
 
     genvar edge_index;
     generate
         for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : edge_slice
-            mauke_edge_setup u_edge_setup (
-                .edge_a       (transfer_edge_a_q[32*edge_index +: 32]),
-                .edge_b       (transfer_edge_b_q[32*edge_index +: 32]),
-                .edge_c       (transfer_edge_c_q[32*edge_index +: 32]),
-                .block_x      (block_q[0]),
-                .block_y      (block_q[1]),
-                .block_origin (origin[42*edge_index +: 42])
+            wire [32:0] offset      = precompute_offset_q[33*edge_index +: 33];
+            wire [41:0] offset_step = {{2{offset[32]}}, offset, 7'd0};
+            wire [31:0] edge_a      = precompute_edge_a_q[32*edge_index +: 32];
+
+            mauke_prefix_adder #(
+                .WIDTH (42)
+            ) u_origin_adder (
+                .a        (precompute_origin_q[42*edge_index +: 42]),
+                .b        (offset_step),
+                .carry_in (precompute_keep_q[edge_index]),
+                .sum      (origin[42*edge_index +: 42])
             );
-        end
-    endgenerate
 
-    // ------------------------------------------------------------------
-    // Lane enables
-    // ------------------------------------------------------------------
-    wire [7:0] lane_enable;
-
-    genvar sample;
-    generate
-        for (sample = 0; sample < 8; sample = sample + 1) begin : sample_enable
-            assign lane_enable[sample] = (transfer_sample_count_q > sample);
+            // 3A for the column 3 base at launch
+            mauke_prefix_adder #(
+                .WIDTH (34)
+            ) u_triple_adder (
+                .a        ({{2{edge_a[31]}}, edge_a}),
+                .b        ({edge_a[31], edge_a, 1'b0}),
+                .carry_in (1'b0),
+                .sum      (triple_a[34*edge_index +: 34])
+            );
         end
     endgenerate
 
@@ -65,7 +73,7 @@ module mauke_setup_stage (
     // Stage register
     // ------------------------------------------------------------------
     wire stage_clk;
-    wire stage_enable = (~stall & transfer_valid_q) | ~core_rst_n_q;
+    wire stage_enable = (~stall & precompute_valid_q) | ~core_rst_n_q;
 
     mauke_clock_gate u_stage_gate (
         .clk         (clk),
@@ -78,18 +86,39 @@ module mauke_setup_stage (
         if (!core_rst_n_q)
             s1_valid_q <= 1'b0;
         else if (!stall)
-            s1_valid_q <= transfer_valid_q;
+            s1_valid_q <= precompute_valid_q;
     end
 
     always @(posedge stage_clk) begin
-        s1_first_q       <= first_block;
+        s1_first_q       <= precompute_first_q;
         s1_origin_q      <= origin;
-        s1_triangle_id_q <= transfer_triangle_id_q;
-        s1_quad_x_q      <= {transfer_tile_x_q, block_q[0], 2'b00};
-        s1_quad_y_q      <= {transfer_tile_y_q, block_q[1], 2'b00};
-        s1_lane_enable_q <= lane_enable;
-        s1_pass_q        <= pass;
-        s1_last_pass_q   <= last_pass;
+        s1_triangle_id_q <= precompute_triangle_id_q;
+        s1_quad_x_q      <= precompute_quad_x_q;
+        s1_quad_y_q      <= precompute_quad_y_q;
+        s1_lane_enable_q <= precompute_lane_enable_q;
+        s1_pass_q        <= precompute_pass_q;
+        s1_last_pass_q   <= precompute_last_pass_q;
+    end
+
+    // ------------------------------------------------------------------
+    // Column step register
+    // ------------------------------------------------------------------
+    // A and 3A serve the launch base adders. They load with the first
+    // block of a transfer, at the edge that launches the last block of the
+    // transfer before.
+    wire column_clk;
+    wire column_enable = (~stall & precompute_first_step) | ~core_rst_n_q;
+
+    mauke_clock_gate u_column_gate (
+        .clk         (clk),
+        .enable      (column_enable),
+        .test_enable (test_mode),
+        .gated_clk   (column_clk)
+    );
+
+    always @(posedge column_clk) begin
+        s1_edge_a_q   <= precompute_edge_a_q;
+        s1_triple_a_q <= triple_a;
     end
 
 endmodule

@@ -31,8 +31,6 @@ module mauke_transfer_register #(
     output reg [95:0] transfer_edge_a_q,
     output reg [95:0] transfer_edge_b_q,
     output reg [95:0] transfer_edge_c_q,
-    output reg [98:0] transfer_minus_a_q,
-    output reg [98:0] transfer_minus_b_q,
     output reg [5:0]  transfer_triangle_id_q,
     output reg [9:0]  transfer_tile_x_q,
     output reg [9:0]  transfer_tile_y_q,
@@ -54,37 +52,6 @@ module mauke_transfer_register #(
     // accepted transfer always loads.
     assign accept = setup_valid & setup_ready_q;
 
-    // -A and -B of each edge are formed at the port, where the cycle has
-    // room for the carry chain, and the Booth rows use them in the next.
-    wire [98:0] minus_a;
-    wire [98:0] minus_b;
-
-    genvar edge_index;
-    generate
-        for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : edge_negate
-            wire [31:0] edge_a = setup_edge_a[32*edge_index +: 32];
-            wire [31:0] edge_b = setup_edge_b[32*edge_index +: 32];
-
-            mauke_prefix_adder #(
-                .WIDTH (33)
-            ) u_negate_a (
-                .a        (~{edge_a[31], edge_a}),
-                .b        (33'd0),
-                .carry_in (1'b1),
-                .sum      (minus_a[33*edge_index +: 33])
-            );
-
-            mauke_prefix_adder #(
-                .WIDTH (33)
-            ) u_negate_b (
-                .a        (~{edge_b[31], edge_b}),
-                .b        (33'd0),
-                .carry_in (1'b1),
-                .sum      (minus_b[33*edge_index +: 33])
-            );
-        end
-    endgenerate
-
     wire transfer_clk;
     wire transfer_enable = accept | ~core_rst_n_q;
 
@@ -99,8 +66,6 @@ module mauke_transfer_register #(
         transfer_edge_a_q       <= setup_edge_a;
         transfer_edge_b_q       <= setup_edge_b;
         transfer_edge_c_q       <= setup_edge_c;
-        transfer_minus_a_q      <= minus_a;
-        transfer_minus_b_q      <= minus_b;
         transfer_triangle_id_q  <= setup_triangle_id;
         transfer_tile_x_q       <= setup_tile_x;
         transfer_tile_y_q       <= setup_tile_y;
