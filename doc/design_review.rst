@@ -12,8 +12,9 @@ work, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R9 come from that review. R10 to R12 come from the same kind of
 review of the revised architecture. Each finding is listed in the next table
 with its failing case, severity, fix, and the testbench run or flow run that
-covers it. The fixes are part of the Mauke-FR Specification. A status of open
-means that the covering run has not yet been recorded as passing.
+covers it. The fixes are part of the Mauke-FR Specification. The status names the run that showed the fix holding, or says why the
+finding is still open. The runs are those of the repository's run table at
+the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ means that the covering run has not yet been recorded as passing.
        the skid will be occupied.
      - Testbench runs workload (``block_rate_pct`` and ``quad_rate_pct`` at
        100) and random (every quad exactly once).
-     - open
+     - met: workload 100/100, random
    * - R2
      - A transfer is handed over while the stall is high, and the gated
        transfer register either misses it or overwrites the transfer whose
@@ -46,15 +47,15 @@ means that the covering run has not yet been recorded as passing.
        as the stall.
      - Testbench run random (back-to-back transfers with output
        backpressure).
-     - open
+     - met: random
    * - R3
      - Counted from the handshake, two-pass block 3 is buffered after 19 or
        20 cycles, and under backpressure the count has no bound.
      - moderate
      - Latency counts stall-free cycles from a block's stepping to the write
-       of its last quad (11 cycles, 15 from the handshake for block 3).
+       of its last quad (11 cycles, 16 from the handshake for block 3, after the precompute stage was added).
      - Testbench run workload (largest block latency).
-     - open
+     - met: workload, 11 (12 as measured)
    * - R4
      - Both resets fall and rise together. The divider is held, so
        ``axi_clk`` has no edge while ``s_axi_aresetn`` is low, and pending
@@ -64,7 +65,7 @@ means that the covering run has not yet been recorded as passing.
        is high, at least 2 after ``rst_n`` rises.
      - Testbench run reset_both from a random start, and the four-state reset
        simulation.
-     - open
+     - met: reset_both, four-state reset run
    * - R5
      - A transfer is handed over in the cycle in which ``rst_n`` falls,
        before the registered reset acts, and is then cleared.
@@ -73,7 +74,7 @@ means that the covering run has not yet been recorded as passing.
        port-to-port path).
      - Testbench run reset_core (``setup_ready`` low in every cycle with
        ``rst_n`` low) and sign-off timing of that path.
-     - open
+     - bench met, path timing open until the top is routed
    * - R6
      - Row 3's scan outputs on the north edge and the ties of its southbound
        inputs have no route, because the north edge is the die edge.
@@ -81,7 +82,7 @@ means that the covering run has not yet been recorded as passing.
      - Tile scan ports on the west edge, stitched in the west channel, and a
        4 um margin above row 3 for the ties.
      - Scan shift simulation through every chain, and the floorplan check.
-     - open
+     - scan shift met on the placed top, routed check open
    * - R7
      - With the shared launch set at the centre, the shared data crosses the
        west half twice and the worst cut needs about 2,400 tracks against
@@ -90,14 +91,14 @@ means that the covering run has not yet been recorded as passing.
      - Shared launch set beside edge setup at the west end. The worst cut
        then needs about 1,590 tracks in a 45 to 70 um strip.
      - Top global route without overflow, with its congestion map.
-     - open
+     - open: the trial global route did not finish
    * - R8
      - A divider balanced with the core registers gives 741 ps or more of
        ``axi_clk`` insertion against 714 ps.
      - serious
      - Divider on an early tap of the top trunk, left out of balancing.
      - Insertion-delay script on the routed top at the slow corner.
-     - open
+     - open: top clock tree not built
    * - R9
      - A column's base and alignment registers share only the clock root
        with row 0, and about 32 ps of OCV makes hold fail by 4 to 11 ps on
@@ -106,7 +107,7 @@ means that the covering run has not yet been recorded as passing.
      - Each column's base and alignment registers hang on that column's own
        trunk.
      - Flat timing of the whole die, hold at the fast corner.
-     - open
+     - open: flat timing not run
    * - R10
      - Empty blocks take 16 buffer slots, so a stream with block 0 fully
        covered and blocks 1 to 3 empty takes more than four cycles per
@@ -115,7 +116,7 @@ means that the covering run has not yet been recorded as passing.
      - A block with no surviving quad is dropped at the buffer input without
        needing slots or the skid.
      - Testbench run workload (mixed stream at four cycles per transfer).
-     - open
+     - met: workload, 4 cycles a transfer
    * - R11
      - After a joint reset, the first transfers read a sample count and
        positions that have not yet had an ``axi_clk`` edge under
@@ -124,7 +125,7 @@ means that the covering run has not yet been recorded as passing.
      - ``setup_ready`` stays low after a core reset until the core cycle
        after the second ``axi_clk`` rising edge.
      - Testbench run reset_both (first transfer uses the reset values).
-     - open
+     - met: reset_both
    * - R12
      - A core reset arriving in a cycle with ``axi_phase`` high cancels the
        announced ``axi_clk`` edge, so the master counts a handshake that the
@@ -134,4 +135,4 @@ means that the covering run has not yet been recorded as passing.
        announced edge occurs.
      - Testbench run reset_both (``rst_n`` falling in each phase of each AXI
        handshake).
-     - open
+     - met: reset_both

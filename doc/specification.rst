@@ -64,10 +64,10 @@ are listed in the next table, with the stage that forms each term.
 =================  ==============================================  ===============
 Term               Value                                           Formed in
 =================  ==============================================  ===============
-Column base        C' + A·(128·bx + 32·c + 8) + B·(128·by + 8)     top, S1 and launch
+Column base        C' + A·(128·bx + 32·c + 8) + B·(128·by + 8)     top, precompute to launch
 Row base           column base + 32·k·B                            tile row step
 Pixel value        row base + 16·px·A + 16·py·B                    tile
-Sample increment   inc_s = A·sx_s + B·sy_s                         top, S1 and launch
+Sample increment   inc_s = A·sx_s + B·sy_s                         top, precompute to launch
 Sample value       pixel value + inc_s (covered when >= 0)         tile sign test
 =================  ==============================================  ===============
 
@@ -132,16 +132,24 @@ is given in the next table. Row k is counted from the south.
 =========  ==========================================================================
 Edge       Stage
 =========  ==========================================================================
-0          Transfer register loads the setup fields, the sample count and the eight positions
-b+1        S1: top-left adjustment, block origin sums, block step, Booth partial products in carry-save form
-b+2        Launch register: shared set (A, B and increments, 192 + 111·L bits), one base set per column (4 x 126 bits) and the block valid, and the block tag enters the tag pipeline
-b+3+k      Tile row k input register (row step for row k+1 follows it)
-b+4+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
-b+4+2k     Row k mask in slot k of row 0's southbound register
-b+5+2k     Top capture register (four columns of row 0's four slots)
-b+11       Alignment output: capture slots 0, 1 and 2 delayed by 6, 4 and 2 cycles, all 16 masks aligned
-b+12       Block written into the compaction buffer, or into the skid register
+0          Transfer register loads the setup fields, the sample count and the eight positions, and the Booth digits of samples 0 to 3
+b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit and the carry-save partial products of samples 0 to 3
+b+2        S1 (block step): block origin, and for block 0 the increments of samples 0 to 3 and the partial products of samples 4 to 7
+b+3        Launch register: shared set (A, B and increments, 192 + 111·L bits), one base set per column (4 x 126 bits) and the block valid, and the block tag enters the tag pipeline
+b+4+k      Tile row k input register (row step for row k+1 follows it)
+b+5+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
+b+5+2k     Row k mask in slot k of row 0's southbound register
+b+6+2k     Top capture register (four columns of row 0's four slots)
+b+12       Alignment output: capture slots 0, 1 and 2 delayed by 6, 4 and 2 cycles, all 16 masks aligned
+b+13       Block written into the compaction buffer, or into the skid register
 =========  ==========================================================================
+
+The precompute stage exists for timing. Each of its values is fixed for the
+whole transfer except the block offset, so S1 and the launch stage each keep
+one carry-propagate add, and no logic but the transfer register sits behind
+the setup port. The increments are equal for every block of a transfer, so
+they are formed once, in the block-0 cycles, and the shared set loads only
+with a transfer's first block.
 
 ``setup_ready`` is high in cycle 3 of a transfer (its fourth cycle), so a
 back-to-back transfer loads at edge 4, when block 3 of the previous one is
@@ -167,12 +175,15 @@ ports and pin edges are listed in section 8.2.
 2.3 Latency
 -----------
 
-A block is accepted when it is stepped from the transfer register. Its latency
-is the number of cycles without stall from that edge (b+1) to the write of its
-last quad into the compaction buffer (b+12), which is 11 cycles. Counted from
-the transfer handshake, block 3 is written at edge 15. Both readings are
-within the specification's 17 cycles. In two-pass mode the latency counts from
-the block's first pass and is 12 cycles (section 4).
+A block is accepted when it is stepped into S1. Its latency is the number
+of cycles without stall from that edge (b+2) to the write of its last quad
+into the compaction buffer (b+13), which is 11 cycles. Counted from the
+transfer handshake, block 3 is written at edge 16. Both readings are within
+the specification's 17 cycles. In two-pass mode the latency counts from the
+block's first pass and is 12 cycles (section 4). The workload run measures
+the latency from outside, from the handshake edge plus b + 1 to the first
+observation of the block's quads less two cycles, so it reads one cycle
+more than this definition (12 at eight lanes).
 
 3 Collector
 ===========
@@ -256,8 +267,8 @@ is held for eight block cycles and ``setup_ready`` can be high in cycle 7. The
 collector holds the pass-0 half masks until the block's pass 1 arrives and
 merges them before the buffer (pass 0 lane s to sample s, pass 1 lane s to
 sample L+s). Only the merged block is offered to the buffer. The block rate is
-then one block per two cycles. Block b's pass 0 is stepped at edge 2b+1 and
-the merged block is written at edge 2b+13, so the latency is 12 cycles. At
+then one block per two cycles. Block b's pass 0 is stepped at edge 2b+2 and
+the merged block is written at edge 2b+14, so the latency is 12 cycles. At
 L = 8 the pass logic is removed by the parameter.
 
 5 Clocks
@@ -656,7 +667,8 @@ A reference model computes coverage and quad records from the
 definitions in section 1 and writes vectors. The self-checking top testbench
 is written from this specification and the Mauke-FR Interface, checks every
 quad bit for bit in order and exactly once, and uses ``axi_phase`` as the AXI
-master's enable. Its runs are listed in the next table.
+master's enable. Every run starts with a second joint reset from an idle
+state with a write response pending. The runs are listed in the next table.
 
 ===========  ============================================================================
 Run          Coverage
@@ -667,14 +679,18 @@ reset_core   core reset alone in mid-traffic at its minimum length, ``setup_read
 reset_axi    AXI reset alone in each cycle of a write and of a read, an access in the first cycle after it, the core running on its sampled positions
 reset_both   both resets from a random start, and ``rst_n`` falling in each phase of each AXI handshake
 axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5, and ``quad_ready`` low with the buffer full
-extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's vectors
+extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's extreme vectors
+packing      blocks offered while the head block drains and a second block waits (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure
+vectors      the model's random vectors, checked quad for quad
 ===========  ============================================================================
 
-The tile has its own testbench for gate simulation and mutants. The project's
+The tile has its own testbench for gate simulation and mutants. Its carry run
+drives every edge, lane and pixel to sample values of -1, 0 and +1 at every
+scale, so that each carry span of the sign test decides a result. The project's
 own scripts cover a scan shift simulation through every chain, a four-state
 reset simulation in which no control output is unknown after reset, flat
 timing of the whole die in both modes at the slow and fast corners, insertion
 delay and skew, and the floorplan check (utilization, SLVT share, channel
 widths, pin sides and facing, routing layers and scan chains), as well as the
 sum of the two levels' static drop. The ``signoff`` command covers the rest.
-None of these runs has a result recorded in this document.
+Results are recorded in the run table of the repository, not here.
