@@ -25,9 +25,9 @@ step() {
 # ----------------------------------------------------------------------
 # Function: design, bench and mutants of both levels
 # ----------------------------------------------------------------------
-step function_mauke_tile signoff run signoff/mauke_tile.toml --only lock,design,bench,mutants \
+step function_mauke_tile signoff run signoff/mauke_tile.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function_mauke_tile &
-step function_mauke_fr signoff run signoff/mauke_fr.toml --only lock,design,bench,mutants \
+step function_mauke_fr signoff run signoff/mauke_fr.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_function_mauke_fr &
 
 # ----------------------------------------------------------------------

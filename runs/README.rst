@@ -1,0 +1,111 @@
+.. ----------------------------------------------------------------------
+.. README.rst
+.. Table of the implementation runs
+.. ----------------------------------------------------------------------
+
+==================
+Mauke-FR Run Table
+==================
+
+Every run that decided something is listed in the next table, failed runs
+too. Timing is at SS (0.63 V, 100 C) in ``func`` with 5% OCV and 25 ps setup
+uncertainty. Placement figures use ideal clocks and placement parasitics;
+routed figures use extracted parasitics. Hold is the worst of the SS and FF
+corners where both were timed. Top figures rest on tile views of the run
+named in the record, so they are estimates until the top reads the views
+of a routed, closed tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 14 10 12 9 9 7 14 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - T01
+     - tile
+     - placement
+     - -458
+     - -19,397
+     - n/a
+     - n/a
+     - n/a
+     - 20,317 cells synth
+     - t01
+   * - T03
+     - tile
+     - placement
+     - -182
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,317 cells synth
+     - t01
+   * - T04
+     - tile
+     - placement
+     - -133
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,360 cells synth
+     - t01
+   * - T05
+     - tile
+     - placement
+     - -5.0
+     - -13.0
+     - +34.1
+     - n/a
+     - n/a
+     - 3,009 um2, 25,011 cells
+     - t01
+   * - T06
+     - tile
+     - routed, GDS
+     - -54.3
+     - -438.8
+     - +1.7
+     - 0
+     - 0
+     - 3,111.5 um2
+     - t06
+   * - P01
+     - top
+     - placement
+     - -820.8
+     - -554,935
+     - +15.4
+     - n/a
+     - n/a
+     - 42,754 cells synth
+     - p01
+   * - P02
+     - top
+     - placement
+     - -425.0
+     - -260,052
+     - +16.2
+     - n/a
+     - n/a
+     - n/a
+     - p01
+   * - P03
+     - top
+     - placement
+     - -296.9
+     - -217,501
+     - +18.2
+     - n/a
+     - n/a
+     - 32,924 cells synth
+     - p01
