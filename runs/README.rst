@@ -109,3 +109,13 @@ of a routed, closed tile.
      - n/a
      - 32,924 cells synth
      - p01
+   * - P04
+     - top
+     - placement
+     - -228.3
+     - -38,739
+     - +17.0
+     - n/a
+     - n/a
+     - 37,225 cells synth
+     - p01

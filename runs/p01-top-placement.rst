@@ -29,6 +29,7 @@ Run   Change                                                     WNS (ps)    TNS
 P01   first run, older synthesis settings (rippled adders)       -820.8      -554,935      +15.4
 P02   Kogge-Stone adder map and the project's ABC script         -425.0      -260,052      +16.2
 P03   320 ps slew limit, fanout limit 16, register groups held   -296.9      -217,501      +18.2
+P04   precompute stage in the front end, routed tile views       -228.3      -38,739       +17.0
 ====  =========================================================  ==========  ============  ========
 
 P02 failed on the stall and core reset nets to the 16 tiles, which repair
@@ -49,6 +50,17 @@ congestion iteration 27 of 30 without a result, so the strip height of
 1,726 at the column 0/1 boundary and up to 3,450 inside the front-end and
 collector clusters, against about 2,510 usable horizontal tracks in a 54 um
 strip, which points to overflow at the clusters.
+
+P04 read the views of the routed tile (run T06) and the RTL with the
+precompute stage. TNS fell from -217.5 ns to -38.7 ns, but the worst groups
+still miss: the launch column bases (122 endpoints, -228.3 ps), the packer
+crossbar into ``quad_data`` (207, -192.0 ps), the increment halves (45,
+-140.6 ps), the ``quad_valid`` and ``axi_phase`` outputs (-132.9 and
+-108.6 ps against their 400 ps budget) and the precompute origin
+(-101.5 ps). The column bases and the increments now miss by wire more
+than by logic: their registers sit at the west end and drive loads spread
+over the strip's width. The packer's depth is unchanged. These are the
+next RTL and placement changes.
 
 ``signoff run --early`` on P03 failed only on the shift-mode port items,
 which the configuration did not yet cover.
