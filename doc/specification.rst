@@ -593,8 +593,10 @@ Tile port budgets are set against the tile's mean clock arrival with the
 ======================================  =====  ========  ========  ==============
 Ports                                   Dir    Max       Min       Inside tile
 ======================================  =====  ========  ========  ==============
-northbound_in_*, southbound_in_mask     in     600 ps    15 ps     263.8 ps
-northbound_out_*, southbound_out_mask   out    320 ps    0 ps      543.8 ps
+northbound_in_valid                     in     400 ps    15 ps     463.8 ps
+northbound_out_valid                    out    490 ps    0 ps      373.8 ps
+other northbound_in_*, southbound_in    in     600 ps    15 ps     263.8 ps
+other northbound_out_*, southbound_out  out    320 ps    0 ps      543.8 ps
 rst_n                                   in     400 ps    0 ps      463.8 ps
 stall                                   in     450 ps    0 ps      413.8 ps
 scan_in                                 in     400 ps    0 ps      463.8 ps
@@ -621,6 +623,14 @@ register, and an SLVT SDFHx1 scan flop at the FF corner, at its smallest load
 and input slew, has a clock-to-output of 22.9 ps in the kit's Liberty. Neighbor hold across
 the channels is checked by flat timing of the whole die at the fast corner,
 not by these budgets.
+
+The block valid is split differently, because in the receiving tile it
+feeds the enables of the bus clock gates, whose clock pins sit about 185 ps
+ahead of the registers' mean arrival, while in the driving tile it comes
+straight from a register. The receiver keeps 463.8 ps and the driver
+373.8 ps, and 400 + 490 covers the 888.8 ps period with the 25 ps
+uncertainty and the allowances above. The top drives row 0's valid from its
+launch register within the same 400 ps.
 
 ``rst_n`` feeds only the tile's reset register, so the top has 400 ps to
 distribute ``core_rst_n_q`` through the west channels. ``stall`` drives the

@@ -53,6 +53,14 @@ set_input_delay  {*}$outside -min 15  $neighbor_inputs
 set_output_delay {*}$outside -max 320 $neighbor_outputs
 set_output_delay {*}$outside -min 0   $neighbor_outputs
 
+# The block valid feeds the clock-gate enables, whose clock pins lead
+# the registers by about 185 ps, so it gets a budget of its own. The
+# neighbor drives it from its valid register through an output buffer,
+# about 150 ps at the slow corner, so 400 ps in and 490 ps out on the
+# driving side still cover one period.
+set_input_delay  {*}$outside -max 400 [get_ports northbound_in_valid]
+set_output_delay {*}$outside -max 490 [get_ports northbound_out_valid]
+
 # ----------------------------------------------------------------------
 # Control from the top
 # ----------------------------------------------------------------------

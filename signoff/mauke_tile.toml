@@ -47,6 +47,10 @@ name      = "southbound_in_*"
 input_ns  = [0.015, 0.6]
 
 [[timing.port]]
+name      = "northbound_out_valid"
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
 name      = "northbound_out_*"
 output_ns = [0.0, 0.32]
 

@@ -6,6 +6,11 @@
 backend_tcl  = $(common_tcl) flow/common/backend.tcl flow/common/backend_defaults.tcl
 level_sdc    = $(wildcard sdc/$(1)_*.sdc)
 
+# Detailed routing, in the route and change stages, takes more threads.
+# The setting is private, so that the stages before keep their hashes.
+ROUTE_THREADS ?= 8
+build/%/route.hash build/%/route.odb build/%/eco.hash build/%/eco.odb: private THREADS = $(ROUTE_THREADS)
+
 # The global route stage runs in a GUI session on an offscreen display,
 # because OpenROAD fills the congestion heat map only there.
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
@@ -24,7 +29,11 @@ build/%/route.hash: build/%/global_route.odb FORCE
 	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< flow/common/detail_route.tcl \
 	  $(backend_tcl) $(call level_sdc,$*)
 
-build/%/final.hash: build/%/route.odb FORCE
+build/%/eco.hash: build/%/route.odb FORCE
+	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< build/$*/route.spef flow/common/eco.tcl \
+	  $(backend_tcl) $(call level_sdc,$*)
+
+build/%/final.hash: build/%/eco.odb FORCE
 	@$(stamp) "Clock_tree Finishing" $< flow/common/finish.tcl flow/common/gds.py \
 	  $(backend_tcl) $(call level_sdc,$*)
 
@@ -42,6 +51,11 @@ build/%/global_route.odb: build/%/global_route.hash
 
 build/%/route.odb: build/%/route.hash
 	$(call run_stage,$(OPENROAD) flow/common/detail_route.tcl,detailed route,detail_route)
+
+build/%/route.spef: build/%/route.odb ;
+
+build/%/eco.odb: build/%/eco.hash
+	$(call run_stage,$(OPENROAD) flow/common/eco.tcl,engineering change,eco)
 
 build/%/final.odb: build/%/final.hash
 	$(call run_stage,$(OPENROAD) flow/common/finish.tcl,finishing,finish)
@@ -68,5 +82,6 @@ build/%/views/ff.done: build/%/views.hash
 cts-%:          build/%/cts.odb ;
 global-route-%: build/%/global_route.odb ;
 route-%:        build/%/route.odb ;
+eco-%:          build/%/eco.odb ;
 final-%:        build/%/final.odb ;
 views-%:        build/%/views/abstract.done build/%/views/ss.done build/%/views/ff.done ;

@@ -38,6 +38,13 @@ if {![info exists cts_route_min_layer]} {
   set cts_route_min_layer   M4
 }
 
+# Half-perimeter of a flop's Q net, in um, from which its inverter is
+# INVx3 (INVx2 from half of it). An INVx1 on 28 um of wire took 76 ps
+# with 149 ps of slew at the slow corner.
+if {![info exists cts_long_q_net]} {
+  set cts_long_q_net        20
+}
+
 # Flat timing of a hierarchy read hold inside a block 4 to 6 ps worse
 # than the block alone, so hold is repaired with this much in hand.
 if {![info exists repair_hold_margin]} {
@@ -59,11 +66,39 @@ if {![info exists route_adjustments]} {
   set route_adjustments     {M2 0.25   M3 0.15   M4 0.15   M5 0.15   M6 0.15}
 }
 
+# Against the extracted route, the tile's worst register paths read up
+# to 45 ps slower than on global route parasitics (capture clocks came
+# out earlier, QN inverters saw more wire), so setup is repaired with
+# that much in hand. Hold keeps the tree stage's margin: at 12 ps, 880
+# hold buffers went into the band of input registers at the south edge
+# and the global route overflowed. The change stage repairs the rest.
+if {![info exists route_repair_setup_margin]} {
+  set route_repair_setup_margin 45
+}
+if {![info exists route_repair_hold_margin]} {
+  set route_repair_hold_margin  $repair_hold_margin
+}
+
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------
 if {![info exists route_end_iteration]} {
   set route_end_iteration   64
+}
+
+# ----------------------------------------------------------------------
+# Engineering change on the routed database
+# ----------------------------------------------------------------------
+# Extracted parasitics leave only the flat timing of the level above to
+# allow for, which read hold 4 to 6 ps worse than the block alone.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin      5
+}
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin       8
+}
+if {![info exists eco_end_iteration]} {
+  set eco_end_iteration     64
 }
 
 # ----------------------------------------------------------------------

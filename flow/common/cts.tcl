@@ -50,6 +50,42 @@ backend_report_clocks cts_tree
 backend_report_timing cts_tree
 
 # ----------------------------------------------------------------------
+# Inverters behind scan flop outputs
+# ----------------------------------------------------------------------
+# The scan flops have only QN, so each Q is an INVx1 beside its flop.
+# The input registers sit at the south edge next to their pins, and
+# their Q nets run up to 50 um to the sign tests in the middle of the
+# tile. Each such inverter is sized for its net's extent before repair.
+set sized_inverters 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set flop_output [[$inst findITerm QN] getNet]
+  if {$flop_output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$flop_output getITerms] {
+    set inverter [$iterm getInst]
+    set master   [[$inverter getMaster] getName]
+    if {![regexp {^INVx1_ASAP7_75t_(\w+)$} $master -> vt_tag] || [[$iterm getMTerm] getName] ne "A"} {
+      continue
+    }
+    set extent [[[$inverter findITerm Y] getNet] getTermBBox]
+    set length [expr {([$extent dx] + [$extent dy]) / double($dbu)}]
+    if {$length >= $cts_long_q_net} {
+      replace_cell [get_cells [$inverter getName]] INVx3_ASAP7_75t_$vt_tag
+      incr sized_inverters
+    } elseif {$length >= $cts_long_q_net / 2} {
+      replace_cell [get_cells [$inverter getName]] INVx2_ASAP7_75t_$vt_tag
+      incr sized_inverters
+    }
+  }
+}
+puts "QN inverters sized up: $sized_inverters"
+backend_parasitics placement
+
+# ----------------------------------------------------------------------
 # Repair at the slow and fast corners
 # ----------------------------------------------------------------------
 repair_design

@@ -5,7 +5,7 @@
 source flow/common/flow.tcl
 source flow/common/backend.tcl
 backend_read_kit
-read_db $build/route.odb
+read_db $build/eco.odb
 backend_read_constraints
 
 set block [ord::get_db_block]
@@ -87,6 +87,7 @@ set core      [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set cell_area 0.0
 set cells     0
+set slvt      0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -96,9 +97,12 @@ foreach inst [$block getInsts] {
   if {![string match TAPCELL* [$master getName]]} {
     incr cells
   }
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
 }
 
-set drc_count [regexp -all -line {^\s*violation type:} [exec cat $build/reports/detail_route_drc.rpt]]
+set drc_count [regexp -all -line {^\s*violation type:} [exec cat $build/reports/eco_drc.rpt]]
 check_antennas -report_file $build/reports/final_antennas.txt
 set antenna_violations [ant::antenna_violation_count]
 
@@ -109,6 +113,7 @@ puts $report [format "%-28s %10d"      "cells without fill and taps" $cells]
 puts $report [format "%-28s %10.1f um2" "core area"          $core_area]
 puts $report [format "%-28s %10.1f um2" "cell area with taps" $cell_area]
 puts $report [format "%-28s %10.1f %%" "utilization"         [expr {100.0 * $cell_area / $core_area}]]
+puts $report [format "%-28s %10.1f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
 close $report
 puts [exec cat $build/reports/final_checks.txt]
 

@@ -37,8 +37,8 @@ global_route -end_incremental -allow_congestion
 
 backend_parasitics global_routing
 repair_timing -setup -hold \
-  -setup_margin $repair_setup_margin \
-  -hold_margin  $repair_hold_margin \
+  -setup_margin $route_repair_setup_margin \
+  -hold_margin  $route_repair_hold_margin \
   -repair_tns 100 \
   -verbose
 global_route -start_incremental

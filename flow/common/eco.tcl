@@ -1,0 +1,210 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Timing repair on the routed, extracted database
+# ----------------------------------------------------------------------
+source flow/common/flow.tcl
+source flow/common/backend.tcl
+backend_read_kit
+read_db $build/route.odb
+backend_read_constraints
+flow_dont_use
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $cts_route_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------
+# The route stage extracted route.odb into route.spef before anything
+# else touched it. Extraction here would drop the router's patches from
+# the database written below, so that SPEF is read instead.
+backend_parasitics $build/route.spef
+backend_report_clocks eco_before
+backend_report_timing eco_before
+
+# ----------------------------------------------------------------------
+# Placement and connections before the change
+# ----------------------------------------------------------------------
+remove_fillers
+
+proc eco_net_shape {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set masters_before {}
+set status_before  {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set status_before  [$inst getName] [$inst getPlacementStatus]
+}
+set nets_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set nets_before [$net getName] [eco_net_shape $net]
+}
+
+# ----------------------------------------------------------------------
+# Repair at the slow and fast corners
+# ----------------------------------------------------------------------
+# Setup is repaired by sizing, threshold voltage and pin swaps only.
+# Buffering, buffer removal and cloning build trees from the global
+# routes, and those of a routed net can miss pins (RSZ-0074).
+global_route -start_incremental
+repair_timing -setup -hold \
+  -setup_margin $eco_setup_margin \
+  -hold_margin  $eco_hold_margin \
+  -skip_buffering \
+  -skip_buffer_removal \
+  -skip_gate_cloning \
+  -repair_tns 100 \
+  -verbose
+
+# ----------------------------------------------------------------------
+# Placement of the changed cells only
+# ----------------------------------------------------------------------
+# Every cell whose master is unchanged is locked, so that the legalizer
+# moves only new and resized cells, and gets its own status back after.
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    lappend changed_cells $name
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $status_before $name]} {
+    $inst setPlacementStatus [dict get $status_before $name]
+  }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------
+# A net whose pins were added, removed, resized or moved loses its
+# wires, and the router connects it afresh.
+set touched_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_net_shape $net]} {
+    continue
+  }
+  lappend touched_nets $name
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+set removed_cells [llength [lmap name [dict keys $masters_before] {
+  if {[$block findInst $name] ne "NULL"} { continue }
+  set name
+}]]
+set report [open $build/reports/eco_changes.txt w]
+puts $report [format "%-28s %8d" "cells new or resized"  [llength $changed_cells]]
+puts $report [format "%-28s %8d" "cells removed"         $removed_cells]
+puts $report [format "%-28s %8d" "nets routed again"     [llength $touched_nets]]
+foreach name [lsort $changed_cells] {
+  puts $report [format "  %-40s %s" $name [[[$block findInst $name] getMaster] getName]]
+}
+close $report
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+set fill_cells {}
+foreach vt $design_vt {
+  lappend fill_cells {*}[lmap cell $finish_fill_cells {kit_cell $cell $vt}]
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Detailed route of the touched nets
+# ----------------------------------------------------------------------
+# The router can stop with DRT-1231 (a pin without an access point) on
+# a net that was not touched. That net's wires are destroyed too, and
+# the route is run again.
+set drc_report $build/reports/eco_drc.rpt
+set attempt 0
+while 1 {
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $drc_report \
+      -droute_end_iter $eco_end_iteration \
+      -verbose 1
+  } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set blocked_pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  incr attempt
+  if {[llength $blocked_pins] == 0 || $attempt > 3} {
+    error "eco: detailed_route failed: $message"
+  }
+  foreach {line pin} $blocked_pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net  [[$inst findITerm [file tail $pin]] getNet]
+    puts "eco: DRT-1231 on $pin, wires of [$net getName] destroyed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+if {![file exists $drc_report]} {
+  error "eco: the router wrote no violation report"
+}
+set drc_count [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+
+check_antennas -report_file $build/reports/eco_antennas.txt
+set antenna_violations [ant::antenna_violation_count]
+
+set report [open $build/reports/eco_checks.txt w]
+puts $report [format "%-24s %8d" "router violations"   $drc_count]
+puts $report [format "%-24s %8d" "antenna violations"  $antenna_violations]
+puts $report [format "%-24s %8d" "DRT-1231 reruns"     $attempt]
+close $report
+puts [exec cat $build/reports/eco_checks.txt]
+
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+if {$drc_count > 0 || $antenna_violations > 0} {
+  flow_write_db eco_violations
+  error "eco: $drc_count router violations, $antenna_violations antenna violations"
+}
+
+flow_check_constraints
+flow_write_db eco
+
+# ----------------------------------------------------------------------
+# Reports on extracted parasitics
+# ----------------------------------------------------------------------
+extract_parasitics -ext_model_file $finish_rcx_rules
+write_spef $build/eco.spef
+backend_parasitics $build/eco.spef
+backend_report_clocks eco
+backend_report_timing eco
