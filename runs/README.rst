@@ -79,6 +79,16 @@ of a routed, closed tile.
      - 0
      - 3,111.5 um2
      - t06
+   * - T07
+     - tile
+     - global route (detailed route stopped)
+     - +20.1
+     - n/a
+     - +7.0
+     - 0
+     - n/a
+     - n/a
+     - t07
    * - P01
      - top
      - placement
