@@ -67,11 +67,6 @@ set_input_delay  {*}$core_outside -min 0   $core_inputs
 set_output_delay {*}$core_outside -max 400 $core_outputs
 set_output_delay {*}$core_outside -min 0   $core_outputs
 
-# scan_out is the last flop of each chain and is observed only in shift
-# mode, where the shift constraints time it. In functional mode nothing
-# samples it, so its paths are false here.
-set_false_path -to [get_ports scan_out*]
-
 # ----------------------------------------------------------------------
 # AXI4-Lite slave (axi_clk)
 # ----------------------------------------------------------------------

@@ -69,9 +69,9 @@ Open:
 - Top clock tree, routing, GDS, views and the full sign-off run; the strip
   height (review R7), flat timing, insertion delay and skew of the die,
   the sum of static drop, and the SLVT share of the top.
-- The `scan_out` paths in `func` are declared false in the top's
-  constraints because only shift mode samples them; the bench does not yet
-  assert that.
+- The `scan_out` outputs are timed in `func` like every other output
+  (no exception). In run P04 the wire from row 3 to the west pins made them
+  miss; ending each chain on a top flop beside its pin is the planned fix.
 
 ## Using the repository
 
