@@ -18,7 +18,7 @@ gds   = "build/mauke_fr/final.gds"
 name = "mauke_tile"
 lef  = "build/mauke_tile/views/mauke_tile.lef"
 gds  = "build/mauke_tile/final.gds"
-lib  = { slow = "build/mauke_tile/views/mauke_tile_ss.lib", fast = "build/mauke_tile/views/mauke_tile_ff.lib" }
+lib  = { slow = "build/mauke_tile/views/mauke_tile_ss.lib", typical = "build/mauke_tile/views/mauke_tile_tt.lib", fast = "build/mauke_tile/views/mauke_tile_ff.lib" }
 
 # ----------------------------------------------------------------------
 # Modes
