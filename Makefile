@@ -120,7 +120,7 @@ ci-flow:
 
 include flow/common/backend.mk
 -include flow/*/targets.mk
--include scripts/checks.mk
+-include scripts/*.mk
 
 # Landing checks; the README names this target.
 ci:

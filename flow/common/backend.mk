@@ -7,9 +7,10 @@ backend_tcl  = $(common_tcl) flow/common/backend.tcl flow/common/backend_default
 level_sdc    = $(wildcard sdc/$(1)_*.sdc)
 
 # Detailed routing, in the route and change stages, takes more threads.
-# The setting is private, so that the stages before keep their hashes.
+# The setting is private, so that the stages before keep their hashes,
+# and overrides THREADS given on make's command line.
 ROUTE_THREADS ?= 8
-build/%/route.hash build/%/route.odb build/%/eco.hash build/%/eco.odb: private THREADS = $(ROUTE_THREADS)
+build/%/route.hash build/%/route.odb build/%/eco.hash build/%/eco.odb: private override THREADS = $(ROUTE_THREADS)
 
 # The global route stage runs in a GUI session on an offscreen display,
 # because OpenROAD fills the congestion heat map only there.
@@ -30,7 +31,8 @@ build/%/route.hash: build/%/global_route.odb FORCE
 	  $(backend_tcl) $(call level_sdc,$*)
 
 build/%/eco.hash: build/%/route.odb FORCE
-	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< build/$*/route.spef flow/common/eco.tcl \
+	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< build/$*/route.spef \
+	  build/$*/reports/detail_route_drc.rpt flow/common/eco.tcl \
 	  $(backend_tcl) $(call level_sdc,$*)
 
 build/%/final.hash: build/%/eco.odb FORCE
@@ -75,6 +77,10 @@ build/%/views/ss.done: build/%/views.hash
 	$(call run_stage,VIEW=SS $(OPENROAD) flow/common/views.tcl,slow timing model,views_ss)
 	@touch $@
 
+build/%/views/tt.done: build/%/views.hash
+	$(call run_stage,VIEW=TT $(OPENROAD) flow/common/views.tcl,typical timing model,views_tt)
+	@touch $@
+
 build/%/views/ff.done: build/%/views.hash
 	$(call run_stage,VIEW=FF $(OPENROAD) flow/common/views.tcl,fast timing model,views_ff)
 	@touch $@
@@ -84,4 +90,4 @@ global-route-%: build/%/global_route.odb ;
 route-%:        build/%/route.odb ;
 eco-%:          build/%/eco.odb ;
 final-%:        build/%/final.odb ;
-views-%:        build/%/views/abstract.done build/%/views/ss.done build/%/views/ff.done ;
+views-%:        build/%/views/abstract.done build/%/views/ss.done build/%/views/tt.done build/%/views/ff.done ;

@@ -82,8 +82,13 @@ if {![info exists route_repair_hold_margin]} {
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------
+# The tile's rebuild held one short from iteration 21 on, so the route
+# stops at 40 and hands at most this many violations to the change stage.
 if {![info exists route_end_iteration]} {
-  set route_end_iteration   64
+  set route_end_iteration      40
+}
+if {![info exists route_violations_to_eco]} {
+  set route_violations_to_eco  10
 }
 
 # ----------------------------------------------------------------------
@@ -96,6 +101,14 @@ if {![info exists eco_setup_margin]} {
 }
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin       8
+}
+# A cell whose pin lies within this reach (um) of a violation left by the
+# route stage moves east by the shift (um), ten sites.
+if {![info exists eco_violation_reach]} {
+  set eco_violation_reach   0.5
+}
+if {![info exists eco_violation_shift]} {
+  set eco_violation_shift   0.54
 }
 if {![info exists eco_end_iteration]} {
   set eco_end_iteration     64
@@ -116,5 +129,5 @@ if {![info exists finish_rcx_rules]} {
 # Views
 # ----------------------------------------------------------------------
 if {![info exists views_corners]} {
-  set views_corners         {SS FF}
+  set views_corners         {SS TT FF}
 }

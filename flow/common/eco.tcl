@@ -71,14 +71,73 @@ repair_timing -setup -hold \
   -verbose
 
 # ----------------------------------------------------------------------
+# Cells beside the route stage's violations
+# ----------------------------------------------------------------------
+# A cell with a pin of a net in a remaining violation, within reach of
+# it, moves east by a few sites, so that its pins leave the supply via
+# pads there. The legalizer then finds it a free place, and its nets are
+# routed again below.
+set dbu            [$block getDbUnitsPerMicron]
+set violation_nets {}
+set moved_cells    {}
+set route_drc      [exec cat $build/reports/detail_route_drc.rpt]
+set reach          [expr {round($eco_violation_reach * $dbu)}]
+set sources        {}
+foreach line [split $route_drc \n] {
+  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    continue
+  }
+  set box_x1 [expr {round($x1 * $dbu) - $reach}]
+  set box_y1 [expr {round($y1 * $dbu) - $reach}]
+  set box_x2 [expr {round($x2 * $dbu) + $reach}]
+  set box_y2 [expr {round($y2 * $dbu) + $reach}]
+  foreach source [split [string trim $sources] " "] {
+    if {$source eq ""} {
+      continue
+    }
+    regsub {^net:} $source {} name
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    lappend violation_nets $name
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set bbox [$inst getBBox]
+      if {[$bbox xMax] < $box_x1 || [$bbox xMin] > $box_x2 || [$bbox yMax] < $box_y1 || [$bbox yMin] > $box_y2} {
+        continue
+      }
+      if {[lsearch -exact $moved_cells [$inst getName]] >= 0 || [$inst isFixed]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + round($eco_violation_shift * $dbu)}] $y
+      lappend moved_cells [$inst getName]
+    }
+  }
+  set sources {}
+}
+set violation_count [regexp -all -line {^\s*violation type:} $route_drc]
+if {$violation_count > 0 && [llength $moved_cells] == 0} {
+  error "eco: $violation_count violations from the route stage, and no cell beside them to move"
+}
+puts "eco: $violation_count violations from the route stage, cells moved: $moved_cells"
+
+# ----------------------------------------------------------------------
 # Placement of the changed cells only
 # ----------------------------------------------------------------------
-# Every cell whose master is unchanged is locked, so that the legalizer
-# moves only new and resized cells, and gets its own status back after.
+# Every cell whose master is unchanged and that was not moved above is
+# locked, so that the legalizer moves only new, resized and moved cells,
+# and gets its own status back after.
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+      && [lsearch -exact $moved_cells $name] < 0} {
     $inst setPlacementStatus LOCKED
   } else {
     lappend changed_cells $name
@@ -104,7 +163,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_net_shape $net]} {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [eco_net_shape $net]
+      && [lsearch -exact $violation_nets $name] < 0} {
     continue
   }
   lappend touched_nets $name
@@ -122,6 +182,8 @@ set report [open $build/reports/eco_changes.txt w]
 puts $report [format "%-28s %8d" "cells new or resized"  [llength $changed_cells]]
 puts $report [format "%-28s %8d" "cells removed"         $removed_cells]
 puts $report [format "%-28s %8d" "nets routed again"     [llength $touched_nets]]
+puts $report [format "%-28s %8d" "route stage violations" $violation_count]
+puts $report [format "%-28s %8d" "cells moved for them"   [llength $moved_cells]]
 foreach name [lsort $changed_cells] {
   puts $report [format "  %-40s %s" $name [[[$block findInst $name] getMaster] getName]]
 }
