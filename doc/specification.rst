@@ -133,8 +133,8 @@ is given in the next table. Row k is counted from the south.
 Edge       Stage
 =========  ==========================================================================
 0          Transfer register loads the setup fields, the sample count and the eight positions, and the Booth digits of samples 0 to 3
-b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit and the carry-save partial products of samples 0 to 3
-b+2        S1 (block step): block origin, and for block 0 the increments of samples 0 to 3 and the partial products of samples 4 to 7
+b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit, 3·A, and the carry-save partial products of samples 0 to 3
+b+2        S1 (block step): the four column bases of the block, and for block 0 the increments of samples 0 to 3 and the partial products of samples 4 to 7
 b+3        Launch register: shared set (A, B and increments, 192 + 111·L bits), one base set per column (4 x 126 bits) and the block valid, and the block tag enters the tag pipeline
 b+4+k      Tile row k input register (row step for row k+1 follows it)
 b+5+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
@@ -147,7 +147,9 @@ b+13       Block written into the compaction buffer, or into the skid register
 The precompute stage exists for timing. Each of its values is fixed for the
 whole transfer except the block offset, so S1 and the launch stage each keep
 one carry-propagate add, and no logic but the transfer register sits behind
-the setup port. The increments are equal for every block of a transfer, so
+the setup port. S1 forms all four column bases at the west end, as one
+carry-save level and one carry-propagate add each, so the base registers
+under the columns take them by wire alone. The increments are equal for every block of a transfer, so
 they are formed once, in the block-0 cycles, and the shared set loads only
 with a transfer's first block.
 
@@ -293,9 +295,11 @@ core edges, and paths between the two clocks are timed as synchronous paths.
 The divider is held at 0 during a core reset, so ``axi_clk`` stops low and
 restarts in a known phase.
 
-``axi_phase = ~div_q & core_rst_n_q`` is high in the core cycle that ends on a
-rising edge of ``axi_clk``. The divider and ``axi_phase`` use the same
-registered reset. When ``axi_phase`` is high in a cycle, ``core_rst_n_q`` is
+``axi_phase`` is high in the core cycle that ends on a rising edge of
+``axi_clk``, so it equals ``~div_q & core_rst_n_q``. It is driven from a
+register of its own beside the pin, which loads
+``rst_n & (div_q | ~core_rst_n_q)``, the same value one cycle ahead. The
+divider and ``axi_phase`` follow the same registered reset. When ``axi_phase`` is high in a cycle, ``core_rst_n_q`` is
 high in it and ``div_q`` rises at its end, so every announced edge occurs,
 even when ``rst_n`` falls in that cycle. ``axi_phase`` is low in every cycle
 in which ``core_rst_n_q`` is low.
@@ -339,9 +343,10 @@ the next table.
 
 ``setup_ready`` is the AND of its register and the ``rst_n`` pin, so no
 transfer is accepted in a cycle in which ``rst_n`` is low, including the first
-one, before the registered reset has acted. ``quad_valid`` is its register
-ANDed with ``core_rst_n_q``, so it can be high in that first cycle only, and a
-beat taken then is complete. After the core reset ends, ``setup_ready_q``
+one, before the registered reset has acted. ``quad_valid`` equals the packer's
+lane-valid register ANDed with ``core_rst_n_q``. It is driven from a copy of
+that register which also loads 0 when the ``rst_n`` pin is low, so it can be
+high in that first cycle only, and a beat taken then is complete. After the core reset ends, ``setup_ready_q``
 stays low until the core cycle after the second ``axi_clk`` rising edge. The
 first transfer after a joint reset therefore samples AXI registers that have
 been reset.
@@ -658,9 +663,10 @@ s_axi_* outputs                                 out    890 ps      axi_clk    86
 rst_n to setup_ready                            path   355 + 400   core_clk   108.8 ps
 ==============================================  =====  ==========  =========  ==============
 
-Minimum delays are 0 ps. Every output is driven from a register, or from a
-register ANDed with ``core_rst_n_q`` (``quad_valid``, ``axi_phase``), except
+Minimum delays are 0 ps. Every output is driven from a register, except
 ``setup_ready``, whose only input-to-output path is the AND with ``rst_n``.
+Each scan chain ends on the top flop nearest its ``scan_out`` pin, so
+``scan_out`` also leaves a register beside its pin in ``func``.
 Both pins sit side by side. ``quad_ready`` arrives 355 ps into the cycle and
 drives the admission decision, ``stall_next`` and ``setup_ready_q`` within the
 remaining 508.8 ps.

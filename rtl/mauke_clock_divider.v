@@ -4,9 +4,10 @@
 // ----------------------------------------------------------------------
 module mauke_clock_divider (
     input      clk,
+    input      rst_n,
     input      core_rst_n_q,
     output reg div_q,
-    output     axi_phase
+    output reg axi_phase_q
 );
 
     // Held low in reset, so the first AXI edge comes one cycle after it
@@ -17,6 +18,10 @@ module mauke_clock_divider (
             div_q <= ~div_q;
     end
 
-    assign axi_phase = ~div_q & core_rst_n_q;
+    // axi_phase is ~div_q & core_rst_n_q one cycle ahead, so the port
+    // leaves a register of its own beside the pin.
+    always @(posedge clk) begin
+        axi_phase_q <= rst_n & (div_q | ~core_rst_n_q);
+    end
 
 endmodule

@@ -6,6 +6,7 @@ module mauke_collector #(
     parameter SAMPLE_LANES = 8
 ) (
     input                         clk,
+    input                         rst_n,
     input                         core_rst_n_q,
     input                         test_mode,
     input                         launch_valid,
@@ -143,6 +144,7 @@ module mauke_collector #(
 
     mauke_compaction_buffer buffer (
         .clk               (clk),
+        .rst_n             (rst_n),
         .core_rst_n_q      (core_rst_n_q),
         .test_mode         (test_mode),
         .write_request     (write_request),

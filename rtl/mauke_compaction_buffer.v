@@ -4,6 +4,7 @@
 // ----------------------------------------------------------------------
 module mauke_compaction_buffer (
     input          clk,
+    input          rst_n,
     input          core_rst_n_q,
     input          test_mode,
     input          write_request,
@@ -134,6 +135,7 @@ module mauke_compaction_buffer (
     // ------------------------------------------------------------------
     mauke_packer packer (
         .clk            (clk),
+        .rst_n          (rst_n),
         .core_rst_n_q   (core_rst_n_q),
         .test_mode      (test_mode),
         .head_survive   (head_survive_q),
@@ -147,7 +149,7 @@ module mauke_compaction_buffer (
         .next_rest      (next_rest),
         .head_over_four (head_over_four),
         .pack_fit       (pack_fit),
-        .quad_valid     (quad_valid),
+        .quad_valid_q   (quad_valid),
         .quad_data      (quad_data)
     );
 

@@ -61,9 +61,10 @@ module mauke_fr #(
 
     mauke_clock_divider u_clock_divider (
         .clk          (clk),
+        .rst_n        (rst_n),
         .core_rst_n_q (core_rst_n_q),
         .div_q        (div_q),
-        .axi_phase    (axi_phase)
+        .axi_phase_q  (axi_phase)
     );
 
     // Scan modes clock the AXI registers from core_clk
@@ -185,6 +186,7 @@ module mauke_fr #(
     wire [95:0]  precompute_edge_b_q;
     wire [2:0]   precompute_keep_q;
     wire [125:0] precompute_origin_q;
+    wire [101:0] precompute_triple_a_q;
 
     mauke_transfer_precompute u_transfer_precompute (
         .clk                      (clk),
@@ -217,7 +219,8 @@ module mauke_fr #(
         .precompute_edge_a_q      (precompute_edge_a_q),
         .precompute_edge_b_q      (precompute_edge_b_q),
         .precompute_keep_q        (precompute_keep_q),
-        .precompute_origin_q      (precompute_origin_q)
+        .precompute_origin_q      (precompute_origin_q),
+        .precompute_triple_a_q    (precompute_triple_a_q)
     );
 
     // ------------------------------------------------------------------
@@ -225,7 +228,7 @@ module mauke_fr #(
     // ------------------------------------------------------------------
     wire         s1_valid_q;
     wire         s1_first_q;
-    wire [125:0] s1_origin_q;
+    wire [503:0] s1_base_q;
     wire [5:0]   s1_triangle_id_q;
     wire [12:0]  s1_quad_x_q;
     wire [12:0]  s1_quad_y_q;
@@ -233,7 +236,6 @@ module mauke_fr #(
     wire         s1_pass_q;
     wire         s1_last_pass_q;
     wire [95:0]  s1_edge_a_q;
-    wire [101:0] s1_triple_a_q;
 
     mauke_setup_stage u_setup_stage (
         .clk                      (clk),
@@ -253,17 +255,17 @@ module mauke_fr #(
         .precompute_edge_a_q      (precompute_edge_a_q),
         .precompute_keep_q        (precompute_keep_q),
         .precompute_origin_q      (precompute_origin_q),
+        .precompute_triple_a_q    (precompute_triple_a_q),
         .s1_valid_q               (s1_valid_q),
         .s1_first_q               (s1_first_q),
-        .s1_origin_q              (s1_origin_q),
+        .s1_base_q                (s1_base_q),
         .s1_triangle_id_q         (s1_triangle_id_q),
         .s1_quad_x_q              (s1_quad_x_q),
         .s1_quad_y_q              (s1_quad_y_q),
         .s1_lane_enable_q         (s1_lane_enable_q),
         .s1_pass_q                (s1_pass_q),
         .s1_last_pass_q           (s1_last_pass_q),
-        .s1_edge_a_q              (s1_edge_a_q),
-        .s1_triple_a_q            (s1_triple_a_q)
+        .s1_edge_a_q              (s1_edge_a_q)
     );
 
     // ------------------------------------------------------------------
@@ -312,7 +314,7 @@ module mauke_fr #(
         .stall                (stall),
         .s1_valid_q           (s1_valid_q),
         .s1_first_q           (s1_first_q),
-        .s1_origin_q          (s1_origin_q),
+        .s1_base_q            (s1_base_q),
         .s1_triangle_id_q     (s1_triangle_id_q),
         .s1_quad_x_q          (s1_quad_x_q),
         .s1_quad_y_q          (s1_quad_y_q),
@@ -320,7 +322,6 @@ module mauke_fr #(
         .s1_pass_q            (s1_pass_q),
         .s1_last_pass_q       (s1_last_pass_q),
         .s1_edge_a_q          (s1_edge_a_q),
-        .s1_triple_a_q        (s1_triple_a_q),
         .precompute_edge_b_q  (precompute_edge_b_q),
         .half_increment       (half_increment),
         .first_half_q         (first_half_q),
@@ -730,6 +731,7 @@ module mauke_fr #(
         .SAMPLE_LANES (SAMPLE_LANES)
     ) u_collector (
         .clk                (clk),
+        .rst_n              (rst_n),
         .core_rst_n_q       (core_rst_n_q),
         .test_mode          (test_mode),
         .launch_valid       (launch_valid_q),

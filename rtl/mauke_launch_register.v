@@ -11,7 +11,7 @@ module mauke_launch_register #(
     input                         stall,
     input                         s1_valid_q,
     input                         s1_first_q,
-    input  [125:0]                s1_origin_q,
+    input  [503:0]                s1_base_q,
     input  [5:0]                  s1_triangle_id_q,
     input  [12:0]                 s1_quad_x_q,
     input  [12:0]                 s1_quad_y_q,
@@ -19,7 +19,6 @@ module mauke_launch_register #(
     input                         s1_pass_q,
     input                         s1_last_pass_q,
     input  [95:0]                 s1_edge_a_q,
-    input  [101:0]                s1_triple_a_q,
     input  [95:0]                 precompute_edge_b_q,
     input  [443:0]                half_increment,
     input  [443:0]                first_half_q,
@@ -87,52 +86,6 @@ module mauke_launch_register #(
     end
 
     // ------------------------------------------------------------------
-    // Column bases
-    // ------------------------------------------------------------------
-    // Column c starts 32*c sixteenths east of the block origin
-    wire [503:0] base;
-
-    generate
-        for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : base_adder
-            wire [31:0] edge_a   = s1_edge_a_q[32*edge_index +: 32];
-            wire [33:0] triple_a = s1_triple_a_q[34*edge_index +: 34];
-            wire [41:0] origin   = s1_origin_q[42*edge_index +: 42];
-            wire [41:0] step_32  = {{5{edge_a[31]}}, edge_a, 5'd0};
-            wire [41:0] step_64  = {{4{edge_a[31]}}, edge_a, 6'd0};
-            wire [41:0] step_96  = {{3{triple_a[33]}}, triple_a, 5'd0};
-
-            assign base[42*edge_index +: 42] = origin;
-
-            mauke_prefix_adder #(
-                .WIDTH (42)
-            ) u_column_1 (
-                .a        (origin),
-                .b        (step_32),
-                .carry_in (1'b0),
-                .sum      (base[126+42*edge_index +: 42])
-            );
-
-            mauke_prefix_adder #(
-                .WIDTH (42)
-            ) u_column_2 (
-                .a        (origin),
-                .b        (step_64),
-                .carry_in (1'b0),
-                .sum      (base[2*126+42*edge_index +: 42])
-            );
-
-            mauke_prefix_adder #(
-                .WIDTH (42)
-            ) u_column_3 (
-                .a        (origin),
-                .b        (step_96),
-                .carry_in (1'b0),
-                .sum      (base[3*126+42*edge_index +: 42])
-            );
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------
     // Block set
     // ------------------------------------------------------------------
     always @(posedge clk) begin
@@ -143,7 +96,7 @@ module mauke_launch_register #(
     end
 
     always @(posedge block_clk) begin
-        launch_base_q        <= base;
+        launch_base_q        <= s1_base_q;
         launch_triangle_id_q <= s1_triangle_id_q;
         launch_quad_x_q      <= s1_quad_x_q;
         launch_quad_y_q      <= s1_quad_y_q;

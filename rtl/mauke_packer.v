@@ -4,6 +4,7 @@
 // ----------------------------------------------------------------------
 module mauke_packer (
     input          clk,
+    input          rst_n,
     input          core_rst_n_q,
     input          test_mode,
     input  [15:0]  head_survive,
@@ -17,7 +18,7 @@ module mauke_packer (
     output [15:0]  next_rest,
     output         head_over_four,
     output         pack_fit,
-    output [3:0]   quad_valid,
+    output reg [3:0] quad_valid_q,
     output [255:0] quad_data
 );
 
@@ -113,17 +114,21 @@ module mauke_packer (
     // ------------------------------------------------------------------
     reg  [3:0] lane_valid_q;
     wire [3:0] lane_fill;
+    wire [3:0] lane_valid_next = ~core_rst_n_q ? 4'b0000 :
+                                 pack          ? lane_fill : lane_valid_q;
 
     assign pack = ~(|lane_valid_q) | quad_ready;
 
     always @(posedge clk) begin
-        if (!core_rst_n_q)
-            lane_valid_q <= 4'b0000;
-        else if (pack)
-            lane_valid_q <= lane_fill;
+        lane_valid_q <= lane_valid_next;
     end
 
-    assign quad_valid = lane_valid_q & {4{core_rst_n_q}};
+    // The port copy is also cleared by the rst_n pin one cycle ahead of
+    // core_rst_n_q, so quad_valid is low from the cycle after rst_n is
+    // first low and still leaves a register beside the pins.
+    always @(posedge clk) begin
+        quad_valid_q <= lane_valid_next & {4{rst_n}};
+    end
 
     // ------------------------------------------------------------------
     // Crossbar and output register, one lane each

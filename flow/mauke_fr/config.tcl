@@ -7,8 +7,11 @@
 set design_name             mauke_fr
 set design_sdc              sdc/mauke_fr_func.sdc
 
-# The first threshold voltage gives flops, clock gates and ties.
-set design_vt               {RVT LVT}
+# The first threshold voltage gives flops, clock gates and ties. SLVT
+# is left to timing repair, which swaps it in on failing paths only, so
+# that the share stays under the specification's 35%. Synthesis maps to
+# RVT and LVT.
+set design_vt               {RVT LVT SLVT}
 
 # The hardened tile, placed 16 times
 set tile_master             mauke_tile
@@ -28,7 +31,7 @@ set synth_abc_delay_ps      550
 set synth_output_cones      {}
 set synth_adder_map         +/choices/kogge-stone.v
 set synth_blackboxes        {mauke_tile}
-set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -39,6 +42,7 @@ set floorplan_strip_height  54.0
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
+set strip_route_iterations  10
 
 # The stage's stock outline is replaced by the array's own, so these
 # only size that first outline.

@@ -3,11 +3,15 @@
 # Top chain segments ahead of the tile columns
 # ----------------------------------------------------------------------
 # Chain i runs scan_in[i] -> top flops -> u_tile_r0_c(i/2)/scan_in[i%2],
-# and the RTL already joins the tiles of a column and row 3 to scan_out.
-# The top's flops are cut into eight slices by x, west first, so chains
-# 2c and 2c+1 take the flops nearest column c. Each slice is threaded in
-# horizontal bands, alternating direction. SDFH has only QN, so every
-# flop inverts the shifted data.
+# and the RTL joins the tiles of a column. The top's flops are cut into
+# eight slices by x, west first, so chains 2c and 2c+1 take the flops
+# nearest column c. Each slice is threaded in horizontal bands,
+# alternating direction. SDFH has only QN, so every flop inverts the
+# shifted data.
+#
+# Each chain ends on the top flop nearest its scan_out pin, because
+# scan_out is timed against the 400 ps output budget in func and a row 3
+# tile lies some 250 um from the west edge.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,10 +30,39 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     lappend flops [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-set flops       [lsort -real -index 1 $flops]
-set flop_count  [llength $flops]
 set chain_count 8
 set band_height 5.4
+
+# ----------------------------------------------------------------------
+# Last flop of each chain
+# ----------------------------------------------------------------------
+set last_flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+        error "scan chains: no scan_out\[$chain\] port"
+    }
+    lassign [$port getFirstPinLocation] found port_x port_y
+    if {!$found} {
+        error "scan chains: scan_out\[$chain\] is not placed"
+    }
+    set nearest -1
+    set nearest_distance 0
+    set index 0
+    foreach flop $flops {
+        set distance [expr {abs([lindex $flop 1] - $port_x / double($dbu)) + abs([lindex $flop 2] - $port_y / double($dbu))}]
+        if {$nearest < 0 || $distance < $nearest_distance} {
+            set nearest $index
+            set nearest_distance $distance
+        }
+        incr index
+    }
+    lappend last_flops [list [lindex $flops $nearest 0] $nearest_distance]
+    set flops [lreplace $flops $nearest $nearest]
+}
+
+set flops       [lsort -real -index 1 $flops]
+set flop_count  [llength $flops]
 
 set report [open $build/reports/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -70,7 +103,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $tile_input disconnect
     $tile_input connect $previous
 
-    puts $report [format "scan_in\[%d\] -> %-16s %6d flops %4d bands" $chain \
-                      [$tile getName]/scan_in\[[expr {$chain % 2}]\] [llength $ordered] $band_index]
+    # Row 3's scan_out to the last flop, and its QN to the port
+    set port      [$block findBTerm "scan_out\[$chain\]"]
+    set port_net  [$port getNet]
+    set top_tile  [$block findInst u_tile_r3_c[expr {$chain / 2}]]
+    set tile_scan [$top_tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    if {$tile_scan eq "NULL" || [$tile_scan getNet] ne $port_net} {
+        error "scan chains: [$top_tile getName]/scan_out\[[expr {$chain % 2}]\] does not reach scan_out\[$chain\] in the netlist"
+    }
+    lassign [lindex $last_flops $chain] last_flop last_distance
+    set tile_net [odb::dbNet_create $block scan_chain${chain}_tile_out]
+    $tile_scan disconnect
+    $tile_scan connect $tile_net
+    [$last_flop findITerm SI] connect $tile_net
+    set output [$last_flop findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block scan_chain${chain}_[$last_flop getId]]
+    }
+    $port disconnect
+    $port connect [$output getNet]
+    if {[llength [$port_net getITerms]] == 0 && [llength [$port_net getBTerms]] == 0} {
+        odb::dbNet_destroy $port_net
+    }
+
+    puts $report [format "scan_in\[%d\] -> %-16s %6d flops %4d bands, last flop %s %.1f um from scan_out" $chain \
+                      [$tile getName]/scan_in\[[expr {$chain % 2}]\] [llength $ordered] $band_index \
+                      [$last_flop getName] $last_distance]
 }
 close $report

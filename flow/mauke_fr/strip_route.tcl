@@ -15,8 +15,12 @@ source flow/mauke_fr/route_keepouts.tcl
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock M4-$route_max_layer
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_layer_adjustment
 
+# The first trial spent 5 to 7 minutes an iteration in the front-end and
+# collector clusters and was stopped at iteration 27 of 30 without a
+# result, so the trial ends after fewer rounds and reports the overflow
+# that is left with its map.
 global_route \
-    -congestion_iterations 30 \
+    -congestion_iterations $strip_route_iterations \
     -congestion_report_file $build/reports/strip_route_congestion.rpt \
     -allow_congestion \
     -verbose
