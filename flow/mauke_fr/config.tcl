@@ -38,7 +38,7 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # ----------------------------------------------------------------------
 # The strip height comes from the first global route of the top: the
 # lowest height with no overflow (runs/ keeps the congestion map).
-set floorplan_strip_height  54.0
+set floorplan_strip_height  66.96
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
@@ -89,7 +89,9 @@ set pdn_bump_pad            16.0
 # ----------------------------------------------------------------------
 set route_min_layer         M2
 set route_max_layer         M7
-set route_layer_adjustment  0.25
+# Capacity kept back on each layer, as on the tile, which routed clean
+# with them. M2 serves the cells' pins.
+set route_adjustments       {M2 0.25   M3 0.15   M4 0.15   M5 0.15   M6 0.15   M7 0.15}
 set place_density           0.62
 
 # Without a fanout limit, slew repair strings the scan enable's 7,000

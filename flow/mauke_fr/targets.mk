@@ -78,7 +78,8 @@ build/mauke_fr/reports/bumps.txt: build/mauke_fr/pdn.odb flow/mauke_fr/feed_poin
 # The trial global route runs once per strip height, on the placed top.
 build/mauke_fr/strip_route.hash: build/mauke_fr/place.odb FORCE
 	@FLOW_THREADS=$(ROUTE_THREADS) flow/common/stamp.sh $@ flow/mauke_fr/config.tcl "Floorplan Placement" $< \
-	  flow/mauke_fr/strip_route.tcl flow/mauke_fr/route_keepouts.tcl $(common_tcl) $(wildcard sdc/mauke_fr_*.sdc)
+	  flow/mauke_fr/strip_route.tcl flow/mauke_fr/route_keepouts.tcl flow/common/congestion_image.py \
+	  $(backend_tcl) $(wildcard sdc/mauke_fr_*.sdc)
 
 build/mauke_fr/strip_route.odb: build/mauke_fr/strip_route.hash
 	$(TOP_STAGE) FLOW_THREADS=$(ROUTE_THREADS) ROUTE_STAGE=place QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui \
