@@ -7,8 +7,11 @@
 set design_name             mauke_fr
 set design_sdc              sdc/mauke_fr_func.sdc
 
-# The first threshold voltage gives flops, clock gates and ties.
-set design_vt               {RVT LVT}
+# The first threshold voltage gives flops, clock gates and ties. SLVT
+# is left to timing repair, which swaps it in on failing paths only, so
+# that the share stays under the specification's 35%. Synthesis maps to
+# RVT and LVT.
+set design_vt               {RVT LVT SLVT}
 
 # The hardened tile, placed 16 times
 set tile_master             mauke_tile
@@ -28,17 +31,18 @@ set synth_abc_delay_ps      550
 set synth_output_cones      {}
 set synth_adder_map         +/choices/kogge-stone.v
 set synth_blackboxes        {mauke_tile}
-set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
+set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 # The strip height comes from the first global route of the top: the
 # lowest height with no overflow (runs/ keeps the congestion map).
-set floorplan_strip_height  54.0
+set floorplan_strip_height  66.96
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
+set strip_route_iterations  10
 
 # The stage's stock outline is replaced by the array's own, so these
 # only size that first outline.
@@ -85,7 +89,9 @@ set pdn_bump_pad            16.0
 # ----------------------------------------------------------------------
 set route_min_layer         M2
 set route_max_layer         M7
-set route_layer_adjustment  0.25
+# Capacity kept back on each layer, as on the tile, which routed clean
+# with them. M2 serves the cells' pins.
+set route_adjustments       {M2 0.25   M3 0.15   M4 0.15   M5 0.15   M6 0.15   M7 0.15}
 set place_density           0.62
 
 # Without a fanout limit, slew repair strings the scan enable's 7,000
