@@ -521,8 +521,13 @@ layers, and a long bus can use about 70% of them, which gives
    1,590 / (0.70 · 36.5) = 62 um.
 
 The strip is therefore 45 to 70 um high, and the top's first global route
-fixes the height as the lowest one without overflow. Its congestion map is
-kept with the run records.
+fixes the height. Trial routes at 54 um and 66.96 um overflowed inside the
+front-end and collector clusters, not at the cuts between them, and the
+taller strip halved that overflow. The strip is 66.96 um (31 steps of the
+2.16 um tile grid), which makes the die 397.44 x 324.81 um. The next step
+of the grid, 71.28 um, puts an M8 supply strap into the north margin,
+where the tiles' halos cut the M7 straps that it needs. The congestion map
+is kept with the run records (``doc/images/mauke_fr_congestion.png``).
 
 8.5 Top placement and routing
 -----------------------------

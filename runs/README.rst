@@ -129,3 +129,83 @@ of a routed, closed tile.
      - n/a
      - 37,225 cells synth
      - p01
+   * - T08
+     - tile
+     - routed, GDS, SIGNOFF PASS
+     - +8.3
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 3,135.9 um2, 21,360 cells synth
+     - t08
+   * - P05
+     - top
+     - placement
+     - -340.0
+     - -15,896
+     - +17.2
+     - n/a
+     - n/a
+     - 37,225 cells synth
+     - p05
+   * - P06
+     - top
+     - placement
+     - -20.5
+     - -374.6
+     - +20.9
+     - n/a
+     - n/a
+     - 38,288 cells synth, 44,267 placed
+     - p05
+   * - S01
+     - top
+     - trial global route, 54 um strip
+     - -20.5
+     - n/a
+     - n/a
+     - 267,702
+     - n/a
+     - 397.44 x 311.85 um
+     - s01
+   * - S02
+     - top
+     - trial global route, 66.96 um strip
+     - -13.1
+     - -141.8
+     - +18.3
+     - 124,652
+     - n/a
+     - 397.44 x 324.81 um
+     - s01
+   * - S03
+     - top
+     - trial global route, wider clusters
+     - -31.5
+     - -2,571.7
+     - +17.5
+     - 95,645
+     - n/a
+     - 397.44 x 324.81 um
+     - s01
+   * - S04
+     - top
+     - trial global route, density 0.45
+     - n/a
+     - n/a
+     - +14.2
+     - 109,138
+     - n/a
+     - 397.44 x 324.81 um
+     - s01
+   * - S05
+     - top
+     - trial global route, S02 placement
+     - -13.1
+     - -141.8
+     - +18.3
+     - 81,647
+     - n/a
+     - 397.44 x 324.81 um
+     - s01

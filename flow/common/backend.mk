@@ -91,3 +91,12 @@ route-%:        build/%/route.odb ;
 eco-%:          build/%/eco.odb ;
 final-%:        build/%/final.odb ;
 views-%:        build/%/views/abstract.done build/%/views/ss.done build/%/views/tt.done build/%/views/ff.done ;
+
+# ----------------------------------------------------------------------
+# Routed layout picture
+# ----------------------------------------------------------------------
+# Drawn again at every call; it takes seconds.
+build/%/reports/final_layout.png: build/%/final.odb FORCE
+	klayout -zz -r flow/common/gds_image.py -rd gds=build/$*/final.gds -rd png=$@
+
+picture-%: build/%/reports/final_layout.png ;

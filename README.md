@@ -8,18 +8,19 @@ shader launch. It is built in ASAP7 at 1.125 GHz (888.8 ps at SS, 0.63 V,
 100 C) as a top level (`mauke_fr`) and 16 placed instances of one
 logic-only tile (`mauke_tile`) in a 4x4 grid.
 
-![Placed tile](doc/images/mauke_tile_place.png)
+![Routed tile](doc/images/mauke_tile_routed.png)
 
-The picture shows the placed tile (run T05): flops in red, logic in blue,
-taps and fill in green. The placed top (run P04) is in
-`doc/images/mauke_fr_place.png` and the tile's routing congestion in
-`doc/images/mauke_tile_congestion.png`.
+The picture shows the routed tile (run T08), metal layers M1 to M6. The
+placed top (run S05) is in `doc/images/mauke_fr_place.png`, the top's trial
+congestion map in `doc/images/mauke_fr_congestion.png`, and the placed tile
+in `doc/images/mauke_tile_place.png`.
 
-**Status: not signed off.** Both levels are placed at the real clock, and
-the tile is routed to GDS. The figures below come from the runs of commit
-`3df152e` (recorded in `runs/`); later commits change only the tile's
-closure scripts and constraints, which have not yet been through a full
-rebuild. Open items are listed in `signoff/pending`.
+**Status: the tile is signed off (SIGNOFF PASS, run T08); the top is not.**
+The top is placed at the real clock and has had trial global routes, but
+no clock tree, routing or full sign-off run yet. The figures below come
+from the runs recorded in `runs/`, made on the files of commits `c718b48`
+(tile, T08) and `f41c563` (top, P06 and S01 to S05). Open items
+are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,21 +32,24 @@ The table compares the specification's targets with the latest runs (see
 | Block rate, sparse blocks | 100% | 100 | top bench `+test=workload` |
 | Quad rate, full blocks | 100% | 100 | top bench `+test=workload` |
 | Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench `+test=workload` |
-| Block latency | at most 17 cycles | 11 | top bench `+test=workload` |
-| Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05 |
-| Top placed WNS, SS func | -44 ps or better | -228.3 ps (open) | P04 |
-| Tile cells (synthesis) | plan 24,000 | 21,360 | T05 |
-| Top cells (synthesis) | plan 16,000, size limit 48,000 | 37,225 | P04 |
+| Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench `+test=workload` |
+| Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05, T08 |
+| Top placed WNS, SS func | -44 ps or better | -13.1 ps on placed-tile views | S02, S05 |
+| Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
+| Top cells (synthesis) | plan 16,000, size limit 48,000 | 38,288 | P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
-| Tile insertion delay, SS | 250 ps of 595 | 196.4 to 228.5 ps | T06 |
-| Skew per clock | 100 ps | 32.1 ps (tile) | T06 |
-| SLVT share | at most 35% | 0% (tile) | T05 |
-| Tile routed WNS / hold, SS and FF | 0 ps / 0 ps | -54.2 ps / +1.7 ps (open) | T06 |
-| Tile router violations, DRC, LVS | none | 0, pass, pass | T06 |
+| Top strip height | 45 to 70 um from the first global route | 66.96 um, 81,647 overflows left in the clusters (open) | S01 to S05 |
+| Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
+| Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08 |
+| Skew per clock | 100 ps | 32.0 ps (tile) | T08 |
+| Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
+| SLVT share | at most 35% | 0% tile, 2.4% top (placed) | T08, S05 |
+| Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on S05 |
+| Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
-| Sign-off, tile | SIGNOFF PASS | FAIL: slack, record | T06 |
-| Sign-off, top | SIGNOFF PASS | function checks pass; layout not routed | P04 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T08 |
+| Sign-off, top | SIGNOFF PASS | function checks pass; layout not routed | P06 |
 
 ## Closed and open
 
@@ -53,25 +57,25 @@ Closed: the specification and interface, the reference model, the RTL at
 full size (SAMPLE_LANES = 8, the largest the specification accepts, is the
 nearest to the planned 24,000 tile cells at 21,360), both testbenches with
 every workload figure met and every drawn mutant caught, the constraints of
-both modes of both levels, the flow from synthesis to GDS for the tile and
-to placement for the top, the own scan-shift and four-state reset checks,
-and CI.
+both modes of both levels, the tile from RTL to GDS with its views and a
+full SIGNOFF PASS, the top through placement within the placement target,
+the own scan-shift, four-state reset, flat timing and die floorplan checks
+with their bad cases, and CI.
 
 Open:
 
-- Tile timing after routing: setup -54.2 ps at SS and hold +1.7 ps at FF
-  (T06). The valid budget is split 400/490 ps and a post-route ECO stage is
-  written; the ECO alone gave +0.8 ps and +6.8 ps on the T06 database in a
-  trial, but the full rebuild has not finished.
-- Top placed timing: -228.3 ps at SS (P04) against the -44 ps placement
-  target, on the launch column bases, the packer crossbar and the increment
-  halves.
-- Top clock tree, routing, GDS, views and the full sign-off run; the strip
-  height (review R7), flat timing, insertion delay and skew of the die,
-  the sum of static drop, and the SLVT share of the top.
-- The `scan_out` outputs are timed in `func` like every other output
-  (no exception). In run P04 the wire from row 3 to the west pins made them
-  miss; ending each chain on a top flop beside its pin is the planned fix.
+- The top's global route: the strip is set at 66.96 um, and the overflow
+  left lies inside the front-end and collector clusters (review R7).
+- The top's placement on the routed tile's views, its clock tree (an H-tree
+  per column with the divider on an early tap, reviews R8 and R9), routing,
+  GDS, views and the full sign-off run.
+- Flat timing, die-wide insertion delay and skew, and the sum of static
+  drop, which need the routed top. The flat timing script's shift runs find
+  no clocked registers behind the kit's clock gates with `test_mode` at 1
+  in OpenSTA.
+- The top's starting utilization (24.7% of the strip against 52%), which
+  the specification sizes by wiring.
+- RTL freeze is not declared.
 
 ## Using the repository
 
@@ -84,13 +88,17 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 tile through global placement with its floorplan check, the top's
 synthesis, and `signoff run --early` on both levels, and ends with one
 pass/fail count.
 
-Other targets: `make place-mauke_tile`, `make route-mauke_tile`,
-`make place-mauke_fr`, `make check-floorplan-mauke_tile`,
+Other targets: `make views-mauke_tile` (the tile to GDS and its views),
+`make place-mauke_fr`, `make strip-route-mauke_fr` (the top's trial global
+route and congestion map), `make check-floorplan-mauke_tile`,
+`make check-die` and `make flat-timing` (the die's floorplan and flat
+timing checks, each with a `-selftest` target), `make scan-shift-mauke_tile`,
+`make reset-four-state`, `make picture-mauke_tile`,
 `tb/run_bench.sh mauke_fr` (the top bench alone), and
 `python3 model/mauke_fr_model.py --self-test` (the reference model).
 
