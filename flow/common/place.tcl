@@ -36,6 +36,14 @@ foreach port [get_ports -filter "direction == input"] {
 # Repair at the slow corner
 # ----------------------------------------------------------------------
 repair_design
+
+# A level may hold inputs at the values of its functional mode for the
+# setup repair and the setup reports, as sign-off's func mode does.
+if {[info exists place_setup_case]} {
+  foreach {port value} $place_setup_case {
+    set_case_analysis $value [get_ports $port]
+  }
+}
 repair_timing -setup -repair_tns 100
 
 # ----------------------------------------------------------------------
@@ -54,8 +62,13 @@ flow_write_db place
 # ----------------------------------------------------------------------
 report_worst_slack -max -digits 1 > $build/reports/place_wns.txt
 report_tns -digits 1 >> $build/reports/place_wns.txt
-report_worst_slack -min -digits 1 >> $build/reports/place_wns.txt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/place_paths.txt
+if {[info exists place_setup_case]} {
+  foreach {port value} $place_setup_case {
+    unset_case_analysis [get_ports $port]
+  }
+}
+report_worst_slack -min -digits 1 >> $build/reports/place_wns.txt
 utl::redirectFileBegin $build/reports/place_area.txt
 report_design_area
 utl::redirectFileEnd

@@ -97,6 +97,13 @@ set place_density           0.62
 # Without a fanout limit, slew repair strings the scan enable's 7,000
 # loads on long chains of buffers.
 set place_max_fanout        16
+
+# Setup is repaired and reported with scan_en at 0, as sign-off's func
+# mode holds it; shift has 10 ns. With scan_en free, the scan links from
+# row 3 to the last chain flops beside the scan_out pins (about 250 um)
+# led the repair, and the placed top on routed tile views stayed at
+# -142.7 ps; repaired with scan_en at 0 it reached -6.2 ps.
+set place_setup_case        {scan_en 0}
 set place_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*}
 
 # Wirelength-driven global placement. The timing-driven mode aborts in
