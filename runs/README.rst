@@ -209,3 +209,23 @@ of a routed, closed tile.
      - n/a
      - 397.44 x 324.81 um
      - s01
+   * - P07
+     - top
+     - placement on routed tile views
+     - -142.7
+     - -19,456.6
+     - +17.7
+     - n/a
+     - n/a
+     - 44,598 cells placed
+     - p07
+   * - P08
+     - top
+     - placement on routed tile views
+     - -3.9
+     - -16.6
+     - +18.3
+     - n/a
+     - n/a
+     - 44,652 cells placed
+     - p07

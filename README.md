@@ -19,7 +19,7 @@ in `doc/images/mauke_tile_place.png`.
 The top is placed at the real clock and has had trial global routes, but
 no clock tree, routing or full sign-off run yet. The figures below come
 from the runs recorded in `runs/`, made on the files of commits `c718b48`
-(tile, T08) and `f41c563` (top, P06 and S01 to S05). Open items
+(tile, T08), `f41c563` (top, P06 and S01 to S05) and `24fd25a` (top, P08). Open items
 are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -34,7 +34,7 @@ The table compares the specification's targets with the latest runs (see
 | Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench `+test=workload` |
 | Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench `+test=workload` |
 | Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05, T08 |
-| Top placed WNS, SS func | -44 ps or better | -13.1 ps on placed-tile views | S02, S05 |
+| Top placed WNS, SS func | -44 ps or better | -3.9 ps on the routed tile's views | P08 |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 38,288 | P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
