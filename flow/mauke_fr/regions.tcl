@@ -47,13 +47,14 @@ set centre       [expr {([$die xMin] + [$die xMax]) / 2}]
 # ----------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------
-# Front end: transfer register, edge setup, Booth stage and the shared
-# launch set, west end below column 0's band. The rank orders a group
-# from south to north, so the shared set lies nearest the tiles. Each
-# column's base set (bits 126c to 126c+125 of launch_base_q) and its mask
-# alignment fill the band under that column, the base set on top. The
-# skid, buffer and output register take the centre below the bands. The
-# reset, divider, stall, AXI and tag pipeline registers stay free.
+# Front end: transfer register and the shared launch set, west end below
+# column 0's band. The rank orders a group from south to north, so the
+# shared set lies nearest the tiles. Each column's base set (bits 126c to
+# 126c+125 of launch_base_q) and its mask alignment fill the band under
+# that column, the base set on top. The skid, buffer and output register
+# take the centre below the bands. The edge setup and Booth registers
+# between the transfer register and the launch set, and the reset,
+# divider, stall, AXI and tag pipeline registers, stay free.
 proc register_group {name} {
     if {[regexp {^launch_base_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
         return [list column[expr {$bit / 126}] 1]
@@ -67,22 +68,60 @@ proc register_group {name} {
     if {[regexp {^launch_(edge_a|edge_b|increment)_q} $name]} {
         return [list front_end 2]
     }
-    if {[regexp {^(s1_|first_half_q|u_sample_increments\.|u_setup_stage\.)} $name]} {
-        return [list front_end 1]
-    }
     if {[regexp {^(transfer_|u_transfer_register\.|sample_)} $name]} {
         return [list front_end 0]
     }
     return ""
 }
 
+# A launch register drives row 0 of every column (the shared set) or of
+# its own column (a base), through at most one inverter or buffer. Within
+# its rank it is placed in the order of that pin's x in column 0 or in its
+# own column, so each bus runs straight to the tiles instead of crossing
+# itself, as it did in name order.
+proc tile_pin_x {inst column} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[$load getName] eq "u_tile_r0_c$column"} {
+                    set box [$iterm getBBox]
+                    return [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+                if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return -1
+}
+
 set members [dict create]
+set unsliced 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set group [register_group [$inst getName]]
     if {$group eq ""} continue
     lassign $group name rank
-    dict lappend members $name [list $rank [$inst getName] $inst]
+    set key 0
+    if {$name eq "front_end" && $rank == 2} {
+        set key [tile_pin_x $inst 0]
+    } elseif {[string match column* $name] && $rank == 1} {
+        set key [tile_pin_x $inst [string range $name 6 end]]
+    }
+    if {$key < 0} {
+        incr unsliced
+        set key 0
+    }
+    dict lappend members $name [list $rank $key [$inst getName] $inst]
 }
 
 # ----------------------------------------------------------------------
@@ -102,34 +141,50 @@ for {set column 0} {$column < $tile_columns} {incr column} {
 # ----------------------------------------------------------------------
 # Pre-placement
 # ----------------------------------------------------------------------
-# Rows from south to north, each filled from west to east in rank and
-# name order, with the same spacing in every row.
+# Rows from south to north with the same spacing in every row, each rank
+# starting on a row of its own. A rank ordered by name fills its rows
+# from west to east. A rank ordered by pin x fills its columns from south
+# to north, so registers of one bit position stack above each other and
+# the columns run west to east with the pins.
 set report [open $build/reports/regions.txt w]
 puts $report [format "%-10s %9s %12s %10s %8s" group registers "rectangle um" "area um2" "fill %"]
 dict for {group box} $rectangles {
     if {![dict exists $members $group]} { error "regions: no register matches the $group group" }
-    set ordered [lsort -index 0 -integer [lsort -index 1 -dictionary [dict get $members $group]]]
+    set ordered [lsort -index 0 -integer [lsort -index 1 -integer [lsort -index 2 -dictionary [dict get $members $group]]]]
+    set ranks   [lsort -unique -integer [lmap entry $ordered {lindex $entry 0}]]
     lassign $box x1 y1 x2 y2
     set first_row [expr {($y1 + $row_height - 1) / $row_height}]
-    set rows      [expr {($y2 - $first_row * $row_height) / $row_height}]
+    set rows      [expr {($y2 - $first_row * $row_height) / $row_height - [llength $ranks] + 1}]
     set per_row   [expr {([llength $ordered] + $rows - 1) / $rows}]
     set pitch     [expr {($x2 - $x1) / $per_row}]
 
     set register_area 0
-    set index 0
-    foreach entry $ordered {
-        set inst   [lindex $entry 2]
-        set master [$inst getMaster]
-        set row    [expr {$first_row + $index / $per_row}]
-        set x      [expr {$x1 + ($index % $per_row) * $pitch}]
-        set x      [expr {($x / $site_width) * $site_width}]
-        set y      [expr {$row * $row_height}]
-        if {![dict exists $row_orient $y]} { error "regions: no row at y [expr {$y / double($dbu)}] for $group" }
-        $inst setOrient [dict get $row_orient $y]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        incr register_area [expr {[$master getWidth] * [$master getHeight]}]
-        incr index
+    set row_base $first_row
+    foreach rank $ranks {
+        set entries   [lsearch -all -inline -index 0 -integer $ordered $rank]
+        set rank_rows [expr {([llength $entries] + $per_row - 1) / $per_row}]
+        set by_pin    [expr {[lindex $entries end 1] > 0}]
+        set index 0
+        foreach entry $entries {
+            set inst   [lindex $entry 3]
+            set master [$inst getMaster]
+            if {$by_pin} {
+                set row [expr {$row_base + $index % $rank_rows}]
+                set x   [expr {$x1 + ($index / $rank_rows) * $pitch}]
+            } else {
+                set row [expr {$row_base + $index / $per_row}]
+                set x   [expr {$x1 + ($index % $per_row) * $pitch}]
+            }
+            set x [expr {($x / $site_width) * $site_width}]
+            set y [expr {$row * $row_height}]
+            if {![dict exists $row_orient $y]} { error "regions: no row at y [expr {$y / double($dbu)}] for $group" }
+            $inst setOrient [dict get $row_orient $y]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr register_area [expr {[$master getWidth] * [$master getHeight]}]
+            incr index
+        }
+        incr row_base $rank_rows
     }
 
     set area [expr {($x2 - $x1) * ($y2 - $y1) / double($dbu * $dbu)}]
@@ -137,5 +192,6 @@ dict for {group box} $rectangles {
                       [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] $area \
                       [expr {100.0 * $register_area / double($dbu * $dbu) / $area}]]
 }
+puts $report "launch registers without a tile pin within two cells: $unsliced"
 close $report
 puts [exec cat $build/reports/regions.txt]
