@@ -229,3 +229,13 @@ of a routed, closed tile.
      - n/a
      - 44,652 cells placed
      - p07
+   * - C01
+     - top
+     - clock tree trial (stopped in repair)
+     - -187.1
+     - -46,689.0
+     - -494.1 before repair
+     - n/a
+     - n/a
+     - skew 704.6 ps
+     - c01

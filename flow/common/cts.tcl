@@ -89,11 +89,24 @@ backend_parasitics placement
 # Repair at the slow and fast corners
 # ----------------------------------------------------------------------
 repair_design
-repair_timing -setup -hold \
-  -setup_margin $repair_setup_margin \
-  -hold_margin  $repair_hold_margin \
-  -repair_tns 100 \
-  -verbose
+if {[info exists place_setup_case]} {
+  # Setup as func mode times it, then hold with the inputs free, so that
+  # the shift paths are repaired for hold too.
+  foreach {port value} $place_setup_case {
+    set_case_analysis $value [get_ports $port]
+  }
+  repair_timing -setup -setup_margin $repair_setup_margin -repair_tns 100 -verbose
+  foreach {port value} $place_setup_case {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_timing -hold -hold_margin $repair_hold_margin -verbose
+} else {
+  repair_timing -setup -hold \
+    -setup_margin $repair_setup_margin \
+    -hold_margin  $repair_hold_margin \
+    -repair_tns 100 \
+    -verbose
+}
 
 # ----------------------------------------------------------------------
 # Legal placement
