@@ -92,8 +92,8 @@ the commit that the README names.
        then needs about 1,590 tracks in a 45 to 70 um strip.
      - Top global route without overflow, with its congestion map.
      - open: the trial routes (runs S01 to S05) set the strip at 66.96 um;
-       81,647 overflows remain inside the front-end and collector clusters,
-       none at the cuts between them
+       with the strip's registers in pin and mask-bit order 800 overflows
+       remain (run S08), none at the cuts between the clusters
    * - R8
      - A divider balanced with the core registers gives 741 ps or more of
        ``axi_clk`` insertion against 714 ps.

@@ -533,7 +533,12 @@ is kept with the run records (``doc/images/mauke_fr_congestion.png``).
 -----------------------------
 
 Each column's base set and mask alignment are under its column, and the skid,
-compaction buffer and output register are at the centre. Setup, AXI4-Lite,
+compaction buffer and output register are at the centre. The launch and
+base registers stand in columns in the x order of the row 0 pins that they
+drive, and every collector register that holds bit b of a quad mask stands
+in the column of bit b, so that buses run straight to the tiles and the
+crossbar's data stays in its column. In name order, the trial global routes
+overflowed inside both clusters. Setup, AXI4-Lite,
 reset and test ports sit on the west edge of the strip, with ``setup_ready``
 beside ``rst_n``, and the ``quad_`` ports and ``clk`` on the south edge at the
 centre. Tiles route on M2 to M6 and the top on M2 to M7. No top signal runs

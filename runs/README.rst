@@ -239,3 +239,53 @@ of a routed, closed tile.
      - n/a
      - skew 704.6 ps
      - c01
+   * - S06
+     - top
+     - trial global route, launch sets in pin order
+     - -27.2
+     - -155.1
+     - +17.6
+     - 36,759
+     - n/a
+     - 397.44 x 324.81 um
+     - s06
+   * - P09
+     - top
+     - placement on routed tile views
+     - -35.2
+     - -141.3
+     - +17.6
+     - n/a
+     - n/a
+     - 44,291 cells placed
+     - s06
+   * - S07
+     - top
+     - trial global route of P09
+     - -35.2
+     - -141.3
+     - +17.6
+     - 37,355
+     - n/a
+     - 397.44 x 324.81 um
+     - s06
+   * - P10
+     - top
+     - placement on routed tile views
+     - -29.4
+     - -128.8
+     - +17.2
+     - n/a
+     - n/a
+     - 44,275 cells placed
+     - s06
+   * - S08
+     - top
+     - trial global route of P10
+     - -29.4
+     - -128.8
+     - +17.2
+     - 800
+     - n/a
+     - 397.44 x 324.81 um
+     - s06

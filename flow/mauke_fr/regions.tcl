@@ -104,6 +104,22 @@ proc tile_pin_x {inst column} {
     return -1
 }
 
+# The collector's mask registers (alignment output, skid, buffer slots
+# and output register) are placed by mask bit: every register that holds
+# bit b of a quad mask stands in one column, so the crossbar's selects run
+# along the column and only the selects cross it. The record's tag bits of
+# the output register follow the mask bits, and the rest of the group the
+# tag bits.
+proc collector_bit {name} {
+    if {[regexp {^u_collector\.(aligned_mask|skid\.skid_mask_q|buffer\.group_write\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
+        return [expr {$bit % 32}]
+    }
+    if {[regexp {^quad_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+        return [expr {$bit % 64}]
+    }
+    return 64
+}
+
 set members [dict create]
 set unsliced 0
 foreach inst [$block getInsts] {
@@ -116,6 +132,8 @@ foreach inst [$block getInsts] {
         set key [tile_pin_x $inst 0]
     } elseif {[string match column* $name] && $rank == 1} {
         set key [tile_pin_x $inst [string range $name 6 end]]
+    } elseif {$name eq "collector"} {
+        set key [expr {[collector_bit [$inst getName]] + 1}]
     }
     if {$key < 0} {
         incr unsliced

@@ -19,7 +19,8 @@ in `doc/images/mauke_tile_place.png`.
 The top is placed at the real clock and has had trial global routes, but
 no clock tree, routing or full sign-off run yet. The figures below come
 from the runs recorded in `runs/`, made on the files of commits `c718b48`
-(tile, T08), `f41c563` (top, P06 and S01 to S05) and `24fd25a` (top, P08). Open items
+(tile, T08), `f41c563` (top, P06 and S01 to S05), `24fd25a` (top, P08) and the
+commit that records run S08 (top, P10 and S08). Open items
 are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -34,16 +35,16 @@ The table compares the specification's targets with the latest runs (see
 | Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench `+test=workload` |
 | Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench `+test=workload` |
 | Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05, T08 |
-| Top placed WNS, SS func | -44 ps or better | -3.9 ps on the routed tile's views | P08 |
+| Top placed WNS, SS func | -44 ps or better | -29.4 ps on the routed tile's views | P10 |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 38,288 | P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
-| Top strip height | 45 to 70 um from the first global route | 66.96 um, 81,647 overflows left in the clusters (open) | S01 to S05 |
+| Top strip height | 45 to 70 um from the first global route | 66.96 um; 800 overflows left, mostly in the collector (open) | S01 to S08 |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08 |
 | Skew per clock | 100 ps | 32.0 ps (tile) | T08 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
-| SLVT share | at most 35% | 0% tile, 2.4% top (placed) | T08, S05 |
+| SLVT share | at most 35% | 0% tile, 1.3% top (placed) | T08, P10 |
 | Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on S05 |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
@@ -64,8 +65,9 @@ with their bad cases, and CI.
 
 Open:
 
-- The top's global route: the strip is set at 66.96 um, and the overflow
-  left lies inside the front-end and collector clusters (review R7).
+- The top's global route: the strip is set at 66.96 um, and 800 overflows
+  are left after the registers of the strip were placed in the order of
+  the pins and mask bits they serve (run S08, review R7).
 - The top's placement on the routed tile's views, its clock tree (an H-tree
   per column with the divider on an early tap, reviews R8 and R9), routing,
   GDS, views and the full sign-off run.
