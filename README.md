@@ -16,12 +16,12 @@ congestion map in `doc/images/mauke_fr_congestion.png`, and the placed tile
 in `doc/images/mauke_tile_place.png`.
 
 **Status: the tile is signed off (SIGNOFF PASS, run T08); the top is not.**
-The top is placed at the real clock and has had trial global routes, but
-no clock tree, routing or full sign-off run yet. The figures below come
-from the runs recorded in `runs/`, made on the files of commits `c718b48`
-(tile, T08), `f41c563` (top, P06 and S01 to S05), `24fd25a` (top, P08) and the
-commit that records run S08 (top, P10 and S08). Open items
-are listed in `signoff/pending`.
+The top is placed at the real clock and has had trial global routes and a
+trial clock tree, but no routing or full sign-off run yet. The figures
+below come from the runs recorded in `runs/`, made on the files of commits
+`c718b48` (tile, T08), `f41c563` (top, P06 and S01 to S05), `24fd25a` (top,
+P08) and `87a5cc4` (top, P10 and S08). Open items are listed in
+`signoff/pending`.
 
 ## Targets and measured results
 
