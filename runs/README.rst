@@ -289,3 +289,13 @@ of a routed, closed tile.
      - n/a
      - 397.44 x 324.81 um
      - s06
+   * - S09
+     - top
+     - trial global route of P10, east strips closed
+     - -29.4
+     - -128.8
+     - +17.2
+     - 809
+     - n/a
+     - 397.44 x 324.81 um
+     - s06

@@ -68,3 +68,8 @@ set into the tiles' ``northbound_in_edge_a`` and ``northbound_in_increment``
 pins (-424.8 and -267.8 ps), ``rst_n`` into the tiles (-388.1 ps), and the
 S1 bases and the packer loop (-154.9 and -137.7 ps). These are the global
 route stage's repair work once the overflow is gone.
+
+S09 repeats S08 with the top's routing keep-outs closing the 0.367 um strip
+on each tile's east side that the routed tile's abstract leaves open on M1
+to M6 (found by the die check). It ends with 809 overflows (M2 445, M4 187,
+M6 150), so closing the strip costs the strip's routing nothing measurable.
