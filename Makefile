@@ -125,3 +125,12 @@ include flow/common/backend.mk
 # Landing checks; the README names this target.
 ci:
 	bash scripts/ci.sh
+
+# ----------------------------------------------------------------------
+# Release run
+# ----------------------------------------------------------------------
+# Both levels to GDS, sign-off of each, and the project's own checks of
+# the die (scripts/signoff.sh). It takes hours; CI does not run it.
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

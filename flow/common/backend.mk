@@ -19,8 +19,10 @@ OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exi
 # ----------------------------------------------------------------------
 # Stage hashes
 # ----------------------------------------------------------------------
+# A level adds the scripts that its tree stage sources as CTS_INPUTS_LEVEL.
 build/%/cts.hash: build/%/place.odb FORCE
-	@$(stamp) "Placement Clock_tree" $< flow/common/cts.tcl $(backend_tcl) $(call level_sdc,$*)
+	@$(stamp) "Placement Clock_tree" $< flow/common/cts.tcl $(CTS_INPUTS_$*) \
+	  $(backend_tcl) $(call level_sdc,$*)
 
 build/%/global_route.hash: build/%/cts.odb FORCE
 	@$(stamp) "Placement Clock_tree Global_routing" $< flow/common/global_route.tcl \
@@ -35,9 +37,10 @@ build/%/eco.hash: build/%/route.odb FORCE
 	  build/$*/reports/detail_route_drc.rpt flow/common/eco.tcl \
 	  $(backend_tcl) $(call level_sdc,$*)
 
+# A level adds the layouts of its hardened blocks as FINISH_INPUTS_LEVEL.
 build/%/final.hash: build/%/eco.odb FORCE
 	@$(stamp) "Clock_tree Finishing" $< flow/common/finish.tcl flow/common/gds.py \
-	  $(backend_tcl) $(call level_sdc,$*)
+	  $(backend_tcl) $(call level_sdc,$*) $(FINISH_INPUTS_$*)
 
 build/%/views.hash: build/%/final.odb FORCE
 	@$(stamp) "Views" $< build/$*/final.spef flow/common/views.tcl $(backend_tcl) $(call level_sdc,$*)

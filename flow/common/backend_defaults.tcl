@@ -79,6 +79,12 @@ if {![info exists route_repair_hold_margin]} {
   set route_repair_hold_margin  $repair_hold_margin
 }
 
+# Total global route overflow that the stage passes on to detailed
+# routing. None on a level that does not set its own limit.
+if {![info exists global_route_overflow_limit]} {
+  set global_route_overflow_limit 0
+}
+
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------

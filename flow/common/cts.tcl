@@ -16,29 +16,34 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tree_buffer [kit_cell $cts_buffer $cts_vt]
 
-# ----------------------------------------------------------------------
-# Clock entry buffer
-# ----------------------------------------------------------------------
-# The tree's root sits in the middle of its sinks, and the port's driver
-# (BUFx2 in the SDC) would carry the wire to it, 45 ps at the slow
-# corner. A tree buffer at the pin takes that wire instead.
-set core     [$block getCoreArea]
-set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set entry_x  [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
-set entry_y  [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
-insert_buffer -buffer_cell $tree_buffer -net clk -location [list $entry_x $entry_y] \
-  -buffer_name clock_entry -net_name clock_entry
+if {[info exists cts_tree_script]} {
+  # A level with its own tree plan builds it in its own script.
+  source $cts_tree_script
+} else {
+  # ----------------------------------------------------------------------
+  # Clock entry buffer
+  # ----------------------------------------------------------------------
+  # The tree's root sits in the middle of its sinks, and the port's driver
+  # (BUFx2 in the SDC) would carry the wire to it, 45 ps at the slow
+  # corner. A tree buffer at the pin takes that wire instead.
+  set core     [$block getCoreArea]
+  set pin_box  [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set entry_x  [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set entry_y  [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell $tree_buffer -net clk -location [list $entry_x $entry_y] \
+    -buffer_name clock_entry -net_name clock_entry
 
-# ----------------------------------------------------------------------
-# Clock tree
-# ----------------------------------------------------------------------
-repair_clock_inverters
-clock_tree_synthesis \
-  -buf_list $tree_buffer \
-  -root_buf $tree_buffer \
-  -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size \
-  -repair_clock_nets
+  # ----------------------------------------------------------------------
+  # Clock tree
+  # ----------------------------------------------------------------------
+  repair_clock_inverters
+  clock_tree_synthesis \
+    -buf_list $tree_buffer \
+    -root_buf $tree_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -repair_clock_nets
+}
 
 # ----------------------------------------------------------------------
 # Constraints on the built tree

@@ -61,12 +61,22 @@ set kit_gds {}
 foreach vt $design_vt {
   lappend kit_gds $kit_dir/gds/asap7sc7p5t_28_$kit_vt_tag($vt)_220121a.gds
 }
+# Hardened blocks: their abstracts for the DEF, their layouts after the
+# kit's.
+set macro_lefs {}
+set macro_gds  {}
+if {[info exists design_macro_lefs]} {
+  set macro_lefs $design_macro_lefs
+}
+if {[info exists design_macro_gds]} {
+  set macro_gds $design_macro_gds
+}
 exec klayout -zz -r flow/common/gds.py \
   -rd def_file=$build/final.def \
   -rd top=$design_name \
   -rd technology=$kit_dir/KLayout/asap7.lyt \
-  -rd lefs=[join [concat [list $kit_tech_lef] [kit_cell_lefs $design_vt]]] \
-  -rd layouts=[join $kit_gds] \
+  -rd lefs=[join [concat [list $kit_tech_lef] [kit_cell_lefs $design_vt] $macro_lefs]] \
+  -rd layouts=[join [concat $kit_gds $macro_gds]] \
   -rd gds=$build/final.gds.part >@ stdout 2>@ stderr
 file rename -force $build/final.gds.part $build/final.gds
 

@@ -25,8 +25,9 @@ if design is None:
 # Cell layouts
 # ----------------------------------------------------------------------
 # The DEF reader draws each cell from its LEF abstract. Those cells are
-# emptied and the kit's layouts read over them by name, so every
-# instance keeps its place and refers to the real cell.
+# emptied and the kit's layouts (and those of hardened blocks) read over
+# them by name, so every instance keeps its place and refers to the real
+# cell.
 kit_cells = set()
 for file_name in layouts.split():
     library = db.Layout()
@@ -36,8 +37,12 @@ for file_name in layouts.split():
 for cell in layout.each_cell():
     if cell.cell_index() != design.cell_index() and cell.name in kit_cells:
         cell.clear()
+# A hardened block's layout holds the kit's cells too: each file's cells
+# replace those of the same name, rather than adding their shapes twice.
+read_options = db.LoadLayoutOptions()
+read_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
 for file_name in layouts.split():
-    layout.read(file_name)
+    layout.read(file_name, read_options)
 
 # ----------------------------------------------------------------------
 # Design tree only

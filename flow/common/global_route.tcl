@@ -74,9 +74,14 @@ set overflow [backend_report_congestion global_route $route_log]
 backend_report_clocks global_route
 backend_report_timing global_route
 
-if {$overflow > 0} {
+# A level may pass a known overflow on to detailed routing, which then
+# has to clear it; its configuration gives the limit and the reason.
+if {$overflow > $global_route_overflow_limit} {
   flow_write_db global_route_overflow
-  error "global_route: total overflow $overflow"
+  error "global_route: total overflow $overflow, limit $global_route_overflow_limit"
+}
+if {$overflow > 0} {
+  puts "global_route: total overflow $overflow passed on to detailed routing (limit $global_route_overflow_limit)"
 }
 flow_check_constraints
 flow_write_db global_route

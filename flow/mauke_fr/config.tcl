@@ -129,3 +129,44 @@ set place_strip_guides      1
 set place_front_end_width   95.0
 set place_column_band       10.0
 set place_collector_width   100.0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# The top builds its own tree (clock_tree.tcl): an H across the strip
+# top to a root per column, an H-tree per column in its west channel to
+# the tiles' clk pins, a register tap per column for the base and
+# alignment registers (review R9), a strip tap for all other registers
+# and an early tap for the divider and the test multiplexer (review R8).
+set cts_tree_script         flow/mauke_fr/clock_tree.tcl
+set cts_early_tap_divider   div_q*
+set cts_early_tap_mux       u_clock_mux*
+# Distance of the H's buffers below the array's south edge
+set cts_strip_top_inset     2.7
+# The tile's mean register insertion at the slow corner (run T08,
+# build/mauke_tile/reports/final_clocks.txt: 210.1 ps): the top's
+# registers are delayed to the tiles' clk pin arrival plus this.
+set cts_tile_insertion      210.1
+# Delay buffers ahead of each register group's gate or tap buffer. The
+# first pass assumes the longer stage delay, so that no group overshoots.
+set cts_pad_buffer          BUFx2
+set cts_pad_vt              RVT
+set cts_pad_stage_delay     28.0
+set cts_pad_passes          3
+# Tile inputs that get the same kind of tree as the clock
+set cts_tile_data_trees     {stall rst_n}
+
+# ----------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------
+# The trial routes left 800 overflows in the collector at this strip
+# height (run S08, 809 with the keep-outs in S09). They go on to detailed
+# routing, which has to clear them; the strip height stays an open item
+# until a global route of the top ends with none.
+set global_route_overflow_limit 2000
+
+# ----------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------
+# The tile's own layout goes into the top's GDS in place of its abstract.
+set design_macro_gds        [list build/mauke_tile/final.gds]

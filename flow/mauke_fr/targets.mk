@@ -47,6 +47,13 @@ tile-views: $(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile.lef $(TILE_
 
 TILE_VIEW_FILES := $(TILE_VIEWS)/mauke_tile.lef $(TILE_VIEWS)/mauke_tile_ss.lib $(TILE_VIEWS)/mauke_tile_ff.lib
 
+# The top's tree stage builds its own tree and sets the routing keep-outs
+# over the tiles, which the database then carries to the later stages.
+CTS_INPUTS_mauke_fr := flow/mauke_fr/clock_tree.tcl flow/mauke_fr/route_keepouts.tcl
+
+# The top's GDS takes in the routed tile's layout.
+FINISH_INPUTS_mauke_fr := build/mauke_tile/final.gds
+
 # ----------------------------------------------------------------------
 # Top stages beyond the common ones
 # ----------------------------------------------------------------------

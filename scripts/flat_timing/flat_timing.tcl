@@ -132,6 +132,18 @@ if {[catch {
   if {$mode eq "func"} {
     # Scan shift is off in functional mode, as in sign-off
     set_case_analysis 0 [get_ports scan_en]
+  } else {
+    # In shift the clock gates' test enable (SE) is held at 1, and
+    # OpenSTA's model of the kit's gate then passes no rising edge, so
+    # the registers behind every gate would be left untimed. With SE set
+    # to 0 on the gates alone, and their enable free, the clock passes
+    # through the same CLK to GCLK arc as it does in shift.
+    set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+    if {![llength $gates]} {
+      error "no clock gates found"
+    }
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    puts "shift: SE held at 0 on [llength $gates] clock gates"
   }
   set_propagated_clock [all_clocks]
 } message]} {

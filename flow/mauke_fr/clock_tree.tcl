@@ -1,0 +1,753 @@
+# ----------------------------------------------------------------------
+# clock_tree.tcl
+# The top's own clock tree, sourced by the tree stage in place of the
+# common tree
+# ----------------------------------------------------------------------
+# Plan (specification, clocks and floorplan; review R8 and R9):
+#   clk pin -> entry buffer -> clock_entry
+#     clock_entry feeds, unbalanced, the divider register and the test
+#     clock multiplexer (the early tap of R8);
+#     an H across the strip top to one root per column, in that
+#     column's west channel;
+#       each column root drives the column's H-tree up its west channel
+#       (trunk at the middle of the array, one branch for rows 0 and 1
+#       and one for rows 2 and 3, each branch at equal wire to its two
+#       tile clk pins) and the column's register tap;
+#         the column register tap clocks that column's base and
+#         alignment registers (R9) through copies of their clock gates;
+#     a strip tap clocks all other registers of the strip.
+# The tree builder then builds only below the taps and the clock gates.
+# Every register group is then delayed to the tiles' mean register
+# arrival (the tile's own mean insertion added to its clk pin arrival),
+# by buffers ahead of the group's clock gate or tap buffer.
+#
+# Lengths in um, times in ps.
+
+set ct_block  [ord::get_db_block]
+set ct_dbu    [$ct_block getDbUnitsPerMicron]
+set ct_db     [ord::get_db]
+set ct_buffer [kit_cell $cts_buffer $cts_vt]
+set ct_pad    [kit_cell $cts_pad_buffer $cts_pad_vt]
+
+proc ct_dbu {um} { return [expr {round($um * $::ct_dbu)}] }
+proc ct_um {dbu} { return [expr {$dbu / double($::ct_dbu)}] }
+
+proc ct_master {name} {
+  set master [$::ct_db findMaster $name]
+  if {$master eq "NULL"} {
+    error "clock_tree: no master $name"
+  }
+  return $master
+}
+
+proc ct_net {name} {
+  set net [$::ct_block findNet $name]
+  if {$net ne "NULL"} {
+    error "clock_tree: net $name exists already"
+  }
+  set net [odb::dbNet_create $::ct_block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A cell at (x, y) in um, placed; the tree stage legalises it later.
+proc ct_cell {name master x y} {
+  set inst [odb::dbInst_create $::ct_block [ct_master $master] $name]
+  if {$inst eq "NULL"} {
+    error "clock_tree: cannot create $name"
+  }
+  $inst setLocation [ct_dbu $x] [ct_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A tree buffer from in_net to a new net named out_name.
+proc ct_buffer {name x y in_net out_name} {
+  set inst [ct_cell $name $::ct_buffer $x $y]
+  [$inst findITerm A] connect $in_net
+  set out [ct_net $out_name]
+  [$inst findITerm Y] connect $out
+  return $out
+}
+
+proc ct_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ct_move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+proc ct_location {inst} {
+  set box [$inst getBBox]
+  return [list [ct_um [expr {([$box xMin] + [$box xMax]) / 2}]] [ct_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc ct_centroid {iterms} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [ct_location [$iterm getInst]] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+proc ct_is_tile {inst} { return [expr {[[$inst getMaster] getName] eq $::tile_master}] }
+proc ct_is_gate {inst} { return [string match ICG* [[$inst getMaster] getName]] }
+proc ct_is_flop {inst} { return [expr {[$inst findITerm CLK] ne "NULL" && ![ct_is_gate $inst]}] }
+
+# Single-input buffers and inverters, through which a register's link to
+# a tile pin is followed.
+proc ct_is_repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Row-0 tile of a net's loads or driver, followed through repeaters.
+# Returns the set of tile columns reached.
+proc ct_columns_forward {net depth} {
+  set columns {}
+  if {$net eq "NULL" || $depth < 0} {
+    return $columns
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[ct_is_tile $inst]} {
+      if {[regexp {^u_tile_r0_c([0-9]+)$} [$inst getName] -> column]} {
+        lappend columns $column
+      } else {
+        lappend columns other
+      }
+    } elseif {[ct_is_repeater $inst]} {
+      lappend columns {*}[ct_columns_forward [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $columns]
+}
+
+proc ct_columns_backward {net depth} {
+  set columns {}
+  if {$net eq "NULL" || $depth < 0} {
+    return $columns
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[ct_is_tile $inst]} {
+      if {[regexp {^u_tile_r0_c([0-9]+)$} [$inst getName] -> column]} {
+        lappend columns $column
+      } else {
+        lappend columns other
+      }
+    } elseif {[ct_is_repeater $inst]} {
+      lappend columns {*}[ct_columns_backward [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return [lsort -unique $columns]
+}
+
+# The column of a register whose only tile links are to one row-0 tile
+# (a column's base and alignment registers), else -1.
+proc ct_register_column {inst} {
+  set columns {}
+  foreach pin {QN Q} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend columns {*}[ct_columns_forward [$iterm getNet] 3]
+    }
+  }
+  set iterm [$inst findITerm D]
+  if {$iterm ne "NULL"} {
+    lappend columns {*}[ct_columns_backward [$iterm getNet] 3]
+  }
+  set columns [lsort -unique $columns]
+  if {[llength $columns] == 1 && [string is integer [lindex $columns 0]]} {
+    return [lindex $columns 0]
+  }
+  return -1
+}
+
+# ----------------------------------------------------------------------
+# The tiles and the clock's sinks
+# ----------------------------------------------------------------------
+set ct_clk_net [$ct_block findNet clk]
+set ct_tiles   [dict create]
+set ct_tile_x  [dict create]
+foreach inst [$ct_block getInsts] {
+  if {[regexp {^u_tile_r([0-9]+)_c([0-9]+)$} [$inst getName] -> row column]} {
+    dict set ct_tiles $row $column $inst
+    dict set ct_tile_x $column [ct_um [[$inst getBBox] xMin]]
+  }
+}
+set ct_columns [lsort -integer [dict keys $ct_tile_x]]
+set ct_rows    [lsort -integer [dict keys $ct_tiles]]
+set ct_array_base [ct_um [[[dict get $ct_tiles 0 0] getBBox] yMin]]
+
+# Channel centre of each column
+set ct_channel_x [dict create]
+set previous_east 0.0
+foreach column $ct_columns {
+  set west [dict get $ct_tile_x $column]
+  if {$column > 0} {
+    set previous_east [ct_um [[[dict get $ct_tiles 0 [expr {$column - 1}]] getBBox] xMax]]
+  }
+  dict set ct_channel_x $column [expr {($previous_east + $west) / 2}]
+}
+
+# Tile clk pin heights
+set ct_pin_y [dict create]
+foreach row $ct_rows {
+  set box [[[dict get $ct_tiles $row 0] findITerm clk] getBBox]
+  dict set ct_pin_y $row [ct_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ct_strip_y [expr {$ct_array_base - $cts_strip_top_inset}]
+
+# Sinks of the root net, sorted by kind
+set ct_divider  {}
+set ct_mux      {}
+set ct_gates    {}
+set ct_flops    {}
+set ct_tile_pins {}
+foreach iterm [$ct_clk_net getITerms] {
+  set inst [$iterm getInst]
+  if {[ct_is_tile $inst]} {
+    lappend ct_tile_pins $iterm
+  } elseif {[string match $cts_early_tap_divider [$inst getName]]} {
+    lappend ct_divider $iterm
+  } elseif {[string match $cts_early_tap_mux [$inst getName]]} {
+    lappend ct_mux $iterm
+  } elseif {[ct_is_gate $inst]} {
+    lappend ct_gates $iterm
+  } elseif {[ct_is_flop $inst]} {
+    lappend ct_flops $iterm
+  } else {
+    error "clock_tree: unexpected sink [$inst getName]/[[$iterm getMTerm] getName] on clk"
+  }
+}
+if {[llength $ct_divider] != 1 || [llength $ct_mux] != 1} {
+  error "clock_tree: the divider ([llength $ct_divider]) and the test multiplexer ([llength $ct_mux]) must each be one sink"
+}
+if {[llength $ct_tile_pins] != [llength $ct_rows] * [llength $ct_columns]} {
+  error "clock_tree: [llength $ct_tile_pins] tile clk pins on clk"
+}
+puts "clock_tree: [llength $ct_tile_pins] tile pins, [llength $ct_gates] clock gates, [llength $ct_flops] registers on clk"
+
+# ----------------------------------------------------------------------
+# Entry and early tap
+# ----------------------------------------------------------------------
+set pin_box [[lindex [[$ct_block findBTerm clk] getBPins] 0] getBBox]
+set core    [$ct_block getCoreArea]
+set entry_x [ct_um [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]]
+set entry_y [ct_um [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+set ct_entry [ct_net clock_entry]
+set inst [ct_cell clock_entry $ct_buffer $entry_x $entry_y]
+[$inst findITerm A] connect $ct_clk_net
+[$inst findITerm Y] connect $ct_entry
+
+ct_move [lindex $ct_divider 0] $ct_entry
+ct_move [lindex $ct_mux 0] $ct_entry
+
+# ----------------------------------------------------------------------
+# The divider's output as the AXI clock's source
+# ----------------------------------------------------------------------
+# The divider register's output is data (its own toggle and axi_phase)
+# and also the AXI clock, through the test multiplexer. Hold repair of
+# the data paths would put its buffers on that clock path: in run C03
+# it moved the AXI registers from 545 to 1,139 ps. So the clock path
+# from the register to the multiplexer carries that path alone; every
+# other load of its nets moves behind a buffer of its own, and the path
+# is kept from repair.
+proc ct_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set divider_path {}
+foreach iterm [[[lindex $ct_mux 0] getInst] getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set path [list $iterm]
+  set net  [$iterm getNet]
+  for {set step 0} {$step < 4} {incr step} {
+    set driver [ct_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match $cts_early_tap_divider [$inst getName]]} {
+      set divider_path [linsert $path 0 $driver]
+      break
+    }
+    if {![ct_is_repeater $inst]} {
+      break
+    }
+    set input [$inst findITerm A]
+    set path [linsert $path 0 $input $driver]
+    set net [$input getNet]
+  }
+  if {[llength $divider_path]} {
+    break
+  }
+}
+if {![llength $divider_path]} {
+  error "clock_tree: no path from the divider to the test multiplexer"
+}
+# The path alternates driver and load pins: driver, load, driver, ...
+# insert_buffer needs parasitics estimated after the edits above.
+estimate_parasitics -placement
+set protected_nets {}
+set protected_cells {}
+foreach {driver load} $divider_path {
+  set net    [$driver getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $load} {
+      lappend others [get_pins [ct_pin_name $iterm]]
+    }
+  }
+  if {[llength $others]} {
+    insert_buffer -buffer_cell $ct_pad -net [get_nets [$net getName]] -load_pins $others \
+      -buffer_name clock_divider_data_[llength $protected_nets] -net_name clock_divider_data_[llength $protected_nets]
+  }
+  lappend protected_nets [$net getName]
+  if {![string match $cts_early_tap_divider [[$driver getInst] getName]]} {
+    lappend protected_cells [[$driver getInst] getName]
+  }
+}
+set_dont_touch [get_nets $protected_nets]
+if {[llength $protected_cells]} {
+  set_dont_touch [get_cells $protected_cells]
+}
+puts "clock_tree: divider path to the multiplexer kept from repair: nets $protected_nets, cells $protected_cells"
+
+# ----------------------------------------------------------------------
+# H across the strip top to the column roots
+# ----------------------------------------------------------------------
+proc ct_mean {values} { return [expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}] }
+
+set channel_xs [lmap column $ct_columns {dict get $ct_channel_x $column}]
+set ct_strip_h [ct_buffer clock_strip_h [ct_mean $channel_xs] $ct_strip_y $ct_entry clock_strip_h]
+set ct_column_root [dict create]
+set half [expr {[llength $ct_columns] / 2}]
+foreach side {west east} group [list [lrange $ct_columns 0 $half-1] [lrange $ct_columns $half end]] {
+  set xs  [lmap column $group {dict get $ct_channel_x $column}]
+  set net [ct_buffer clock_strip_$side [ct_mean $xs] $ct_strip_y $ct_strip_h clock_strip_$side]
+  foreach column $group {
+    dict set ct_column_root $column \
+      [ct_buffer clock_column_$column [dict get $ct_channel_x $column] $ct_strip_y $net clock_column_$column]
+  }
+}
+
+# ----------------------------------------------------------------------
+# One H-tree per column in its west channel
+# ----------------------------------------------------------------------
+foreach column $ct_columns {
+  set x [dict get $ct_channel_x $column]
+  set pairs [list [lrange $ct_rows 0 1] [lrange $ct_rows 2 3]]
+  set branch_ys {}
+  foreach pair $pairs {
+    lappend branch_ys [ct_mean [lmap row $pair {dict get $ct_pin_y $row}]]
+  }
+  set trunk [ct_buffer clock_trunk_$column $x [ct_mean $branch_ys] [dict get $ct_column_root $column] clock_trunk_$column]
+  foreach pair $pairs y $branch_ys index {0 1} {
+    set branch [ct_buffer clock_branch_${column}_$index $x $y $trunk clock_branch_${column}_$index]
+    foreach row $pair {
+      ct_move [[dict get $ct_tiles $row $column] findITerm clk] $branch
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# Column register taps (R9): base and alignment registers
+# ----------------------------------------------------------------------
+# Every register behind a clock gate on clk, or on clk itself, whose only
+# links to tiles go to one row-0 tile, joins that column's tap. A gate
+# with such registers is copied once for each column, with the same
+# enables, and the registers move to the copy.
+set ct_column_tap [dict create]
+foreach column $ct_columns {
+  dict set ct_column_tap $column \
+    [ct_buffer clock_column_tap_$column [dict get $ct_channel_x $column] [expr {$ct_strip_y - $cts_strip_top_inset}] \
+      [dict get $ct_column_root $column] clock_column_tap_$column]
+}
+
+set ct_tree_nets {}
+set ct_group_roots {}
+set ct_live_gates {}
+set moved_registers 0
+foreach gate_iterm $ct_gates {
+  set gate  [$gate_iterm getInst]
+  set gclk  [[$gate findITerm GCLK] getNet]
+  set by_column [dict create]
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set column [ct_register_column [$iterm getInst]]
+    if {$column >= 0} {
+      dict lappend by_column $column $iterm
+    }
+  }
+  foreach column [dict keys $by_column] {
+    set sinks [dict get $by_column $column]
+    lassign [ct_centroid $sinks] x y
+    set name "[$gate getName]_column_$column"
+    set copy [ct_cell $name [[$gate getMaster] getName] $x $y]
+    foreach pin {ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm CLK] connect [dict get $ct_column_tap $column]
+    set copy_net [ct_net "[$gclk getName]_column_$column"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $sinks {
+      ct_move $iterm $copy_net
+    }
+    incr moved_registers [llength $sinks]
+    lappend ct_tree_nets $copy_net
+    lappend ct_group_roots [list column_$column [$copy findITerm CLK]]
+  }
+  set left 0
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    puts "clock_tree: gate [$gate getName] left with no register, removed"
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $gclk
+  } else {
+    lappend ct_live_gates $gate_iterm
+  }
+}
+set ct_gates $ct_live_gates
+puts "clock_tree: $moved_registers registers moved to column taps"
+
+# ----------------------------------------------------------------------
+# Strip tap: all other gates and registers
+# ----------------------------------------------------------------------
+set strip_sinks {}
+foreach iterm [concat $ct_gates $ct_flops] {
+  if {[$iterm getNet] ne "NULL" && [$iterm getNet] eq $ct_clk_net} {
+    lappend strip_sinks $iterm
+  }
+}
+lassign [ct_centroid $strip_sinks] x y
+set ct_strip [ct_buffer clock_strip_tap $x $y $ct_entry clock_strip_tap]
+set direct {}
+foreach iterm $strip_sinks {
+  set inst [$iterm getInst]
+  if {[ct_is_gate $inst]} {
+    ct_move $iterm $ct_strip
+    lappend ct_group_roots [list strip $iterm]
+  } else {
+    lappend direct $iterm
+  }
+}
+# The directly clocked registers hang on a buffer of their own, whose
+# input is their group's root.
+lassign [ct_centroid $direct] x y
+set direct_net [ct_buffer clock_strip_registers $x $y $ct_strip clock_strip_registers]
+foreach iterm $direct {
+  ct_move $iterm $direct_net
+}
+lappend ct_tree_nets $direct_net
+lappend ct_group_roots [list strip [[$ct_block findInst clock_strip_registers] findITerm A]]
+
+# Gated nets of the strip's gates
+foreach inst [$ct_block getInsts] {
+  if {[ct_is_gate $inst]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {[lsearch -exact $ct_tree_nets $net] < 0} {
+      lappend ct_tree_nets $net
+    }
+  }
+}
+
+# ----------------------------------------------------------------------
+# AXI clock
+# ----------------------------------------------------------------------
+# A buffer after the test multiplexer takes its loads, so that the AXI
+# registers' group has a root pin to be delayed at.
+set mux_out [[lindex $ct_mux 0] getInst]
+set mux_net NULL
+foreach iterm [$mux_out getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set mux_net [$iterm getNet]
+  }
+}
+set axi_loads {}
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend axi_loads $iterm
+  }
+}
+lassign [ct_centroid $axi_loads] x y
+set axi_net [ct_buffer clock_axi $x $y $mux_net clock_axi]
+foreach iterm $axi_loads {
+  ct_move $iterm $axi_net
+}
+lappend ct_tree_nets $axi_net
+lappend ct_group_roots [list axi [[$ct_block findInst clock_axi] findITerm A]]
+
+# ----------------------------------------------------------------------
+# Trees below the taps and the gates
+# ----------------------------------------------------------------------
+foreach net $ct_tree_nets {
+  $net setSigType CLOCK
+}
+set ct_tree_names [lmap net $ct_tree_nets {$net getName}]
+puts "clock_tree: the tree builder builds below [llength $ct_tree_names] nets"
+# The builder splits its net list at spaces, so the names go in as one
+# string, without the braces of a Tcl list around escaped names.
+clock_tree_synthesis \
+  -clk_nets [join $ct_tree_names " "] \
+  -buf_list $ct_buffer \
+  -root_buf $ct_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------
+# Stall and reset trees
+# ----------------------------------------------------------------------
+# stall and the core reset reach the 16 tiles by the same kind of tree
+# as the clock: the H across the strip top and one H-tree per column in
+# its west channel. The placement stage's repair had buffered these nets
+# like any other; the tiles' pins leave that buffering for the tree, and
+# repair buffers left driving nothing are removed.
+proc ct_buffer_root {net} {
+  # The net ahead of any buffers that repair put on it
+  while 1 {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc ct_remove_idle_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$::ct_block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$out ne "NULL"} {
+        foreach iterm [$out getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        incr loads [llength [$out getBTerms]]
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+proc ct_data_tree {pin} {
+  set roots {}
+  foreach row $::ct_rows {
+    foreach column $::ct_columns {
+      set iterm [[dict get $::ct_tiles $row $column] findITerm $pin]
+      lappend roots [ct_buffer_root [$iterm getNet]]
+    }
+  }
+  set roots [lsort -unique $roots]
+  if {[llength $roots] != 1} {
+    error "clock_tree: the tiles' $pin pins come from [llength $roots] nets"
+  }
+  set root [lindex $roots 0]
+  set y $::ct_strip_y
+  set channel_xs [lmap column $::ct_columns {dict get $::ct_channel_x $column}]
+  set h [ct_buffer ${pin}_tree_h [ct_mean $channel_xs] $y $root ${pin}_tree_h]
+  set half [expr {[llength $::ct_columns] / 2}]
+  foreach side {west east} group [list [lrange $::ct_columns 0 $half-1] [lrange $::ct_columns $half end]] {
+    set xs  [lmap column $group {dict get $::ct_channel_x $column}]
+    set net [ct_buffer ${pin}_tree_$side [ct_mean $xs] $y $h ${pin}_tree_$side]
+    foreach column $group {
+      set x [dict get $::ct_channel_x $column]
+      set column_net [ct_buffer ${pin}_tree_column_$column $x $y $net ${pin}_tree_column_$column]
+      set pairs [list [lrange $::ct_rows 0 1] [lrange $::ct_rows 2 3]]
+      set branch_ys {}
+      foreach pair $pairs {
+        lappend branch_ys [ct_mean [lmap row $pair {dict get $::ct_pin_y $row}]]
+      }
+      set trunk [ct_buffer ${pin}_tree_trunk_$column $x [ct_mean $branch_ys] $column_net ${pin}_tree_trunk_$column]
+      foreach pair $pairs branch_y $branch_ys index {0 1} {
+        set branch [ct_buffer ${pin}_tree_branch_${column}_$index $x $branch_y $trunk ${pin}_tree_branch_${column}_$index]
+        foreach row $pair {
+          ct_move [[dict get $::ct_tiles $row $column] findITerm $pin] $branch
+        }
+      }
+    }
+  }
+  # These are data nets.
+  foreach net [$::ct_block getNets] {
+    if {[string match ${pin}_tree_* [$net getName]]} {
+      $net setSigType SIGNAL
+    }
+  }
+  puts "clock_tree: $pin tree from net [$root getName]"
+}
+
+foreach pin $cts_tile_data_trees {
+  ct_data_tree $pin
+}
+puts "clock_tree: [ct_remove_idle_buffers] idle repair buffers removed"
+
+# ----------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------
+# Registers below a root pin, followed through buffers and gates.
+proc ct_registers_below {iterm} {
+  set inst [$iterm getInst]
+  if {[ct_is_flop $inst]} {
+    return [list $iterm]
+  }
+  if {[ct_is_tile $inst]} {
+    return {}
+  }
+  set out [expr {[ct_is_gate $inst] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} {
+    return {}
+  }
+  set registers {}
+  foreach load [[$out getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend registers {*}[ct_registers_below $load]
+    }
+  }
+  return $registers
+}
+
+
+proc ct_arrival {iterm} {
+  return [get_property [get_pins [ct_pin_name $iterm]] arrival_max_rise]
+}
+
+# The target: the tiles' clk pin arrivals plus the tile's own mean
+# insertion, at the slow corner without derates.
+proc ct_target {} {
+  set values {}
+  foreach row $::ct_rows {
+    foreach column $::ct_columns {
+      lappend values [ct_arrival [[dict get $::ct_tiles $row $column] findITerm clk]]
+    }
+  }
+  return [expr {[ct_mean $values] + $::cts_tile_insertion}]
+}
+
+proc ct_measure {} {
+  detailed_placement
+  backend_read_constraints
+  unset_timing_derate
+  estimate_parasitics -placement
+}
+
+# The first pass takes a stage delay that is known to be long, so that
+# no group overshoots; later passes use the delay that the first pass
+# measured.
+set ct_pad_count 0
+set ct_stage_delay $cts_pad_stage_delay
+set ct_previous [dict create]
+for {set pass 1} {$pass <= $cts_pad_passes} {incr pass} {
+  ct_measure
+  set target [ct_target]
+  set padded 0
+  set report {}
+  set gains {}
+  set gain_stages 0
+  foreach group $ct_group_roots {
+    lassign $group kind root
+    set registers [ct_registers_below $root]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set mean [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]
+    set key [ct_pin_name $root]
+    if {[dict exists $ct_previous $key]} {
+      lassign [dict get $ct_previous $key] before stages_before
+      if {$stages_before > 0} {
+        lappend gains [expr {$mean - $before}]
+        incr gain_stages $stages_before
+      }
+    }
+  }
+  if {$gain_stages > 0} {
+    set ct_stage_delay [expr {[::tcl::mathop::+ 0.0 {*}$gains] / $gain_stages}]
+    puts "clock_tree: measured delay stage [format %.1f $ct_stage_delay] ps"
+  }
+  set ct_previous [dict create]
+  foreach group $ct_group_roots {
+    lassign $group kind root
+    set registers [ct_registers_below $root]
+    if {[llength $registers] == 0} {
+      continue
+    }
+    set mean [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]
+    set short [expr {$target - $mean}]
+    if {$pass == 1} {
+      set stages [expr {int(floor($short / $ct_stage_delay))}]
+    } else {
+      set stages [expr {int(round($short / $ct_stage_delay))}]
+    }
+    dict set ct_previous [ct_pin_name $root] [list $mean [expr {max($stages, 0)}]]
+    lappend report [format "  %-8s %-60s %5d registers mean %7.1f ps short %7.1f ps stages %d" \
+      $kind [ct_pin_name $root] [llength $registers] $mean $short [expr {max($stages, 0)}]]
+    lassign [ct_location [$root getInst]] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      incr ct_pad_count
+      insert_buffer -buffer_cell $ct_pad -load_pins [list [get_pins [ct_pin_name $root]]] \
+        -location [list $x $y] -buffer_name clock_pad_$ct_pad_count -net_name clock_pad_$ct_pad_count
+      incr padded
+    }
+  }
+  puts "clock_tree: pass $pass, target [format %.1f $target] ps, $padded delay buffers added"
+  puts [join $report \n]
+  if {$padded == 0} {
+    break
+  }
+}
+backend_read_constraints
+
+# ----------------------------------------------------------------------
+# Routing keep-outs
+# ----------------------------------------------------------------------
+# No top signal runs over a tile (specification, floorplan). The
+# obstructions go into the database here, so that the global and
+# detailed routes of the later stages keep to them.
+source flow/mauke_fr/route_keepouts.tcl
