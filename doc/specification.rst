@@ -599,6 +599,23 @@ The tap is chosen so that the AXI registers land near the core registers'
 mean arrival, which keeps the timed paths between the two clocks short of
 skew. A divider balanced with the core registers would reach 741 ps or more.
 
+The tree is built by the top's own script (``flow/mauke_fr/clock_tree.tcl``,
+runs C02 to C07). An entry buffer at the ``clk`` pin feeds the early tap (the
+divider and the test multiplexer's clock input), an H across the strip top
+to one root per column in its west channel, and a strip tap. Each column
+root drives the column's H-tree (a trunk buffer between the two branch
+points, one branch for rows 0 and 1 and one for rows 2 and 3) and the
+column's register tap. A register whose only links to tiles go to one row-0
+tile is a base or alignment register of that column and hangs on its tap
+behind a copy of its clock gate. Clock gates with many registers are copied
+by region (128 registers a copy, 40 in the collector, whose gate enables come
+late in the cycle), so that the tree below each gate is shallow and the
+gate's clock comes late enough for its enable. Every gate or tap is then
+delayed to the tiles' ``clk`` pin arrival plus the tile's mean insertion.
+The divider's path to the multiplexer is kept from repair, since it is also
+data. ``stall`` and the core reset reach the tiles through trees of the same
+shape in the west channels.
+
 11 Tile port budgets
 ====================
 

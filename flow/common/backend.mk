@@ -33,7 +33,7 @@ build/%/route.hash: build/%/global_route.odb FORCE
 	  $(backend_tcl) $(call level_sdc,$*)
 
 build/%/eco.hash: build/%/route.odb FORCE
-	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< build/$*/route.spef \
+	@$(stamp) "Placement Clock_tree Global_routing Detailed_routing Finishing" $< build/$*/route.spef \
 	  build/$*/reports/detail_route_drc.rpt flow/common/eco.tcl \
 	  $(backend_tcl) $(call level_sdc,$*)
 

@@ -61,14 +61,24 @@ foreach net [$block getNets] {
 # Buffering, buffer removal and cloning build trees from the global
 # routes, and those of a routed net can miss pins (RSZ-0074).
 global_route -start_incremental
-repair_timing -setup -hold \
-  -setup_margin $eco_setup_margin \
-  -hold_margin  $eco_hold_margin \
-  -skip_buffering \
-  -skip_buffer_removal \
-  -skip_gate_cloning \
-  -repair_tns 100 \
-  -verbose
+if {[info exists place_setup_case]} {
+  # Setup as func mode times it, then hold with the inputs free, so that
+  # the shift paths are repaired for hold too (as in the tree stage).
+  foreach {port value} $place_setup_case {
+    set_case_analysis $value [get_ports $port]
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose
+  foreach {port value} $place_setup_case {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_buffering \
+    -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose
+} else {
+  repair_timing -setup -hold -setup_margin $eco_setup_margin \
+    -hold_margin $eco_hold_margin -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -repair_tns 100 -verbose
+}
 
 # ----------------------------------------------------------------------
 # Cells beside the route stage's violations
@@ -143,7 +153,12 @@ foreach inst [$block getInsts] {
     lappend changed_cells $name
   }
 }
-detailed_placement
+# A level may set a larger reach for legalisation (see global_route.tcl).
+if {[info exists route_max_displacement]} {
+  detailed_placement -max_displacement $route_max_displacement
+} else {
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $status_before $name]} {

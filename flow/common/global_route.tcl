@@ -13,13 +13,27 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Legalisation after repair. Repair places a long wire's buffers along its
+# Steiner tree, which at the top can cross a tile, farther from a row than
+# the legaliser's default reach; a level sets a larger reach in um.
+set route_placement_args {}
+if {[info exists route_max_displacement]} {
+  set route_placement_args [list -max_displacement $route_max_displacement]
+}
+
+# Rip-up and reroute rounds of each global route, unless the level sets
+# them: the router's own default.
+if {![info exists global_route_iterations]} {
+  set global_route_iterations 50
+}
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
 # Overflow is allowed here so that the congestion map and the layer
 # table are written; the stage then fails on it below.
 utl::teeStringBegin
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations $global_route_iterations \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 set route_log [utl::teeStringEnd]
 
@@ -32,24 +46,36 @@ backend_report_timing global_route_initial
 # ----------------------------------------------------------------------
 repair_design
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+detailed_placement {*}$route_placement_args
+global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations
 
 backend_parasitics global_routing
-repair_timing -setup -hold \
-  -setup_margin $route_repair_setup_margin \
-  -hold_margin  $route_repair_hold_margin \
-  -repair_tns 100 \
-  -verbose
+if {[info exists place_setup_case]} {
+  # Setup as func mode times it, then hold with the inputs free, so that
+  # the shift paths are repaired for hold too (as in the tree stage).
+  foreach {port value} $place_setup_case {
+    set_case_analysis $value [get_ports $port]
+  }
+  repair_timing -setup -setup_margin $route_repair_setup_margin \
+    -repair_tns 100 -verbose
+  foreach {port value} $place_setup_case {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100 \
+    -verbose
+} else {
+  repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
+    -hold_margin $route_repair_hold_margin -repair_tns 100 -verbose
+}
 global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+detailed_placement {*}$route_placement_args
+global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations
 check_placement -verbose
 
 # The incremental runs print no layer table, and a full route of the
 # tile takes seconds, so the repaired placement is routed again whole.
 utl::teeStringBegin
-global_route -allow_congestion -verbose \
+global_route -allow_congestion -verbose -congestion_iterations $global_route_iterations \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 set route_log [utl::teeStringEnd]
 

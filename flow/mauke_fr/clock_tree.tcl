@@ -74,6 +74,14 @@ proc ct_pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc ct_range {n} {
+  set values {}
+  for {set i 0} {$i < $n} {incr i} {
+    lappend values $i
+  }
+  return $values
+}
+
 proc ct_move {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -468,6 +476,85 @@ foreach iterm $direct {
 lappend ct_tree_nets $direct_net
 lappend ct_group_roots [list strip [[$ct_block findInst clock_strip_registers] findITerm A]]
 
+# ----------------------------------------------------------------------
+# Large gates split by region
+# ----------------------------------------------------------------------
+# A gate's enable must be set up at its own clock pin, which comes as
+# much before the registers as the tree below the gate is deep. Below the
+# skid gate (556 registers) that tree took about 250 ps, and the gate's
+# enable missed setup by 52.8 ps (run C04, func, placement parasitics).
+# A gate with more registers than cts_gate_max_sinks is copied, with the
+# same enables and clock, and its registers are split among the copies by
+# halving their region along its longer side, so that each tree is
+# shallow. Each copy is a register group of its own for the balance.
+proc ct_bisect {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [ct_location [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [ct_location [$iterm getInst]] $axis] $iterm]
+  }
+  set sorted [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [ct_bisect [lrange $sorted 0 $half-1] $limit] [ct_bisect [lrange $sorted $half end] $limit]]
+}
+
+set split_gates 0
+set gate_copies 0
+foreach group $ct_group_roots {
+  lassign $group kind root
+  set gate [$root getInst]
+  if {![ct_is_gate $gate]} {
+    continue
+  }
+  set gclk  [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set limit $cts_gate_max_sinks
+  foreach {pattern pattern_limit} $cts_gate_max_sinks_by_name {
+    if {[string match $pattern [$gate getName]]} {
+      set limit $pattern_limit
+    }
+  }
+  set parts [ct_bisect $sinks $limit]
+  if {[llength $parts] < 2} {
+    continue
+  }
+  incr split_gates
+  # The first part stays on the gate itself.
+  foreach part [lrange $parts 1 end] index [lrange [ct_range [llength $parts]] 1 end] {
+    lassign [ct_centroid $part] x y
+    set name "[$gate getName]_part_$index"
+    set copy [ct_cell $name [[$gate getMaster] getName] $x $y]
+    foreach pin {ENA SE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set copy_net [ct_net "[$gclk getName]_part_$index"]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $part {
+      ct_move $iterm $copy_net
+    }
+    lappend ct_group_roots [list $kind [$copy findITerm CLK]]
+    incr gate_copies
+  }
+}
+puts "clock_tree: $split_gates gates over their register limit split, $gate_copies copies"
+
 # Gated nets of the strip's gates
 foreach inst [$ct_block getInsts] {
   if {[ct_is_gate $inst]} {
@@ -513,9 +600,13 @@ foreach net $ct_tree_nets {
 set ct_tree_names [lmap net $ct_tree_nets {$net getName}]
 puts "clock_tree: the tree builder builds below [llength $ct_tree_names] nets"
 # The builder splits its net list at spaces, so the names go in as one
-# string, without the braces of a Tcl list around escaped names.
+# string, without the braces of a Tcl list around escaped names. The
+# trees get no non-default rule: with rules on their root nets, the
+# global route of run G01 took the rules off one net at a time (GRT-0273)
+# and ran ten more rounds after each, about four minutes a net.
 clock_tree_synthesis \
   -clk_nets [join $ct_tree_names " "] \
+  -apply_ndr none \
   -buf_list $ct_buffer \
   -root_buf $ct_buffer \
   -sink_clustering_enable \
@@ -683,6 +774,45 @@ proc ct_measure {} {
 # measured.
 set ct_pad_count 0
 set ct_stage_delay $cts_pad_stage_delay
+
+# Delay that every group of a tap needs goes ahead of the tap buffer once,
+# rather than ahead of each of its gates.
+proc ct_pad {root stages} {
+  lassign [ct_location [$root getInst]] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr ::ct_pad_count
+    insert_buffer -buffer_cell $::ct_pad -load_pins [list [get_pins [ct_pin_name $root]]] \
+      -location [list $x $y] -buffer_name clock_pad_$::ct_pad_count -net_name clock_pad_$::ct_pad_count
+  }
+}
+
+set ct_tap_roots [dict create strip [[$ct_block findInst clock_strip_tap] findITerm A]]
+foreach column $ct_columns {
+  dict set ct_tap_roots column_$column [[$ct_block findInst clock_column_tap_$column] findITerm A]
+}
+ct_measure
+set target [ct_target]
+set tap_short [dict create]
+foreach group $ct_group_roots {
+  lassign $group kind root
+  if {![dict exists $ct_tap_roots $kind]} {
+    continue
+  }
+  set registers [ct_registers_below $root]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set short [expr {$target - [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]}]
+  if {![dict exists $tap_short $kind] || $short < [dict get $tap_short $kind]} {
+    dict set tap_short $kind $short
+  }
+}
+dict for {kind short} $tap_short {
+  set stages [expr {max(0, int(floor($short / $ct_stage_delay)))}]
+  puts "clock_tree: tap $kind, least short [format %.1f $short] ps, $stages delay buffers ahead of the tap"
+  ct_pad [dict get $ct_tap_roots $kind] $stages
+}
+
 set ct_previous [dict create]
 for {set pass 1} {$pass <= $cts_pad_passes} {incr pass} {
   ct_measure
@@ -728,12 +858,9 @@ for {set pass 1} {$pass <= $cts_pad_passes} {incr pass} {
     dict set ct_previous [ct_pin_name $root] [list $mean [expr {max($stages, 0)}]]
     lappend report [format "  %-8s %-60s %5d registers mean %7.1f ps short %7.1f ps stages %d" \
       $kind [ct_pin_name $root] [llength $registers] $mean $short [expr {max($stages, 0)}]]
-    lassign [ct_location [$root getInst]] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      incr ct_pad_count
-      insert_buffer -buffer_cell $ct_pad -load_pins [list [get_pins [ct_pin_name $root]]] \
-        -location [list $x $y] -buffer_name clock_pad_$ct_pad_count -net_name clock_pad_$ct_pad_count
-      incr padded
+    if {$stages > 0} {
+      ct_pad $root $stages
+      incr padded $stages
     }
   }
   puts "clock_tree: pass $pass, target [format %.1f $target] ps, $padded delay buffers added"

@@ -153,6 +153,15 @@ set cts_pad_buffer          BUFx2
 set cts_pad_vt              RVT
 set cts_pad_stage_delay     28.0
 set cts_pad_passes          3
+# Registers a clock gate may clock. A larger gate is copied, and its
+# registers split among the copies by region, so that the tree below each
+# is shallow and the gate's clock comes late enough for its enable.
+set cts_gate_max_sinks      128
+# The collector's gates take their enables from quad_ready and the
+# buffer's slot count late in the cycle; the skid gate's enable missed
+# setup by 42.8 ps with 111 registers a copy (run C06), so their copies
+# take fewer registers and shallower trees.
+set cts_gate_max_sinks_by_name {u_collector.* 40}
 # Tile inputs that get the same kind of tree as the clock
 set cts_tile_data_trees     {stall rst_n}
 
@@ -164,6 +173,22 @@ set cts_tile_data_trees     {stall rst_n}
 # routing, which has to clear them; the strip height stays an open item
 # until a global route of the top ends with none.
 set global_route_overflow_limit 2000
+# The first trial route (run S01) spent 5 to 7 minutes a round in the
+# front-end and collector clusters and was stopped at round 27 of 30;
+# the trials since (S02 to S09) ran ten rounds.
+set global_route_iterations 10
+# Repair at global route put 921 wire buffers on the Steiner trees of
+# long nets, 13 of them over tiles and out of the legaliser's default reach
+# (500 sites, 100 rows), which stopped the stage (run G02, DPL-0036).
+set route_max_displacement  {120 120}
+
+# ----------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------
+# The global route passes its overflow on, so the first full pass of the
+# top takes the router's leftover violations on to the change stage and
+# to sign-off, where they are counted, rather than stopping here.
+set route_violations_to_eco 1000
 
 # ----------------------------------------------------------------------
 # Finishing
