@@ -93,14 +93,17 @@ the commit that the README names.
      - Top global route without overflow, with its congestion map.
      - open: the trial routes (runs S01 to S05) set the strip at 66.96 um;
        with the strip's registers in pin and mask-bit order 800 overflows
-       remain (run S08), none at the cuts between the clusters
+       remain (run S08), none at the cuts between the clusters; on the
+       built clock tree the stage's first route left 1,410 (run G03)
    * - R8
      - A divider balanced with the core registers gives 741 ps or more of
        ``axi_clk`` insertion against 714 ps.
      - serious
      - Divider on an early tap of the top trunk, left out of balancing.
      - Insertion-delay script on the routed top at the slow corner.
-     - open: top clock tree not built
+     - open: tree built with the divider on the early tap (90.4 ps) and
+       the AXI registers at 540.1 ps mean (run C07, placement parasitics);
+       the routed top's figure is not measured
    * - R9
      - A column's base and alignment registers share only the clock root
        with row 0, and about 32 ps of OCV makes hold fail by 4 to 11 ps on
@@ -109,7 +112,8 @@ the commit that the README names.
      - Each column's base and alignment registers hang on that column's own
        trunk.
      - Flat timing of the whole die, hold at the fast corner.
-     - open: flat timing not run
+     - open: column register taps built (954 registers, run C02); flat
+       timing not run
    * - R10
      - Empty blocks take 16 buffer slots, so a stream with block 0 fully
        covered and blocks 1 to 3 empty takes more than four cycles per

@@ -13,7 +13,9 @@ uncertainty. Placement figures use ideal clocks and placement parasitics;
 routed figures use extracted parasitics. Hold is the worst of the SS and FF
 corners where both were timed. Top figures rest on tile views of the run
 named in the record, so they are estimates until the top reads the views
-of a routed, closed tile.
+of a routed, closed tile. Rows C04 to C07 are read after the tree stage with
+propagated clocks on placement parasitics, in ``func`` with ``scan_en`` at 0;
+G03 after its setup repair on global route parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +301,73 @@ of a routed, closed tile.
      - n/a
      - 397.44 x 324.81 um
      - s06
+   * - C04
+     - top
+     - own clock tree, divider path kept from repair
+     - -52.8
+     - -132.5
+     - -61.8 (func)
+     - n/a
+     - n/a
+     - 4,032 hold buffers
+     - c02
+   * - C05
+     - top
+     - own tree, gates split at 128 registers
+     - +6.3
+     - 0
+     - -61.8 (func)
+     - n/a
+     - n/a
+     - 4,269 hold buffers
+     - c02
+   * - C06
+     - top
+     - own tree, shared tap delay, no tree rules
+     - -42.8
+     - -325.3
+     - -49.9 (func)
+     - n/a
+     - n/a
+     - 4,060 hold buffers
+     - c02
+   * - C07
+     - top
+     - own tree, collector gates split at 40
+     - -2.9
+     - -4.2
+     - -55.8 (func)
+     - n/a
+     - n/a
+     - 4,458 hold buffers
+     - c02
+   * - G02
+     - top
+     - global route of C06, stopped by DPL-0036
+     - n/a
+     - n/a
+     - n/a
+     - 1,382
+     - n/a
+     - 921 wire buffers
+     - g02
+   * - G03
+     - top
+     - global route of C07, repaired; stopped in hold repair
+     - -206.5
+     - -25,041.7
+     - -111.0
+     - 1,410
+     - n/a
+     - 918 + 274 buffers
+     - g02
+   * - T10
+     - tile
+     - rebuilt from the tree stage on the current common scripts, sign-off
+     - +8.3
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 21,360 cells synth
+     - t08

@@ -81,3 +81,16 @@ The worst setup path at SS, from ``build/mauke_tile/reports/final_setup_paths.tx
 Not checked in this run: hold inside the tile in flat timing of the whole
 die, which the plan expects to read 4 to 6 ps worse than the tile alone.
 The tile keeps 7.7 ps of hold at FF for it.
+
+Run T10: rebuild and sign-off again
+===================================
+
+The common stage scripts changed for the top in commits ecdd789 and
+66f24e0 (the tree stage's hook, the global route's limits, the GDS merge,
+the setup repair split by mode in the global route and change stages). The
+tile was rebuilt from its tree stage with them (``make THREADS=4
+views-mauke_tile``, route and change stages at eight threads). Its global
+route, routed and changed databases came out with the same contents, its
+three views were byte-identical to T08's (``cmp``), and ``signoff run
+signoff/mauke_tile.toml`` gave SIGNOFF PASS again, 27 checks, setup
++8.3 ps and hold +7.7 ps.

@@ -12,16 +12,20 @@ logic-only tile (`mauke_tile`) in a 4x4 grid.
 
 The picture shows the routed tile (run T08), metal layers M1 to M6. The
 placed top (run S05) is in `doc/images/mauke_fr_place.png`, the top's trial
-congestion map in `doc/images/mauke_fr_congestion.png`, and the placed tile
-in `doc/images/mauke_tile_place.png`.
+congestion map in `doc/images/mauke_fr_congestion.png`, the congestion map
+of the top's global route on its built clock tree (run G03) in
+`doc/images/mauke_fr_route_congestion.png`, and the placed tile in
+`doc/images/mauke_tile_place.png`.
 
-**Status: the tile is signed off (SIGNOFF PASS, run T08); the top is not.**
-The top is placed at the real clock and has had trial global routes and a
-trial clock tree, but no routing or full sign-off run yet. The figures
-below come from the runs recorded in `runs/`, made on the files of commits
-`c718b48` (tile, T08), `f41c563` (top, P06 and S01 to S05), `24fd25a` (top,
-P08) and `87a5cc4` (top, P10 and S08). Open items are listed in
-`signoff/pending`.
+**Status: the tile is signed off (SIGNOFF PASS, runs T08 and T10); the top is not.**
+The top is placed, has its own clock tree as planned (an H-tree per
+column, column register taps, the divider on an early tap) and has been
+through its global route stage's setup repair, but has no detailed route,
+GDS or full sign-off run yet. The figures below come from the runs
+recorded in `runs/`, made on the files of commits `c718b48` (tile, T08),
+`66f24e0` (tile, T10; top, C07 and G03), `f41c563` (top, P06 and S01 to
+S05), `24fd25a` (top, P08) and `87a5cc4` (top, P10 and S08). Open items are
+listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -39,9 +43,11 @@ The table compares the specification's targets with the latest runs (see
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 38,288 | P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
-| Top strip height | 45 to 70 um from the first global route | 66.96 um; 800 overflows left, mostly in the collector (open) | S01 to S08 |
+| Top strip height | 45 to 70 um from the first global route | 66.96 um; 800 overflows left in the trial route (S08), 1,410 in the stage's first route on the built tree (open) | S01 to S08, G03 |
+| Top setup on global route, SS func | 0 ps | -206.5 ps, TNS -25,041.7 ps, led by the tiles' `stall` pins (open) | G03 |
+| Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
-| Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08 |
+| Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
 | Skew per clock | 100 ps | 32.0 ps (tile) | T08 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
 | SLVT share | at most 35% | 0% tile, 1.3% top (placed) | T08, P10 |
@@ -49,8 +55,8 @@ The table compares the specification's targets with the latest runs (see
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T08 |
-| Sign-off, top | SIGNOFF PASS | function checks pass; layout not routed | P06 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T08, T10 |
+| Sign-off, top | SIGNOFF PASS | function checks pass (CI on `66f24e0`); layout not routed | P06 |
 
 ## Closed and open
 
@@ -59,22 +65,22 @@ full size (SAMPLE_LANES = 8, the largest the specification accepts, is the
 nearest to the planned 24,000 tile cells at 21,360), both testbenches with
 every workload figure met and every drawn mutant caught, the constraints of
 both modes of both levels, the tile from RTL to GDS with its views and a
-full SIGNOFF PASS, the top through placement within the placement target,
-the own scan-shift, four-state reset, flat timing and die floorplan checks
-with their bad cases, and CI.
+full SIGNOFF PASS, the top through placement within the placement target and its own clock
+tree (runs C02 to C07), the own scan-shift, four-state reset, flat timing,
+die floorplan and static drop sum checks with their bad cases, the release
+run `make signoff`, and CI.
 
 Open:
 
-- The top's global route: the strip is set at 66.96 um, and 800 overflows
-  are left after the registers of the strip were placed in the order of
-  the pins and mask bits they serve (run S08, review R7).
-- The top's placement on the routed tile's views, its clock tree (an H-tree
-  per column with the divider on an early tap, reviews R8 and R9), routing,
-  GDS, views and the full sign-off run.
-- Flat timing, die-wide insertion delay and skew, and the sum of static
-  drop, which need the routed top. The flat timing script's shift runs find
-  no clocked registers behind the kit's clock gates with `test_mode` at 1
-  in OpenSTA.
+- The top's global route: 1,410 overflows on the stage's first route
+  (run G03, review R7), passed on to detailed routing, which has not run.
+- The top's timing on global route parasitics: -206.5 ps, led by the
+  `stall` tree to the tiles (run G03). The global route stage's hold repair
+  of the scan links ran 95 minutes without ending and was stopped.
+- The top's detailed route, change stage, GDS and full sign-off run, and
+  `make signoff` end to end (written, not yet run).
+- Flat timing, die-wide insertion delay and skew (reviews R8 and R9), and
+  the sum of static drop, which need the routed top.
 - The top's starting utilization (24.7% of the strip against 52%), which
   the specification sizes by wiring.
 - RTL freeze is not declared.
@@ -95,7 +101,10 @@ tile through global placement with its floorplan check, the top's
 synthesis, and `signoff run --early` on both levels, and ends with one
 pass/fail count.
 
-Other targets: `make views-mauke_tile` (the tile to GDS and its views),
+Other targets: `make signoff` (the release run: both levels to GDS, the
+sign-off of each and every own check of the die, for hours; CI does not
+run it), `make ir-sum` (with `ir-sum-selftest`),
+`make views-mauke_tile` (the tile to GDS and its views),
 `make place-mauke_fr`, `make strip-route-mauke_fr` (the top's trial global
 route and congestion map), `make check-floorplan-mauke_tile`,
 `make check-die` and `make flat-timing` (the die's floorplan and flat
