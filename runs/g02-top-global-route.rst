@@ -59,8 +59,8 @@ cells resized (2,085 of them to a faster threshold voltage).
 
 Hold repair (``scan_en`` free) started from 1,816 endpoints at -172.0 ps.
 After 520 iterations (34 minutes) it read -135.1 ps, TNS -25,873 ps; after
-1,970 iterations (about 95 minutes) -111.0 ps, TNS -9,610 ps; after 2,140
-(about 110 minutes) -111.0 ps, TNS -3,740 ps, the worst
+1,970 iterations (about 95 minutes) -111.0 ps, TNS -9,610 ps; after 2,200
+(about 115 minutes, its last report) -111.0 ps, TNS -2,853 ps, the worst
 endpoint still a scan input of the collector's alignment registers
 (``column_align[1].mask_align.row2_delay_q[7]``). The run was stopped there,
 unfinished, so G03 wrote no database: the stage's own repair at the top

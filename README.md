@@ -76,7 +76,7 @@ Open:
   (run G03, review R7), passed on to detailed routing, which has not run.
 - The top's timing on global route parasitics: -206.5 ps, led by the
   `stall` tree to the tiles (run G03). The global route stage's hold repair
-  of the scan links ran 110 minutes without ending and was stopped.
+  of the scan links ran 115 minutes without ending and was stopped.
 - The top's detailed route, change stage, GDS and full sign-off run, and
   `make signoff` end to end (written, not yet run).
 - Flat timing, die-wide insertion delay and skew (reviews R8 and R9), and
