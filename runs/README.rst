@@ -13,9 +13,12 @@ uncertainty. Placement figures use ideal clocks and placement parasitics;
 routed figures use extracted parasitics. Hold is the worst of the SS and FF
 corners where both were timed. Top figures rest on tile views of the run
 named in the record, so they are estimates until the top reads the views
-of a routed, closed tile. Rows C04 to C07 are read after the tree stage with
-propagated clocks on placement parasitics, in ``func`` with ``scan_en`` at 0;
-G03 after its setup repair on global route parasitics.
+of a routed, closed tile. Rows C04 to C08 are read after the tree stage with
+propagated clocks on placement parasitics, in ``func`` with ``scan_en`` at 0
+(C08's setup is the repair's own count, its hold the stage's with
+``scan_en`` free); G03 after its setup repair on global route parasitics;
+H01-H07 give the worst hold of the stage's ten-round route of C07 with
+``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
@@ -361,6 +364,26 @@ G03 after its setup repair on global route parasitics.
      - n/a
      - 918 + 274 buffers
      - g02
+   * - C08
+     - top
+     - tree stage on P10 with the ``stall`` register 60 ps early
+     - +0.5
+     - n/a
+     - -59.1
+     - n/a
+     - n/a
+     - 1,776 delay + 4,499 hold buffers
+     - c08
+   * - H01-H07
+     - top
+     - probes on C07: ``stall`` path, clock detours on the global route
+     - n/a
+     - n/a
+     - -442.9
+     - 1,410
+     - n/a
+     - n/a
+     - c08
    * - T10
      - tile
      - rebuilt from the tree stage on the current common scripts, sign-off

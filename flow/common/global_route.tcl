@@ -27,6 +27,13 @@ if {![info exists global_route_iterations]} {
   set global_route_iterations 50
 }
 
+# Hold repair runs until no endpoint fails, unless the level bounds its
+# iterations; what is left then goes on to the change stage and sign-off.
+set route_hold_args {}
+if {[info exists global_route_hold_max_iterations]} {
+  set route_hold_args [list -max_iterations $global_route_hold_max_iterations]
+}
+
 # ----------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------
@@ -62,10 +69,10 @@ if {[info exists place_setup_case]} {
     unset_case_analysis [get_ports $port]
   }
   repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100 \
-    -verbose
+    {*}$route_hold_args -verbose
 } else {
   repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
-    -hold_margin $route_repair_hold_margin -repair_tns 100 -verbose
+    -hold_margin $route_repair_hold_margin -repair_tns 100 {*}$route_hold_args -verbose
 }
 global_route -start_incremental
 detailed_placement {*}$route_placement_args

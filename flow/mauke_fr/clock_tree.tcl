@@ -457,14 +457,51 @@ foreach iterm [concat $ct_gates $ct_flops] {
 lassign [ct_centroid $strip_sinks] x y
 set ct_strip [ct_buffer clock_strip_tap $x $y $ct_entry clock_strip_tap]
 set direct {}
+set early  {}
 foreach iterm $strip_sinks {
   set inst [$iterm getInst]
   if {[ct_is_gate $inst]} {
     ct_move $iterm $ct_strip
     lappend ct_group_roots [list strip $iterm]
   } else {
-    lappend direct $iterm
+    set lead 0
+    foreach {pattern pattern_lead} $cts_early_registers {
+      if {[string match $pattern [$inst getName]]} {
+        set lead $pattern_lead
+      }
+    }
+    if {$lead > 0} {
+      lappend early [list $iterm $lead]
+    } else {
+      lappend direct $iterm
+    }
   }
+}
+# Registers clocked ahead of the rest (useful skew, cts_early_registers)
+# hang one each on a buffer of their own, whose input is their group's
+# root; the balance below aims that group at the target less its lead.
+set ct_group_lead [dict create]
+foreach entry $early {
+  lassign $entry iterm lead
+  lassign [ct_location [$iterm getInst]] x y
+  set index [dict size $ct_group_lead]
+  set early_net [ct_buffer clock_early_$index $x $y $ct_strip clock_early_$index]
+  ct_move $iterm $early_net
+  lappend ct_tree_nets $early_net
+  set early_root [[$ct_block findInst clock_early_$index] findITerm A]
+  lappend ct_group_roots [list strip $early_root]
+  dict set ct_group_lead [ct_pin_name $early_root] $lead
+  puts "clock_tree: [[$iterm getInst] getName] on clock_early_$index, $lead ps ahead of the target"
+}
+if {[llength $early] != [llength $cts_early_registers] / 2} {
+  error "clock_tree: cts_early_registers names [expr {[llength $cts_early_registers] / 2}] registers, [llength $early] found on clk"
+}
+proc ct_lead {root} {
+  set key [ct_pin_name $root]
+  if {[dict exists $::ct_group_lead $key]} {
+    return [dict get $::ct_group_lead $key]
+  }
+  return 0
 }
 # The directly clocked registers hang on a buffer of their own, whose
 # input is their group's root.
@@ -802,7 +839,7 @@ foreach group $ct_group_roots {
   if {[llength $registers] == 0} {
     continue
   }
-  set short [expr {$target - [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]}]
+  set short [expr {$target - [ct_lead $root] - [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]}]
   if {![dict exists $tap_short $kind] || $short < [dict get $tap_short $kind]} {
     dict set tap_short $kind $short
   }
@@ -849,7 +886,7 @@ for {set pass 1} {$pass <= $cts_pad_passes} {incr pass} {
       continue
     }
     set mean [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]
-    set short [expr {$target - $mean}]
+    set short [expr {$target - [ct_lead $root] - $mean}]
     if {$pass == 1} {
       set stages [expr {int(floor($short / $ct_stage_delay))}]
     } else {

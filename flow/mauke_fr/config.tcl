@@ -164,6 +164,15 @@ set cts_gate_max_sinks      128
 set cts_gate_max_sinks_by_name {u_collector.* 40}
 # Tile inputs that get the same kind of tree as the clock
 set cts_tile_data_trees     {stall rst_n}
+# Registers clocked ahead of the target, by the lead given (useful skew).
+# The stall register drives the tiles' stall pins through its tree and
+# the top's clock gates; at the target its paths to the tiles had 28.2 ps
+# and to the gates 11.9 ps on placement parasitics, and the global route
+# took 55 ps more on the tiles' path (run C07, func, SS), while its own
+# input had 127.4 ps. A 60 ps lead keeps the register within the
+# specification's 100 ps of skew from the top's latest registers (run
+# C07: 563.9 ps against a 532.8 ps mean).
+set cts_early_registers     {stall$_SDFF_PN0_ 60}
 
 # ----------------------------------------------------------------------
 # Global routing
@@ -181,6 +190,10 @@ set global_route_iterations 10
 # long nets, 13 of them over tiles and out of the legaliser's default reach
 # (500 sites, 100 rows), which stopped the stage (run G02, DPL-0036).
 set route_max_displacement  {120 120}
+# Hold repair on global route parasitics took about 3 s an iteration at
+# the top and had not ended after 2,200 iterations (115 minutes, run G03);
+# it stops after this many, and what is left goes on to the change stage.
+set global_route_hold_max_iterations 300
 
 # ----------------------------------------------------------------------
 # Detailed routing

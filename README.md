@@ -23,7 +23,8 @@ column, column register taps, the divider on an early tap) and has been
 through its global route stage's setup repair, but has no detailed route,
 GDS or full sign-off run yet. The figures below come from the runs
 recorded in `runs/`, made on the files of commits `c718b48` (tile, T08),
-`66f24e0` (tile, T10; top, C07 and G03), `f41c563` (top, P06 and S01 to
+`66f24e0` (tile, T10; top, C07 and G03), the commit that adds
+`runs/c08-top-stall-lead-and-detours.rst` (top, C08 and probes H01 to H07), `f41c563` (top, P06 and S01 to
 S05), `24fd25a` (top, P08) and `87a5cc4` (top, P10 and S08). Open items are
 listed in `signoff/pending`.
 
@@ -46,6 +47,7 @@ The table compares the specification's targets with the latest runs (see
 | Top strip height | 45 to 70 um from the first global route | 66.96 um; 800 overflows left in the trial route (S08), 1,410 in the stage's first route on the built tree (open) | S01 to S08, G03 |
 | Top setup on global route, SS func | 0 ps | -206.5 ps, TNS -25,041.7 ps, led by the tiles' `stall` pins (open) | G03 |
 | Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
+| Top clock tree with the `stall` register 60 ps early | registers at the tiles' mean | registers 533.4 ps mean, 583.2 ps latest; `stall` register 470.1 ps | C08 |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
 | Skew per clock | 100 ps | 32.0 ps (tile) | T08 |
@@ -75,8 +77,13 @@ Open:
 - The top's global route: 1,410 overflows on the stage's first route
   (run G03, review R7), passed on to detailed routing, which has not run.
 - The top's timing on global route parasitics: -206.5 ps, led by the
-  `stall` tree to the tiles (run G03). The global route stage's hold repair
-  of the scan links ran 115 minutes without ending and was stopped.
+  `stall` tree to the tiles (run G03); the `stall` register now takes its
+  clock 60 ps early (run C08). The global route's rip-up rounds detour the
+  strip H's horizontal clock, `stall` and `rst_n` nets around the strip's
+  congested centre (probes H01 to H07): one clock stage takes 379 ps and
+  hold reads -442.9 ps, against -31.1 ps on a route without rounds. Moving
+  those runs out of the strip is the next step. The stage's hold repair,
+  which ran 115 minutes without ending in G03, is now bounded.
 - The top's detailed route, change stage, GDS and full sign-off run, and
   `make signoff` end to end (written, not yet run).
 - Flat timing, die-wide insertion delay and skew (reviews R8 and R9), and
