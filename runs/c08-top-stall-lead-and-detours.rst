@@ -112,9 +112,12 @@ Run G04 (started, not finished)
 ===============================
 
 The global route stage was started on C08 with the top's hold repair
-bounded at 300 iterations (``global_route_hold_max_iterations``). It was
-still running when this record was written; its figures are not recorded
-here.
+bounded at 300 iterations (``global_route_hold_max_iterations``). Its first
+route (ten rounds, 13.5 minutes) left 1,440 overflows; before repair, with
+``scan_en`` free, setup read -678.9 ps at SS and hold -257.9 ps at SS and
+-232.1 ps at FF (``build/mauke_fr/logs/global_route.log``). The stage was
+still in its repair when this record was written and was stopped with the
+session, so G04 wrote no database.
 
 Common scripts
 ==============
