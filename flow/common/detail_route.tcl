@@ -59,7 +59,12 @@ if {![design_is_routed]} {
 # rebuild kept one M3 short between a scan input and a supply via pad from
 # iteration 21 on, and routing that net again from its guides did not
 # clear it.
-if {$drc_count > $route_violations_to_eco || $antenna_violations > 0} {
+# A level may pass antenna violations on too, for the change stage and
+# sign-off to count; none by default.
+if {![info exists route_antennas_to_eco]} {
+  set route_antennas_to_eco 0
+}
+if {$drc_count > $route_violations_to_eco || $antenna_violations > $route_antennas_to_eco} {
   flow_write_db route_violations
   error "detail_route: $drc_count router violations, $antenna_violations antenna violations"
 }

@@ -61,6 +61,15 @@ foreach net [$block getNets] {
 # Buffering, buffer removal and cloning build trees from the global
 # routes, and those of a routed net can miss pins (RSZ-0074).
 global_route -start_incremental
+# A level may bound either repair; what is left is counted at sign-off.
+set eco_setup_args {}
+if {[info exists eco_setup_max_iterations]} {
+  set eco_setup_args [list -max_iterations $eco_setup_max_iterations]
+}
+set eco_hold_args {}
+if {[info exists eco_hold_max_iterations]} {
+  set eco_hold_args [list -max_iterations $eco_hold_max_iterations]
+}
 if {[info exists place_setup_case]} {
   # Setup as func mode times it, then hold with the inputs free, so that
   # the shift paths are repaired for hold too (as in the tree stage).
@@ -68,16 +77,16 @@ if {[info exists place_setup_case]} {
     set_case_analysis $value [get_ports $port]
   }
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose
+    -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_setup_args
   foreach {port value} $place_setup_case {
     unset_case_analysis [get_ports $port]
   }
   repair_timing -hold -hold_margin $eco_hold_margin -skip_buffering \
-    -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose
+    -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_hold_args
 } else {
   repair_timing -setup -hold -setup_margin $eco_setup_margin \
     -hold_margin $eco_hold_margin -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning -repair_tns 100 -verbose
+    -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_setup_args
 }
 
 # ----------------------------------------------------------------------
@@ -91,6 +100,13 @@ set dbu            [$block getDbUnitsPerMicron]
 set violation_nets {}
 set moved_cells    {}
 set route_drc      [exec cat $build/reports/detail_route_drc.rpt]
+set violation_count [regexp -all -line {^\s*violation type:} $route_drc]
+# A level may leave the cells where they are when the route stage passes
+# on more violations than this; the router's repair below works on them.
+if {[info exists eco_violations_to_move] && $violation_count > $eco_violations_to_move} {
+  puts "eco: $violation_count violations from the route stage, more than $eco_violations_to_move: no cell moved"
+  set route_drc {}
+}
 set reach          [expr {round($eco_violation_reach * $dbu)}]
 set sources        {}
 foreach line [split $route_drc \n] {
@@ -131,8 +147,7 @@ foreach line [split $route_drc \n] {
   }
   set sources {}
 }
-set violation_count [regexp -all -line {^\s*violation type:} $route_drc]
-if {$violation_count > 0 && [llength $moved_cells] == 0} {
+if {$route_drc ne "" && $violation_count > 0 && [llength $moved_cells] == 0} {
   error "eco: $violation_count violations from the route stage, and no cell beside them to move"
 }
 puts "eco: $violation_count violations from the route stage, cells moved: $moved_cells"
@@ -269,7 +284,15 @@ puts [exec cat $build/reports/eco_checks.txt]
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
 }
-if {$drc_count > 0 || $antenna_violations > 0} {
+# A level may pass violations on to the final stage and sign-off, where
+# they are counted; none by default.
+if {![info exists eco_violations_to_final]} {
+  set eco_violations_to_final 0
+}
+if {![info exists eco_antennas_to_final]} {
+  set eco_antennas_to_final 0
+}
+if {$drc_count > $eco_violations_to_final || $antenna_violations > $eco_antennas_to_final} {
   flow_write_db eco_violations
   error "eco: $drc_count router violations, $antenna_violations antenna violations"
 }
