@@ -40,7 +40,12 @@ proc ct_master {name} {
   return $master
 }
 
+# A tree net takes its buffer's name with _net added: with a net and an
+# instance of one name, the SPEF's nodes of that net (name:N) read as pins
+# of the instance, and OpenSTA dropped them (STA-1652 on clock_strip_tap,
+# clock_column_tap_1 and others, run R02).
 proc ct_net {name} {
+  set name "${name}_net"
   set net [$::ct_block findNet $name]
   if {$net ne "NULL"} {
     error "clock_tree: net $name exists already"
@@ -337,7 +342,7 @@ foreach {driver load} $divider_path {
   }
   if {[llength $others]} {
     insert_buffer -buffer_cell $ct_pad -net [get_nets [$net getName]] -load_pins $others \
-      -buffer_name clock_divider_data_[llength $protected_nets] -net_name clock_divider_data_[llength $protected_nets]
+      -buffer_name clock_divider_data_[llength $protected_nets] -net_name clock_divider_data_[llength $protected_nets]_net
   }
   lappend protected_nets [$net getName]
   if {![string match $cts_early_tap_divider [[$driver getInst] getName]]} {
@@ -859,7 +864,7 @@ proc ct_pad {root stages} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     incr ::ct_pad_count
     insert_buffer -buffer_cell $::ct_pad -load_pins [list [get_pins [ct_pin_name $root]]] \
-      -location [list $x $y] -buffer_name clock_pad_$::ct_pad_count -net_name clock_pad_$::ct_pad_count
+      -location [list $x $y] -buffer_name clock_pad_$::ct_pad_count -net_name clock_pad_${::ct_pad_count}_net
   }
 }
 
