@@ -479,12 +479,12 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - c09
    * - R01
      - top
-     - detailed route of G09 (started, not finished at this commit)
+     - detailed route of G09 (stopped by the end of its session in iteration 7)
      - n/a
      - n/a
      - n/a
      - n/a
-     - 63,405, 40,412, 43,041, 22,112, 15,376 and 13,831 after iterations 0 to 5
+     - 63,405, 40,412, 43,041, 22,112, 17,449, 15,376 and 13,831 after iterations 0 to 6 (corrected from R02's log of the same route)
      - n/a
      - c09
    * - C12
@@ -507,3 +507,73 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - n/a
      - c09
+   * - R02
+     - top
+     - route (iterations 0 to 8), change and final stages of G09 (branch ``pass1``, commit ``2c1610e``); GDS
+     - -998.4
+     - -2,469,298.8
+     - -224.2 SS / -192.1 FF
+     - 2,369 (G09)
+     - 11,978 after the route, 33,282 (lower bound) after the change stage
+     - cells 62,448; 73.8% with tiles; SLVT 9.5%
+     - r02
+   * - P11
+     - top
+     - placement, ``place_density`` 0.45 and front end 140 um wide (branch ``spread``; not kept)
+     - -28.6
+     - -213.6
+     - +16.6
+     - n/a
+     - n/a
+     - peak 25 um bin 0.52 (P10: 0.67)
+     - r02
+   * - C13
+     - top
+     - tree stage on P11
+     - n/a
+     - n/a
+     - -83.3 FF
+     - n/a
+     - n/a
+     - 4,234 hold buffers; tile clk pins 303.2 to 305.8 ps
+     - r02
+   * - G11
+     - top
+     - global route of C13, first route only (stopped)
+     - -610.7 before repair
+     - n/a
+     - -86.8 FF before repair
+     - 1,919
+     - n/a
+     - n/a
+     - r02
+   * - C14
+     - top
+     - tree stage on P10 with tree nets named apart from their buffers (commit ``06c66fc``)
+     - n/a
+     - n/a
+     - -55.4 FF
+     - n/a
+     - n/a
+     - 0 nets named as an instance (66 in R02); 3,911 hold buffers and tile clk pins 324.7 to 326.2 ps, as C12
+     - r02
+   * - T13
+     - tile
+     - route, change stage and views on the scripts of ``071ea84``
+     - +8.3 (T11)
+     - n/a
+     - +7.7 (T11)
+     - n/a
+     - byte-identical to T10
+     - n/a
+     - r02
+   * - G12
+     - top
+     - global route stage of C14 (commit ``06c66fc``)
+     - -447.3 by the repair's count
+     - n/a
+     - -57.5 FF
+     - 1,282 first, 2,188 after repair
+     - n/a
+     - core_clk 590.5 ps mean, 672.1 ps latest (SS, global route)
+     - r02

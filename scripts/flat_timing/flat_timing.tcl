@@ -171,11 +171,16 @@ proc annotation_counts {file} {
       set section $kind
       dict set counts $kind $count
     } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      # A driver is a cell's output pin or a top-level input port, whose
+      # net in the netlist carries the port's name.
       set pin [get_pins -quiet $name]
-      if {![llength $pin]} {
+      if {[llength $pin]} {
+        set net [get_nets -quiet -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
         error "unannotated driver $name not found"
       }
-      set net [get_nets -quiet -of_objects $pin]
       if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend loaded $name
       }

@@ -11,27 +11,36 @@ logic-only tile (`mauke_tile`) in a 4x4 grid.
 ![Routed tile](doc/images/mauke_tile_routed.png)
 
 The picture shows the routed tile (run T08), metal layers M1 to M6. The
-placed top (run S05) is in `doc/images/mauke_fr_place.png`, the top's trial
+routed top of the first pass (run R02, with 53,546 router violations
+left) is in `doc/images/mauke_fr_routed.png`, drawn by
+`flow/common/gds_image.py` from its GDS. The placed top (run S05) is in `doc/images/mauke_fr_place.png`, the top's trial
 congestion map in `doc/images/mauke_fr_congestion.png`, the congestion map
 of the top's global route stage after its repair (run G09) in
 `doc/images/mauke_fr_route_congestion.png`, and the placed tile in
 `doc/images/mauke_tile_place.png`.
 
 **Status: the tile is signed off (SIGNOFF PASS, runs T08, T10 and T11); the top is not.**
-The top is placed and has its own clock tree as planned, now with the H's
-horizontal runs in the row channel above row 0 and the columns' tile clk
-pins within 1.5 ps of each other (run C11). Its global route stage (run
-G09) ended with 2,369 overflows, setup at -700.2 ps by the repair's own
-count and hold at -99.8 ps; its detailed route (run R01) was started on
-that database and had not finished at this commit (63,405 violations after
-its first iteration). The top has no GDS or full sign-off run yet. The
+The top's first pass reached GDS (run R02, branch `pass1`, commit
+`2c1610e`: the tree of C11 and the global route of G09 with the route and
+change stages of `071ea84`), however dirty: 53,546 router violations by
+the sign-off's count, setup -361.3 ps and hold -224.2 ps at SS in the
+sign-off's timing, and the top's tree nets named as their buffers, which
+cost the SPEF 66 clock nets' parasitics and stop Yosys and Verilator on
+the final netlist (power, ir, equiv, rtl, structure, crossings and the
+scan shift simulation could not judge it). Commit `06c66fc` renames those
+nets; its tree (C14) and global route (G12: 2,188 overflows, setup
+-447.3 ps by the repair's count, hold -57.5 ps) are built but not yet
+routed. DRC, LVS, gatesim and the function and project checks were not
+run on the routed top, and `make signoff` has not run end to end. The
 figures below come from the runs recorded in `runs/`, made on the files of
 commits `c718b48` (tile, T08), `66f24e0` (tile, T10; top, C07 and G03),
 `84d40b1` (top, C08 and probes H01 to H07), `7920857` (top, C11),
 `55e3329` and `46a4e99` (top, G09 and R01; tile, T11 and T12), `f7b4e15`
-(top, C12), `f41c563`
-(top, P06 and S01 to S05), `24fd25a` (top, P08) and `87a5cc4` (top, P10
-and S08). Open items are listed in `signoff/pending`.
+(top, C12), `2c1610e` (top, R02 and its sign-off and own checks, run with
+the checks of `06c66fc`), `071ea84` (top, P11 to G11; tile, T13),
+`06c66fc` (top, C14 and G12), `f41c563` (top, P06 and S01 to S05),
+`24fd25a` (top, P08) and `87a5cc4` (top, P10 and S08). Open items are
+listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -50,22 +59,28 @@ The table compares the specification's targets with the latest runs (see
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 38,288 | P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
 | Top strip height | 45 to 70 um from the first global route | 66.96 um; 800 overflows left in the trial route (S08), 1,417 in the stage's first route on the built tree and 2,369 after its repair (open) | S01 to S08, G09 |
-| Top setup on global route, SS func | 0 ps | -700.2 ps by the repair's count, 939 endpoints inside its 45 ps margin, led by the launch set's nets to column 3 (open) | G09 |
-| Top hold on global route, SS and FF | 0 ps | -99.8 ps (FF, a scan link into column 3's alignment registers; `scan_en` free) (open) | G09 |
+| Top setup on global route, SS func | 0 ps | -447.3 ps by the repair's count (-700.2 ps on C11, G09) (open) | G12 |
+| Top setup, routed, sign-off SS func | 0 ps | -361.3 ps, launch set to column 3, 2,049 endpoints (open) | R02 |
+| Top hold, routed, sign-off | 0 ps | -224.2 ps SS, -192.1 ps FF, column 2's alignment registers (R9; C12 and C14 answer it, not yet routed) (open) | R02 |
+| Top router violations | none | 53,546 (18,823 shorts, 0 opens) (open) | R02 |
+| Die flat timing, func SS | 0 ps | setup -435.6 ps, hold -224.2 ps; tile-to-tile, R5 and R9 paths pass (open) | make flat-timing on R02 |
+| Top hold on global route, SS and FF | 0 ps | -57.5 ps FF (`scan_en` free; -99.8 ps on C11, G09) (open) | G12 |
 | Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
 | Top clock tree with the `stall` register 60 ps early | registers at the tiles' mean | registers 533.4 ps mean, 583.2 ps latest; `stall` register 470.1 ps | C08 |
 | Top clock tree, H in the row channel | tile pins of all columns together | tile clk pins 324.7 to 326.2 ps (columns' means 1.0 ps apart); target 534.8 ps | C11 |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
-| Skew per clock | 100 ps | 32.0 ps (tile) | T08 |
+| Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 432.0 ps mean, 720.2 ps latest; axi_clk 506.9 ps mean (partly missing clock parasitics) (open) | make flat-timing on R02 |
+| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk 363.2 ps SS, axi_clk 13.8 ps (open) | T08; make flat-timing on R02 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
-| SLVT share | at most 35% | 0% tile, 1.3% top (placed) | T08, P10 |
-| Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on S05 |
+| SLVT share | at most 35% | 0% tile, 9.5% top (routed) | check-die on R02 |
+| Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on R02 |
+| No top wire over a tile, pin facing | none over, 0 apart | 0 shapes over, 15,636 pairs 0 apart | check-die on R02 |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T08, T10, T11 |
-| Sign-off, top | SIGNOFF PASS | function checks pass (CI on `55e3329`); layout not routed | P06, G09 |
+| Sign-off, top | SIGNOFF PASS | function checks pass (CI); on the routed top: placement, grid, macros, size, corners, exceptions, constrained and sdc pass; routing, slack, parasitics, clocks, electrical fail; power, ir, equiv, rtl, structure, crossings stopped by the net names; drc, lvs, gatesim not run (open) | R02 |
 
 ## Closed and open
 
@@ -75,31 +90,33 @@ nearest to the planned 24,000 tile cells at 21,360), both testbenches with
 every workload figure met and every drawn mutant caught, the constraints of
 both modes of both levels, the tile from RTL to GDS with its views and a
 full SIGNOFF PASS, the top through placement within the placement target and its own clock
-tree (runs C02 to C11), the RTL freeze (commit `2d7b71d`), the own scan-shift, four-state reset, flat timing,
+tree (runs C02 to C14), a first pass of the top to GDS, not clean (run R02), the RTL freeze (commit `2d7b71d`), the own scan-shift, four-state reset, flat timing,
 die floorplan and static drop sum checks with their bad cases, the release
-run `make signoff`, and CI.
+run `make signoff` (written; not yet run end to end), and CI.
 
 Open:
 
-- The top's global route: 2,369 overflows after the stage's repair (run
-  G09, review R7), in the strip's west half and along its top edge under
-  columns 0 to 2, while the strip's east third is lightly used; passed on
-  to detailed routing.
-- The top's timing on global route parasitics (run G09): setup -700.2 ps
-  by the repair's count, led by the launch set's nets from the strip's
-  west end to column 3 (one net of 34 fF took 1,103 ps on G06's first
-  route); hold -99.8 ps at the fast corner on scan links into column 3's
-  alignment registers, whose clock came 156 ps after the fast corner's
-  mean register arrival, through the strip tap's long net. The tree stage
-  now puts those registers on their column's tap (run C12, commit
-  `f7b4e15`); its global route stage (G10) had not finished at this
-  commit, and its first route, before repair, left 1,325 overflows and
-  hold at -79.9 ps (-153.1 ps on C11).
-- The top's detailed route (run R01, started on G09's database, not
-  finished at this commit), change stage, GDS and full sign-off run, and
-  `make signoff` end to end (written, not yet run on the top).
-- Flat timing, die-wide insertion delay and skew (reviews R8 and R9), and
-  the sum of static drop, which need the routed top.
+- The top's routing: G09's global route passed 2,369 overflows on, and
+  the first pass (run R02) ends with 53,546 router violations; the change
+  stage's rerouting of the 16,062 nets that its repairs touched tripled
+  the route stage's 11,978. The congestion follows the strip's top edge
+  under columns 0 to 2 (review R7); spreading the strip's cells (run P11,
+  G11) made it worse. The next pass routes G12 (commit `06c66fc`).
+- The top's timing: setup -361.3 ps (launch set to column 3) and hold
+  -224.2 ps (column 2's alignment registers, answered by the tree of C12
+  and C14, not yet routed) in the sign-off's timing of R02; port skew and
+  one clock slew in the clocks check.
+- `test_mode` reaches the tiles unbuffered (17.0 ns slew): the flow's
+  `repair_design` passes over it, as case analysis holds it in the
+  functional SDC. Not yet changed.
+- The tree nets named as their buffers (fixed from `06c66fc`): on R02 they
+  stop the power, ir, equiv, rtl, structure and crossings checks, the
+  scan shift simulation and the top's part of `make ir-sum`, and leave 66
+  nets without full parasitics in the sign-off and in `make flat-timing`.
+- Die-wide insertion (core_clk 720.2 ps latest) and skew (363.2 ps), from
+  `make flat-timing` on R02.
+- DRC, LVS, gatesim and the project checks on the routed top, and
+  `make signoff` end to end.
 - The top's starting utilization (24.7% of the strip against 52%), which
   the specification sizes by wiring.
 
@@ -136,7 +153,9 @@ route and congestion map), `make check-floorplan-mauke_tile`,
 `make check-die` and `make flat-timing` (the die's floorplan and flat
 timing checks, each with a `-selftest` target), `make scan-shift-mauke_tile`,
 `make reset-four-state`, `make picture-mauke_tile`,
-`tb/run_bench.sh mauke_fr` (the top bench alone), and
+`tb/run_bench.sh mauke_fr` (the top bench alone), the analysis probes in
+`scripts/probes/` (strip density, nets across the strip, nets named as
+instances; each reads the database named by `PROBE_DB`), and
 `python3 model/mauke_fr_model.py --self-test` (the reference model).
 
 | Folder | Contents |
