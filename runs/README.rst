@@ -519,7 +519,7 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - r02
    * - P11
      - top
-     - placement, ``place_density`` 0.45 and front end 140 um wide (branch ``spread``; not kept)
+     - placement, ``place_density`` 0.45 and front end 140 um wide (branch ``spread``, commit ``48053b1``; not kept)
      - -28.6
      - -213.6
      - +16.6

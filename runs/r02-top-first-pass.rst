@@ -135,7 +135,7 @@ Runs P11, C13 and G11: the strip's cells spread (not kept)
 C11, C12 and G09) gave the strip's cell utilisation in 25 um bins: 0.43,
 0.60, 0.67, 0.58 from x = 0 to 100 um, 0.20 to 0.38 from 100 to 250 um
 and 0.02 to 0.10 from 250 to 400 um; the west bins are where G09's M2
-overflowed. P11 (branch ``spread``, on ``071ea84``) set ``place_density``
+overflowed. P11 (branch ``spread``, commit ``48053b1`` on ``071ea84``) set ``place_density``
 0.45 (0.62) and ``place_front_end_width`` 140 um (95):
 
 =====  ==========================================================

@@ -37,7 +37,7 @@ commits `c718b48` (tile, T08), `66f24e0` (tile, T10; top, C07 and G03),
 `84d40b1` (top, C08 and probes H01 to H07), `7920857` (top, C11),
 `55e3329` and `46a4e99` (top, G09 and R01; tile, T11 and T12), `f7b4e15`
 (top, C12), `2c1610e` (top, R02 and its sign-off and own checks, run with
-the checks of `06c66fc`), `071ea84` (top, P11 to G11; tile, T13),
+the checks of `06c66fc`), `48053b1` (top, P11 to G11), `071ea84` (tile, T13),
 `06c66fc` (top, C14 and G12), `f41c563` (top, P06 and S01 to S05),
 `24fd25a` (top, P08) and `87a5cc4` (top, P10 and S08). Open items are
 listed in `signoff/pending`.
