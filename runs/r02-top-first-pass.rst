@@ -191,7 +191,16 @@ constrained and sdc pass.
   row 1 delay registers (review R9, answered by C12); output hold in shift
   down to -55.7 ps FF on ``s_axi_rdata``.
 - parasitics: 66 of 78,439 loaded nets without full parasitics, the tree
-  nets named as their buffers.
+  nets named as their buffers. This bends the timing above: on the worst
+  setup path (``timing/func/SS/setup.rpt``) the capture clock reaches
+  ``u_tile_r0_c3/clk`` at 185.5 ps through the H's nets, against 324.7
+  to 326.2 ps for every tile clk pin in the tree stage of C11, while the
+  launch register's clock, through the strip tap, four wire buffers and
+  five delay buffers, comes at 660.1 ps. The data path from
+  ``launch_edge_a_q[34]`` to the tile pin takes 810.8 ps through six
+  BUFx16f wire buffers (stages of up to 227.6 ps). Setup and hold on R02
+  are therefore not the design's figures; they are given as the run
+  measured them.
 - clocks: core_clk port skew 160.9 ps SS (limit 44.4 ps), 234 of 671 port
   registers over; clock slew 298.4 ps TT at ``block_q[1]`` (limit 60 ps).
 - electrical: ``test_mode`` reaches the tiles with 17.0 ns slew (1,389
