@@ -242,6 +242,24 @@ which the script looked up only as a pin; the script now looks ports up
 as well, and ``make flat-timing-selftest`` still fails its bad netlist as
 it should.
 
+``--only lvs,gatesim`` (out ``build/signoff/mauke_fr_lvs``): lvs fails
+6 of 7 items passing; its shorts item finds 828 shorts traced in the GDS
+(VDD to VSS among them, and signal to signal such as
+``setup_edge_a[46]`` to ``setup_edge_c[43]``), the router's shorts seen
+in the layout; the kit has no LVS deck, so the check traced metal and
+vias to the cells' pins and did not look inside the tile. gatesim fails
+all 12 items: the final netlist stops in Yosys on the names, and every
+one of the 11 bench runs on the synthesised netlist fails from the
+random start of seed 3 and from all ones (the zero start and seeds 1
+and 2 are not named as failing) with the bench's own error at 5,772 ns,
+AXI edge 6: "a valid or ready output high after an AXI reset edge". The
+RTL resets those registers synchronously on ``s_axi_aresetn``, and
+``axi_clk`` is made inside the top by the divider (``div_q``) and the
+test multiplexer; whether the divider's starting phase from a random
+start leaves the netlist's AXI edges apart from the bench's was not
+found out in this run. This is the first gatesim run on the top's
+netlist; it is open.
+
 ``make scan-shift-mauke_fr`` (``-o`` on both final databases, so that
 make does not rebuild the top): the eight chains trace, 3,756 flops each,
 30,048 in all, but Verilator stops on the netlist's wires named as

@@ -30,8 +30,10 @@ the final netlist (power, ir, equiv, rtl, structure, crossings and the
 scan shift simulation could not judge it). Commit `06c66fc` renames those
 nets; its tree (C14) and global route (G12: 2,188 overflows, setup
 -447.3 ps by the repair's count, hold -57.5 ps) are built but not yet
-routed. DRC, LVS, gatesim and the function and project checks were not
-run on the routed top, and `make signoff` has not run end to end. The
+routed. LVS on the routed top fails on 828 traced shorts; gatesim fails
+on the synthesised top netlist from random and all-ones starts (a valid
+or ready output high after an AXI reset edge; cause not yet found); DRC
+and the project checks were not run on it, and `make signoff` has not run end to end. The
 figures below come from the runs recorded in `runs/`, made on the files of
 commits `c718b48` (tile, T08), `66f24e0` (tile, T10; top, C07 and G03),
 `84d40b1` (top, C08 and probes H01 to H07), `7920857` (top, C11),
@@ -80,7 +82,7 @@ The table compares the specification's targets with the latest runs (see
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T08, T10, T11 |
-| Sign-off, top | SIGNOFF PASS | function checks pass (CI); on the routed top: placement, grid, macros, size, corners, exceptions, constrained and sdc pass; routing, slack, parasitics, clocks, electrical fail; power, ir, equiv, rtl, structure, crossings stopped by the net names; drc, lvs, gatesim not run (open) | R02 |
+| Sign-off, top | SIGNOFF PASS | function checks pass (CI); on the routed top: placement, grid, macros, size, corners, exceptions, constrained and sdc pass; routing, slack, parasitics, clocks, electrical fail; power, ir, equiv, rtl, structure, crossings stopped by the net names; lvs 828 shorts; gatesim fails (AXI reset, from random starts); drc not run (open) | R02 |
 
 ## Closed and open
 
@@ -115,7 +117,10 @@ Open:
   nets without full parasitics in the sign-off and in `make flat-timing`.
 - Die-wide insertion (core_clk 720.2 ps latest) and skew (363.2 ps), from
   `make flat-timing` on R02.
-- DRC, LVS, gatesim and the project checks on the routed top, and
+- gatesim on the top: from random and all-ones starts the synthesised
+  netlist raises a valid or ready output after an AXI reset edge (cause
+  not yet found).
+- LVS (828 shorts on R02), DRC and the project checks on the routed top, and
   `make signoff` end to end.
 - The top's starting utilization (24.7% of the strip against 52%), which
   the specification sizes by wiring.
