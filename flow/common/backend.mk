@@ -32,9 +32,10 @@ build/%/route.hash: build/%/global_route.odb FORCE
 	@$(stamp) "Placement Clock_tree Detailed_routing Finishing" $< flow/common/detail_route.tcl \
 	  $(backend_tcl) $(call level_sdc,$*)
 
+# A level adds its own change-stage repairs as ECO_INPUTS_LEVEL.
 build/%/eco.hash: build/%/route.odb FORCE
 	@$(stamp) "Placement Clock_tree Global_routing Detailed_routing Finishing" $< build/$*/route.spef \
-	  build/$*/reports/detail_route_drc.rpt flow/common/eco.tcl \
+	  build/$*/reports/detail_route_drc.rpt flow/common/eco.tcl $(ECO_INPUTS_$*) \
 	  $(backend_tcl) $(call level_sdc,$*)
 
 # A level adds the layouts of its hardened blocks as FINISH_INPUTS_LEVEL.

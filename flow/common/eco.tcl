@@ -30,20 +30,67 @@ backend_report_timing eco_before
 # ----------------------------------------------------------------------
 remove_fillers
 
+set route_drc       [exec cat $build/reports/detail_route_drc.rpt]
+set violation_count [regexp -all -line {^\s*violation type:} $route_drc]
+# A level may pass on more violations than eco_violations_to_move. The
+# stage then moves no cell beside them, and keeps the wires of every net
+# whose pins kept their shapes (a threshold voltage swap draws the same
+# pins), so that its router has the fewest nets to connect again.
+set many_violations [expr {[info exists eco_violations_to_move] && $violation_count > $eco_violations_to_move}]
+
+# Masters of one outline, pins and obstructions share the first name seen.
+proc eco_master_key {master} {
+  global many_violations eco_master_keys eco_shape_names
+  set name [$master getName]
+  if {!$many_violations} {
+    return $name
+  }
+  if {![info exists eco_master_keys($name)]} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shape [$mterm getName] [eco_box_shape $box]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      lappend shape obstruction [eco_box_shape $box]
+    }
+    if {![info exists eco_shape_names($shape)]} {
+      set eco_shape_names($shape) $name
+    }
+    set eco_master_keys($name) $eco_shape_names($shape)
+  }
+  return $eco_master_keys($name)
+}
+
+proc eco_box_shape {box} {
+  set layer [$box getTechLayer]
+  if {$layer eq "NULL"} {
+    set layer_name [[$box getTechVia] getName]
+  } else {
+    set layer_name [$layer getName]
+  }
+  return [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 proc eco_net_shape {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [eco_master_key [$inst getMaster]] \
       [$inst getLocation] [$inst getOrient]]
   }
   return [lsort $pins]
 }
 
 set masters_before {}
+set names_before   {}
 set status_before  {}
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [eco_master_key [$inst getMaster]]
+  dict set names_before   [$inst getName] [[$inst getMaster] getName]
   dict set status_before  [$inst getName] [$inst getPlacementStatus]
 }
 set nets_before {}
@@ -89,6 +136,11 @@ if {[info exists place_setup_case]} {
     -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_setup_args
 }
 
+# A level may add repairs of its own.
+if {[file exists flow/$level/eco_repairs.tcl]} {
+  source flow/$level/eco_repairs.tcl
+}
+
 # ----------------------------------------------------------------------
 # Cells beside the route stage's violations
 # ----------------------------------------------------------------------
@@ -99,11 +151,7 @@ if {[info exists place_setup_case]} {
 set dbu            [$block getDbUnitsPerMicron]
 set violation_nets {}
 set moved_cells    {}
-set route_drc      [exec cat $build/reports/detail_route_drc.rpt]
-set violation_count [regexp -all -line {^\s*violation type:} $route_drc]
-# A level may leave the cells where they are when the route stage passes
-# on more violations than this; the router's repair below works on them.
-if {[info exists eco_violations_to_move] && $violation_count > $eco_violations_to_move} {
+if {$many_violations} {
   puts "eco: $violation_count violations from the route stage, more than $eco_violations_to_move: no cell moved"
   set route_drc {}
 }
@@ -161,7 +209,7 @@ puts "eco: $violation_count violations from the route stage, cells moved: $moved
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [eco_master_key [$inst getMaster]]
       && [lsearch -exact $moved_cells $name] < 0} {
     $inst setPlacementStatus LOCKED
   } else {
@@ -210,7 +258,17 @@ set removed_cells [llength [lmap name [dict keys $masters_before] {
 }]]
 set report [open $build/reports/eco_changes.txt w]
 puts $report [format "%-28s %8d" "cells new or resized"  [llength $changed_cells]]
+foreach name $changed_cells {
+  set is_changed($name) 1
+}
+set swapped_cells [llength [lmap name [dict keys $names_before] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [info exists is_changed($name)]
+      || [dict get $names_before $name] eq [[$inst getMaster] getName]} { continue }
+  set name
+}]]
 puts $report [format "%-28s %8d" "cells removed"         $removed_cells]
+puts $report [format "%-28s %8d" "cells swapped in place" $swapped_cells]
 puts $report [format "%-28s %8d" "nets routed again"     [llength $touched_nets]]
 puts $report [format "%-28s %8d" "route stage violations" $violation_count]
 puts $report [format "%-28s %8d" "cells moved for them"   [llength $moved_cells]]

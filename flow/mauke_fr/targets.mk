@@ -51,6 +51,9 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/mauke_tile.lef $(TILE_VIEWS)/mauke_tile_ss.lib 
 # over the tiles, which the database then carries to the later stages.
 CTS_INPUTS_mauke_fr := flow/mauke_fr/clock_tree.tcl flow/mauke_fr/route_keepouts.tcl
 
+# The top's change stage adds repairs of its own.
+ECO_INPUTS_mauke_fr := flow/mauke_fr/eco_repairs.tcl
+
 # The top's GDS takes in the routed tile's layout.
 FINISH_INPUTS_mauke_fr := build/mauke_tile/final.gds
 
