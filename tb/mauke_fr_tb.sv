@@ -710,11 +710,19 @@ task automatic axi_drive(bit after_reset_edge);
     s_axi_rready = read_busy ? (read_r_delay == 0 || (read_r_seen && read_r_age >= read_r_delay)) : chance(50);
 endtask
 
+// axi_phase leaves a register that holds its power-up value until rst_n
+// has been low at an edge, so edges are counted only from then on.
+bit           axi_phase_defined = 1'b0;
+
+always @(posedge clk)
+    if (rst_n === 1'b0)
+        axi_phase_defined <= 1'b1;
+
 initial begin : axi_master
     bit reset_edge;
     forever begin
         @(posedge clk);
-        if (axi_phase === 1'b1) begin
+        if (axi_phase_defined && axi_phase === 1'b1) begin
             reset_edge = !s_axi_aresetn;
             axi_sample();
             previous_axi_edge = edge_count;
