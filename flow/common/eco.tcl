@@ -57,6 +57,7 @@ proc eco_master_key {master} {
     foreach box [$master getObstructions] {
       lappend shape obstruction [eco_box_shape $box]
     }
+    set shape [lsearch -all -inline -not -exact $shape {}]
     if {![info exists eco_shape_names($shape)]} {
       set eco_shape_names($shape) $name
     }
@@ -65,12 +66,15 @@ proc eco_master_key {master} {
   return $eco_master_keys($name)
 }
 
+# Implant layers (each threshold voltage draws its own) are left out.
 proc eco_box_shape {box} {
   set layer [$box getTechLayer]
   if {$layer eq "NULL"} {
     set layer_name [[$box getTechVia] getName]
-  } else {
+  } elseif {[$layer getType] in {ROUTING CUT}} {
     set layer_name [$layer getName]
+  } else {
+    return {}
   }
   return [list $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
