@@ -577,3 +577,33 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - core_clk 590.5 ps mean, 672.1 ps latest (SS, global route)
      - r02
+   * - T14
+     - tile
+     - change stage and views on commit ``0052a7f`` (main build)
+     - +8.3 (T08)
+     - n/a
+     - +7.7 (T11)
+     - n/a
+     - byte-identical to T10
+     - n/a
+     - d12
+   * - D12
+     - top
+     - route (iterations 0 to 8) of G12, change and final stages of ``26cb2ae``; GDS; full sign-off
+     - -506.6 (sign-off, func SS)
+     - -59,680 (sign-off)
+     - -12.3 SS / -73.6 FF
+     - 2,188 (G12)
+     - 9,437 after the route, 26,714 (lower bound) after the change stage, 27,704 at sign-off
+     - cells 57,343; 73.4% with tiles; SLVT 7.9%
+     - d12
+   * - P12
+     - top
+     - collector over 200 um (branch ``collector``): placement, tree stage (C15), first route (G13), stopped
+     - -82.4 placed; -582.6 first route
+     - -2,025.9 placed
+     - -108.0 FF (first route)
+     - 1,339 first
+     - n/a
+     - 4,131 hold buffers in the tree stage
+     - d12

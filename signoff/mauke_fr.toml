@@ -48,7 +48,20 @@ load_ff   = 4.0
 # Scan
 # ----------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_tile_r0_c*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and the top's chain segments are inserted by the flow after synthesis"
+reason = "scan flops and the top's chain segments are inserted by the flow after synthesis, so row 0's tiles take their scan_in from the top's segments rather than from the ports; the tiles read scan_in only in shift"
+
+# ----------------------------------------------------------------------
+# Allowed structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp"]
+reason = "responses are OKAY or SLVERR only, and reads are always OKAY (Mauke-FR Interface, section 1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word-aligned and address bits 1:0 are ignored (Mauke-FR Interface, section 1)"

@@ -11,7 +11,7 @@ logic-only tile (`mauke_tile`) in a 4x4 grid.
 ![Routed tile](doc/images/mauke_tile_routed.png)
 
 The picture shows the routed tile (run T08), metal layers M1 to M6. The
-routed top of the first pass (run R02, with 53,546 router violations
+routed top of the second pass (run D12, with 27,704 router violations
 left) is in `doc/images/mauke_fr_routed.png`, drawn by
 `flow/common/gds_image.py` from its GDS. The placed top (run S05) is in `doc/images/mauke_fr_place.png`, the top's trial
 congestion map in `doc/images/mauke_fr_congestion.png`, the congestion map
@@ -20,29 +20,31 @@ of the top's global route stage after its repair (run G09) in
 `doc/images/mauke_tile_place.png`.
 
 **Status: the tile is signed off (SIGNOFF PASS, runs T08, T10 and T11); the top is not.**
-The top's first pass reached GDS (run R02, branch `pass1`, commit
-`2c1610e`: the tree of C11 and the global route of G09 with the route and
-change stages of `071ea84`), however dirty: 53,546 router violations by
-the sign-off's count, setup -361.3 ps and hold -224.2 ps at SS in the
-sign-off's timing, and the top's tree nets named as their buffers, which
-cost the SPEF 66 clock nets' parasitics and stop Yosys and Verilator on
-the final netlist (power, ir, equiv, rtl, structure, crossings and the
-scan shift simulation could not judge it). Commit `06c66fc` renames those
-nets; its tree (C14) and global route (G12: 2,188 overflows, setup
--447.3 ps by the repair's count, hold -57.5 ps) are built but not yet
-routed. LVS on the routed top fails on 828 traced shorts; gatesim fails
-on the synthesised top netlist from random and all-ones starts (a valid
-or ready output high after an AXI reset edge; cause not yet found); DRC
-and the project checks were not run on it, and `make signoff` has not run end to end. The
+The top's second pass reached GDS (run D12: the tree of C14 and the global
+route of G12, routed with the route, change and final stages of commit
+`26cb2ae`) and ran the whole sign-off: SIGNOFF OPEN, 23 checks passing
+(gatesim, parasitics, power, ir, crossings, structure, equiv and rtl among
+them) and every miss listed in `signoff/pending`.
+It is not clean: 27,704 router violations by the sign-off's count (8,822
+shorts), setup -506.6 ps at SS (the launch set's nets to column 3), hold
+-12.3 ps SS and -73.6 ps FF, port skew 102.8 ps, 1,295 pins over the slew
+limit, 800 traced shorts in LVS, and DRC markers (43,045 of 46,024 on a
+fifth of the die are V6 spacing in the power grid's via stacks). The own
+checks on D12: the scan shift through all eight chains and the static drop
+sum pass; flat timing and the die-wide insertion (727.0 ps latest) and skew
+(226.0 ps) fail; check-die fails only the starting utilization. `make
+signoff` has not run end to end. The
 figures below come from the runs recorded in `runs/`, made on the files of
 commits `c718b48` (tile, T08), `66f24e0` (tile, T10; top, C07 and G03),
 `84d40b1` (top, C08 and probes H01 to H07), `7920857` (top, C11),
 `55e3329` and `46a4e99` (top, G09 and R01; tile, T11 and T12), `f7b4e15`
-(top, C12), `2c1610e` (top, R02 and its sign-off and own checks, run with
-the checks of `06c66fc`), `48053b1` (top, P11 to G11), `071ea84` (tile, T13),
-`06c66fc` (top, C14 and G12), `f41c563` (top, P06 and S01 to S05),
-`24fd25a` (top, P08) and `87a5cc4` (top, P10 and S08). Open items are
-listed in `signoff/pending`.
+(top, C12), `2c1610e` (top, R02), `48053b1` (top, P11 to G11), `071ea84`
+(tile, T13), `06c66fc` (top, C14 and G12), `0052a7f` (tile, T14),
+`26cb2ae` (top, D12 and its sign-off and own checks; the sign-off's
+`[[allow]]` and `[[inserted]]` entries and `signoff/pending` of the
+commit that records it), `931e370` and `7f1dfb3` on branch `collector`
+(top, P12), `f41c563` (top, P06 and S01 to S05), `24fd25a` (top, P08) and
+`87a5cc4` (top, P10 and S08). Open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -62,27 +64,29 @@ The table compares the specification's targets with the latest runs (see
 | Tile starting utilization | 52% | 52.35% | T05 |
 | Top strip height | 45 to 70 um from the first global route | 66.96 um; 800 overflows left in the trial route (S08), 1,417 in the stage's first route on the built tree and 2,369 after its repair (open) | S01 to S08, G09 |
 | Top setup on global route, SS func | 0 ps | -447.3 ps by the repair's count (-700.2 ps on C11, G09) (open) | G12 |
-| Top setup, routed, sign-off SS func | 0 ps | -361.3 ps, launch set to column 3, 2,049 endpoints (open) | R02 |
-| Top hold, routed, sign-off | 0 ps | -224.2 ps SS, -192.1 ps FF, column 2's alignment registers (R9; C12 and C14 answer it, not yet routed) (open) | R02 |
-| Top router violations | none | 53,546 (18,823 shorts, 0 opens) (open) | R02 |
-| Die flat timing, func SS | 0 ps | setup -435.6 ps, hold -224.2 ps; tile-to-tile, R5 and R9 paths pass (open) | make flat-timing on R02 |
+| Top setup, routed, sign-off SS func | 0 ps | -506.6 ps, launch set to column 3, 1,015 endpoints (open) | D12 |
+| Top hold, routed, sign-off | 0 ps | -12.3 ps SS (column 2's alignment capture, R9), -73.6 ps FF (`launch_base_q[376]`) (open) | D12 |
+| Top router violations | none | 27,704 (8,822 shorts, 0 opens) (open) | D12 |
+| Die flat timing, func | 0 ps | setup -558.4 ps SS, hold -22.4 ps SS / -73.6 ps FF; R9 row 0 to alignment hold -46.6 ps FF; tile-to-tile, R5 and R9 base paths pass (open) | make flat-timing on D12 |
 | Top hold on global route, SS and FF | 0 ps | -57.5 ps FF (`scan_en` free; -99.8 ps on C11, G09) (open) | G12 |
 | Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
 | Top clock tree with the `stall` register 60 ps early | registers at the tiles' mean | registers 533.4 ps mean, 583.2 ps latest; `stall` register 470.1 ps | C08 |
 | Top clock tree, H in the row channel | tile pins of all columns together | tile clk pins 324.7 to 326.2 ps (columns' means 1.0 ps apart); target 534.8 ps | C11 |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
-| Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 432.0 ps mean, 720.2 ps latest; axi_clk 506.9 ps mean (partly missing clock parasitics) (open) | make flat-timing on R02 |
-| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk 363.2 ps SS, axi_clk 13.8 ps (open) | T08; make flat-timing on R02 |
+| Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 557.5 ps mean, 727.0 ps latest (open); axi_clk 539.0 ps mean, 543.5 ps latest | make flat-timing on D12 |
+| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk 226.0 ps SS func, 317.7 ps SS shift, axi_clk 14.2 ps (open) | T08; make flat-timing on D12 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
-| SLVT share | at most 35% | 0% tile, 9.5% top (routed) | check-die on R02 |
-| Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on R02 |
-| No top wire over a tile, pin facing | none over, 0 apart | 0 shapes over, 15,636 pairs 0 apart | check-die on R02 |
+| Static drop, sum of both levels | 3% | 1.407% VDD, 1.679% VSS (top 1.191%, 1.435%) | make ir-sum on D12 |
+| SLVT share | at most 35% | 0% tile, 7.9% top (routed) | check-die on D12 |
+| Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on D12 |
+| No top wire over a tile, pin facing | none over, 0 apart | 0 shapes over, 15,636 pairs 0 apart | check-die on D12 |
+| Top scan shift | every chain shifts | 8 chains of 3,756 flops, 0 errors | scan shift on D12 |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T08, T10, T11 |
-| Sign-off, top | SIGNOFF PASS | function checks pass (CI); on the routed top: placement, grid, macros, size, corners, exceptions, constrained and sdc pass; routing, slack, parasitics, clocks, electrical fail; power, ir, equiv, rtl, structure, crossings stopped by the net names; lvs 828 shorts; gatesim fails (AXI reset, from random starts); drc not run (open) | R02 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; routing, slack, clocks, electrical, lvs and drc open, each in `signoff/pending` (open) | D12 |
 
 ## Closed and open
 
@@ -91,37 +95,38 @@ full size (SAMPLE_LANES = 8, the largest the specification accepts, is the
 nearest to the planned 24,000 tile cells at 21,360), both testbenches with
 every workload figure met and every drawn mutant caught, the constraints of
 both modes of both levels, the tile from RTL to GDS with its views and a
-full SIGNOFF PASS, the top through placement within the placement target and its own clock
-tree (runs C02 to C14), a first pass of the top to GDS, not clean (run R02), the RTL freeze (commit `2d7b71d`), the own scan-shift, four-state reset, flat timing,
-die floorplan and static drop sum checks with their bad cases, the release
-run `make signoff` (written; not yet run end to end), and CI.
+full SIGNOFF PASS, the top through placement within the placement target
+and its own clock tree (runs C02 to C14), the top to GDS with the whole
+sign-off run on it, not clean (runs R02 and D12), gatesim on both of the
+top's netlists, the RTL freeze (commit `2d7b71d`), the own scan-shift,
+four-state reset, flat timing, die floorplan and static drop sum checks
+with their bad cases (the scan shift through the routed top and the drop
+sum pass), the release run `make signoff` (written; not yet run end to
+end), and CI.
 
 Open:
 
-- The top's routing: G09's global route passed 2,369 overflows on, and
-  the first pass (run R02) ends with 53,546 router violations; the change
-  stage's rerouting of the 16,062 nets that its repairs touched tripled
-  the route stage's 11,978. The congestion follows the strip's top edge
-  under columns 0 to 2 (review R7); spreading the strip's cells (run P11,
-  G11) made it worse. The next pass routes G12 (commit `06c66fc`).
-- The top's timing: setup -361.3 ps (launch set to column 3) and hold
-  -224.2 ps (column 2's alignment registers, answered by the tree of C12
-  and C14, not yet routed) in the sign-off's timing of R02; port skew and
-  one clock slew in the clocks check.
-- `test_mode` reaches the tiles unbuffered (17.0 ns slew): the flow's
-  `repair_design` passes over it, as case analysis holds it in the
-  functional SDC. Not yet changed.
-- The tree nets named as their buffers (fixed from `06c66fc`): on R02 they
-  stop the power, ir, equiv, rtl, structure and crossings checks, the
-  scan shift simulation and the top's part of `make ir-sum`, and leave 66
-  nets without full parasitics in the sign-off and in `make flat-timing`.
-- Die-wide insertion (core_clk 720.2 ps latest) and skew (363.2 ps), from
-  `make flat-timing` on R02.
-- gatesim on the top: from random and all-ones starts the synthesised
-  netlist raises a valid or ready output after an AXI reset edge (cause
-  not yet found).
-- LVS (828 shorts on R02), DRC and the project checks on the routed top, and
-  `make signoff` end to end.
+- The top's routing: G12's global route passes 2,188 overflows on, and
+  D12 ends with 27,704 router violations (9,437 after the route stage;
+  the change stage reroutes 7,108 nets). They gather along the strip's top
+  edge under column 0 (review R7) and over the collector's bit columns.
+  Spreading the strip's cells (P11) or the collector (P12) did not lower
+  the first route's overflow.
+- DRC on the top: 43,045 of the 46,024 markers on a fifth of the die are
+  V6 spacing in the power grid's via stacks from the rails to the M7
+  straps (no cut pitch in `pdn.tcl`); the rest lie at the router's
+  violations. A new grid means a new pass.
+- The top's timing: setup -506.6 ps (launch set to column 3), hold
+  -12.3 ps SS / -73.6 ps FF, output hold in shift -49.9 ps, port skew
+  102.8 ps, 1,295 pins over the slew limit, `test_mode` up to 1.45 ns at
+  the tiles.
+- Die-wide insertion (core_clk 727.0 ps latest) and skew (226.0 ps), from
+  `make flat-timing` on D12.
+- LVS (800 shorts on D12), and `make signoff` end to end. By the stage
+  times of D12 (the top's tree stage about an hour, global route 1 h 35
+  min, route 1 h 47 min, change stage 1 h) with the tile built first, one
+  release run would take about as long as a working session of eight
+  hours; this is an estimate, and the run has not been tried.
 - The top's starting utilization (24.7% of the strip against 52%), which
   the specification sizes by wiring.
 
