@@ -607,3 +607,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - 4,131 hold buffers in the tree stage
      - d12
+   * - T15
+     - tile
+     - change stage and views on commit ``f286b4e`` (main build)
+     - +8.3 (T08)
+     - n/a
+     - +7.7 (T11)
+     - n/a
+     - byte-identical to T10
+     - n/a
+     - d12

@@ -210,7 +210,11 @@ That stage was stopped, and the recipe's own command
 tile's netlist of T10) was run instead. The tile's change stage is
 therefore out of date in the main build by its hash, though the change
 cannot reach the tile (it takes effect only past
-``eco_violations_to_move``, which the tile does not set).
+``eco_violations_to_move``, which the tile does not set). ``make
+ROUTE_THREADS=8 views-mauke_tile`` on ``f286b4e`` (run T15) then reran the
+tile's change stage and views: ``eco.odb``, ``final.odb``, ``final.gds``,
+``final.v``, the LEF and all three Liberty views are byte-identical to
+T10's (SHA-256).
 
 =================================================================
 Runs P12, C15 and G13: the collector over 200 um (not kept)

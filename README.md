@@ -39,7 +39,7 @@ commits `c718b48` (tile, T08), `66f24e0` (tile, T10; top, C07 and G03),
 `84d40b1` (top, C08 and probes H01 to H07), `7920857` (top, C11),
 `55e3329` and `46a4e99` (top, G09 and R01; tile, T11 and T12), `f7b4e15`
 (top, C12), `2c1610e` (top, R02), `48053b1` (top, P11 to G11), `071ea84`
-(tile, T13), `06c66fc` (top, C14 and G12), `0052a7f` (tile, T14),
+(tile, T13), `06c66fc` (top, C14 and G12), `0052a7f` (tile, T14), `f286b4e` (tile, T15),
 `26cb2ae` (top, D12 and its sign-off and own checks; the sign-off's
 `[[allow]]` and `[[inserted]]` entries and `signoff/pending` of the
 commit that records it), `931e370` and `7f1dfb3` on branch `collector`
