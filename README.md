@@ -125,8 +125,8 @@ Open:
 - LVS (800 shorts on D12), and `make signoff` end to end. By the stage
   times of D12 (the top's tree stage about an hour, global route 1 h 35
   min, route 1 h 47 min, change stage 1 h) with the tile built first, one
-  release run would take about as long as a working session of eight
-  hours; this is an estimate, and the run has not been tried.
+  release run would take about eight hours; this is an estimate, and the
+  run has not been tried.
 - The top's starting utilization (24.7% of the strip against 52%), which
   the specification sizes by wiring.
 
