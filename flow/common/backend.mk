@@ -34,7 +34,7 @@ build/%/route.hash: build/%/global_route.odb FORCE
 
 # A level adds its own change-stage repairs as ECO_INPUTS_LEVEL.
 build/%/eco.hash: build/%/route.odb FORCE
-	@$(stamp) "Placement Clock_tree Global_routing Detailed_routing Finishing" $< build/$*/route.spef \
+	@$(stamp) "Placement Clock_tree Global_routing Detailed_routing Change_stage Finishing" $< build/$*/route.spef \
 	  build/$*/reports/detail_route_drc.rpt flow/common/eco.tcl $(ECO_INPUTS_$*) \
 	  $(backend_tcl) $(call level_sdc,$*)
 

@@ -250,6 +250,13 @@ set global_route_resistance_aware 1
 set route_end_iteration     20
 set route_violations_to_eco 100000
 set route_antennas_to_eco   100000
+
+# ----------------------------------------------------------------------
+# Change stage
+# ----------------------------------------------------------------------
+# Only the change stage reads this section, so that its settings leave
+# the route stage's hash alone.
+#
 # With that many violations, moving the cells beside each of them (as the
 # tile's change stage does for a few) would unsettle the whole strip; the
 # change stage moves none above this many. Its router ended D12 at 26,714
