@@ -257,15 +257,25 @@ set route_antennas_to_eco   100000
 # Only the change stage reads this section, so that its settings leave
 # the route stage's hash alone.
 #
-# With that many violations, moving the cells beside each of them (as the
-# tile's change stage does for a few) would unsettle the whole strip; the
-# change stage moves none above this many. Its router ended D12 at 26,714
-# or more after three iterations, nearly three times the route stage's
-# count, so it now runs up to ten.
-set eco_violations_to_move  1000
+# The route stage leaves a few hundred violations (478 in run R04). The
+# tile's way with them, moving the cells beside each and routing again
+# every net of a moved or resized cell, sent the top's router back to
+# 65,844 violations after its iteration 0 (run D13: 451 cells moved, 493
+# resized, 468 of them by threshold voltage alone, 3,678 nets routed
+# again). The top moves no cell, and a cell whose new master draws the
+# same pins keeps its wires (eco.tcl, eco_master_key): on R04 with 586
+# hold buffers, 24,970 violations after iteration 0 and 10,640 after
+# iteration 1 (run E01).
+set eco_violations_to_move  0
 set eco_end_iteration       10
 set eco_violations_to_final 100000
 set eco_antennas_to_final   100000
+# Hold repair on R04 at the default margin of 8 ps put in 586 buffers,
+# the last 437 of them (its iterations 120 to 590) with no change in its
+# worst slack or TNS; at no margin it put in 136, for 111 endpoints
+# (probe H08). Each new buffer's nets are routed into a finished route,
+# so the top repairs hold to 0 ps.
+set eco_hold_margin          0
 # Sizing repair on the routed database, bounded as at global route.
 set eco_setup_max_iterations 300
 set eco_hold_max_iterations  300
