@@ -729,11 +729,11 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - g18
    * - D13
      - top
-     - change stage on R04 (worktree, six threads), still running
+     - change stage on R04 (worktree, six threads), stopped in iteration 3 of its third attempt
      - -49.7 (change stage repair's count)
      - n/a
      - -60.3 FF (repair's count, ``scan_en`` free); 586 hold buffers
      - n/a
-     - 65,844 after iteration 0, 22,001 after iteration 3 (453 cells moved)
+     - 65,844 after iteration 0, 22,001 after iteration 3 (453 cells moved); after DRT-1231, 71,139 and then 27,855 after iteration 3
      - n/a
      - g18

@@ -265,7 +265,15 @@ set route_antennas_to_eco   100000
 # again). The top moves no cell, and a cell whose new master draws the
 # same pins keeps its wires (eco.tcl, eco_master_key): on R04 with 586
 # hold buffers, 24,970 violations after iteration 0 and 10,640 after
-# iteration 1 (run E01).
+# iteration 1 (run E01). The strip's routing is full, and each net routed
+# again into it costs violations there: R04 read back alone had 169 after
+# 30% of iteration 0 (probe H09), the repairs of setup and hold alone (25
+# cells sized up, 26 pin swaps, 136 hold buffers) gave 15,841 after
+# iteration 0 (probe H11), nearly all in the strip at the front end and
+# the collector, and test_mode's repair alone 761 after half of it (probe
+# H10). Setup repair by threshold voltage alone keeps every wire, but
+# leaves column 3's alignment gate enables at -109.7 ps against -49.7 ps
+# with sizing (probe H12), so sizing stays.
 set eco_violations_to_move  0
 set eco_end_iteration       10
 set eco_violations_to_final 100000
