@@ -737,3 +737,33 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 65,844 after iteration 0, 22,001 after iteration 3 (453 cells moved); after DRT-1231, 71,139 and then 27,855 after iteration 3
      - n/a
      - g18
+   * - E01
+     - top
+     - change stage on R04 with no cell moved (worktree, six threads), stopped after iteration 2
+     - -49.7 (repair's count)
+     - n/a
+     - -60.3 FF (repair's count, 8 ps margin); 586 hold buffers
+     - n/a
+     - 24,970, 10,640 and 9,774 after iterations 0 to 2
+     - n/a
+     - e01
+   * - H08-H12
+     - top
+     - probes on R04: hold repair at no margin, R04 read back, each repair's cost to the router, setup by threshold voltage alone
+     - -109.7 by threshold voltage alone (H12)
+     - n/a
+     - -48.9 FF at no margin, 136 buffers (H08)
+     - n/a
+     - 169 after 30% of iteration 0 read back (H09); 15,841 after iteration 0 for the repairs (H11)
+     - n/a
+     - e01
+   * - E02
+     - top
+     - change stage on R04, no cell moved, hold repaired to 0 ps (worktree, six threads)
+     - -49.7 (repair's count)
+     - n/a
+     - -48.9 FF (repair's count); 136 hold buffers
+     - n/a
+     - E02_DRC
+     - n/a
+     - e01
