@@ -764,6 +764,16 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - -48.9 FF (repair's count); 136 hold buffers
      - n/a
-     - E02_DRC
+     - 22,742 after iteration 0, 7,234 after iteration 3; after DRT-1231 at iteration 4, 7,669 after iteration 10
      - n/a
      - e01
+   * - RL03
+     - both
+     - ``make signoff`` through every step (clone of RL01 and RL02, inputs of ``8e3a488``): route, change and final stages of the top, sign-off of both levels, own checks
+     - -104.4 (sign-off, func SS)
+     - -2,939 (sign-off, func SS, 88 endpoints)
+     - -6.8 SS / -24.9 FF func, -49.6 FF shift (sign-off)
+     - 0 (RL02's global route)
+     - 496 after the route stage, 2,090 after the change stage, 2,095 at sign-off (775 shorts)
+     - cells 51,465; 71.1% with tiles; SLVT 6.4%
+     - rl03

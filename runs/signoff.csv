@@ -3,18 +3,18 @@ mauke_fr,bench_block_rate_pct,100
 mauke_fr,bench_max_block_latency,12
 mauke_fr,bench_mixed_period_cycles,4
 mauke_fr,bench_quad_rate_pct,100
-mauke_fr,cell_area_um2,9213.74
-mauke_fr,core_area_um2,128663
-mauke_fr,die_area_um2,129092
+mauke_fr,cell_area_um2,8685.16
+mauke_fr,core_area_um2,132097
+mauke_fr,die_area_um2,132526
 mauke_fr,excepted_endpoints,0
 mauke_fr,exceptions,4
-mauke_fr,hold_slack_ns,-0.07359
+mauke_fr,hold_slack_ns,-0.049616
 mauke_fr,period_ns,0.8888
-mauke_fr,power_mw,148.603
-mauke_fr,setup_slack_ns,-0.506558
+mauke_fr,power_mw,145.646
+mauke_fr,setup_slack_ns,-0.104417
 mauke_fr,synth_cells,38272
-mauke_fr,timed_endpoints,76748
-mauke_fr,wire_length_um,1.43743e+06
+mauke_fr,timed_endpoints,76746
+mauke_fr,wire_length_um,1.3223e+06
 mauke_tile,cell_area_um2,3135.9
 mauke_tile,core_area_um2,4994.99
 mauke_tile,die_area_um2,5311.79
