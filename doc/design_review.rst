@@ -76,7 +76,9 @@ table at the commit that the README names.
        port-to-port path).
      - Testbench run reset_core (``setup_ready`` low in every cycle with
        ``rst_n`` low) and sign-off timing of that path.
-     - bench met, path timing open until the top is routed
+     - met: bench; the path by flat timing of the routed die, +9.8 ps
+       setup at SS and +43.6 ps hold at FF (release run RL03); the
+       sign-off's own report of that path has not been read
    * - R6
      - Row 3's scan outputs on the north edge and the ties of its southbound
        inputs have no route, because the north edge is the die edge.
@@ -84,7 +86,8 @@ table at the commit that the README names.
      - Tile scan ports on the west edge, stitched in the west channel, and a
        4 um margin above row 3 for the ties.
      - Scan shift simulation through every chain, and the floorplan check.
-     - scan shift met on the placed top, routed check open
+     - met: scan shift through the eight chains of the routed top (release
+       run RL03)
    * - R7
      - With the shared launch set at the centre, the shared data crosses the
        west half twice and the worst cut needs about 2,400 tracks against
@@ -96,16 +99,16 @@ table at the commit that the README names.
      - met at global route: at 66.96 um the stage left 356 overflows after
        repair (run G17); at 75.60 um, beyond the plan's 45 to 70 um, both
        routes of the stage ended without overflow (run G18); detailed
-       route open
+       route open: 2,095 router violations at sign-off, nearly all in the
+       collector (release run RL03)
    * - R8
      - A divider balanced with the core registers gives 741 ps or more of
        ``axi_clk`` insertion against 714 ps.
      - serious
      - Divider on an early tap of the top trunk, left out of balancing.
      - Insertion-delay script on the routed top at the slow corner.
-     - open: tree built with the divider on the early tap (90.4 ps) and
-       the AXI registers at 540.1 ps mean (run C07, placement parasitics);
-       the routed top's figure is not measured
+     - met: ``axi_clk`` insertion 507.6 ps at the latest register at the
+       slow corner by flat timing of the routed die (release run RL03)
    * - R9
      - A column's base and alignment registers share only the clock root
        with row 0, and about 32 ps of OCV makes hold fail by 4 to 11 ps on
@@ -114,8 +117,9 @@ table at the commit that the README names.
      - Each column's base and alignment registers hang on that column's own
        trunk.
      - Flat timing of the whole die, hold at the fast corner.
-     - open: column register taps built (954 registers, run C02); flat
-       timing not run
+     - met: flat timing of the routed die, column base to row 0 hold
+       +21.3 ps and row 0 to alignment hold +2.1 ps at the fast corner
+       (release run RL03)
    * - R10
      - Empty blocks take 16 buffer slots, so a stream with block 0 fully
        covered and blocks 1 to 3 empty takes more than four cycles per
@@ -157,5 +161,6 @@ table at the commit that the README names.
        under column 0.
      - Top global route without overflow; die, power grid, bumps, pins,
        tree and scan stitching worked through at the new height.
-     - met at global route (run G18: 0 overflows in both routes); detailed
-       route, static drop and sign-off at the new height open
+     - met at global route (run G18: 0 overflows in both routes); at the
+       new height the static drop sum passes (1.312% VDD, 2.062% VSS) and
+       the top is routed and signed off with open items (release run RL03)
