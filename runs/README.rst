@@ -777,3 +777,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 496 after the route stage, 2,090 after the change stage, 2,095 at sign-off (775 shorts)
      - cells 51,465; 71.1% with tiles; SLVT 6.4%
      - rl03
+   * - E03
+     - top
+     - change stage on RL03's route with the router up to iteration 10 (worktree of ``fae3751``, eight threads)
+     - -37.2 (repair's count)
+     - n/a
+     - -51.5 FF (repair's count); 294 hold buffers
+     - n/a
+     - as RL03 to iteration 3 (2,090), then 1,534, 1,193, 1,021, 897, 854, 791 and 694 after iterations 4 to 10; no DRT-1231
+     - n/a
+     - e01

@@ -4,8 +4,8 @@
 .. ----------------------------------------------------------------------
 
 =============================================================
-Runs E01 and E02, probes H08 to H12: the top's change stage
-=============================================================
+Runs E01 to E03, probes H08 to H12: the top's change stage
+===========================================================
 
 Why
 ===
@@ -112,7 +112,25 @@ hold -60.3 ps at FF.
 
 The top's change stage is therefore set to move no cell and to repair
 hold to 0 ps (commits ``5ac67dd`` and ``437b495``, ``flow/mauke_fr/config.tcl``,
-section Change stage); the tile keeps its settings.
+section Change stage); the tile keeps its settings. To bound the cost of
+a DRT-1231 stop, ``8e3a488`` ended the top's router after iteration 3,
+and the release run RL03 ran with that (2,090 violations after it, no
+stop).
+
+Run E03: more iterations on RL03's route
+========================================
+
+E03 ran the change stage of ``fae3751`` with the router allowed ten
+iterations on the route stage's database of RL03 (a worktree whose
+build folder links RL03's route database, extraction and violation
+report; eight threads, as in RL03). Its repairs and its first four
+iterations repeated RL03's exactly (20,244, 4,592, 3,702 and 2,090
+violations). Iterations 4 to 10 then counted 1,534, 1,193, 1,021, 897,
+854, 791 and 694, in 19 minutes, without a DRT-1231 stop. The stage's
+report on E03's extracted database gives hold -13.9 ps at SS and -44.0 ps
+at FF with ``scan_en`` free (RL03's change stage: -6.8 and -47.4 ps).
+The top's change stage now runs up to ten iterations (the commit that
+records E03); E03's database has not been finished or signed off.
 
 Unchecked and weak points
 =========================

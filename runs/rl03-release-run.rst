@@ -144,10 +144,10 @@ Own checks on the routed die
 Unchecked and weak points
 =========================
 
-- The change stage's router ends after iteration 3 and passes 2,090
-  violations on; with no DRT-1231 stop in this run, more iterations
-  would have had room to lower them, and have not been tried on this
-  route.
+- The change stage's router ended after iteration 3 and passed 2,090
+  violations on. Run E03 (``e01-top-change-stage.rst``) went on to
+  iteration 10 on this route: 694, with no DRT-1231 stop; the top's
+  change stage now runs up to ten, which no release run has used yet.
 - Sign-off's DRC ran on 272 of 1,360 windows, so its count is that
   sample's.
 - The settings of the change stage were pulled into the clone during the

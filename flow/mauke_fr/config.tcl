@@ -278,10 +278,11 @@ set eco_violations_to_move  0
 # On R04 the router stopped on DRT-1231 as it began iteration 4, for
 # u_collector.aligned_mask[205]'s D pin (D13, E02), and after that stop
 # the stage begins its route again from iteration 0 on the first call's
-# partial state. The top's change stage ends after iteration 3 (E02: 7,234
-# violations), which the session's time allows, and passes what is left
-# to sign-off.
-set eco_end_iteration       3
+# partial state (E02: 7,669 after iteration 10). On the route of release
+# run RL03 it did not stop: 2,090 violations after iteration 3, where
+# RL03's stage ended, and 694 after iteration 10, 19 minutes later (run
+# E03). The stage runs up to ten, and passes what is left to sign-off.
+set eco_end_iteration       10
 set eco_violations_to_final 100000
 set eco_antennas_to_final   100000
 # Hold repair on R04 at the default margin of 8 ps put in 586 buffers,

@@ -56,10 +56,14 @@ end and a 75.60 um strip (`37fc79f`, review R13), which took the top's
 global route stage to no overflow (run G18), the tree stage's balance fix
 (`1c8b2e1`), and a change stage for the top that moves no cell, keeps the
 wires of cells swapped to a master of the same pins, repairs hold to
-0 ps and ends its router after iteration 3 (`5ac67dd` to `8e3a488`, runs
-E01 and E02 and probes H08 to H12 in `runs/e01-top-change-stage.rst`).
-On R04's route the previous change stage (run D13) had sent the router
-from 478 violations to 65,844; on RL03's it went from 496 to 2,090.
+0 ps and ended its router after iteration 3 in RL03 (`5ac67dd` to
+`8e3a488`, runs E01 and E02 and probes H08 to H12 in
+`runs/e01-top-change-stage.rst`). On R04's route the previous change
+stage (run D13) had sent the router from 478 violations to 65,844; on
+RL03's it went from 496 to 2,090. Run E03 let it go on to iteration 10
+on RL03's route, which ended at 694 violations 19 minutes later, and the
+top's change stage now runs up to ten iterations (the commit that
+records E03); that setting has not yet been through a release run.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
@@ -150,9 +154,11 @@ Open:
   collector, whose via arrays the V6 cut pitch of `b07f4ab` changed (a
   cut pitch on V6 alone has not been tried). The change stage routes the
   nets its repairs touch into a full strip: 20,244 violations after its
-  iteration 0, 2,090 after iteration 3, where it ends (E02 on R04 had the
+  iteration 0, 2,090 after iteration 3, where RL03's ended, and 694 after
+  iteration 10 (E03, not finished or signed off). E02 on R04 had the
   router stop on DRT-1231 as it began iteration 4, and the stage's retry
-  starts again from iteration 0 on a partial state).
+  starts again from iteration 0 on a partial state; its cause is not
+  known.
 - DRC on the top: 122 markers in 11 spacing rules on a fifth of the die
   (RL03), at the router's violations; the grid's V6 markers are gone.
 - LVS: 125 traced shorts (RL03), from the router's shorts.
