@@ -498,6 +498,14 @@ Array height    4·H + 3·5.40 + 4.05             257.85 um
 Die height      h + 4·H + 3·5.40 + 4.05         333.45 um
 ==============  ==============================  ===========
 
+The die's outline target follows from the specification's 52% starting
+utilization. The tiles meet it (52.35% at start). The top's cells at the
+start of placement cover 6,325.1 um² (check-die on run RL03), which fill a
+strip of 6,325.1 / (0.52 · 397.44) = 30.6 um at 52%, or 32.40 um on the
+2.16 um grid. The outline target is therefore 397.44 x 290.25 um, and the
+die area is held to at most 115,400 um² in the sign-off goals. The built die
+of run RL03 (75.60 um strip) is 132,526 um².
+
 8.4 Strip height
 ----------------
 

@@ -54,3 +54,14 @@ min = 100
 [[goal]]
 figure = "bench_quad_rate_pct"        # FIGURE quad_rate_pct of the workload run
 min = 100
+
+# ----------------------------------------------------------------------
+# Outline at 52% starting utilization
+# ----------------------------------------------------------------------
+# Tiles of 89.424 x 59.40 um (52.35% at start) in the specification's
+# channels give a 397.44 um die width and 257.85 um of array. The top's
+# 6,325.1 um2 of cells at start (RTL freeze) fill a 32.40 um strip at
+# 52%, so the die is 397.44 x 290.25 um.
+[[goal]]
+figure = "die_area_um2"
+max = 115400
