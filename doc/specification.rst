@@ -134,8 +134,8 @@ Edge       Stage
 =========  ==========================================================================
 0          Transfer register loads the setup fields, the sample count and the eight positions, and the Booth digits of samples 0 to 3
 b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit, 3·A, and the carry-save partial products of samples 0 to 3
-b+2        S1 (block step): the four column bases of the block, and for block 0 the increments of samples 0 to 3 and the partial products of samples 4 to 7
-b+3        Launch register: shared set (A, B and increments, 192 + 111·L bits), one base set per column (4 x 126 bits) and the block valid, and the block tag enters the tag pipeline
+b+2        S1 (block step): the column-0 base of the block, and for block 0 the partial products of samples 4 to 7; each column's stage registers take A and the increments of samples 0 to 3 from the column feed
+b+3        Column launch, one register set under each column: the column's base, the block valid, and for block 0 the column's copy of A, B and the increments (192 + 111·L bits); the block tag enters the tag pipeline at the west end
 b+4+k      Tile row k input register (row step for row k+1 follows it)
 b+5+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
 b+5+2k     Row k mask in slot k of row 0's southbound register
@@ -145,13 +145,11 @@ b+13       Block written into the compaction buffer, or into the skid register
 =========  ==========================================================================
 
 The precompute stage exists for timing. Each of its values is fixed for the
-whole transfer except the block offset, so S1 and the launch stage each keep
+whole transfer except the block offset, so S1 and the column launch each keep
 one carry-propagate add, and no logic but the transfer register sits behind
-the setup port. S1 forms all four column bases at the west end, as one
-carry-save level and one carry-propagate add each, so the base registers
-under the columns take them by wire alone. The increments are equal for every block of a transfer, so
-they are formed once, in the block-0 cycles, and the shared set loads only
-with a transfer's first block.
+the setup port. The increments are equal for every block of a transfer, so
+they are formed once, in the block-0 cycles, and each column's copy loads
+only with a transfer's first block.
 
 ``setup_ready`` is high in cycle 3 of a transfer (its fourth cycle), so a
 back-to-back transfer loads at edge 4, when block 3 of the previous one is
@@ -159,7 +157,58 @@ stepped. The block tag holds the triangle ID, the quad x and y bases, the
 lane enables (bit s set when s < sample_count) and the pass bits. It travels
 nine stages from the launch register to the alignment output.
 
-2.2 Tile
+2.2 Column feed and column launch
+---------------------------------
+
+The front end at the west end of the strip forms everything that is common
+to the four columns once and sends it east on one feed. Each column forms
+its own launch register set from the feed, under its row 0 tile, so that
+every launch register stands beneath the tile pins that it drives and only
+the feed runs along the strip. The feed carries each value in the cycle
+before the edge at which the columns take it, as listed in the next table
+for a transfer accepted at edge 0.
+
+==================  ===========  ===================================================  ===========
+Feed                Width        Value                                                Taken at
+==================  ===========  ===================================================  ===========
+feed_increment      12 x 37      increments of samples 0 to 3 of the three edges      edge 2
+                                 increments of samples 4 to 7                         edge 3
+feed_edge           96           A of the three edges                                 edge 2
+                                 B of the three edges                                 edge 3
+feed_base           126          the column-0 base of block b                         edge b+3
+feed_valid          1            S1's valid                                           every edge
+feed_first          1            S1 holds a transfer's first block (and first pass)   every edge
+feed_pass           1            S1 holds the second pass (L < 8 only)                every edge
+==================  ===========  ===================================================  ===========
+
+``feed_increment`` is the output of the increment stage's final adders, which
+give samples 0 to 3 in block 0's precompute cycle and samples 4 to 7 in its S1
+cycle. ``feed_edge`` carries A while block 0 of a transfer is in the
+precompute stage and B in every other cycle. Each column holds the first half
+of the increments and A in stage registers that load at block 0's S1 edge,
+with the same enable as the S1 registers. The column's launch register then
+loads its base at every block and, with a transfer's first block, A from the
+stage register, B from the feed and the increments from the stage register
+and the feed together. A back-to-back transfer loads the stage registers at
+the edge that launches block 3 of the transfer before it, so the launch
+registers keep that transfer's values until its last block has left them.
+
+The column base of column c is the column-0 base plus 32·c·A, which each
+column adds to ``feed_base`` from its stage copy of A in the launch cycle
+(a shift for columns 1 and 2, and one carry-save level before the add for
+column 3, whose 96·A is 32·A + 64·A). The sum is exact in the 42-bit width,
+because every column base is a value of section 1.3 and fits it. In two-pass
+mode the column picks its pass's lanes from its copy of the increments, as
+described in section 4.
+
+The feed is 444 + 96 + 126 + 3 = 669 bits wide, where the shared launch set
+and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
+the strip. The cost is four copies of the launch registers and the stage
+registers, 4 x 1,747 flops at L = 8, in place of 2,533 flops at the west
+end (the first-half register, the shared set, four base sets and four S1
+base sets).
+
+2.3 Tile
 --------
 
 A tile has exactly one register per direction. Its input register holds the
@@ -174,7 +223,7 @@ No tile therefore needs to know its row. The tile does not gate its mask with
 valid, because the top tracks validity through the tag pipeline. The tile's
 ports and pin edges are listed in section 8.2.
 
-2.3 Latency
+2.4 Latency
 -----------
 
 A block is accepted when it is stepped into S1. Its latency is the number
@@ -193,8 +242,11 @@ more than this definition (12 at eight lanes).
 3.1 Compaction buffer
 ---------------------
 
-The compaction buffer holds 24 quad slots, each a 64-bit record and a survive
-flag. A block enters as 16 slots in quad order. In every cycle the packer
+The compaction buffer holds 24 quad slots in three groups of eight. A slot
+holds a 32-bit mask and a survive flag, and a group holds one tag for its
+eight slots (the quad x of the four columns, the quad y of the two rows and
+the triangle ID, 84 bits), because the eight quads of a block half share
+them. A block enters as 16 slots in quad order. In every cycle the packer
 takes the first (up to) four surviving slots among the 16 oldest, moves them
 into the output register in order and clears their flags. Slots whose flags
 are clear leave from the head in the same cycle. The flag update is a
@@ -486,7 +538,7 @@ carries the ties of row 3's southbound inputs. Each is rounded to the
 at the west, so each tile-to-tile pin faces its partner across a channel and
 the top routes straight wires between them. The die dimensions follow from
 the tile size (W, H) and the strip height h in the next table, which gives
-the built values for the 89.424 x 59.40 um tile and the 75.60 um strip.
+the values for the 89.424 x 59.40 um tile and the outline's 32.40 um strip.
 
 ==============  ==============================  ===========
 Dimension       Formula                         Built
@@ -495,7 +547,7 @@ Column pitch    W + 9.936                       99.36 um
 Row pitch       H + 5.40                        64.80 um
 Die width       4·(W + 9.936)                   397.44 um
 Array height    4·H + 3·5.40 + 4.05             257.85 um
-Die height      h + 4·H + 3·5.40 + 4.05         333.45 um
+Die height      h + 4·H + 3·5.40 + 4.05         290.25 um
 ==============  ==============================  ===========
 
 The die's outline target follows from the specification's 52% starting
@@ -509,49 +561,44 @@ of run RL03 (75.60 um strip) is 132,526 um².
 8.4 Strip height
 ----------------
 
-The top's logic is a strip under the array, and its height is set by wiring,
-not by cell area. At the tile's average cell size the top's 16,000 cells fill
-about 11% of a 45 um strip. The transfer register, edge setup and the shared
-launch set sit at the west end, so data flows one way and no bus crosses the
-strip twice. The worst vertical cut of the strip then carries the shared set
-to the columns east of it, the base sets and valids of those columns, and the
-aligned masks of the columns on its far side from the centre:
+The top's logic is a strip under the array, and its height is set by wiring
+as much as by cell area. The front end (transfer register, precompute, S1,
+the increment stage and the block tag) stands at the west end, the column
+launch and mask alignment of each column under that column, and the skid,
+compaction buffer and output register at the centre. The worst vertical cut
+lies just east of the front end. It carries the column feed to columns 1 to
+3, the aligned masks of column 0 to the collector and the block tag:
 
-   1,080 + 3·127 + 128 = 1,589, about 1,590 horizontal tracks.
+   669 + 128 + 42 = 839 horizontal tracks.
 
 The horizontal track densities follow from the kit's track plan. M2 has six
 signal tracks per 0.270 um row (22.2 per um) but serves the cells' pins, M4
-has a 48 nm pitch (20.8 per um) and M6 a 64 nm pitch (15.6 per um). With M4
-and M6 alone (36.5 per um) the cut needs 43.6 um at full use. The power vias
-from the rails to the M7 straps and the cells' own wiring take part of both
-layers, and a long bus can use about 70% of them, which gives
+has a 48 nm pitch (20.8 per um) and M6 a 64 nm pitch (15.6 per um). M4 and M6
+give 36.5 tracks per um, and at the 70% that a long bus can use beside the
+power vias and the cells' own wiring, the cut needs
 
-   1,590 / (0.70 · 36.5) = 62 um.
+   839 / (0.70 · 36.5) = 32.8 um,
 
-The strip was therefore planned at 45 to 70 um, with the top's global route
-to fix the height. Trial routes at 54 um and 66.96 um overflowed inside the
-front-end and collector clusters, not at the cuts between them, and the
-taller strip halved that overflow. At 66.96 um the global route stage on the
-built clock tree still left 356 overflows after its repair, and on an
-earlier placement 71 of the launch set's nets ran east through the row
-channel above row 0, because the strip had no free horizontal tracks. The
-strip is 75.60 um (35 steps of the 2.16 um tile grid), at which both routes
-of the stage ended without overflow and no launch net left the strip. The
-die is then 397.44 x 333.45 um, 8.45 um taller than the plan's largest
-estimate (325 um). Below 75.60 um, the steps of 71.28 and 73.44 um put an
-M8 supply strap into the north margin, where the tiles' halos cut the M7
-straps that it needs, and 69.12 um was not tried. The congestion map is kept with the run
-records (``doc/images/mauke_fr_route_congestion.png``).
+which the outline's 32.40 um strip meets with M2's share of the cut. In the
+earlier plan the shared launch set and the four base sets crossed the same
+cut (1,080 + 3 x 127 + 128 = 1,589 tracks, 62 um), and the strip was built
+at 75.60 um (run G18, release run RL03). The strip height is judged at
+placement and global route, with the congestion map committed with the run
+records (``doc/images/mauke_fr_route_congestion.png``), and is the smallest
+height on the 2.16 um grid at which the top's global route ends without
+overflow.
+
+The west edge of the strip holds the setup, AXI4-Lite, reset and test ports,
+445 pins. At one pin in every two tracks on M4 and M6 a 32.40 um edge has
+32.40 / 0.096 + 32.40 / 0.128 = 590 positions, so the pins use 75% of them.
 
 8.5 Top placement and routing
 -----------------------------
 
-Each column's base set and mask alignment are under its column, and the skid,
-compaction buffer and output register are at the centre. In the front end
-the transfer register, the column bases' stage register (``s1_base_q``) and
-the shared launch set stand in rows from south to north. The launch and
-base registers stand in columns in the x order of the row 0 pins that they
-drive, and every collector register that holds bit b of a quad mask stands
+Each column's launch registers, stage registers and mask alignment are under
+its column, and the skid, compaction buffer and output register are at the
+centre. The front end fills the west end of the strip. A column's launch
+registers stand in the x order of the row 0 pins that they drive, and every collector register that holds bit b of a quad mask stands
 in the column of bit b, so that buses run straight to the tiles and the
 crossbar's data stays in its column. In name order, the trial global routes
 overflowed inside both clusters. Setup, AXI4-Lite,
@@ -588,8 +635,8 @@ each level is signed off against its own share.
 Each column has an H-tree in its west channel with equal wire to each tile's
 ``clk`` pin. The 595 ps insertion limit is split as 250 ps inside the tile and
 345 ps at the top. The top's own registers are balanced to the tiles' mean
-insertion. Each column's base and alignment registers hang on that column's
-own trunk, so their short paths to and from row 0 share most of the clock path
+insertion. Each column's launch, stage and alignment registers hang on that
+column's own trunk, so their short paths to and from row 0 share most of the clock path
 with the tile. A register on the top's common trunk would have a non-common
 path of about 565 ps at SS and 325 ps at FF to row 0, whose 5% OCV (about
 32 ps) exceeds the hold margin of those paths. Skew is held to 100 ps per clock
@@ -621,9 +668,9 @@ divider and the test multiplexer's clock input), an H across the strip top
 to one root per column in its west channel, and a strip tap. Each column
 root drives the column's H-tree (a trunk buffer between the two branch
 points, one branch for rows 0 and 1 and one for rows 2 and 3) and the
-column's register tap. A register whose only links to tiles go to one row-0
-tile is a base or alignment register of that column and hangs on its tap
-behind a copy of its clock gate. Clock gates with many registers are copied
+column's register tap. A register of a column's launch or alignment module,
+and a register whose only links to tiles go to one row-0 tile, belongs to
+that column and hangs on its tap behind a copy of its clock gate. Clock gates with many registers are copied
 by region (128 registers a copy, 40 in the collector, whose gate enables come
 late in the cycle), so that the tree below each gate is shallow and the
 gate's clock comes late enough for its enable. Every gate or tap is then
@@ -757,9 +804,19 @@ Results are recorded in the run table of the repository, not here.
 12.4 RTL freeze
 ---------------
 
-The RTL of both levels (``rtl/``) is frozen at commit ``2d7b71d``, the last
-commit that changed it; every layout run since starts from that RTL. From
-the freeze on, CI runs the sign-off's coverage check on both levels (90% of
+The RTL of both levels (``rtl/``) was frozen at commit ``2d7b71d``. The
+freeze was reopened for the top alone, to replace the shared launch set
+with the column feed and column launch of section 2.2. The reports of
+release run RL03 gave the reason: the top's worst flat setup path outside the
+collector runs from the shared set across the strip to column 3
+(``launch_increment_q[72]`` to ``u_tile_r0_c3``, -66.9 ps, 408 of 4,840
+endpoints failing), the set's long nets carry most of the 1,036 pins over
+the slew limit, and its 1,590-track cut set the strip at 75.60 um, against
+the 32.40 um of the outline (section 8.3). The tile's RTL is unchanged, so
+its sign-off stands, and the top's ports and cycle timing are unchanged.
+The new freeze commit is recorded here when the top's RTL is final.
+
+From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to
 ``rtl/`` after the freeze names its reason (a failing test, report or
 review finding) in its commit and in this section.
