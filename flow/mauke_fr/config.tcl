@@ -42,7 +42,7 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # channel above row 0 for want of tracks in the strip (run RL01). At
 # 75.60 um (35 steps of the 2.16 um grid) both of its routes ended with
 # none (run G18); no height between them was tried.
-set floorplan_strip_height  75.60
+set floorplan_strip_height  32.40
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
@@ -130,9 +130,10 @@ set place_scan_script       flow/mauke_fr/scan_chains.tcl
 # converge in global placement (overflow rising from 0.57 to 0.72 over
 # 1,500 iterations).
 set place_strip_guides      1
-set place_front_end_width   95.0
-set place_column_band       10.0
-set place_collector_width   100.0
+set place_front_end_width   190.0
+set place_column_band       14.0
+set place_collector_width   185.0
+set place_collector_offset  100.0
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -170,7 +171,7 @@ set cts_pad_passes          3
 # clocked column 3's row1_delay_q registers 156 ps after the fast
 # corner's mean (run G09: 119.9 and 118.6 ps of wire on two stages).
 # The database keeps the brackets of instance names escaped.
-set cts_column_register_patterns {{^u_collector\.column_align\\?\[([0-9]+)\\?\]\.}}
+set cts_column_register_patterns {{^u_collector\.column_align\\?\[([0-9]+)\\?\]\.} {^u_column_launch_c([0-9]+)\.}}
 # Cells tried, as cell and threshold voltage pairs, ahead of the column
 # roots that the H reaches early (clock_tree.tcl keeps the best match)
 set cts_column_pad_cells    {BUFx2 RVT  BUFx2 LVT  BUFx3 LVT  BUFx4f LVT  BUFx12f LVT}

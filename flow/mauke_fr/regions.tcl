@@ -47,29 +47,25 @@ set centre       [expr {([$die xMin] + [$die xMax]) / 2}]
 # ----------------------------------------------------------------------
 # Register groups
 # ----------------------------------------------------------------------
-# Front end: transfer register, column bases and the shared launch set,
-# west end below column 0's band. The rank orders a group from south to
-# north, so the shared set lies nearest the tiles. Left free, the column
-# bases' registers and their twelve adders were drawn to the front end's
-# north-east corner under column 0's band, at 0.82 of the cell area there
-# after placement (run RL01), and that corner led the global route's
-# overflow. Each column's base set (bits 126c to 126c+125 of launch_base_q)
-# and its mask alignment fill the band under that column, the base set on
-# top. The skid, buffer and output register take the centre below the
-# bands. The other edge setup and Booth registers, and the reset, divider,
+# Front end: transfer register and the column-0 base, west end below the
+# column bands, the base nearest the tiles. Each column's launch module
+# (launch registers on top, stage registers below them) and its mask
+# alignment fill the band at the top of the strip under that column. The
+# skid, buffer and output register take the collector's rectangle below
+# the bands. The edge setup and Booth registers, and the reset, divider,
 # stall, AXI and tag pipeline registers, stay free.
 proc register_group {name} {
-    if {[regexp {^launch_base_q\\?\[([0-9]+)\\?\]} $name -> bit]} {
-        return [list column[expr {$bit / 126}] 1]
+    if {[regexp {^u_column_launch_c([0-9]+)\.launch_} $name -> column]} {
+        return [list column$column 2]
+    }
+    if {[regexp {^u_column_launch_c([0-9]+)\.} $name -> column]} {
+        return [list column$column 1]
     }
     if {[regexp {^u_collector\.column_align\\?\[([0-9]+)\\?\]\.} $name -> column]} {
         return [list column$column 0]
     }
     if {[regexp {^u_collector\.(aligned_|skid\.|buffer\.)} $name] || [string match quad_* $name]} {
         return [list collector 0]
-    }
-    if {[regexp {^launch_(edge_a|edge_b|increment)_q} $name]} {
-        return [list front_end 2]
     }
     if {[regexp {^(transfer_|u_transfer_register\.|sample_)} $name]} {
         return [list front_end 0]
@@ -80,11 +76,11 @@ proc register_group {name} {
     return ""
 }
 
-# A launch register drives row 0 of every column (the shared set) or of
-# its own column (a base), through at most one inverter or buffer. Within
-# its rank it is placed in the order of that pin's x in column 0 or in its
-# own column, so each bus runs straight to the tiles instead of crossing
-# itself, as it did in name order.
+# A launch register drives row 0 of its own column through at most one
+# inverter or buffer. Within its rank it is placed in the order of that
+# pin's x, so each bus runs straight to the tile instead of crossing
+# itself, as it did in name order. A stage register follows the launch
+# register that it feeds.
 proc tile_pin_x {inst column} {
     set nets [list [[$inst findITerm QN] getNet]]
     for {set level 0} {$level < 2} {incr level} {
@@ -110,6 +106,30 @@ proc tile_pin_x {inst column} {
     return -1
 }
 
+proc launch_load {inst column} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set level 0} {$level < 2} {incr level} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match "u_column_launch_c$column.launch_*" [$load getName]]} {
+                    return [$load getName]
+                }
+                if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return ""
+}
+
 # The collector's mask registers (alignment output, skid, buffer slots
 # and output register) are placed by mask bit: every register that holds
 # bit b of a quad mask stands in one column, so the crossbar's selects run
@@ -128,20 +148,35 @@ proc collector_bit {name} {
 
 set members [dict create]
 set unsliced 0
+set launch_key [dict create]
+set stages {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set group [register_group [$inst getName]]
     if {$group eq ""} continue
     lassign $group name rank
     set key 0
-    if {$name eq "front_end" && $rank == 2} {
-        set key [tile_pin_x $inst 0]
-    } elseif {[string match column* $name] && $rank == 1} {
+    if {[string match column* $name] && $rank == 2} {
         set key [tile_pin_x $inst [string range $name 6 end]]
+        dict set launch_key [$inst getName] $key
+    } elseif {[string match column* $name] && $rank == 1} {
+        lappend stages [list $name $rank $inst]
+        continue
     } elseif {$name eq "collector"} {
         set key [expr {[collector_bit [$inst getName]] + 1}]
     }
     if {$key < 0} {
+        incr unsliced
+        set key 0
+    }
+    dict lappend members $name [list $rank $key [$inst getName] $inst]
+}
+foreach stage $stages {
+    lassign $stage name rank inst
+    set load [launch_load $inst [string range $name 6 end]]
+    if {$load ne "" && [dict exists $launch_key $load] && [dict get $launch_key $load] >= 0} {
+        set key [dict get $launch_key $load]
+    } else {
         incr unsliced
         set key 0
     }
@@ -154,8 +189,8 @@ foreach inst [$block getInsts] {
 set west_end  [expr {[$die xMin] + [um 1.08]}]
 set rectangles [dict create \
     front_end [list $west_end $strip_bottom [expr {$west_end + [um $place_front_end_width]}] [expr {$band_bottom - [um 0.54]}]] \
-    collector [list [expr {$centre - [um $place_collector_width] / 2}] $strip_bottom \
-                    [expr {$centre + [um $place_collector_width] / 2}] [expr {$band_bottom - [um 0.54]}]]]
+    collector [list [expr {$centre + [um $place_collector_offset] - [um $place_collector_width] / 2}] $strip_bottom \
+                    [expr {$centre + [um $place_collector_offset] + [um $place_collector_width] / 2}] [expr {$band_bottom - [um 0.54]}]]]
 for {set column 0} {$column < $tile_columns} {incr column} {
     set box [[$block findInst u_tile_r0_c$column] getBBox]
     dict set rectangles column$column [list [expr {[$box xMin] + [um 0.54]}] $band_bottom \
@@ -220,6 +255,6 @@ dict for {group box} $rectangles {
                       [expr {($x2 - $x1) / double($dbu)}] [expr {($y2 - $y1) / double($dbu)}] $area \
                       [expr {100.0 * $register_area / double($dbu * $dbu) / $area}]]
 }
-puts $report "launch registers without a tile pin within two cells: $unsliced"
+puts $report "launch and stage registers without a tile pin or launch register within two cells: $unsliced"
 close $report
 puts [exec cat $build/reports/regions.txt]
