@@ -14,6 +14,7 @@
     "rtl/mauke_collector_pass_merge.v",
     "rtl/mauke_collector_tag_pipeline.v",
     "rtl/mauke_compaction_buffer.v",
+    "rtl/mauke_column_launch.v",
     "rtl/mauke_edge_setup.v",
     "rtl/mauke_launch_register.v",
     "rtl/mauke_mask_align.v",

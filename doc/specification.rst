@@ -176,6 +176,8 @@ feed_increment      12 x 37      increments of samples 0 to 3 of the three edges
 feed_edge           96           A of the three edges                                 edge 2
                                  B of the three edges                                 edge 3
 feed_base           126          the column-0 base of block b                         edge b+3
+feed_stage          1            the precompute stage holds a transfer's first block  every edge
+                                 (and first pass)
 feed_valid          1            S1's valid                                           every edge
 feed_first          1            S1 holds a transfer's first block (and first pass)   every edge
 feed_pass           1            S1 holds the second pass (L < 8 only)                every edge
@@ -186,7 +188,9 @@ give samples 0 to 3 in block 0's precompute cycle and samples 4 to 7 in its S1
 cycle. ``feed_edge`` carries A while block 0 of a transfer is in the
 precompute stage and B in every other cycle. Each column holds the first half
 of the increments and A in stage registers that load at block 0's S1 edge,
-with the same enable as the S1 registers. The column's launch register then
+when ``feed_stage`` is high and ``stall`` is low. They must not load with
+the S1 registers at every block, because the column bases of blocks 1 to 3
+still need A. The column's launch register then
 loads its base at every block and, with a transfer's first block, A from the
 stage register, B from the feed and the increments from the stage register
 and the feed together. A back-to-back transfer loads the stage registers at
@@ -201,7 +205,7 @@ because every column base is a value of section 1.3 and fits it. In two-pass
 mode the column picks its pass's lanes from its copy of the increments, as
 described in section 4.
 
-The feed is 444 + 96 + 126 + 3 = 669 bits wide, where the shared launch set
+The feed is 444 + 96 + 126 + 4 = 670 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
 the strip. The cost is four copies of the launch registers and the stage
 registers, 4 x 1,747 flops at L = 8, in place of 2,533 flops at the west

@@ -186,7 +186,6 @@ module mauke_fr #(
     wire [95:0]  precompute_edge_b_q;
     wire [2:0]   precompute_keep_q;
     wire [125:0] precompute_origin_q;
-    wire [101:0] precompute_triple_a_q;
 
     mauke_transfer_precompute u_transfer_precompute (
         .clk                      (clk),
@@ -219,8 +218,7 @@ module mauke_fr #(
         .precompute_edge_a_q      (precompute_edge_a_q),
         .precompute_edge_b_q      (precompute_edge_b_q),
         .precompute_keep_q        (precompute_keep_q),
-        .precompute_origin_q      (precompute_origin_q),
-        .precompute_triple_a_q    (precompute_triple_a_q)
+        .precompute_origin_q      (precompute_origin_q)
     );
 
     // ------------------------------------------------------------------
@@ -228,14 +226,13 @@ module mauke_fr #(
     // ------------------------------------------------------------------
     wire         s1_valid_q;
     wire         s1_first_q;
-    wire [503:0] s1_base_q;
+    wire [125:0] s1_base_q;
     wire [5:0]   s1_triangle_id_q;
     wire [12:0]  s1_quad_x_q;
     wire [12:0]  s1_quad_y_q;
     wire [7:0]   s1_lane_enable_q;
     wire         s1_pass_q;
     wire         s1_last_pass_q;
-    wire [95:0]  s1_edge_a_q;
 
     mauke_setup_stage u_setup_stage (
         .clk                      (clk),
@@ -244,7 +241,6 @@ module mauke_fr #(
         .stall                    (stall),
         .precompute_valid_q       (precompute_valid_q),
         .precompute_first_q       (precompute_first_q),
-        .precompute_first_step    (precompute_first_step),
         .precompute_offset_q      (precompute_offset_q),
         .precompute_triangle_id_q (precompute_triangle_id_q),
         .precompute_quad_x_q      (precompute_quad_x_q),
@@ -252,10 +248,8 @@ module mauke_fr #(
         .precompute_lane_enable_q (precompute_lane_enable_q),
         .precompute_pass_q        (precompute_pass_q),
         .precompute_last_pass_q   (precompute_last_pass_q),
-        .precompute_edge_a_q      (precompute_edge_a_q),
         .precompute_keep_q        (precompute_keep_q),
         .precompute_origin_q      (precompute_origin_q),
-        .precompute_triple_a_q    (precompute_triple_a_q),
         .s1_valid_q               (s1_valid_q),
         .s1_first_q               (s1_first_q),
         .s1_base_q                (s1_base_q),
@@ -264,15 +258,13 @@ module mauke_fr #(
         .s1_quad_y_q              (s1_quad_y_q),
         .s1_lane_enable_q         (s1_lane_enable_q),
         .s1_pass_q                (s1_pass_q),
-        .s1_last_pass_q           (s1_last_pass_q),
-        .s1_edge_a_q              (s1_edge_a_q)
+        .s1_last_pass_q           (s1_last_pass_q)
     );
 
     // ------------------------------------------------------------------
     // Sample increments
     // ------------------------------------------------------------------
     wire [443:0] half_increment;
-    wire [443:0] first_half_q;
 
     mauke_sample_increments u_sample_increments (
         .clk                    (clk),
@@ -286,50 +278,33 @@ module mauke_fr #(
         .transfer_position_hi_q (transfer_position_hi_q),
         .transfer_edge_a_q      (transfer_edge_a_q),
         .transfer_edge_b_q      (transfer_edge_b_q),
-        .half_increment         (half_increment),
-        .first_half_q           (first_half_q)
+        .half_increment         (half_increment)
     );
 
     // ------------------------------------------------------------------
     // Launch register
     // ------------------------------------------------------------------
-    wire                       launch_valid_q;
-    wire [95:0]                launch_edge_a_q;
-    wire [95:0]                launch_edge_b_q;
-    wire [INCREMENT_WIDTH-1:0] launch_increment_q;
-    wire [503:0]               launch_base_q;
-    wire [5:0]                 launch_triangle_id_q;
-    wire [12:0]                launch_quad_x_q;
-    wire [12:0]                launch_quad_y_q;
-    wire [7:0]                 launch_lane_enable_q;
-    wire                       launch_pass_q;
-    wire                       launch_last_pass_q;
+    wire        launch_valid_q;
+    wire [5:0]  launch_triangle_id_q;
+    wire [12:0] launch_quad_x_q;
+    wire [12:0] launch_quad_y_q;
+    wire [7:0]  launch_lane_enable_q;
+    wire        launch_pass_q;
+    wire        launch_last_pass_q;
 
-    mauke_launch_register #(
-        .SAMPLE_LANES (SAMPLE_LANES)
-    ) u_launch_register (
+    mauke_launch_register u_launch_register (
         .clk                  (clk),
         .core_rst_n_q         (core_rst_n_q),
         .test_mode            (test_mode),
         .stall                (stall),
         .s1_valid_q           (s1_valid_q),
-        .s1_first_q           (s1_first_q),
-        .s1_base_q            (s1_base_q),
         .s1_triangle_id_q     (s1_triangle_id_q),
         .s1_quad_x_q          (s1_quad_x_q),
         .s1_quad_y_q          (s1_quad_y_q),
         .s1_lane_enable_q     (s1_lane_enable_q),
         .s1_pass_q            (s1_pass_q),
         .s1_last_pass_q       (s1_last_pass_q),
-        .s1_edge_a_q          (s1_edge_a_q),
-        .precompute_edge_b_q  (precompute_edge_b_q),
-        .half_increment       (half_increment),
-        .first_half_q         (first_half_q),
         .launch_valid_q       (launch_valid_q),
-        .launch_edge_a_q      (launch_edge_a_q),
-        .launch_edge_b_q      (launch_edge_b_q),
-        .launch_increment_q   (launch_increment_q),
-        .launch_base_q        (launch_base_q),
         .launch_triangle_id_q (launch_triangle_id_q),
         .launch_quad_x_q      (launch_quad_x_q),
         .launch_quad_y_q      (launch_quad_y_q),
@@ -337,6 +312,20 @@ module mauke_fr #(
         .launch_pass_q        (launch_pass_q),
         .launch_last_pass_q   (launch_last_pass_q)
     );
+
+    // ------------------------------------------------------------------
+    // Column feed
+    // ------------------------------------------------------------------
+    // Each value is on the feed in the cycle before the columns take it.
+    // The edge field carries A while block 0 of a transfer is in the
+    // precompute stage, for the columns' stage registers, and B otherwise.
+    wire [443:0] feed_increment = half_increment;
+    wire [95:0]  feed_edge      = precompute_first_step ? precompute_edge_a_q : precompute_edge_b_q;
+    wire [125:0] feed_base      = s1_base_q;
+    wire         feed_stage     = precompute_first_step;
+    wire         feed_valid     = s1_valid_q;
+    wire         feed_first     = s1_first_q;
+    wire         feed_pass      = s1_pass_q;
 
     // ------------------------------------------------------------------
     // Tile array links
@@ -357,15 +346,101 @@ module mauke_fr #(
     genvar column;
     generate
         for (column = 0; column < 4; column = column + 1) begin : column_link
-            assign north_valid[column]     = launch_valid_q;
-            assign north_base[column]      = launch_base_q[126*column +: 126];
-            assign north_edge_a[column]    = launch_edge_a_q;
-            assign north_edge_b[column]    = launch_edge_b_q;
-            assign north_increment[column] = launch_increment_q;
             assign scan_chain[column]      = scan_in[2*column +: 2];
             assign scan_out[2*column +: 2] = scan_chain[16+column];
         end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // Column launch
+    // ------------------------------------------------------------------
+    mauke_column_launch #(
+        .COLUMN       (0),
+        .SAMPLE_LANES (SAMPLE_LANES)
+    ) u_column_launch_c0 (
+        .clk                (clk),
+        .core_rst_n_q       (core_rst_n_q),
+        .test_mode          (test_mode),
+        .stall              (stall),
+        .feed_stage         (feed_stage),
+        .feed_valid         (feed_valid),
+        .feed_first         (feed_first),
+        .feed_pass          (feed_pass),
+        .feed_increment     (feed_increment),
+        .feed_edge          (feed_edge),
+        .feed_base          (feed_base),
+        .launch_valid_q     (north_valid[0]),
+        .launch_base_q      (north_base[0]),
+        .launch_edge_a_q    (north_edge_a[0]),
+        .launch_edge_b_q    (north_edge_b[0]),
+        .launch_increment_q (north_increment[0])
+    );
+
+    mauke_column_launch #(
+        .COLUMN       (1),
+        .SAMPLE_LANES (SAMPLE_LANES)
+    ) u_column_launch_c1 (
+        .clk                (clk),
+        .core_rst_n_q       (core_rst_n_q),
+        .test_mode          (test_mode),
+        .stall              (stall),
+        .feed_stage         (feed_stage),
+        .feed_valid         (feed_valid),
+        .feed_first         (feed_first),
+        .feed_pass          (feed_pass),
+        .feed_increment     (feed_increment),
+        .feed_edge          (feed_edge),
+        .feed_base          (feed_base),
+        .launch_valid_q     (north_valid[1]),
+        .launch_base_q      (north_base[1]),
+        .launch_edge_a_q    (north_edge_a[1]),
+        .launch_edge_b_q    (north_edge_b[1]),
+        .launch_increment_q (north_increment[1])
+    );
+
+    mauke_column_launch #(
+        .COLUMN       (2),
+        .SAMPLE_LANES (SAMPLE_LANES)
+    ) u_column_launch_c2 (
+        .clk                (clk),
+        .core_rst_n_q       (core_rst_n_q),
+        .test_mode          (test_mode),
+        .stall              (stall),
+        .feed_stage         (feed_stage),
+        .feed_valid         (feed_valid),
+        .feed_first         (feed_first),
+        .feed_pass          (feed_pass),
+        .feed_increment     (feed_increment),
+        .feed_edge          (feed_edge),
+        .feed_base          (feed_base),
+        .launch_valid_q     (north_valid[2]),
+        .launch_base_q      (north_base[2]),
+        .launch_edge_a_q    (north_edge_a[2]),
+        .launch_edge_b_q    (north_edge_b[2]),
+        .launch_increment_q (north_increment[2])
+    );
+
+    mauke_column_launch #(
+        .COLUMN       (3),
+        .SAMPLE_LANES (SAMPLE_LANES)
+    ) u_column_launch_c3 (
+        .clk                (clk),
+        .core_rst_n_q       (core_rst_n_q),
+        .test_mode          (test_mode),
+        .stall              (stall),
+        .feed_stage         (feed_stage),
+        .feed_valid         (feed_valid),
+        .feed_first         (feed_first),
+        .feed_pass          (feed_pass),
+        .feed_increment     (feed_increment),
+        .feed_edge          (feed_edge),
+        .feed_base          (feed_base),
+        .launch_valid_q     (north_valid[3]),
+        .launch_base_q      (north_base[3]),
+        .launch_edge_a_q    (north_edge_a[3]),
+        .launch_edge_b_q    (north_edge_b[3]),
+        .launch_increment_q (north_increment[3])
+    );
 
     // ------------------------------------------------------------------
     // Tile array

@@ -14,8 +14,7 @@ module mauke_sample_increments (
     input      [31:0]  transfer_position_hi_q,
     input      [95:0]  transfer_edge_a_q,
     input      [95:0]  transfer_edge_b_q,
-    output     [443:0] half_increment,
-    output reg [443:0] first_half_q
+    output     [443:0] half_increment
 );
 
     // ------------------------------------------------------------------
@@ -126,22 +125,5 @@ module mauke_sample_increments (
             end
         end
     endgenerate
-
-    // ------------------------------------------------------------------
-    // First half register
-    // ------------------------------------------------------------------
-    wire first_half_clk;
-    wire first_half_enable = (~stall & precompute_first_step) | ~core_rst_n_q;
-
-    mauke_clock_gate u_first_half_gate (
-        .clk         (clk),
-        .enable      (first_half_enable),
-        .test_enable (test_mode),
-        .gated_clk   (first_half_clk)
-    );
-
-    always @(posedge first_half_clk) begin
-        first_half_q <= half_increment;
-    end
 
 endmodule

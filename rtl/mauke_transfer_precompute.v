@@ -33,8 +33,7 @@ module mauke_transfer_precompute (
     output reg [95:0]  precompute_edge_a_q,
     output reg [95:0]  precompute_edge_b_q,
     output reg [2:0]   precompute_keep_q,
-    output reg [125:0] precompute_origin_q,
-    output reg [101:0] precompute_triple_a_q
+    output reg [125:0] precompute_origin_q
 );
 
     // ------------------------------------------------------------------
@@ -52,27 +51,6 @@ module mauke_transfer_precompute (
                 .edge_c      (transfer_edge_c_q[32*edge_index +: 32]),
                 .keep_c      (keep_c[edge_index]),
                 .tile_origin (tile_origin[42*edge_index +: 42])
-            );
-        end
-    endgenerate
-
-    // ------------------------------------------------------------------
-    // Column steps
-    // ------------------------------------------------------------------
-    // 3A gives the column 3 step of 96A in S1
-    wire [101:0] triple_a;
-
-    generate
-        for (edge_index = 0; edge_index < 3; edge_index = edge_index + 1) begin : triple_slice
-            wire [31:0] edge_a = transfer_edge_a_q[32*edge_index +: 32];
-
-            mauke_prefix_adder #(
-                .WIDTH (34)
-            ) u_triple_adder (
-                .a        ({{2{edge_a[31]}}, edge_a}),
-                .b        ({edge_a[31], edge_a, 1'b0}),
-                .carry_in (1'b0),
-                .sum      (triple_a[34*edge_index +: 34])
             );
         end
     endgenerate
@@ -167,11 +145,10 @@ module mauke_transfer_precompute (
     );
 
     always @(posedge transfer_clk) begin
-        precompute_edge_a_q   <= transfer_edge_a_q;
-        precompute_edge_b_q   <= transfer_edge_b_q;
-        precompute_keep_q     <= keep_c;
-        precompute_origin_q   <= tile_origin;
-        precompute_triple_a_q <= triple_a;
+        precompute_edge_a_q <= transfer_edge_a_q;
+        precompute_edge_b_q <= transfer_edge_b_q;
+        precompute_keep_q   <= keep_c;
+        precompute_origin_q <= tile_origin;
     end
 
 endmodule
