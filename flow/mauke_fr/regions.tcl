@@ -54,9 +54,11 @@ set centre       [expr {([$die xMin] + [$die xMax]) / 2}]
 # skid, buffer and output register take the collector's rectangle below
 # the bands. The edge setup and Booth registers, and the reset, divider,
 # stall, AXI and tag pipeline registers, stay free.
+# Synthesis names a launch register after the top's link to its row 0
+# tile (north_base and the rest), so its column is the tile that it drives.
 proc register_group {name} {
-    if {[regexp {^u_column_launch_c([0-9]+)\.launch_} $name -> column]} {
-        return [list column$column 2]
+    if {[regexp {^north_(valid|base|edge_a|edge_b|increment)} $name]} {
+        return [list launch 2]
     }
     if {[regexp {^u_column_launch_c([0-9]+)\.} $name -> column]} {
         return [list column$column 1]
@@ -70,7 +72,7 @@ proc register_group {name} {
     if {[regexp {^(transfer_|u_transfer_register\.|sample_)} $name]} {
         return [list front_end 0]
     }
-    if {[string match {s1_base_q*} $name]} {
+    if {[string match {feed_base*} $name]} {
         return [list front_end 1]
     }
     return ""
@@ -81,7 +83,7 @@ proc register_group {name} {
 # pin's x, so each bus runs straight to the tile instead of crossing
 # itself, as it did in name order. A stage register follows the launch
 # register that it feeds.
-proc tile_pin_x {inst column} {
+proc tile_pin {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
     for {set level 0} {$level < 2} {incr level} {
         set next {}
@@ -90,9 +92,9 @@ proc tile_pin_x {inst column} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[$load getName] eq "u_tile_r0_c$column"} {
+                if {[regexp {^u_tile_r0_c([0-9]+)$} [$load getName] -> column]} {
                     set box [$iterm getBBox]
-                    return [expr {([$box xMin] + [$box xMax]) / 2}]
+                    return [list $column [expr {([$box xMin] + [$box xMax]) / 2}]]
                 }
                 if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
                     foreach output [$load getITerms] {
@@ -103,10 +105,10 @@ proc tile_pin_x {inst column} {
         }
         set nets $next
     }
-    return -1
+    return {}
 }
 
-proc launch_load {inst column} {
+proc launch_load {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
     for {set level 0} {$level < 2} {incr level} {
         set next {}
@@ -115,7 +117,7 @@ proc launch_load {inst column} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[string match "u_column_launch_c$column.launch_*" [$load getName]]} {
+                if {[string match "north_*" [$load getName]]} {
                     return [$load getName]
                 }
                 if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
@@ -156,8 +158,14 @@ foreach inst [$block getInsts] {
     if {$group eq ""} continue
     lassign $group name rank
     set key 0
-    if {[string match column* $name] && $rank == 2} {
-        set key [tile_pin_x $inst [string range $name 6 end]]
+    if {$name eq "launch"} {
+        set pin [tile_pin $inst]
+        if {$pin eq ""} {
+            incr unsliced
+            continue
+        }
+        lassign $pin column key
+        set name column$column
         dict set launch_key [$inst getName] $key
     } elseif {[string match column* $name] && $rank == 1} {
         lappend stages [list $name $rank $inst]
@@ -173,7 +181,7 @@ foreach inst [$block getInsts] {
 }
 foreach stage $stages {
     lassign $stage name rank inst
-    set load [launch_load $inst [string range $name 6 end]]
+    set load [launch_load $inst]
     if {$load ne "" && [dict exists $launch_key $load] && [dict get $launch_key $load] >= 0} {
         set key [dict get $launch_key $load]
     } else {
