@@ -96,7 +96,7 @@ set route_max_layer         M7
 # Capacity kept back on each layer, as on the tile, which routed clean
 # with them. M2 serves the cells' pins.
 set route_adjustments       {M2 0.25   M3 0.15   M4 0.15   M5 0.15   M6 0.15   M7 0.15}
-set place_density           0.62
+set place_density           0.78
 
 # Without a fanout limit, slew repair strings the scan enable's 7,000
 # loads on long chains of buffers.
