@@ -33,6 +33,7 @@ module mauke_collector #(
     // Alignment
     // ------------------------------------------------------------------
     wire [16*SAMPLE_LANES-1:0] row0_mask [0:3];
+    wire [64*SAMPLE_LANES-1:0] aligned_mask_next;
     wire [64*SAMPLE_LANES-1:0] aligned_mask;
 
     assign row0_mask[0] = row0_mask_c0;
@@ -44,27 +45,36 @@ module mauke_collector #(
     genvar row;
     generate
         for (column = 0; column < 4; column = column + 1) begin : column_align
+            wire [16*SAMPLE_LANES-1:0] column_mask_next;
             wire [16*SAMPLE_LANES-1:0] column_mask;
 
             mauke_mask_align #(
                 .SAMPLE_LANES (SAMPLE_LANES)
             ) mask_align (
-                .clk          (clk),
-                .core_rst_n_q (core_rst_n_q),
-                .test_mode    (test_mode),
-                .stall        (stall),
-                .row0_mask    (row0_mask[column]),
-                .aligned_mask (column_mask)
+                .clk               (clk),
+                .core_rst_n_q      (core_rst_n_q),
+                .test_mode         (test_mode),
+                .stall             (stall),
+                .row0_mask         (row0_mask[column]),
+                .aligned_mask_next (column_mask_next),
+                .aligned_mask      (column_mask)
             );
 
             // Quad q = 4k + c takes row k of column c
             for (row = 0; row < 4; row = row + 1) begin : quad_order
-                assign aligned_mask[MASK_WIDTH*(4*row + column) +: MASK_WIDTH] = column_mask[MASK_WIDTH*row +: MASK_WIDTH];
+                assign aligned_mask_next[MASK_WIDTH*(4*row + column) +: MASK_WIDTH] = column_mask_next[MASK_WIDTH*row +: MASK_WIDTH];
+                assign aligned_mask[MASK_WIDTH*(4*row + column) +: MASK_WIDTH]      = column_mask[MASK_WIDTH*row +: MASK_WIDTH];
             end
         end
     endgenerate
 
-    // Block tag
+    // Block tag. Only the pass and the lane enables are read one cycle
+    // ahead, for the survive flags.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [41:0] aligned_tag_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        aligned_pass_next        = aligned_tag_next[40];
+    wire [7:0]  aligned_lane_enable_next = aligned_tag_next[39:32];
     wire        aligned_valid;
     wire        aligned_last_pass;
     wire        aligned_pass;
@@ -76,14 +86,15 @@ module mauke_collector #(
     mauke_collector_tag_pipeline #(
         .TAG_WIDTH (42)
     ) tag_pipeline (
-        .clk           (clk),
-        .core_rst_n_q  (core_rst_n_q),
-        .test_mode     (test_mode),
-        .stall         (stall),
-        .launch_valid  (launch_valid),
-        .launch_tag    ({launch_last_pass, launch_pass, launch_lane_enable, launch_quad_y, launch_quad_x, launch_triangle_id}),
-        .aligned_valid (aligned_valid),
-        .aligned_tag   ({aligned_last_pass, aligned_pass, aligned_lane_enable, aligned_quad_y, aligned_quad_x, aligned_triangle_id})
+        .clk              (clk),
+        .core_rst_n_q     (core_rst_n_q),
+        .test_mode        (test_mode),
+        .stall            (stall),
+        .launch_valid     (launch_valid),
+        .launch_tag       ({launch_last_pass, launch_pass, launch_lane_enable, launch_quad_y, launch_quad_x, launch_triangle_id}),
+        .aligned_valid    (aligned_valid),
+        .aligned_tag_next (aligned_tag_next),
+        .aligned_tag      ({aligned_last_pass, aligned_pass, aligned_lane_enable, aligned_quad_y, aligned_quad_x, aligned_triangle_id})
     );
 
     // ------------------------------------------------------------------
@@ -96,18 +107,21 @@ module mauke_collector #(
     mauke_collector_pass_merge #(
         .SAMPLE_LANES (SAMPLE_LANES)
     ) pass_merge (
-        .clk                 (clk),
-        .core_rst_n_q        (core_rst_n_q),
-        .test_mode           (test_mode),
-        .stall               (stall),
-        .aligned_valid       (aligned_valid),
-        .aligned_pass        (aligned_pass),
-        .aligned_last_pass   (aligned_last_pass),
-        .aligned_lane_enable (aligned_lane_enable),
-        .aligned_mask        (aligned_mask),
-        .block_valid         (block_valid),
-        .block_mask          (block_mask),
-        .block_survive       (block_survive)
+        .clk                      (clk),
+        .core_rst_n_q             (core_rst_n_q),
+        .test_mode                (test_mode),
+        .stall                    (stall),
+        .aligned_pass_next        (aligned_pass_next),
+        .aligned_pass             (aligned_pass),
+        .aligned_last_pass        (aligned_last_pass),
+        .aligned_valid            (aligned_valid),
+        .aligned_lane_enable_next (aligned_lane_enable_next),
+        .aligned_lane_enable      (aligned_lane_enable),
+        .aligned_mask_next        (aligned_mask_next),
+        .aligned_mask             (aligned_mask),
+        .block_valid              (block_valid),
+        .block_mask               (block_mask),
+        .block_survive            (block_survive)
     );
 
     // ------------------------------------------------------------------

@@ -5,18 +5,21 @@
 module mauke_collector_pass_merge #(
     parameter SAMPLE_LANES = 8
 ) (
-    /* verilator lint_off UNUSEDSIGNAL */
-    // Hold register inputs and pass fields are unread with eight lanes,
-    // where every block has one pass.
     input                         clk,
     input                         core_rst_n_q,
     input                         test_mode,
     input                         stall,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Pass fields are unread with eight lanes, where every block has one
+    // pass.
+    input                         aligned_pass_next,
     input                         aligned_pass,
     input                         aligned_last_pass,
     /* verilator lint_on UNUSEDSIGNAL */
     input                         aligned_valid,
+    input  [7:0]                  aligned_lane_enable_next,
     input  [7:0]                  aligned_lane_enable,
+    input  [64*SAMPLE_LANES-1:0]  aligned_mask_next,
     input  [64*SAMPLE_LANES-1:0]  aligned_mask,
     output                        block_valid,
     output [511:0]                block_mask,
@@ -26,6 +29,8 @@ module mauke_collector_pass_merge #(
     localparam MASK_WIDTH = 4 * SAMPLE_LANES;
 
     wire [511:0] merged_mask;
+    wire [15:0]  survive_next;
+    reg  [15:0]  survive_q;
 
     genvar quad;
     genvar pixel;
@@ -50,6 +55,9 @@ module mauke_collector_pass_merge #(
             assign block_valid = aligned_valid & aligned_last_pass;
 
             for (quad = 0; quad < 16; quad = quad + 1) begin : quad_merge
+                wire [MASK_WIDTH-1:0] low_lanes;
+                wire [MASK_WIDTH-1:0] high_lanes;
+
                 for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : pixel_merge
                     for (sample = 0; sample < 8; sample = sample + 1) begin : sample_merge
                         if (sample < SAMPLE_LANES) begin : low_lane
@@ -58,20 +66,64 @@ module mauke_collector_pass_merge #(
                             assign merged_mask[32*quad + 8*pixel + sample] = aligned_pass & aligned_mask[MASK_WIDTH*quad + SAMPLE_LANES*pixel + sample - SAMPLE_LANES];
                         end
                     end
+
+                    // Lane s of the next block under the enable of sample s
+                    // as a first pass, and of sample L + s as a second pass
+                    for (sample = 0; sample < SAMPLE_LANES; sample = sample + 1) begin : lane_enable
+                        assign low_lanes[SAMPLE_LANES*pixel + sample] = aligned_mask_next[MASK_WIDTH*quad + SAMPLE_LANES*pixel + sample] & aligned_lane_enable_next[sample];
+
+                        if (SAMPLE_LANES + sample < 8) begin : second_sample
+                            assign high_lanes[SAMPLE_LANES*pixel + sample] = aligned_mask_next[MASK_WIDTH*quad + SAMPLE_LANES*pixel + sample] & aligned_lane_enable_next[SAMPLE_LANES+sample];
+                        end else begin : no_second_sample
+                            assign high_lanes[SAMPLE_LANES*pixel + sample] = 1'b0;
+                        end
+                    end
                 end
+
+                // A second pass adds its flag to the first pass's, which
+                // the survive register holds while that pass waits at the
+                // alignment output.
+                assign survive_next[quad] = aligned_pass_next ? survive_q[quad] | (|high_lanes) : |low_lanes;
             end
         end else begin : one_pass
             assign block_valid = aligned_valid;
             assign merged_mask = aligned_mask;
+
+            for (quad = 0; quad < 16; quad = quad + 1) begin : quad_next
+                assign survive_next[quad] = |(aligned_mask_next[32*quad +: 32] & {4{aligned_lane_enable_next}});
+            end
         end
     endgenerate
 
-    // Sample-count lane mask and survive flags
+    // ------------------------------------------------------------------
+    // Lane mask
+    // ------------------------------------------------------------------
     generate
-        for (quad = 0; quad < 16; quad = quad + 1) begin : quad_survive
+        for (quad = 0; quad < 16; quad = quad + 1) begin : quad_mask
             assign block_mask[32*quad +: 32] = merged_mask[32*quad +: 32] & {4{aligned_lane_enable}};
-            assign block_survive[quad]       = |block_mask[32*quad +: 32];
         end
     endgenerate
+
+    // ------------------------------------------------------------------
+    // Survive register
+    // ------------------------------------------------------------------
+    // The flags are formed one cycle ahead and load with the alignment
+    // output, so the offer, the stall decision and the skid's gate enable
+    // start from this register instead of the lane mask's 512-bit AND
+    // and each quad's OR.
+    wire survive_clk;
+
+    mauke_clock_gate survive_gate (
+        .clk         (clk),
+        .enable      (~stall | ~core_rst_n_q),
+        .test_enable (test_mode),
+        .gated_clk   (survive_clk)
+    );
+
+    always @(posedge survive_clk) begin
+        survive_q <= survive_next;
+    end
+
+    assign block_survive = survive_q;
 
 endmodule

@@ -10,6 +10,7 @@ module mauke_mask_align #(
     input                         test_mode,
     input                         stall,
     input  [16*SAMPLE_LANES-1:0]  row0_mask,
+    output [16*SAMPLE_LANES-1:0]  aligned_mask_next,
     output [16*SAMPLE_LANES-1:0]  aligned_mask
 );
 
@@ -36,6 +37,13 @@ module mauke_mask_align #(
         row1_delay_q <= {row1_delay_q[3*MASK_WIDTH-1:0], capture_q[MASK_WIDTH +: MASK_WIDTH]};
         row2_delay_q <= {row2_delay_q[MASK_WIDTH-1:0], capture_q[2*MASK_WIDTH +: MASK_WIDTH]};
     end
+
+    // Inputs of the output registers, one cycle ahead of the alignment
+    // output, for the collector's survive flags
+    assign aligned_mask_next = {row0_mask[3*MASK_WIDTH +: MASK_WIDTH],
+                                row2_delay_q[0 +: MASK_WIDTH],
+                                row1_delay_q[2*MASK_WIDTH +: MASK_WIDTH],
+                                row0_delay_q[4*MASK_WIDTH +: MASK_WIDTH]};
 
     assign aligned_mask = {capture_q[3*MASK_WIDTH +: MASK_WIDTH],
                            row2_delay_q[MASK_WIDTH +: MASK_WIDTH],
