@@ -208,9 +208,13 @@ described in section 4.
 The feed is 444 + 96 + 126 + 4 = 670 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
 the strip. The cost is four copies of the launch registers and the stage
-registers, 4 x 1,747 flops at L = 8, in place of 2,533 flops at the west
-end (the first-half register, the shared set, four base sets and four S1
-base sets).
+registers, 4 x 1,747 flops at L = 8, in place of 2,604 register bits at the
+west end (the first-half register, the shared set, four base sets, three of
+the four S1 base sets, the S1 copy of A and the precompute stage's 3·A),
+which synthesis of the earlier RTL (commit ``7cbef7e``) kept as 2,496 flops.
+The four columns' registers hold equal values, so their register processes
+carry a keep attribute, without which flat synthesis would merge them back
+into one set.
 
 2.3 Tile
 --------
