@@ -208,9 +208,13 @@ described in section 4.
 The feed is 444 + 96 + 126 + 4 = 670 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
 the strip. The cost is four copies of the launch registers and the stage
-registers, 4 x 1,747 flops at L = 8, in place of 2,533 flops at the west
-end (the first-half register, the shared set, four base sets and four S1
-base sets).
+registers, 4 x 1,747 flops at L = 8, in place of 2,604 register bits at the
+west end (the first-half register, the shared set, four base sets, three of
+the four S1 base sets, the S1 copy of A and the precompute stage's 3·A),
+which synthesis of the earlier RTL (commit ``7cbef7e``) kept as 2,496 flops.
+The four columns' registers hold equal values, so their register processes
+carry a keep attribute, without which flat synthesis would merge them back
+into one set.
 
 2.3 Tile
 --------
@@ -288,10 +292,11 @@ registers. The block's 16 survive flags (a quad survives when its mask under
 the lane enables is non-zero) are formed one cycle ahead of the alignment
 output, from the inputs of the alignment output registers and of the tag
 pipeline's last stage, and held in a 16-bit register beside the masks. In
-two-pass mode the flags of a held first pass are kept with it and are ORed
-with those of the second pass. In run RL03 the lane enables' fan-out to 512
-mask bits and the 32-bit OR of each quad lay in front of the skid's clock
-gate enable, which missed setup by 104.4 ps at SS.
+two-pass mode that register holds the first pass's flags while the first
+pass is at the alignment output, and the second pass's flags are ORed with
+them as they load, so no OR stands behind the register. In run RL03 the
+lane enables' fan-out to 512 mask bits and the 32-bit OR of each quad lay in
+front of the skid's clock gate enable, which missed setup by 104.4 ps at SS.
 
 ``setup_ready`` is registered from the same one-cycle-ahead decision
 (``stall_next``) as the stall, so it is high only in a cycle in which the
