@@ -11,7 +11,11 @@ The architecture was reviewed against the Mauke-FR requirements before
 design work, by working concrete cases through it and recomputing its
 budgets. Findings R1 to R9 come from that review. R10 to R12 come from the
 same kind of review of the revised architecture, and R13 from a review of
-the strip height that the top's global route called for. Each finding is
+the strip height that the top's global route called for. R14 to R20 come
+from the review of the column feed revision (Mauke-FR Specification,
+sections 2.2, 3.2, 8.3 and 8.4), which read only the requirements and the
+revised specification; its timing figures in R17 and R18 are estimates from
+the kit's Liberty on sized cells, not runs of the design. Each finding is
 listed in the next table with its failing case, severity, fix, and the
 testbench run or flow run that covers it. The fixes are part of the Mauke-FR
 Specification. The status names the run that showed the fix holding, or says
@@ -164,3 +168,85 @@ table at the commit that the README names.
      - met at global route (run G18: 0 overflows in both routes); at the
        new height the static drop sum passes (1.312% VDD, 2.062% VSS) and
        the top is routed and signed off with open items (release run RL03)
+   * - R14
+     - At L = 4 with a sample count of 8, block 0's second pass launches at
+       edge 4, but the increments of samples 4 to 7 were on the feed only in
+       the cycle before edge 3 and a 111·L-bit launch register loaded with
+       the first pass does not keep them, so the second pass tests samples
+       4 to 7 with the offsets of samples 0 to 3.
+     - serious
+     - At L < 8 each column keeps all eight samples' increments and loads
+       its launch increments at every pass (specification section 2.2), as
+       the shared set did before; the stage registers and the feed's A
+       follow block 0's first pass only.
+     - A bench build at SAMPLE_LANES = 4 with a sample count of 8 and
+       back-to-back transfers with different positions.
+     - open: no bench run at L < 8 exists yet
+   * - R15
+     - Four copies of the launch and stage registers add about 4,500 scan
+       flops (1,650 um²), which takes the top from 6,325.1 um² to about
+       7,950 um² at the start of placement, 61.7% of the 32.40 um strip.
+       At 52% the strip would be 38.88 um and the die 117,932 um², over the
+       115,400 um² goal.
+     - serious
+     - None that keeps the feed at 669 bits; the stage copies are what
+       narrow it. The strip follows from the revised top's synthesis and
+       global route, and the die area goal and starting utilization stay in
+       signoff/pending with their figures until one strip meets both.
+     - Synthesis, check-die and the floorplan check of the revised top.
+     - open
+   * - R16
+     - At 70% of M4 and M6 the 839-track cut needs 32.9 um, more than the
+       32.40 um strip, and the router reached only 21.0 tracks per um in
+       RL03, at which the cut needs 41.04 um. The count leaves out the
+       survive flags, stall, reset and clock wiring along the strip.
+     - moderate
+     - The strip height is taken from the top's global route, at 32.40 um
+       first and at each grid step upward until there is no overflow.
+     - Trial and stage global routes of the revised top, each with its
+       congestion map.
+     - open
+   * - R17
+     - Column 3's base path runs from S1 at the west end across 300 to
+       375 um of feed and through a carry-save level and a 42-bit add into
+       its launch register, estimated at 811 to 858 ps of the 863.8 ps at
+       SS with derate and clock OCV.
+     - moderate
+     - Judged in the first placed run. If it fails, column 3 forms 96·A
+       into a stage register of its own, which removes the carry-save level
+       from the launch cycle.
+     - Setup of the paths from S1 to each column's launch_base_q at
+       placement, global route and sign-off.
+     - open
+   * - R18
+     - The front end hangs on the strip tap and column 0's stage and launch
+       registers on column 0's tap, a few um apart. At FF a scan flop's
+       clock-to-output of 23 to 38 ps against the 8 ps uncertainty and the
+       OCV of a 325 ps non-common clock path leaves these hops 2 to 18 ps
+       short of hold before skew, on about 1,200 inputs.
+     - moderate
+     - Balance the strip tap and the column taps in the tree stage and
+       repair what remains with hold buffers, counted in the area.
+     - Flat FF hold from the front end to the column registers after the
+       tree, then sign-off FF hold.
+     - open
+   * - R19
+     - If the early survive register kept loading during a stall, a block
+       held at the alignment output would be offered with the next block's
+       flags, so a covered quad could be dropped or an empty one sent.
+     - moderate
+     - The survive register is frozen with the alignment delays, the skid
+       keeps the flags of a refused block with its masks, and second-pass
+       flags use lane enable L + s (specification section 3.2).
+     - Testbench runs packing and random (refusals followed by stalls of
+       one and several cycles).
+     - open
+   * - R20
+     - Document errors in the revised specification: the carry-save form
+       of the increments, the earlier cut's count, the strip said to meet a
+       cut that needs 32.8 um, the flop count of the earlier launch set, and
+       a stray sentence in section 8.5.
+     - moderate
+     - Corrected in the specification.
+     - None.
+     - met

@@ -72,7 +72,8 @@ Sample value       pixel value + inc_s (covered when >= 0)         tile sign tes
 =================  ==============================================  ===============
 
 The increments use radix-4 Booth recoding of the 4-bit offsets, with the
-partial products kept in carry-save form until the launch stage, as in
+partial products kept in carry-save form until the final add that precedes
+the column feed, as in
 "Asynchronous 16bit Multiplier with micropipelined structure", section 2. The
 tile's sign tests and row step use carry-select adders after "Design of a Low
 Power High Speed Conditional Select Adder/Subtractor for Next Generation ASIC
@@ -145,8 +146,8 @@ b+13       Block written into the compaction buffer, or into the skid register
 =========  ==========================================================================
 
 The precompute stage exists for timing. Each of its values is fixed for the
-whole transfer except the block offset, so S1 and the column launch each keep
-one carry-propagate add, and no logic but the transfer register sits behind
+whole transfer except the block offset, so S1 keeps one carry-propagate add
+and the column launch one add after the feed's wire, and no logic but the transfer register sits behind
 the setup port. The increments are equal for every block of a transfer, so
 they are formed once, in the block-0 cycles, and each column's copy loads
 only with a transfer's first block.
@@ -197,16 +198,23 @@ The column base of column c is the column-0 base plus 32·c·A, which each
 column adds to ``feed_base`` from its stage copy of A in the launch cycle
 (a shift for columns 1 and 2, and one carry-save level before the add for
 column 3, whose 96·A is 32·A + 64·A). The sum is exact in the 42-bit width,
-because every column base is a value of section 1.3 and fits it. In two-pass
-mode the column picks its pass's lanes from its copy of the increments, as
-described in section 4.
+because every column base is a value of section 1.3 and fits it. Column 3's
+path, from S1 across the strip through the carry-save level and the add, is
+the longest of the feed and is judged in the first placed run (review R17).
+
+In two-pass mode (L < 8) each column keeps the increments of all eight
+samples (888 bits, loaded with the transfer's first block) and loads its
+launch increments at every pass, lane s taking sample L·p + s of pass p, or
+zero beyond sample 7. The stage registers and ``feed_edge``'s A follow the
+first pass of block 0 only.
 
 The feed is 444 + 96 + 126 + 3 = 669 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
 the strip. The cost is four copies of the launch registers and the stage
-registers, 4 x 1,747 flops at L = 8, in place of 2,533 flops at the west
-end (the first-half register, the shared set, four base sets and four S1
-base sets).
+registers, 4 x 1,747 flops at L = 8, in place of about 2,530 flops at the
+west end (the first-half register, the shared set, four base sets and three
+of the four S1 base sets), or about 4,500 flops and 1,650 um² of scan flops
+more (review R15).
 
 2.3 Tile
 --------
@@ -283,9 +291,11 @@ The offer, the stall decision and the skid's clock gate enable start from
 registers. The block's 16 survive flags (a quad survives when its mask under
 the lane enables is non-zero) are formed one cycle ahead of the alignment
 output, from the inputs of the alignment output registers and of the tag
-pipeline's last stage, and held in a 16-bit register beside the masks. In
-two-pass mode the flags of a held first pass are kept with it and are ORed
-with those of the second pass. In run RL03 the lane enables' fan-out to 512
+pipeline's last stage, and held in a 16-bit register beside the masks that
+a stall freezes with them. The skid keeps the flags of a refused block with
+its masks. In two-pass mode the flags of a held first pass are kept with it
+and are ORed with those of the second pass, whose lane s is sample L + s
+under lane enable L + s. In run RL03 the lane enables' fan-out to 512
 mask bits and the 32-bit OR of each quad lay in front of the skid's clock
 gate enable, which missed setup by 104.4 ps at SS.
 
@@ -579,7 +589,10 @@ compaction buffer and output register at the centre. The worst vertical cut
 lies just east of the front end. It carries the column feed to columns 1 to
 3, the aligned masks of column 0 to the collector and the block tag:
 
-   669 + 128 + 42 = 839 horizontal tracks.
+   669 + 128 + 42 = 839 horizontal tracks,
+
+before the survive flags, stall, reset and clock wiring that also run along
+the strip.
 
 The horizontal track densities follow from the kit's track plan. M2 has six
 signal tracks per 0.270 um row (22.2 per um) but serves the cells' pins, M4
@@ -589,10 +602,11 @@ power vias and the cells' own wiring, the cut needs
 
    839 / (0.70 · 36.5) = 32.8 um,
 
-which the outline's 32.40 um strip meets with M2's share of the cut. In the
-earlier plan the shared launch set and the four base sets crossed the same
-cut (1,080 + 3 x 127 + 128 = 1,589 tracks, 62 um), and the strip was built
-at 75.60 um (run G18, release run RL03). The strip height is judged at
+slightly more than the outline's 32.40 um strip, which therefore relies on
+M2 for part of the cut. In the earlier plan the shared launch set and the
+four base sets crossed the same cut (1,080 + 3 x 127 + 128 = 1,589 tracks,
+62 um), and the strip was built at 75.60 um (run G18, release run RL03),
+where the router used 21.0 tracks per um of the strip, 58% of M4 and M6. The strip height is judged at
 placement and global route, with the congestion map committed with the run
 records (``doc/images/mauke_fr_route_congestion.png``), and is the smallest
 height on the 2.16 um grid at which the top's global route ends without
@@ -610,8 +624,7 @@ its column, and the skid, compaction buffer and output register are at the
 centre. The front end fills the west end of the strip. A column's launch
 registers stand in the x order of the row 0 pins that they drive, and every collector register that holds bit b of a quad mask stands
 in the column of bit b, so that buses run straight to the tiles and the
-crossbar's data stays in its column. In name order, the trial global routes
-overflowed inside both clusters. Setup, AXI4-Lite,
+crossbar's data stays in its column. Setup, AXI4-Lite,
 reset and test ports sit on the west edge of the strip, with ``setup_ready``
 beside ``rst_n``, and the ``quad_`` ports and ``clk`` on the south edge at the
 centre. Tiles route on M2 to M6 and the top on M2 to M7. No top signal runs
@@ -821,7 +834,7 @@ release run RL03 gave the reason: the top's worst flat setup path outside the
 collector runs from the shared set across the strip to column 3
 (``launch_increment_q[72]`` to ``u_tile_r0_c3``, -66.9 ps, 408 of 4,840
 endpoints failing), the set's long nets carry most of the 1,036 pins over
-the slew limit, and its 1,590-track cut set the strip at 75.60 um, against
+the slew limit, and its 1,589-track cut set the strip at 75.60 um, against
 the 32.40 um of the outline (section 8.3). The tile's RTL is unchanged, so
 its sign-off stands, and the top's ports and cycle timing are unchanged.
 The new freeze commit is recorded here when the top's RTL is final.
