@@ -752,7 +752,142 @@ timing of the whole die in both modes at the slow and fast corners, insertion
 delay and skew, and the floorplan check (utilization, SLVT share, channel
 widths, pin sides and facing, routing layers and scan chains), as well as the
 sum of the two levels' static drop. The ``signoff`` command covers the rest.
-Results are recorded in the run table of the repository, not here.
+Results of every run are recorded in the run table of the repository.
+
+The tests that the Mauke-FR requirements and the plan review ask for are
+listed in the next table beside the bench run or check that covers them
+and their result in release run RL03 (``runs/rl03-release-run.rst``, with
+sign-off's reports under ``build/signoff/``). The bench runs are those of
+``designs/mauke_fr.json``. Sign-off ran each on the RTL, and its gate
+simulation ran each again on the synthesized and the final netlist from
+three random starts and from all ones (22 of 22 items passed). A test
+that is not fully covered is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Test
+     - Covered by
+     - RL03
+   * - Core reset alone, in mid-traffic, at its minimum length
+     - ``reset_core``: 8 resets of 4 cycles, each 20 to 120 cycles into a
+       stream of 40 random transfers, with random ``quad_ready`` (held low
+       in one round). The port checker holds ``setup_ready`` low while
+       ``rst_n`` is low and until the second ``axi_clk`` edge after it,
+       and ``quad_valid`` low from the cycle after ``rst_n`` is low. The
+       register values are read back after the resets.
+     - pass
+   * - AXI reset alone, in mid-traffic, at its minimum length
+     - ``reset_axi``: 12 resets of 2 ``axi_clk`` edges, one at each of
+       edges 0 to 5 of a write and of a read, with 12 transfers in flight.
+       No valid or ready output may be high after a reset edge, and the
+       registers read back their reset values.
+     - pass
+   * - Both resets together, at their minimum lengths
+     - ``reset_both``: 6 joint resets in traffic, with ``s_axi_aresetn``
+       falling before, with and after ``rst_n``, which is low for 4
+       cycles, and released 2 ``axi_clk`` edges after ``rst_n`` rises.
+       Every run begins with a joint reset and repeats it with a write
+       response pending. The transfers after it must use the reset values.
+     - pass
+   * - Resets from a random start
+     - Every run's first joint reset, from the power-up state, which gate
+       simulation sets to three random starts and to all ones on both
+       netlists. The four-state reset below starts from unknown values.
+     - pass
+   * - Each reset in each cycle of a transfer between the clocks
+     - ``reset_both``: the core reset alone in each of the 12 core cycles
+       after an ``axi_clk`` edge of a write (address and data together, and
+       data one edge late) and of a read, 36 resets, with no write lost, no read
+       answered twice and no handshake cut. ``reset_axi``: the AXI reset
+       at each of ``axi_clk`` edges 0 to 5 of a write and of a read. Both
+       resets together were not applied in each cycle: the six joint
+       resets fall one or two core cycles after an ``axi_clk`` edge.
+     - pass for each reset alone; miss for both together
+   * - An access in the first cycle after each reset ends
+     - ``reset_core``: a transfer offered through each core reset must be
+       taken in the cycle after the second ``axi_clk`` edge.
+       ``reset_axi``: a read or a write is offered at the first
+       ``axi_clk`` edge after each AXI reset at which the protocol allows
+       a valid. ``reset_both``: transfers are offered through each joint
+       reset, but the bench does not assert that the first is taken in
+       the first ready cycle.
+     - pass for each reset alone; miss for both together
+   * - Sustained workload
+     - ``workload``: ``block_rate_pct`` 100, ``quad_rate_pct`` 100, the
+       mixed stream at 4 cycles a transfer and a largest block latency of
+       12 as the bench counts it (11 by section 2.3). Its activity gives
+       sign-off's power, 145.6 mW at TT.
+     - pass
+   * - Scan shift through every chain
+     - ``make scan-shift-mauke_fr`` on the routed netlists of the top and
+       the tile (8 chains of 3,756 flops, Verilator) and
+       ``make scan-shift-mauke_tile`` (2 chains).
+     - pass
+   * - Four-state reset
+     - ``make reset-four-state``: Icarus on the RTL of both levels, a joint
+       reset from unknown values (``rst_n`` low for 4 cycles,
+       ``s_axi_aresetn`` released 4 cycles after it), and no control
+       output unknown in the 50 cycles after. It was not run on the
+       netlists.
+     - pass
+   * - Review R1, buffer admission
+     - ``workload`` (both rates 100) and three ``random`` runs, in which
+       the scoreboard sees every quad exactly once.
+     - pass
+   * - Review R2, setup handshake during a stall
+     - ``random``: back-to-back transfers with random ``quad_ready``.
+     - pass
+   * - Review R3, latency
+     - ``workload``: largest block latency 12 as counted (limit 17).
+     - pass
+   * - Review R4, AXI reset when both resets end together
+     - ``reset_both`` from random starts (gate simulation) and the
+       four-state reset.
+     - pass
+   * - Review R5, transfer in the first cycle of a core reset
+     - ``reset_core`` with the port checker's rule on ``setup_ready``, and
+       the path from ``rst_n`` to ``setup_ready``: +9.8 ps setup at SS in
+       sign-off and in flat timing, +43.6 ps hold at FF in flat timing.
+     - pass
+   * - Review R6, scan return of row 3
+     - The scan shift check on the routed netlists, and ``make
+       check-die``, which fails only on the starting utilization.
+     - pass
+   * - Review R7, strip routing
+     - The top's global route without overflow (run G18, and the route
+       stage of RL03 from RL02's global route). Detailed routing left
+       2,095 violations at sign-off.
+     - miss (routing open)
+   * - Review R8, divided clock insertion
+     - Flat timing: ``axi_clk`` 507.6 ps at the latest register at SS,
+       against 714 ps.
+     - pass
+   * - Review R9, hold between the top and row 0
+     - Flat timing at FF: column base to row 0 +21.3 ps, row 0 to
+       alignment +2.1 ps.
+     - pass
+   * - Review R10, empty blocks
+     - ``workload``: the mixed stream at 4 cycles a transfer.
+     - pass
+   * - Review R11, first transfers after a joint reset
+     - ``reset_both``: the sample count reads 1 after each joint reset and
+       the first transfers are checked with the reset positions.
+     - pass
+   * - Review R12, core reset in a cycle with ``axi_phase`` high
+     - ``reset_both``: the core reset in each core cycle of an AXI write
+       and read.
+     - pass
+   * - Review R13, strip height
+     - The top's global route at 75.60 um without overflow (run G18) and
+       the static drop sum at that height (1.312% VDD, 2.062% VSS). The
+       routed top carries R7's violations.
+     - pass at global route; routing open as R7
+
+Not run: both resets together in each cycle of an AXI transfer, and the
+four-state reset on the netlists. Coverage (100% of lines and branches)
+and mutants (30 of 30 and 20 of 20 caught) passed in the same sign-off.
 
 12.4 RTL freeze
 ---------------
