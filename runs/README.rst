@@ -787,3 +787,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - as RL03 to iteration 3 (2,090), then 1,534, 1,193, 1,021, 897, 854, 791 and 694 after iterations 4 to 10; no DRT-1231
      - n/a
      - e01
+   * - HO01
+     - top
+     - hand-off views of RL03's final databases (``make handoff``, worktree of ``34ed055``); ``make check-handoff`` passes at SS, TT and FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ho01

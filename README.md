@@ -78,7 +78,7 @@ and probes H01 to H07), `7920857` (top, C11), `55e3329` and `46a4e99`
 in comments of `config.tcl` and `regions.tcl` and in the stage's
 overflow limit (2,500)), `abab16a` and `1c8b2e1` (release run RL02), `8e3a488` (release run
 RL03, its sign-off and own checks; `signoff/pending` of the commit that
-records it), `5ac67dd` (top, E01, E02 and probes H08 to H12 on R04's
+records it), `34ed055` (hand-off views HO01, on RL03's final databases), `5ac67dd` (top, E01, E02 and probes H08 to H12 on R04's
 database in G18's worktree, with the change stage's script and settings
 of that commit),
 `26cb2ae` (top, D12 and its sign-off and own checks; the sign-off's `[[allow]]` and `[[inserted]]` entries and `signoff/pending` of
@@ -127,6 +127,7 @@ The table compares the specification's targets with the latest runs (see
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | T08, T10, T11, RL03 |
+| Hand-off views (GDS, LEF, netlists, SPEF, SDC, SS/TT/FF Liberty) | all from one run, checked | written from RL03's final databases; `make check-handoff` passes at SS, TT and FF (the top is not signed off) | HO01 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: routing, slack, clocks, electrical, lvs and drc open, each in `signoff/pending`, and the record check against D12's figures; SIGNOFF OPEN with 22 passing in the recording run on the same build (open) | RL03 |
 
 ## Closed and open
@@ -214,6 +215,11 @@ route and congestion map), `make check-floorplan-mauke_tile`,
 `make check-die` and `make flat-timing` (the die's floorplan and flat
 timing checks, each with a `-selftest` target), `make scan-shift-mauke_tile`,
 `make reset-four-state`, `make picture-mauke_tile`,
+`make handoff HANDOFF_RUN=RUN HANDOFF_COMMIT=COMMIT` (the views for GPU
+integration in `build/handoff/`, from the final databases of the last
+`make signoff`, which it never rebuilds), `make check-handoff` (with
+`check-handoff-selftest`), `make pin-map` (the pin tables of
+`doc/integration_pins.rst` from the hand-off LEF),
 `tb/run_bench.sh mauke_fr` (the top bench alone), the analysis probes in
 `scripts/probes/` (strip density, nets across the strip, nets named as
 instances; each reads the database named by `PROBE_DB`), and
