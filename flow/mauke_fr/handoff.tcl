@@ -94,6 +94,8 @@ read_sdc sdc/mauke_fr_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $top_build/final.spef
 
+# The model comes from a session that has timed nothing yet. Written after
+# the AXI4-Lite arcs below, its clock to output came out 12 to 15 ps late.
 write_timing_model -library_name ${design_name}_$corner_name -cell_name $design_name $work/${design_name}_$corner_name.lib
 
 # ----------------------------------------------------------------------
@@ -106,14 +108,13 @@ write_timing_model -library_name ${design_name}_$corner_name -cell_name $design_
 # capture clock's insertion plus the register's setup time, hold is
 # insertion less data delay plus hold time, and clock to output is the
 # latest arrival after the axi_clk edge (which is a clk edge) at the 4 fF
-# load of the port budget. The writer sets the port loads aside and
-# back, and a load set again after the parasitics is timed wrongly until
-# they are read again (2.8 ps early on s_axi_rdata[3] at SS), so the
-# parasitics are read again first. The model itself must come from a
-# session that has timed nothing yet: written after these arcs, its
-# clock to output came out 12 to 15 ps late.
-read_spef $top_build/final.spef
+# load of the port budget.
 unset_timing_derate
+
+# The writer sets the port loads aside and back, and a load set again
+# after the parasitics is timed wrongly until they are read again
+# (s_axi_rdata[3] 2.8 ps early at SS).
+read_spef $top_build/final.spef
 
 proc picoseconds {seconds} {
   return [format %.5f [expr {$seconds * 1e12}]]
@@ -138,12 +139,14 @@ foreach port [get_ports s_axi_* -filter "direction == input"] {
           continue
         }
         set data_delay [expr {[$path_end data_arrival_time] - [[[$path_end path] start_path] arrival]}]
+        set insertion [$path_end target_clk_delay]
         if {$check eq "max"} {
-          set margin [expr {$data_delay - [$path_end target_clk_delay] + [$path_end margin]}]
-          if {$worst eq "" || $margin > $worst} { set worst $margin }
+          set margin [expr {$data_delay - $insertion + [$path_end margin]}]
         } else {
-          set margin [expr {[$path_end target_clk_delay] - $data_delay + [$path_end margin]}]
-          if {$worst eq "" || $margin > $worst} { set worst $margin }
+          set margin [expr {$insertion - $data_delay + [$path_end margin]}]
+        }
+        if {$worst eq "" || $margin > $worst} {
+          set worst $margin
         }
       }
       dict set margins $check $edge $worst

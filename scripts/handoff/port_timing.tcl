@@ -4,12 +4,7 @@
 # ----------------------------------------------------------------------
 # PORT_TIMING_VIEW is netlist (the handed-off netlist and SPEF with the
 # kit's and the tile's Liberty) or model (the handed-off Liberty in a
-# wrapper). Both see the same context: plain port delays of 0, a 4 fF
-# load, no driving cell, no derate and no uncertainty, so that every
-# slack is the block's own timing at the corner. The model carries the
-# clock insertion in its arcs, so its clock is ideal; the AXI4-Lite
-# ports are timed against clk over two cycles there, which is how
-# axi_phase relates them to clk outside the block.
+# wrapper).
 set view   $::env(PORT_TIMING_VIEW)
 set corner $::env(PORT_TIMING_CORNER)
 set output $::env(PORT_TIMING_OUTPUT)
@@ -66,6 +61,12 @@ if {$view eq "netlist"} {
 # ----------------------------------------------------------------------
 # Context
 # ----------------------------------------------------------------------
+# Both views see plain port delays of 0, a 4 fF load, no driving cell, no
+# derate and no uncertainty, as the model was written. In the model the
+# AXI4-Lite ports are timed against clk over two cycles, which is how
+# axi_phase relates them to clk outside the block. Its clock is
+# propagated as well: with an ideal clock the timer took the clock tree
+# path off the model's arcs (setup 71.8 ps and hold 548.4 ps off at SS).
 create_clock -name core_clk -period $period [get_ports clk]
 set axi_inputs   [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs  [get_ports s_axi_* -filter "direction == output"]
@@ -73,9 +74,10 @@ set core_inputs  [get_ports -filter "direction == input" *]
 set core_inputs  [lsearch -all -inline -not -regexp [lmap port $core_inputs {get_full_name $port}] {^(clk|s_axi_.*)$}]
 set core_outputs [lsearch -all -inline -not -regexp [lmap port [get_ports -filter "direction == output" *] {get_full_name $port}] {^s_axi_}]
 
-# Every path here starts or ends outside the block, where the clock
-# shares no path with the block's tree. The netlist's AXI4-Lite ports
-# count from axi_clk with its source latency set aside, and the timer
+# The netlist's AXI4-Lite ports count from the clk edge, so their delays
+# include axi_clk's source latency (the divider). Every path here starts
+# or ends outside the block, where the clock shares no path with the
+# block's tree, and with that latency set aside the timer
 # would credit them the divider's rise and fall spread (10.2 ps at SS)
 # as reconvergence pessimism, so pessimism removal is off.
 set sta_crpr_enabled 0
