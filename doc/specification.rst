@@ -798,9 +798,9 @@ that is not fully covered is listed as a miss.
      - pass
    * - Each reset in each cycle of a transfer between the clocks
      - ``reset_both``: the core reset alone in each of the 12 core cycles
-       after an ``axi_clk`` edge of a write (address and data together, and
-       data one edge late) and of a read, 36 resets, with no write lost, no read
-       answered twice and no handshake cut. ``reset_axi``: the AXI reset
+       after an ``axi_clk`` edge of a write (address and data together,
+       and data one edge late) and of a read, 36 resets, with no write
+       lost, no read answered twice and no handshake cut. ``reset_axi``: the AXI reset
        at each of ``axi_clk`` edges 0 to 5 of a write and of a read. Both
        resets together were not applied in each cycle: the six joint
        resets fall one or two core cycles after an ``axi_clk`` edge.

@@ -22,7 +22,9 @@ has no prerequisites. The call was::
    make check-handoff
    make check-handoff-selftest
 
-``make handoff`` took 4 minutes on four threads (under 1.5 GB a session),
+A second call of ``make handoff`` at ``e9a3346``, which moved comments
+and merged two comparisons in the scripts, wrote the same LEF and models
+but for their origin lines. ``make handoff`` took 4 minutes on four threads (under 1.5 GB a session),
 and ``make check-handoff`` 5 minutes for three corners. The views written
 are listed in the next table, with sizes from ``build/handoff/manifest.txt``.
 

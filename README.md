@@ -179,6 +179,9 @@ Open:
   stage ran. RL01 built the tile to its views in about 70 minutes, RL02's
   top tree and global route stages took about 55 minutes, and RL03's
   route, change and final stages 3 h 16 min.
+- The hand-off views (run HO01, `runs/ho01-handoff-views.rst`) come
+  from RL03, which is not signed off, and `make handoff` has not yet been
+  called by a release run on its own build.
 - The top's starting utilization (21.79% of the strip at 75.60 um,
   against 52%), which the specification sizes by wiring.
 
