@@ -72,7 +72,8 @@ Sample value       pixel value + inc_s (covered when >= 0)         tile sign tes
 =================  ==============================================  ===============
 
 The increments use radix-4 Booth recoding of the 4-bit offsets, with the
-partial products kept in carry-save form until the launch stage, as in
+partial products kept in carry-save form until the final add that precedes
+the column feed, as in
 "Asynchronous 16bit Multiplier with micropipelined structure", section 2. The
 tile's sign tests and row step use carry-select adders after "Design of a Low
 Power High Speed Conditional Select Adder/Subtractor for Next Generation ASIC
@@ -145,8 +146,8 @@ b+13       Block written into the compaction buffer, or into the skid register
 =========  ==========================================================================
 
 The precompute stage exists for timing. Each of its values is fixed for the
-whole transfer except the block offset, so S1 and the column launch each keep
-one carry-propagate add, and no logic but the transfer register sits behind
+whole transfer except the block offset, so S1 keeps one carry-propagate add
+and the column launch one add after the feed's wire, and no logic but the transfer register sits behind
 the setup port. The increments are equal for every block of a transfer, so
 they are formed once, in the block-0 cycles, and each column's copy loads
 only with a transfer's first block.
@@ -201,9 +202,15 @@ The column base of column c is the column-0 base plus 32·c·A, which each
 column adds to ``feed_base`` from its stage copy of A in the launch cycle
 (a shift for columns 1 and 2, and one carry-save level before the add for
 column 3, whose 96·A is 32·A + 64·A). The sum is exact in the 42-bit width,
-because every column base is a value of section 1.3 and fits it. In two-pass
-mode the column picks its pass's lanes from its copy of the increments, as
-described in section 4.
+because every column base is a value of section 1.3 and fits it. Column 3's
+path, from S1 across the strip through the carry-save level and the add, is
+the longest of the feed and is judged in the first placed run (review R17).
+
+In two-pass mode (L < 8) each column keeps the increments of all eight
+samples (888 bits, loaded with the transfer's first block) and loads its
+launch increments at every pass, lane s taking sample L·p + s of pass p, or
+zero beyond sample 7. The stage registers and ``feed_edge``'s A follow the
+first pass of block 0 only.
 
 The feed is 444 + 96 + 126 + 4 = 670 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
@@ -214,7 +221,8 @@ the four S1 base sets, the S1 copy of A and the precompute stage's 3·A),
 which synthesis of the earlier RTL (commit ``7cbef7e``) kept as 2,496 flops.
 The four columns' registers hold equal values, so their register processes
 carry a keep attribute, without which flat synthesis would merge them back
-into one set.
+into one set. The top grows by about 4,500 scan flops, about 1,650 um²
+(review R15).
 
 2.3 Tile
 --------
@@ -291,12 +299,22 @@ The offer, the stall decision and the skid's clock gate enable start from
 registers. The block's 16 survive flags (a quad survives when its mask under
 the lane enables is non-zero) are formed one cycle ahead of the alignment
 output, from the inputs of the alignment output registers and of the tag
+<<<<<<< HEAD
 pipeline's last stage, and held in a 16-bit register beside the masks. In
 two-pass mode that register holds the first pass's flags while the first
 pass is at the alignment output, and the second pass's flags are ORed with
 them as they load, so no OR stands behind the register. In run RL03 the
 lane enables' fan-out to 512 mask bits and the 32-bit OR of each quad lay in
 front of the skid's clock gate enable, which missed setup by 104.4 ps at SS.
+=======
+pipeline's last stage, and held in a 16-bit register beside the masks that
+a stall freezes with them. The skid keeps the flags of a refused block with
+its masks. In two-pass mode the flags of a held first pass are kept with it
+and are ORed with those of the second pass, whose lane s is sample L + s
+under lane enable L + s. In run RL03 the lane enables' fan-out to 512
+mask bits and the 32-bit OR of each quad lay in front of the skid's clock
+gate enable, which missed setup by 104.4 ps at SS.
+>>>>>>> main
 
 ``setup_ready`` is registered from the same one-cycle-ahead decision
 (``stall_next``) as the stall, so it is high only in a cycle in which the
@@ -588,7 +606,10 @@ compaction buffer and output register at the centre. The worst vertical cut
 lies just east of the front end. It carries the column feed to columns 1 to
 3, the aligned masks of column 0 to the collector and the block tag:
 
-   669 + 128 + 42 = 839 horizontal tracks.
+   669 + 128 + 42 = 839 horizontal tracks,
+
+before the survive flags, stall, reset and clock wiring that also run along
+the strip.
 
 The horizontal track densities follow from the kit's track plan. M2 has six
 signal tracks per 0.270 um row (22.2 per um) but serves the cells' pins, M4
@@ -598,10 +619,11 @@ power vias and the cells' own wiring, the cut needs
 
    839 / (0.70 · 36.5) = 32.8 um,
 
-which the outline's 32.40 um strip meets with M2's share of the cut. In the
-earlier plan the shared launch set and the four base sets crossed the same
-cut (1,080 + 3 x 127 + 128 = 1,589 tracks, 62 um), and the strip was built
-at 75.60 um (run G18, release run RL03). The strip height is judged at
+slightly more than the outline's 32.40 um strip, which therefore relies on
+M2 for part of the cut. In the earlier plan the shared launch set and the
+four base sets crossed the same cut (1,080 + 3 x 127 + 128 = 1,589 tracks,
+62 um), and the strip was built at 75.60 um (run G18, release run RL03),
+where the router used 21.0 tracks per um of the strip, 58% of M4 and M6. The strip height is judged at
 placement and global route, with the congestion map committed with the run
 records (``doc/images/mauke_fr_route_congestion.png``), and is the smallest
 height on the 2.16 um grid at which the top's global route ends without
@@ -619,8 +641,7 @@ its column, and the skid, compaction buffer and output register are at the
 centre. The front end fills the west end of the strip. A column's launch
 registers stand in the x order of the row 0 pins that they drive, and every collector register that holds bit b of a quad mask stands
 in the column of bit b, so that buses run straight to the tiles and the
-crossbar's data stays in its column. In name order, the trial global routes
-overflowed inside both clusters. Setup, AXI4-Lite,
+crossbar's data stays in its column. Setup, AXI4-Lite,
 reset and test ports sit on the west edge of the strip, with ``setup_ready``
 beside ``rst_n``, and the ``quad_`` ports and ``clk`` on the south edge at the
 centre. Tiles route on M2 to M6 and the top on M2 to M7. No top signal runs
@@ -818,7 +839,142 @@ timing of the whole die in both modes at the slow and fast corners, insertion
 delay and skew, and the floorplan check (utilization, SLVT share, channel
 widths, pin sides and facing, routing layers and scan chains), as well as the
 sum of the two levels' static drop. The ``signoff`` command covers the rest.
-Results are recorded in the run table of the repository, not here.
+Results of every run are recorded in the run table of the repository.
+
+The tests that the Mauke-FR requirements and the plan review ask for are
+listed in the next table beside the bench run or check that covers them
+and their result in release run RL03 (``runs/rl03-release-run.rst``, with
+sign-off's reports under ``build/signoff/``). The bench runs are those of
+``designs/mauke_fr.json``. Sign-off ran each on the RTL, and its gate
+simulation ran each again on the synthesized and the final netlist from
+three random starts and from all ones (22 of 22 items passed). A test
+that is not fully covered is listed as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Test
+     - Covered by
+     - RL03
+   * - Core reset alone, in mid-traffic, at its minimum length
+     - ``reset_core``: 8 resets of 4 cycles, each 20 to 120 cycles into a
+       stream of 40 random transfers, with random ``quad_ready`` (held low
+       in one round). The port checker holds ``setup_ready`` low while
+       ``rst_n`` is low and until the second ``axi_clk`` edge after it,
+       and ``quad_valid`` low from the cycle after ``rst_n`` is low. The
+       register values are read back after the resets.
+     - pass
+   * - AXI reset alone, in mid-traffic, at its minimum length
+     - ``reset_axi``: 12 resets of 2 ``axi_clk`` edges, one at each of
+       edges 0 to 5 of a write and of a read, with 12 transfers in flight.
+       No valid or ready output may be high after a reset edge, and the
+       registers read back their reset values.
+     - pass
+   * - Both resets together, at their minimum lengths
+     - ``reset_both``: 6 joint resets in traffic, with ``s_axi_aresetn``
+       falling before, with and after ``rst_n``, which is low for 4
+       cycles, and released 2 ``axi_clk`` edges after ``rst_n`` rises.
+       Every run begins with a joint reset and repeats it with a write
+       response pending. The transfers after it must use the reset values.
+     - pass
+   * - Resets from a random start
+     - Every run's first joint reset, from the power-up state, which gate
+       simulation sets to three random starts and to all ones on both
+       netlists. The four-state reset below starts from unknown values.
+     - pass
+   * - Each reset in each cycle of a transfer between the clocks
+     - ``reset_both``: the core reset alone in each of the 12 core cycles
+       after an ``axi_clk`` edge of a write (address and data together,
+       and data one edge late) and of a read, 36 resets, with no write
+       lost, no read answered twice and no handshake cut. ``reset_axi``: the AXI reset
+       at each of ``axi_clk`` edges 0 to 5 of a write and of a read. Both
+       resets together were not applied in each cycle: the six joint
+       resets fall one or two core cycles after an ``axi_clk`` edge.
+     - pass for each reset alone; miss for both together
+   * - An access in the first cycle after each reset ends
+     - ``reset_core``: a transfer offered through each core reset must be
+       taken in the cycle after the second ``axi_clk`` edge.
+       ``reset_axi``: a read or a write is offered at the first
+       ``axi_clk`` edge after each AXI reset at which the protocol allows
+       a valid. ``reset_both``: transfers are offered through each joint
+       reset, but the bench does not assert that the first is taken in
+       the first ready cycle.
+     - pass for each reset alone; miss for both together
+   * - Sustained workload
+     - ``workload``: ``block_rate_pct`` 100, ``quad_rate_pct`` 100, the
+       mixed stream at 4 cycles a transfer and a largest block latency of
+       12 as the bench counts it (11 by section 2.3). Its activity gives
+       sign-off's power, 145.6 mW at TT.
+     - pass
+   * - Scan shift through every chain
+     - ``make scan-shift-mauke_fr`` on the routed netlists of the top and
+       the tile (8 chains of 3,756 flops, Verilator) and
+       ``make scan-shift-mauke_tile`` (2 chains).
+     - pass
+   * - Four-state reset
+     - ``make reset-four-state``: Icarus on the RTL of both levels, a joint
+       reset from unknown values (``rst_n`` low for 4 cycles,
+       ``s_axi_aresetn`` released 4 cycles after it), and no control
+       output unknown in the 50 cycles after. It was not run on the
+       netlists.
+     - pass
+   * - Review R1, buffer admission
+     - ``workload`` (both rates 100) and three ``random`` runs, in which
+       the scoreboard sees every quad exactly once.
+     - pass
+   * - Review R2, setup handshake during a stall
+     - ``random``: back-to-back transfers with random ``quad_ready``.
+     - pass
+   * - Review R3, latency
+     - ``workload``: largest block latency 12 as counted (limit 17).
+     - pass
+   * - Review R4, AXI reset when both resets end together
+     - ``reset_both`` from random starts (gate simulation) and the
+       four-state reset.
+     - pass
+   * - Review R5, transfer in the first cycle of a core reset
+     - ``reset_core`` with the port checker's rule on ``setup_ready``, and
+       the path from ``rst_n`` to ``setup_ready``: +9.8 ps setup at SS in
+       sign-off and in flat timing, +43.6 ps hold at FF in flat timing.
+     - pass
+   * - Review R6, scan return of row 3
+     - The scan shift check on the routed netlists, and ``make
+       check-die``, which fails only on the starting utilization.
+     - pass
+   * - Review R7, strip routing
+     - The top's global route without overflow (run G18, and the route
+       stage of RL03 from RL02's global route). Detailed routing left
+       2,095 violations at sign-off.
+     - miss (routing open)
+   * - Review R8, divided clock insertion
+     - Flat timing: ``axi_clk`` 507.6 ps at the latest register at SS,
+       against 714 ps.
+     - pass
+   * - Review R9, hold between the top and row 0
+     - Flat timing at FF: column base to row 0 +21.3 ps, row 0 to
+       alignment +2.1 ps.
+     - pass
+   * - Review R10, empty blocks
+     - ``workload``: the mixed stream at 4 cycles a transfer.
+     - pass
+   * - Review R11, first transfers after a joint reset
+     - ``reset_both``: the sample count reads 1 after each joint reset and
+       the first transfers are checked with the reset positions.
+     - pass
+   * - Review R12, core reset in a cycle with ``axi_phase`` high
+     - ``reset_both``: the core reset in each core cycle of an AXI write
+       and read.
+     - pass
+   * - Review R13, strip height
+     - The top's global route at 75.60 um without overflow (run G18) and
+       the static drop sum at that height (1.312% VDD, 2.062% VSS). The
+       routed top carries R7's violations.
+     - pass at global route; routing open as R7
+
+Not run: both resets together in each cycle of an AXI transfer, and the
+four-state reset on the netlists. Coverage (100% of lines and branches)
+and mutants (30 of 30 and 20 of 20 caught) passed in the same sign-off.
 
 12.4 RTL freeze
 ---------------
@@ -830,7 +986,7 @@ release run RL03 gave the reason: the top's worst flat setup path outside the
 collector runs from the shared set across the strip to column 3
 (``launch_increment_q[72]`` to ``u_tile_r0_c3``, -66.9 ps, 408 of 4,840
 endpoints failing), the set's long nets carry most of the 1,036 pins over
-the slew limit, and its 1,590-track cut set the strip at 75.60 um, against
+the slew limit, and its 1,589-track cut set the strip at 75.60 um, against
 the 32.40 um of the outline (section 8.3). The tile's RTL is unchanged, so
 its sign-off stands, and the top's ports and cycle timing are unchanged.
 The new freeze commit is recorded here when the top's RTL is final.

@@ -42,7 +42,7 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # channel above row 0 for want of tracks in the strip (run RL01). At
 # 75.60 um (35 steps of the 2.16 um grid) both of its routes ended with
 # none (run G18); no height between them was tried.
-set floorplan_strip_height  32.40
+set floorplan_strip_height  38.88
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0

@@ -139,7 +139,7 @@ proc launch_load {inst} {
 # the output register follow the mask bits, and the rest of the group the
 # tag bits.
 proc collector_bit {name} {
-    if {[regexp {^u_collector\.(aligned_mask|skid\.skid_mask_q|buffer\.group_write\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
+    if {[regexp {^u_collector\.(aligned_mask(?:_next)?|skid\.skid_mask_q|buffer\.group_write\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
         return [expr {$bit % 32}]
     }
     if {[regexp {^quad_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
