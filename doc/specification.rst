@@ -299,22 +299,14 @@ The offer, the stall decision and the skid's clock gate enable start from
 registers. The block's 16 survive flags (a quad survives when its mask under
 the lane enables is non-zero) are formed one cycle ahead of the alignment
 output, from the inputs of the alignment output registers and of the tag
-<<<<<<< HEAD
-pipeline's last stage, and held in a 16-bit register beside the masks. In
-two-pass mode that register holds the first pass's flags while the first
-pass is at the alignment output, and the second pass's flags are ORed with
-them as they load, so no OR stands behind the register. In run RL03 the
-lane enables' fan-out to 512 mask bits and the 32-bit OR of each quad lay in
-front of the skid's clock gate enable, which missed setup by 104.4 ps at SS.
-=======
 pipeline's last stage, and held in a 16-bit register beside the masks that
 a stall freezes with them. The skid keeps the flags of a refused block with
-its masks. In two-pass mode the flags of a held first pass are kept with it
-and are ORed with those of the second pass, whose lane s is sample L + s
-under lane enable L + s. In run RL03 the lane enables' fan-out to 512
-mask bits and the 32-bit OR of each quad lay in front of the skid's clock
+its masks. In two-pass mode that register holds the first pass's flags while
+the first pass is at the alignment output, and the second pass's flags (lane
+s is sample L + s under lane enable L + s) are ORed with them as they load,
+so no OR stands behind the register. In run RL03 the lane enables' fan-out to
+512 mask bits and the 32-bit OR of each quad lay in front of the skid's clock
 gate enable, which missed setup by 104.4 ps at SS.
->>>>>>> main
 
 ``setup_ready`` is registered from the same one-cycle-ahead decision
 (``stall_next``) as the stall, so it is high only in a cycle in which the
