@@ -176,7 +176,9 @@ feed_increment      12 x 37      increments of samples 0 to 3 of the three edges
                                  increments of samples 4 to 7                         edge 3
 feed_edge           96           A of the three edges                                 edge 2
                                  B of the three edges                                 edge 3
-feed_base           126          the column-0 base of block b                         edge b+3
+feed_origin         126 + 3      the tile origin of the three edges and their         edge 2
+                                 top-left keep bits
+feed_block          2            S1's block number                                    every edge
 feed_stage          1            the precompute stage holds a transfer's first block  every edge
                                  (and first pass)
 feed_valid          1            S1's valid                                           every edge
@@ -198,13 +200,20 @@ and the feed together. A back-to-back transfer loads the stage registers at
 the edge that launches block 3 of the transfer before it, so the launch
 registers keep that transfer's values until its last block has left them.
 
-The column base of column c is the column-0 base plus 32·c·A, which each
-column adds to ``feed_base`` from its stage copy of A in the launch cycle
-(a shift for columns 1 and 2, and one carry-save level before the add for
-column 3, whose 96·A is 32·A + 64·A). The sum is exact in the 42-bit width,
-because every column base is a value of section 1.3 and fits it. Column 3's
-path, from S1 across the strip through the carry-save level and the add, is
-the longest of the feed and is judged in the first placed run (review R17).
+Each column forms its own bases from its own registers, so that no adder
+follows the feed's wire in the same cycle. The tile origin (C - 1 + 8·A +
+8·B of each edge, from the precompute stage) and the top-left keep bits
+are taken into a stage register with A. Block 0's base in column c is the
+origin plus 32·c·A, with the keep bit as the carry (one carry-save level
+for column 3, whose 96·A is 32·A + 64·A). Each later block's base is the
+base in the column's launch register plus the block step, which is 128·A
+for blocks 1 and 3 and 128·B - 128·A for block 2, with A from the stage
+register and B from the launch register. The second pass of a block keeps
+its base. Every sum is exact in the 42-bit width, because every column base
+is a value of section 1.3 and fits it. S1 forms no base, and the precompute
+stage's block offsets are not needed. In the placed top of run O03, where
+each column added 32·c·A to S1's column-0 base after the feed's wire, the
+base paths of columns 1 and 3 missed setup by up to 140.5 ps (review R17).
 
 In two-pass mode (L < 8) each column keeps the increments of all eight
 samples (888 bits, loaded with the transfer's first block) and loads its
@@ -212,7 +221,7 @@ launch increments at every pass, lane s taking sample L·p + s of pass p, or
 zero beyond sample 7. The stage registers and ``feed_edge``'s A follow the
 first pass of block 0 only.
 
-The feed is 444 + 96 + 126 + 4 = 670 bits wide, where the shared launch set
+The feed is 444 + 96 + 129 + 2 + 4 = 675 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
 the strip. The cost is four copies of the launch registers and the stage
 registers, 4 x 1,747 flops at L = 8, in place of 2,604 register bits at the
