@@ -134,9 +134,9 @@ is given in the next table. Row k is counted from the south.
 Edge       Stage
 =========  ==========================================================================
 0          Transfer register loads the setup fields, the sample count and the eight positions, and the Booth digits of samples 0 to 3
-b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit, 3·A, and the carry-save partial products of samples 0 to 3
-b+2        S1 (block step): the column-0 base of the block, and for block 0 the partial products of samples 4 to 7; each column's stage registers take A and the increments of samples 0 to 3 from the column feed
-b+3        Column launch, one register set under each column: the column's base, the block valid, and for block 0 the column's copy of A, B and the increments (192 + 111·L bits); the block tag enters the tag pipeline at the west end
+b+1        Precompute: the block tag, and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit and the carry-save partial products of samples 0 to 3
+b+2        S1 (block step): the block tag, and for block 0 the partial products of samples 4 to 7; each column's stage registers take A, the tile origin and the increments of samples 0 to 3 from the column feed
+b+3        Column launch, one register set under each column: the column's base (block 0 from the origin, later blocks from the previous base plus the block step), the block valid, and for block 0 the column's copy of A, B and the increments (192 + 111·L bits); the block tag enters the tag pipeline at the west end
 b+4+k      Tile row k input register (row step for row k+1 follows it)
 b+5+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
 b+5+2k     Row k mask in slot k of row 0's southbound register
@@ -145,9 +145,9 @@ b+12       Alignment output: capture slots 0, 1 and 2 delayed by 6, 4 and 2 cycl
 b+13       Block written into the compaction buffer, or into the skid register
 =========  ==========================================================================
 
-The precompute stage exists for timing. Each of its values is fixed for the
-whole transfer except the block offset, so S1 keeps one carry-propagate add
-and the column launch one add after the feed's wire, and no logic but the transfer register sits behind
+The precompute stage exists for timing. Its origin is fixed for the whole
+transfer, the column launch keeps one carry-save level and one
+carry-propagate add on its own registers, and no logic but the transfer register sits behind
 the setup port. The increments are equal for every block of a transfer, so
 they are formed once, in the block-0 cycles, and each column's copy loads
 only with a transfer's first block.
