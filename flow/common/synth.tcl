@@ -74,6 +74,15 @@ foreach cone $synth_output_cones {
   select -set cone o:$port %ci*:-DFFHQNx1_ASAP7_75t_$kit_vt_tag($primary_vt)\[D,CLK\]
   abc -D $delay -script flow/common/abc_delay.script {*}$abc_liberty_args {*}$dont_use_args -constr $build/abc.constr @cone
 }
+# Registers at the far end of a long wire get their fan-in cones mapped
+# with their own target too, because ABC sees no wire after the cone.
+if {[info exists synth_register_cones]} {
+  foreach cone $synth_register_cones {
+    lassign $cone pattern delay
+    select -set cone c:$pattern %ci1:+\[D\] %ci*:-DFFHQNx1_ASAP7_75t_$kit_vt_tag($primary_vt)\[D,CLK\]
+    abc -D $delay -script flow/common/abc_delay.script {*}$abc_liberty_args {*}$dont_use_args -constr $build/abc.constr @cone
+  }
+}
 abc -D $synth_abc_delay_ps -script flow/common/abc_delay.script {*}$abc_liberty_args {*}$dont_use_args -constr $build/abc.constr
 
 # ----------------------------------------------------------------------
