@@ -134,10 +134,10 @@ set place_scan_script       flow/mauke_fr/scan_chains.tcl
 # converge in global placement (overflow rising from 0.57 to 0.72 over
 # 1,500 iterations).
 set place_strip_guides      1
-set place_front_end_width   190.0
+set place_front_end_width   100.0
 set place_column_band       14.0
 set place_collector_width   185.0
-set place_collector_offset  100.0
+set place_collector_offset  0.0
 
 # ----------------------------------------------------------------------
 # Clock tree

@@ -63,8 +63,8 @@ proc register_group {name} {
     if {[regexp {^u_column_launch_c([0-9]+)\.} $name -> column]} {
         return [list column$column 1]
     }
-    if {[regexp {^u_collector\.column_align\\?\[([0-9]+)\\?\]\.} $name -> column]} {
-        return [list column$column 0]
+    if {[regexp {^u_collector\.(column_align|aligned_mask)} $name]} {
+        return [list alignment 0]
     }
     if {[regexp {^u_collector\.(aligned_|skid\.|buffer\.)} $name] || [string match quad_* $name]} {
         return [list collector 0]
@@ -108,6 +108,44 @@ proc tile_pin {inst} {
     return {}
 }
 
+# A mask alignment register is a link of a chain that starts at a row 0
+# tile's southbound pin: the capture register, the delay stages and the
+# alignment output. The whole chain stands in its column under that pin,
+# so each mask bit crosses the strip once, from the alignment output to
+# the collector. With the output registers in the collector's bit slices
+# and the delay stages in name order, the chains led the trial route's
+# horizontal overflow (run O06: 1,225 of the named nets in its congested
+# gcells were alignment registers and row 0 mask pins).
+proc mask_source {inst} {
+    for {set link 0} {$link < 10} {incr link} {
+        set iterm [$inst findITerm D]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return {} }
+        set net [$iterm getNet]
+        set driver ""
+        for {set level 0} {$level < 4 && $driver eq ""} {incr level} {
+            set source ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} { set source $candidate }
+            }
+            if {$source eq ""} { return {} }
+            set cell [$source getInst]
+            if {[regexp {^u_tile_r0_c([0-9]+)$} [$cell getName] -> column]} {
+                set box [$source getBBox]
+                return [list $column [expr {([$box xMin] + [$box xMax]) / 2}]]
+            }
+            if {[regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+                set net [[$cell findITerm A] getNet]
+                if {$net eq "NULL"} { return {} }
+                continue
+            }
+            set driver $cell
+        }
+        if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]]} { return {} }
+        set inst $driver
+    }
+    return {}
+}
+
 proc launch_load {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
     for {set level 0} {$level < 2} {incr level} {
@@ -139,7 +177,7 @@ proc launch_load {inst} {
 # the output register follow the mask bits, and the rest of the group the
 # tag bits.
 proc collector_bit {name} {
-    if {[regexp {^u_collector\.(aligned_mask(?:_next)?|skid\.skid_mask_q|buffer\.group_write\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
+    if {[regexp {^u_collector\.(skid\.skid_mask_q|buffer\.group_write\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
         return [expr {$bit % 32}]
     }
     if {[regexp {^quad_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
@@ -158,7 +196,14 @@ foreach inst [$block getInsts] {
     if {$group eq ""} continue
     lassign $group name rank
     set key 0
-    if {$name eq "launch"} {
+    if {$name eq "alignment"} {
+        set pin [mask_source $inst]
+        if {$pin eq ""} {
+            error "regions: [$inst getName] does not lead back to a row 0 mask pin"
+        }
+        lassign $pin column key
+        set name column$column
+    } elseif {$name eq "launch"} {
         set pin [tile_pin $inst]
         if {$pin eq ""} {
             incr unsliced
