@@ -787,6 +787,96 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - as RL03 to iteration 3 (2,090), then 1,534, 1,193, 1,021, 897, 854, 791 and 694 after iterations 4 to 10; no DRT-1231
      - n/a
      - e01
+   * - RL04
+     - both
+     - ``make signoff`` in RL03's clone on ``1283d5f`` (the change stage's router up to iteration 10): change and final stages of the top, sign-off of both levels, own checks
+     - -98.6 (sign-off, func SS)
+     - -2,549 (sign-off, func SS, 88 endpoints)
+     - -13.9 SS / -26.2 FF func, -51.0 FF shift (sign-off)
+     - 0 (RL02's global route)
+     - 694 at sign-off (394 shorts, 338 of them on M3)
+     - 71.1% with tiles
+     - rl04
+   * - O01
+     - top
+     - placement and trial route at the 32.40 um strip, shared launch set (RTL of ``8e3a488``)
+     - -62.2 (placement)
+     - -2,908.8
+     - n/a
+     - 470,171 (trial)
+     - n/a
+     - strip 8,122 um², 63.1%
+     - o01
+   * - O02
+     - top
+     - as O01 with the column launch (``7ea3a12``), density 0.78
+     - -134.4 (placement)
+     - -25,251.8
+     - n/a
+     - 224,730 (trial)
+     - n/a
+     - strip 9,476 um², 73.6%
+     - o01
+   * - O03
+     - top
+     - as O02 at 38.88 um, survive flags registered
+     - -193.9 (placement, tiles' stall pins)
+     - -24,794.8
+     - n/a
+     - 78,638 (trial)
+     - n/a
+     - strip 9,498 um², 61.5%
+     - o01
+   * - O04
+     - top
+     - as O03 at 43.20 um
+     - -175.4 (placement)
+     - -27,601.0
+     - n/a
+     - 30,705 (trial)
+     - n/a
+     - strip 9,504 um², 55.4%
+     - o01
+   * - O05
+     - top
+     - as O03 at 47.52 um
+     - -183.3 (placement)
+     - -16,607.5
+     - n/a
+     - 4,322 (trial)
+     - n/a
+     - strip 9,505 um², 50.3%
+     - o01
+   * - O06
+     - top
+     - as O03 at 51.84 um
+     - -183.2 (placement)
+     - -6,769.9
+     - n/a
+     - 1,012 (trial)
+     - n/a
+     - strip 9,526 um², 46.2%
+     - o01
+   * - O07
+     - top
+     - 47.52 um, alignment chains under their columns, collector centred, increment cones at 300 ps (``7e54ba8``)
+     - -107.9 (placement)
+     - -6,148.1
+     - n/a
+     - 408 (trial)
+     - n/a
+     - strip 9,447 um², 50.0%
+     - o01
+   * - O08
+     - top
+     - as O07 at 43.20 um
+     - -131.0 (placement)
+     - -10,248.1
+     - n/a
+     - 2,401 (trial)
+     - n/a
+     - strip 9,428 um², 54.9%
+     - o01
    * - HO01
      - top
      - hand-off views of RL03's final databases (``make handoff``, worktree of ``34ed055``); ``make check-handoff`` passes at SS, TT and FF

@@ -114,7 +114,7 @@ proc tile_pin {inst} {
 # so each mask bit crosses the strip once, from the alignment output to
 # the collector. With the output registers in the collector's bit slices
 # and the delay stages in name order, the chains led the trial route's
-# horizontal overflow (run O06: 1,225 of the named nets in its congested
+# horizontal overflow (run O06: 1,203 of the named nets in its congested
 # gcells were alignment registers and row 0 mask pins).
 proc mask_source {inst} {
     for {set link 0} {$link < 10} {incr link} {
