@@ -576,7 +576,8 @@ carries the ties of row 3's southbound inputs. Each is rounded to the
 at the west, so each tile-to-tile pin faces its partner across a channel and
 the top routes straight wires between them. The die dimensions follow from
 the tile size (W, H) and the strip height h in the next table, which gives
-the values for the 89.424 x 59.40 um tile and the outline's 32.40 um strip.
+the values for the 89.424 x 59.40 um tile and the outline's 32.40 um strip;
+the strip is built taller (section 8.4).
 
 ==============  ==============================  ===========
 Dimension       Formula                         Built
@@ -599,15 +600,16 @@ of run RL03 (75.60 um strip) is 132,526 um².
 8.4 Strip height
 ----------------
 
-The top's logic is a strip under the array, and its height is set by wiring
-as much as by cell area. The front end (transfer register, precompute, S1,
-the increment stage and the block tag) stands at the west end, the column
-launch and mask alignment of each column under that column, and the skid,
-compaction buffer and output register at the centre. The worst vertical cut
-lies just east of the front end. It carries the column feed to columns 1 to
-3, the aligned masks of column 0 to the collector and the block tag:
+The top's logic is a strip under the array, and its height is set by its
+cells and its wiring together. The front end (transfer register,
+precompute, S1, the increment stage and the block tag) stands at the west
+end, the column launch and the whole mask alignment chain of each column
+under that column, and the skid, compaction buffer and output register at
+the centre. The worst vertical cut lies just east of the front end. It
+carries the column feed to columns 1 to 3, the aligned masks of column 0 to
+the collector and the block tag:
 
-   669 + 128 + 42 = 839 horizontal tracks,
+   675 + 128 + 42 = 845 horizontal tracks,
 
 before the survive flags, stall, reset and clock wiring that also run along
 the strip.
@@ -618,21 +620,44 @@ has a 48 nm pitch (20.8 per um) and M6 a 64 nm pitch (15.6 per um). M4 and M6
 give 36.5 tracks per um, and at the 70% that a long bus can use beside the
 power vias and the cells' own wiring, the cut needs
 
-   839 / (0.70 · 36.5) = 32.8 um,
+   845 / (0.70 · 36.5) = 33.1 um.
 
-slightly more than the outline's 32.40 um strip, which therefore relies on
-M2 for part of the cut. In the earlier plan the shared launch set and the
-four base sets crossed the same cut (1,080 + 3 x 127 + 128 = 1,589 tracks,
-62 um), and the strip was built at 75.60 um (run G18, release run RL03),
-where the router used 21.0 tracks per um of the strip, 58% of M4 and M6. The strip height is judged at
-placement and global route, with the congestion map committed with the run
-records (``doc/images/mauke_fr_route_congestion.png``), and is the smallest
-height on the 2.16 um grid at which the top's global route ends without
-overflow.
+The cut alone would therefore nearly fit the outline's 32.40 um strip. The
+cells do not: the column launch's four copies of the launch and stage
+registers take the top to 7,146.6 um² at synthesis, which fills 52% of a
+38.88 um strip at the start and 73.6% of the 32.40 um strip after placement
+repair. In the earlier plan the shared launch set and the four base sets
+crossed the same cut (1,080 + 3 x 127 + 128 = 1,589 tracks, 62 um), and the
+strip was built at 75.60 um (run G18, release runs RL03 and RL04).
+
+The strip height is judged at placement and global route, with the
+congestion map committed with the run records
+(``doc/images/mauke_fr_route_congestion.png``), and is the smallest height
+on the 2.16 um grid at which the top's global route ends without overflow.
+The trial routes of runs O01 to O08 gave the overflows in the next table.
+
+==========  ========================================  ================
+Strip       Design                                    Trial overflow
+==========  ========================================  ================
+32.40 um    shared launch set (O01)                   470,171
+32.40 um    column launch (O02)                       224,730
+43.20 um    column launch (O04), alignment moved      30,705, 2,401
+            under the columns (O08)
+47.52 um    column launch (O05), alignment moved      4,322, 408
+            under the columns (O07)
+51.84 um    column launch (O06)                       1,012
+==========  ========================================  ================
+
+The strip is set at 47.52 um, the smallest height whose trial route came
+near no overflow, and its global route stage decides it. What remains at
+47.52 um lies under the collector, where each column's aligned masks turn
+from quad order into the bit slices of the skid and the buffer. The die is
+then 397.44 x 305.37 um (121,366 um²), above the outline's 115,400 um².
 
 The west edge of the strip holds the setup, AXI4-Lite, reset and test ports,
 445 pins. At one pin in every two tracks on M4 and M6 a 32.40 um edge has
-32.40 / 0.096 + 32.40 / 0.128 = 590 positions, so the pins use 75% of them.
+32.40 / 0.096 + 32.40 / 0.128 = 590 positions, so the pins would use 75% of
+them at the outline's strip, and fewer at any taller strip.
 
 8.5 Top placement and routing
 -----------------------------

@@ -40,13 +40,11 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# The strip height comes from the global route of the top. At 66.96 um the
-# stage's route left 356 overflows after repair (run G17), and on the
-# placement before it 71 of the launch set's nets ran east through the row
-# channel above row 0 for want of tracks in the strip (run RL01). At
-# 75.60 um (35 steps of the 2.16 um grid) both of its routes ended with
-# none (run G18); no height between them was tried.
-set floorplan_strip_height  38.88
+# The strip height comes from the global route of the top. The outline's
+# 32.40 um overflowed on every layer with either design (runs O01, O02).
+# With each column's alignment chain under its pins, the trial route left
+# 2,401 overflows at 43.20 um and 408 at 47.52 um (runs O08, O07).
+set floorplan_strip_height  47.52
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
@@ -127,12 +125,12 @@ set place_scan_chains       {}
 set place_scan_script       flow/mauke_fr/scan_chains.tcl
 
 # Strip register groups, pre-placed by regions.tcl in the pins stage:
-# the front end at the west end below column 0's band, each column's base
-# set and mask alignment in the band at the top of the strip under that
-# column, and the skid, compaction buffer and output register at the
-# centre below the bands. Hard regions for the same groups did not
-# converge in global placement (overflow rising from 0.57 to 0.72 over
-# 1,500 iterations).
+# the front end at the west end below column 0's band, each column's
+# launch, stage and mask alignment registers in the band at the top of
+# the strip under that column, and the skid, compaction buffer and output
+# register at the centre below the bands. Hard regions for the same
+# groups did not converge in global placement (overflow rising from 0.57
+# to 0.72 over 1,500 iterations). A band's registers fill 67% of it.
 set place_strip_guides      1
 set place_front_end_width   100.0
 set place_column_band       14.0
