@@ -194,7 +194,8 @@ table at the commit that the README names.
        global route, and the die area goal and starting utilization stay in
        signoff/pending with their figures until one strip meets both.
      - Synthesis, check-die and the floorplan check of the revised top.
-     - open
+     - open: synthesis gives 7,146.6 um² (25.9% more), which
+       fills 52% of a 38.88 um strip at the start (run O03)
    * - R16
      - At 70% of M4 and M6 the 839-track cut needs 32.9 um, more than the
        32.40 um strip, and the router reached only 21.0 tracks per um in
@@ -205,19 +206,24 @@ table at the commit that the README names.
        first and at each grid step upward until there is no overflow.
      - Trial and stage global routes of the revised top, each with its
        congestion map.
-     - open
+     - open: trial routes overflowed at every height from
+       32.40 um (224,730, run O02) to 51.84 um; 408 remain at
+       47.52 um (O07), where the strip stands
    * - R17
      - Column 3's base path runs from S1 at the west end across 300 to
        375 um of feed and through a carry-save level and a 42-bit add into
        its launch register, estimated at 811 to 858 ps of the 863.8 ps at
        SS with derate and clock OCV.
      - moderate
-     - Judged in the first placed run. If it fails, column 3 forms 96·A
-       into a stage register of its own, which removes the carry-save level
-       from the launch cycle.
+     - Judged in the first placed run, where it failed. Each column now
+       forms its bases from its own registers, with the tile origin on the
+       feed and the block steps from its copies of A and B (specification
+       section 2.2), so no adder follows the feed's wire.
      - Setup of the paths from S1 to each column's launch_base_q at
        placement, global route and sign-off.
-     - open
+     - open: the paths missed by up to 140.5 ps at placement
+       (O03); the columns now form their bases from their own
+       registers, which has not been placed
    * - R18
      - The front end hangs on the strip tap and column 0's stage and launch
        registers on column 0's tap, a few um apart. At FF a scan flop's
@@ -240,7 +246,8 @@ table at the commit that the README names.
        flags use lane enable L + s (specification section 3.2).
      - Testbench runs packing and random (refusals followed by stalls of
        one and several cycles).
-     - open
+     - met in RTL: the register is on the alignment gate and the
+       skid holds the flags; runs packing and random pass
    * - R20
      - Document errors in the revised specification: the carry-save form
        of the increments, the earlier cut's count, the strip said to meet a
