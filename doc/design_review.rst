@@ -215,15 +215,16 @@ table at the commit that the README names.
        its launch register, estimated at 811 to 858 ps of the 863.8 ps at
        SS with derate and clock OCV.
      - moderate
-     - Judged in the first placed run, where it failed. Each column now
-       forms its bases from its own registers, with the tile origin on the
-       feed and the block steps from its copies of A and B (specification
-       section 2.2), so no adder follows the feed's wire.
+     - Judged in the first placed run, where it failed. Bases that each
+       column forms from its own registers (the tile origin on the feed,
+       block steps from its copies of A and B) took the top's synthesis
+       from 47,237 to 50,523 cells, beyond the size limit of 48,000, and
+       were not kept. The paths are judged again on the tree and global
+       route stage, whose repair sees the wire's layers.
      - Setup of the paths from S1 to each column's launch_base_q at
        placement, global route and sign-off.
      - open: the paths missed by up to 140.5 ps at placement
-       (O03); the columns now form their bases from their own
-       registers, which has not been placed
+       (O03)
    * - R18
      - The front end hangs on the strip tap and column 0's stage and launch
        registers on column 0's tap, a few um apart. At FF a scan flop's

@@ -134,9 +134,9 @@ is given in the next table. Row k is counted from the south.
 Edge       Stage
 =========  ==========================================================================
 0          Transfer register loads the setup fields, the sample count and the eight positions, and the Booth digits of samples 0 to 3
-b+1        Precompute: the block tag, and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit and the carry-save partial products of samples 0 to 3
-b+2        S1 (block step): the block tag, and for block 0 the partial products of samples 4 to 7; each column's stage registers take A, the tile origin and the increments of samples 0 to 3 from the column feed
-b+3        Column launch, one register set under each column: the column's base (block 0 from the origin, later blocks from the previous base plus the block step), the block valid, and for block 0 the column's copy of A, B and the increments (192 + 111·L bits); the block tag enters the tag pipeline at the west end
+b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit, 3·A, and the carry-save partial products of samples 0 to 3
+b+2        S1 (block step): the column-0 base of the block, and for block 0 the partial products of samples 4 to 7; each column's stage registers take A and the increments of samples 0 to 3 from the column feed
+b+3        Column launch, one register set under each column: the column's base, the block valid, and for block 0 the column's copy of A, B and the increments (192 + 111·L bits); the block tag enters the tag pipeline at the west end
 b+4+k      Tile row k input register (row step for row k+1 follows it)
 b+5+k      Row k sign tests done, its mask in slot 0 of row k's southbound register
 b+5+2k     Row k mask in slot k of row 0's southbound register
@@ -145,9 +145,9 @@ b+12       Alignment output: capture slots 0, 1 and 2 delayed by 6, 4 and 2 cycl
 b+13       Block written into the compaction buffer, or into the skid register
 =========  ==========================================================================
 
-The precompute stage exists for timing. Its origin is fixed for the whole
-transfer, the column launch keeps one carry-save level and one
-carry-propagate add on its own registers, and no logic but the transfer register sits behind
+The precompute stage exists for timing. Each of its values is fixed for the
+whole transfer except the block offset, so S1 keeps one carry-propagate add
+and the column launch one add after the feed's wire, and no logic but the transfer register sits behind
 the setup port. The increments are equal for every block of a transfer, so
 they are formed once, in the block-0 cycles, and each column's copy loads
 only with a transfer's first block.
@@ -176,9 +176,7 @@ feed_increment      12 x 37      increments of samples 0 to 3 of the three edges
                                  increments of samples 4 to 7                         edge 3
 feed_edge           96           A of the three edges                                 edge 2
                                  B of the three edges                                 edge 3
-feed_origin         126 + 3      the tile origin of the three edges and their         edge 2
-                                 top-left keep bits
-feed_block          2            S1's block number                                    every edge
+feed_base           126          the column-0 base of block b                         edge b+3
 feed_stage          1            the precompute stage holds a transfer's first block  every edge
                                  (and first pass)
 feed_valid          1            S1's valid                                           every edge
@@ -200,20 +198,13 @@ and the feed together. A back-to-back transfer loads the stage registers at
 the edge that launches block 3 of the transfer before it, so the launch
 registers keep that transfer's values until its last block has left them.
 
-Each column forms its own bases from its own registers, so that no adder
-follows the feed's wire in the same cycle. The tile origin (C - 1 + 8·A +
-8·B of each edge, from the precompute stage) and the top-left keep bits
-are taken into a stage register with A. Block 0's base in column c is the
-origin plus 32·c·A, with the keep bit as the carry (one carry-save level
-for column 3, whose 96·A is 32·A + 64·A). Each later block's base is the
-base in the column's launch register plus the block step, which is 128·A
-for blocks 1 and 3 and 128·B - 128·A for block 2, with A from the stage
-register and B from the launch register. The second pass of a block keeps
-its base. Every sum is exact in the 42-bit width, because every column base
-is a value of section 1.3 and fits it. S1 forms no base, and the precompute
-stage's block offsets are not needed. In the placed top of run O03, where
-each column added 32·c·A to S1's column-0 base after the feed's wire, the
-base paths of columns 1 and 3 missed setup by up to 140.5 ps (review R17).
+The column base of column c is the column-0 base plus 32·c·A, which each
+column adds to ``feed_base`` from its stage copy of A in the launch cycle
+(a shift for columns 1 and 2, and one carry-save level before the add for
+column 3, whose 96·A is 32·A + 64·A). The sum is exact in the 42-bit width,
+because every column base is a value of section 1.3 and fits it. Column 3's
+path, from S1 across the strip through the carry-save level and the add, is
+the longest of the feed and is judged in the first placed run (review R17).
 
 In two-pass mode (L < 8) each column keeps the increments of all eight
 samples (888 bits, loaded with the transfer's first block) and loads its
@@ -221,7 +212,7 @@ launch increments at every pass, lane s taking sample L·p + s of pass p, or
 zero beyond sample 7. The stage registers and ``feed_edge``'s A follow the
 first pass of block 0 only.
 
-The feed is 444 + 96 + 129 + 2 + 4 = 675 bits wide, where the shared launch set
+The feed is 444 + 96 + 126 + 4 = 670 bits wide, where the shared launch set
 and the four base sets of the earlier plan sent 1,080 + 4 x 127 bits along
 the strip. The cost is four copies of the launch registers and the stage
 registers, 4 x 1,747 flops at L = 8, in place of 2,604 register bits at the
@@ -609,7 +600,7 @@ the centre. The worst vertical cut lies just east of the front end. It
 carries the column feed to columns 1 to 3, the aligned masks of column 0 to
 the collector and the block tag:
 
-   675 + 128 + 42 = 845 horizontal tracks,
+   670 + 128 + 42 = 840 horizontal tracks,
 
 before the survive flags, stall, reset and clock wiring that also run along
 the strip.
@@ -620,7 +611,7 @@ has a 48 nm pitch (20.8 per um) and M6 a 64 nm pitch (15.6 per um). M4 and M6
 give 36.5 tracks per um, and at the 70% that a long bus can use beside the
 power vias and the cells' own wiring, the cut needs
 
-   845 / (0.70 · 36.5) = 33.1 um.
+   840 / (0.70 · 36.5) = 32.9 um.
 
 The cut alone would therefore nearly fit the outline's 32.40 um strip. The
 cells do not: the column launch's four copies of the launch and stage

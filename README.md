@@ -144,10 +144,12 @@ Open:
 - The revised top (column feed, column launch, early survive flags) has
   not been through its tree and global route stages, routed or signed
   off. Its placed setup at 47.52 um is -107.9 ps with ideal clocks (O07),
-  led by the tiles' `stall` pins before their trees; its column base
-  paths, which missed by up to 140.5 ps when each column added to S1's
-  base after the feed's wire (O03), are replaced by bases that each
-  column forms from its own registers (specification, section 2.2).
+  led by the tiles' `stall` pins before their trees, then the column
+  base paths, where each column adds to S1's base after the feed's wire
+  (up to -140.5 ps in O03, review R17). Bases formed in each column from
+  its own registers fixed that path in RTL but took the top to 50,523
+  cells, beyond the size limit of 48,000, and were not kept (branch
+  `column-base`).
 - Routing, DRC and LVS of the top: RL04 has 694 router violations (394
   shorts, most of them M3 shorts between signals and the grid's
   rail-to-M7 via stacks in the collector; a V6-only cut pitch has not been
