@@ -99,8 +99,11 @@ collector was not changed in these runs.
 Fixes that followed
 ===================
 
-- The columns form their bases from their own registers (specification,
-  section 2.2, the tile origin on the feed in place of S1's base).
+- Bases formed by each column from its own registers (the tile origin on
+  the feed in place of S1's base, branch ``column-base``) passed the top
+  bench but took synthesis from 47,237 to 50,523 cells (7,591.3 um²),
+  beyond the size limit of 48,000, and were not kept. The base paths are
+  judged again after the tree and global route stages.
 - The fan-in cones of the column increment registers are mapped at a
   300 ps target (``synth_register_cones``); ABC reached 345 ps on them and
   the area rose by 21 um².
