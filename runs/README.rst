@@ -877,6 +877,16 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - strip 9,428 um², 54.9%
      - o01
+   * - G19
+     - top
+     - tree and global route stages on O07's placement (47.52 um, column launch)
+     - n/a (both modes with ``scan_en`` free, not read)
+     - n/a
+     - n/a
+     - 81,522 in the stage's first route (trial on the placed netlist: 408); repair not finished
+     - n/a
+     - 13,196 core_clk sinks; 830 delay buffers after the balance
+     - g19
    * - HO01
      - top
      - hand-off views of RL03's final databases (``make handoff``, worktree of ``34ed055``); ``make check-handoff`` passes at SS, TT and FF

@@ -1,0 +1,73 @@
+.. ----------------------------------------------------------------------
+.. g19-revised-top-tree-and-route.rst
+.. Tree and global route of the revised top at 47.52 um
+.. ----------------------------------------------------------------------
+
+=========================================================
+Run G19: tree and global route of the revised top
+=========================================================
+
+What was run
+============
+
+G19 built the top's tree and global route stages
+(``make build/mauke_fr/global_route.odb``, four threads) on the placement
+of run O07: the column launch RTL, the 47.52 um strip, each column's mask
+alignment chain under its pins and the increment cones at 300 ps (the
+files of ``7e54ba8`` with the strip at 47.52 um). The trial route of that
+placement had left 408 overflows.
+
+Tree
+====
+
+The top's tree now has 13,196 core_clk sinks (8,672 in RL03), since each
+column's launch and stage registers hang on that column's tap. The
+balance added 949, 423 and 8 delay buffers in its three passes, and its
+second balance on the global route took 552 out again. The stage's
+legalization of the tree's cells raised the placement's wirelength by 20%
+(887,992 to 1,065,999 um). The stage's own report on placement
+parasitics at SS::
+
+  clock      corner    sinks     min ps    mean ps     max ps
+  core_clk   slow      13196       89.9      470.4      555.1
+  core_clk   fast      13196       59.6      274.5      320.9
+
+The minimum is the divider on its early tap, which is left out of the
+balance (specification, section 10).
+
+Global route
+============
+
+The stage's first route ended with 81,522 overflows, where the trial
+route on the placed netlist had left 408::
+
+  Layer         Resource        Demand        Usage (%)    Total Overflow
+  M2              968062        381526           39.41%    24694
+  M3             1320546        611116           46.28%    19112
+  M4             1076207        486911           45.24%    14173
+  M6              740665        323325           43.65%     9529
+  Total          5784566       2375082           41.06%    81522
+
+Of its 19,192 congested gcells, 17,891 lie at x = 0 to 120 um, under the
+front end and column 0, and reach up to y = 100 um, over column 0's row 0
+tile. The named nets in them are led by the column launches' increment
+registers (``north_increment``, 16,364 mentions), the feed's increments
+(15,026) and column 0's stage registers (9,267), then column 0's base and
+alignment nets. Column 0's band and the front end share the first 100 um
+of the strip: the front end's increment stage, column 0's 2,259 band
+registers and, after the tree stage, their delay buffers and gate copies.
+The trial route did not see the tree stage's cells or its legalization.
+
+The stage's repair was still at its first iteration over 88,644 nets when
+this record was written, and the stage would stop on its overflow limit
+of 0 (review R7) in any case. Its setup and hold figures time both modes
+with ``scan_en`` free and were not read.
+
+What follows
+============
+
+The west end needs room before the strip height can be judged at global
+route: the increment stage and the feed's drivers placed east of column
+0's band, fewer delay buffers on the column taps, and the trial route run
+after the tree stage rather than before it. No height was judged at
+global route in this session.

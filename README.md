@@ -46,9 +46,11 @@ costs 25.9% more cells (7,146.6 um² synthesized), and at the outline the
 strip was 73.6% full after placement and overflowed 224,730 times (O02).
 With each column's mask alignment chain under its pins, the trial route
 left 408 overflows at 47.52 um (O07), where the strip now stands
-(`runs/o01-outline-attempts.rst`); a global route stage, a clock tree and
-a routed layout of the revised top do not exist yet, and no release run
-has used it.
+(`runs/o01-outline-attempts.rst`). The tree and global route stages on
+that placement (run G19, `runs/g19-revised-top-tree-and-route.rst`) left
+81,522 overflows in the stage's first route, nearly all at the front end
+and column 0, which the tree's delay buffers and gate copies crowd; the
+revised top has no routed layout yet, and no release run has used it.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
