@@ -144,8 +144,9 @@ Open:
   bit slices of the skid and buffer). The collector's buffer and crossbar
   have not been reorganized.
 - The revised top (column feed, column launch, early survive flags) has
-  not been through its tree and global route stages, routed or signed
-  off. Its placed setup at 47.52 um is -107.9 ps with ideal clocks (O07),
+  not been routed or signed off. Its tree and global route stages (G19)
+  overflowed at the front end and column 0, where the tree's delay buffers
+  and gate copies crowd the first 100 um of the strip. Its placed setup at 47.52 um is -107.9 ps with ideal clocks (O07),
   led by the tiles' `stall` pins before their trees, then the column
   base paths, where each column adds to S1's base after the feed's wire
   (up to -140.5 ps in O03, review R17). Bases formed in each column from
