@@ -636,14 +636,18 @@ Strip       Design                                    Trial overflow
             under the columns (O08)
 47.52 um    column launch (O05), alignment moved      4,322, 408
             under the columns (O07)
-51.84 um    column launch (O06)                       1,012
+51.84 um    column launch (O06), alignment moved      1,012, 8
+            under the columns (O09)
 ==========  ========================================  ================
 
-The strip is set at 47.52 um, the smallest height whose trial route came
-near no overflow, and its global route stage decides it. What remains at
-47.52 um lies under the collector, where each column's aligned masks turn
-from quad order into the bit slices of the skid and the buffer. The die is
-then 397.44 x 305.37 um (121,366 um²), above the outline's 115,400 um².
+What remains at 47.52 um lies under the collector, where each column's
+aligned masks turn from quad order into the bit slices of the skid and the
+buffer. The tree and global route stages at 47.52 um (run G19) overflowed
+81,522 times in their first route, nearly all at the front end and column
+0, where the tree's delay buffers and gate copies crowd the first 100 um of
+the strip. The strip is therefore set at 51.84 um, whose trial route left 8
+overflows (O09), and its global route stage decides it. The die is then
+397.44 x 309.69 um (123,083 um²), above the outline's 115,400 um².
 
 The west edge of the strip holds the setup, AXI4-Lite, reset and test ports,
 445 pins. At one pin in every two tracks on M4 and M6 a 32.40 um edge has

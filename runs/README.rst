@@ -877,6 +877,16 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - strip 9,428 um², 54.9%
      - o01
+   * - O09
+     - top
+     - as O07 at 51.84 um
+     - -94.0 (placement)
+     - -8,536.8
+     - n/a
+     - 8 (trial)
+     - n/a
+     - strip 9,462 um², 45.9%
+     - o01
    * - G19
      - top
      - tree and global route stages on O07's placement (47.52 um, column launch)

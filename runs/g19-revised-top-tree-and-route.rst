@@ -58,9 +58,10 @@ of the strip: the front end's increment stage, column 0's 2,259 band
 registers and, after the tree stage, their delay buffers and gate copies.
 The trial route did not see the tree stage's cells or its legalization.
 
-The stage's repair was still at its first iteration over 88,644 nets when
-this record was written, and the stage would stop on its overflow limit
-of 0 (review R7) in any case. Its setup and hold figures time both modes
+The stage's repair was still at its first iteration over 88,644 nets 12
+minutes later, and the stage would stop on its overflow limit of 0
+(review R7) in any case, so it was stopped at 06:26 UTC without a
+database. Its setup and hold figures time both modes
 with ``scan_en`` free and were not read.
 
 What follows

@@ -38,10 +38,10 @@ threads, on the tile views of RL03's tile (unchanged since T10).
 - O03 to O06: as O02 at 0.78 and with the survive flags of ``18db911``, at
   38.88 um (52% of the strip at the start for the revised top's cells),
   43.20, 47.52 and 51.84 um.
-- O07 and O08: the tighter synthesis target on the column increment
+- O07 to O09: the tighter synthesis target on the column increment
   registers (``550595e``), the whole mask alignment chain of each column
   under its row 0 pins, the collector centred and the front end 100 um
-  wide (``7e54ba8``), at 47.52 and 43.20 um.
+  wide (``7e54ba8``), at 47.52, 43.20 and 51.84 um.
 
 Results
 =======
@@ -61,6 +61,7 @@ O05    47.52       9,505 um²     50.3%       -183.3 ps   4,322
 O06    51.84       9,526 um²     46.2%       -183.2 ps   1,012
 O07    47.52       9,447 um²     50.0%       -107.9 ps   408
 O08    43.20       9,428 um²     54.9%       -131.0 ps   2,401
+O09    51.84       9,462 um²     45.9%       -94.0 ps    8
 =====  ==========  ============  ==========  ==========  ================
 
 Synthesis gave 5,676.0 um² for the shared launch set and 7,146.6 um² for
@@ -114,8 +115,9 @@ Fixes that followed
 Not reached
 ===========
 
-No height at or near the outline routed: the smallest strip without
-overflow has not been found yet (O07 still has 408 at 47.52 um). The outline's
+No height at or near the outline routed. The trial route at 51.84 um left
+8 overflows (O09); the tree and global route stages at 47.52 um (run G19)
+did not hold O07's result, so the height is judged by those stages. The outline's
 32.40 um needs the top's cells near 6,700 um² at 52%, where the column
 launch needs 7,900 um² at the start of placement. The trial route's
 setup figures (-755.9 to -1,410.9 ps) are those of detoured routes and

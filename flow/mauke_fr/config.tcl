@@ -43,8 +43,10 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # The strip height comes from the global route of the top. The outline's
 # 32.40 um overflowed on every layer with either design (runs O01, O02).
 # With each column's alignment chain under its pins, the trial route left
-# 2,401 overflows at 43.20 um and 408 at 47.52 um (runs O08, O07).
-set floorplan_strip_height  47.52
+# 2,401 overflows at 43.20 um, 408 at 47.52 um and 8 at 51.84 um (runs
+# O08, O07, O09). The tree and global route stages at 47.52 um overflowed
+# at the front end and column 0 (run G19).
+set floorplan_strip_height  51.84
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0

@@ -13,8 +13,8 @@ logic-only tile (`mauke_tile`) in a 4x4 grid.
 The picture shows the routed tile (run T08), metal layers M1 to M6. The
 routed top of the release run RL03 (shared launch set, 75.60 um strip) is
 in `doc/images/mauke_fr_routed.png`, drawn by `flow/common/gds_image.py`
-from its GDS. The trial congestion map of the revised top at its 47.52 um
-strip (run O07) is in `doc/images/mauke_fr_route_congestion.png`, the
+from its GDS. The trial congestion map of the revised top at its 51.84 um
+strip (run O09, 8 overflows) is in `doc/images/mauke_fr_route_congestion.png`, the
 placed tile in `doc/images/mauke_tile_place.png`.
 
 **Status: the tile is signed off (SIGNOFF PASS, runs T08, T10, T11, RL03
@@ -45,7 +45,7 @@ The top bench, coverage (100%) and every drawn mutant pass on it. It
 costs 25.9% more cells (7,146.6 um² synthesized), and at the outline the
 strip was 73.6% full after placement and overflowed 224,730 times (O02).
 With each column's mask alignment chain under its pins, the trial route
-left 408 overflows at 47.52 um (O07), where the strip now stands
+left 408 overflows at 47.52 um (O07) and 8 at 51.84 um (O09)
 (`runs/o01-outline-attempts.rst`). The tree and global route stages on
 that placement (run G19, `runs/g19-revised-top-tree-and-route.rst`) left
 81,522 overflows in the stage's first route, nearly all at the front end
@@ -72,8 +72,8 @@ of that commit),
 the commit that records it), `931e370` and `7f1dfb3` on branch `collector`
 (top, P12), `f41c563` (top, P06 and S01 to S05), `24fd25a` (top, P08) and
 `87a5cc4` (top, P10 and S08), `1283d5f` (release run RL04), `8e3a488`
-and `7e54ba8` (top, O01 and O07, with the strip height of each run's
-record). Open items are listed in `signoff/pending`.
+and `7e54ba8` (top, O01 and O07 to O09 and G19, with the strip height of
+each run's record). Open items are listed in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -91,9 +91,9 @@ The table compares the specification's targets with the latest runs (see
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,273, 7,146.6 um² (column launch; shared launch set 38,288, 5,676.0 um²) | synthesis of `7e54ba8`; P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
-| Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 50.0% of the 47.52 um strip after placement repair (open) | check-die on RL04; O07 |
-| Die area | at most 115,400 um² | 132,526 um² (RL04); 121,366 um² at the 47.52 um strip (open) | RL04; O07 |
-| Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 47.52 um from trial routes of the revised top (408 overflows left); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, O07 |
+| Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
+| Die area | at most 115,400 um² | 132,526 um² (RL04); 123,083 um² at the 51.84 um strip (open) | RL04; O09 |
+| Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 51.84 um from trial routes of the revised top (8 overflows left; 408 at 47.52 um, whose tree and global route stages overflowed 81,522 times, G19); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, O07, O09, G19 |
 | Top setup on global route, SS func | 0 ps | -35.4 ps, TNS -431.0 ps (`scan_en` at 0; RL01 at 66.96 um: -215.8 ps, -17,148.9 ps) (open) | G18 |
 | Top global route overflow after repair | none (review R7) | 0 in both routes (RL01 at 66.96 um: 565) | G18 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
@@ -139,10 +139,10 @@ Open:
 
 - The die area goal and the starting utilization: the outline's 32.40 um
   strip overflowed with both designs (O01, O02); the revised top's strip
-  is 47.52 um (121,366 um²) on trial routes (O07, 408 overflows left,
-  under the collector, where each column's aligned masks turn into the
-  bit slices of the skid and buffer). The collector's buffer and crossbar
-  have not been reorganized.
+  is 51.84 um (123,083 um²) on trial routes (O09, 8 overflows left). At
+  47.52 um 408 were left under the collector, where each column's aligned
+  masks turn into the bit slices of the skid and buffer; the collector's
+  buffer and crossbar have not been reorganized.
 - The revised top (column feed, column launch, early survive flags) has
   not been routed or signed off. Its tree and global route stages (G19)
   overflowed at the front end and column 0, where the tree's delay buffers
