@@ -134,7 +134,7 @@ is given in the next table. Row k is counted from the south.
 Edge       Stage
 =========  ==========================================================================
 0          Transfer register loads the setup fields, the sample count and the eight positions, and the Booth digits of samples 0 to 3
-b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit, 3·A, and the carry-save partial products of samples 0 to 3
+b+1        Precompute: block offset (0, A, B or A+B), and for block 0 the tile origin C - 1 + 8·A + 8·B with the top-left keep bit, and the carry-save partial products of samples 0 to 3
 b+2        S1 (block step): the column-0 base of the block, and for block 0 the partial products of samples 4 to 7; each column's stage registers take A and the increments of samples 0 to 3 from the column feed
 b+3        Column launch, one register set under each column: the column's base, the block valid, and for block 0 the column's copy of A, B and the increments (192 + 111·L bits); the block tag enters the tag pipeline at the west end
 b+4+k      Tile row k input register (row step for row k+1 follows it)
