@@ -166,6 +166,12 @@ Open:
   RL04 are calls in a clone whose earlier stages RL01 and RL02 built.
 - The hand-off views (HO01) come from RL03, which is not signed off.
 - No bench run at SAMPLE_LANES below 8 exists (review R14).
+- A second draw of the top's mutants (`signoff run --only mutants --seed 2`,
+  on the RTL of branch `column-base`) left one survivor in logic that the
+  column launch does not touch: `first[2] & second[1]` stuck at 0 in
+  `rtl/mauke_packer_count_merge.v` (the next block's survivor count). The
+  sign-off's own draw catches every mutant; the bench needs a test that
+  kills this one.
 
 ## RTL freeze
 
