@@ -35,6 +35,16 @@ parasitics at SS::
 The minimum is the divider on its early tap, which is left out of the
 balance (specification, section 10).
 
+The stage's hold repair, on placement parasitics with ``scan_en`` free,
+found 4,029 endpoints short of hold and inserted 9,625 hold buffers
+(RSZ-0064: not all repaired), where the shared launch set's trees took
+4,032 to 4,499. 5,105 of them stand at x = 0 to 120 um (a count of the
+``hold*`` cells in the stage's database by 40 um of x). The worst paths in
+its report are scan links in the front end, for example
+``precompute_origin_q[65]`` to ``sample_count[3]``'s scan input
+(-156.4 ps) and the Booth digit registers' links into the AXI registers,
+whose tree arrives later.
+
 Global route
 ============
 
@@ -55,7 +65,8 @@ registers (``north_increment``, 16,364 mentions), the feed's increments
 (15,026) and column 0's stage registers (9,267), then column 0's base and
 alignment nets. Column 0's band and the front end share the first 100 um
 of the strip: the front end's increment stage, column 0's 2,259 band
-registers and, after the tree stage, their delay buffers and gate copies.
+registers and, after the tree stage, their delay buffers, gate copies
+and more than half of its hold buffers.
 The trial route did not see the tree stage's cells or its legalization.
 
 The stage's repair was still at its first iteration over 88,644 nets 12
@@ -68,7 +79,10 @@ What follows
 ============
 
 The west end needs room before the strip height can be judged at global
-route: the increment stage and the feed's drivers placed east of column
-0's band, fewer delay buffers on the column taps, and the trial route run
-after the tree stage rather than before it. No height was judged at
+route: hold fixed where the skew is made (scan links ordered by tap, with
+lockup latches where a chain passes between trees whose arrivals differ,
+and the front end's feed registers against column 0's tap, review R18),
+the increment stage and the feed's drivers placed east of column 0's band,
+fewer delay buffers on the column taps, and the trial route run after the
+tree stage rather than before it. No height was judged at
 global route in this session.
