@@ -49,7 +49,7 @@ left 408 overflows at 47.52 um (O07) and 8 at 51.84 um (O09)
 (`runs/o01-outline-attempts.rst`). The tree and global route stages on
 that placement (run G19, `runs/g19-revised-top-tree-and-route.rst`) left
 81,522 overflows in the stage's first route, nearly all at the front end
-and column 0, which the tree's delay buffers and gate copies crowd; the
+and column 0, which the tree's delay buffers, gate copies and hold buffers (9,625) crowd; the
 revised top has no routed layout yet, and no release run has used it.
 
 The figures below come from
