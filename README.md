@@ -145,9 +145,11 @@ Open:
   buffer and crossbar have not been reorganized.
 - The revised top (column feed, column launch, early survive flags) has
   not been routed or signed off. Its tree and global route stages (G19)
-  overflowed at the front end and column 0, where the tree's delay buffers
-  and gate copies crowd the first 100 um of the strip. Its placed setup at 47.52 um is -107.9 ps with ideal clocks (O07),
-  led by the tiles' `stall` pins before their trees, then the column
+  overflowed at the front end and column 0, where the tree's delay buffers,
+  gate copies and hold buffers (9,625 in all, mostly on scan links in the
+  front end) crowd the first 120 um of the strip. Its placed setup at
+  51.84 um is -94.0 ps with ideal clocks (O09), led by the tiles' `stall`
+  pins before their trees, then the column
   base paths, where each column adds to S1's base after the feed's wire
   (up to -140.5 ps in O03, review R17). Bases formed in each column from
   its own registers fixed that path in RTL but took the top to 50,523
