@@ -148,10 +148,10 @@ Open:
   overflowed at the front end and column 0, where the tree's delay buffers,
   gate copies and hold buffers (9,625 in all, mostly on scan links in the
   front end) crowd the first 120 um of the strip. Its placed setup at
-  51.84 um is -94.0 ps with ideal clocks (O09), led by the tiles' `stall`
-  pins before their trees, then the column
-  base paths, where each column adds to S1's base after the feed's wire
-  (up to -140.5 ps in O03, review R17). Bases formed in each column from
+  51.84 um is -94.0 ps with ideal clocks (O09), led by the column base
+  paths, where each column adds to S1's base after the feed's wire (up to
+  -140.5 ps in O03, review R17), then the increments into column 3
+  (-75.1 ps, -122.4 ps in O03 before the 300 ps synthesis cones). Bases formed in each column from
   its own registers fixed that path in RTL but took the top to 50,523
   cells, beyond the size limit of 48,000, and were not kept (branch
   `column-base`).
