@@ -115,6 +115,11 @@ Fixes that followed
 Not reached
 ===========
 
+On O09's placement the worst setup paths are the column bases again
+(``feed_base`` into column 1's ``north_base[2309]``, -94.0 ps), then the
+increments into column 3, now -75.1 ps with the 300 ps cones (-122.4 ps in
+O03).
+
 No height at or near the outline routed. The trial route at 51.84 um left
 8 overflows (O09); the tree and global route stages at 47.52 um (run G19)
 did not hold O07's result, so the height is judged by those stages. The outline's
