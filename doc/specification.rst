@@ -646,7 +646,10 @@ buffer. The tree and global route stages at 47.52 um (run G19) overflowed
 81,522 times in their first route, nearly all at the front end and column
 0, where the tree's delay buffers and gate copies crowd the first 100 um of
 the strip. The strip is therefore set at 51.84 um, whose trial route left 8
-overflows (O09), and its global route stage decides it. The die is then
+overflows (O09), and its global route stage decides it. The stages at
+51.84 um (run G20) overflowed 63,828 times in the same place, so the tree
+stage's hold repair, about 10,000 buffers mostly on scan links at the
+front end, must be fixed before the height can be judged. The die is then
 397.44 x 309.69 um (123,083 um²), above the outline's 115,400 um².
 
 The west edge of the strip holds the setup, AXI4-Lite, reset and test ports,

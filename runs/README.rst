@@ -897,6 +897,16 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - 13,196 core_clk sinks; 830 delay buffers after the balance
      - g19
+   * - G20
+     - top
+     - as G19 on O09's placement (51.84 um)
+     - n/a
+     - n/a
+     - n/a
+     - 63,828 in the stage's first route (trial: 8); stopped
+     - n/a
+     - 10,039 hold buffers in the tree stage
+     - g19
    * - HO01
      - top
      - hand-off views of RL03's final databases (``make handoff``, worktree of ``34ed055``); ``make check-handoff`` passes at SS, TT and FF

@@ -3,9 +3,9 @@
 .. Tree and global route of the revised top at 47.52 um
 .. ----------------------------------------------------------------------
 
-=========================================================
-Run G19: tree and global route of the revised top
-=========================================================
+=============================================================
+Runs G19 and G20: tree and global route of the revised top
+=============================================================
 
 What was run
 ============
@@ -74,6 +74,21 @@ minutes later, and the stage would stop on its overflow limit of 0
 (review R7) in any case, so it was stopped at 06:26 UTC without a
 database. Its setup and hold figures time both modes
 with ``scan_en`` free and were not read.
+
+G20 at 51.84 um
+===============
+
+G20 repeated the two stages on O09's placement (51.84 um, 8 trial
+overflows), from 06:26 UTC. Its tree stage found 4,632 endpoints short of
+hold and inserted 10,039 hold buffers, and the legalization after that
+repair raised the wirelength by 20%, as in G19 (the legalizations before
+it moved 0 to 1%). The stage's first route ended with 63,828 overflows;
+17,387 of its 17,676 congested gcells lie at x = 0 to 120 um, and the
+named nets in them are again led by ``north_increment`` (21,356),
+``feed_increment`` (15,206) and column 0's stage registers (11,034). Four
+more strip steps than G19 changed the count little, so the tree stage's
+hold repair, not the strip height, sets it. G20 was stopped at 07:16 UTC,
+at the start of the stage's repair, without a database.
 
 What follows
 ============

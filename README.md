@@ -46,10 +46,11 @@ costs 25.9% more cells (7,146.6 um² synthesized), and at the outline the
 strip was 73.6% full after placement and overflowed 224,730 times (O02).
 With each column's mask alignment chain under its pins, the trial route
 left 408 overflows at 47.52 um (O07) and 8 at 51.84 um (O09)
-(`runs/o01-outline-attempts.rst`). The tree and global route stages on
-that placement (run G19, `runs/g19-revised-top-tree-and-route.rst`) left
-81,522 overflows in the stage's first route, nearly all at the front end
-and column 0, which the tree's delay buffers, gate copies and hold buffers (9,625) crowd; the
+(`runs/o01-outline-attempts.rst`). The tree and global route stages at
+47.52 and 51.84 um (runs G19 and G20,
+`runs/g19-revised-top-tree-and-route.rst`) left 81,522 and 63,828
+overflows in the stage's first route, nearly all at the front end and
+column 0, which the tree's delay buffers, gate copies and hold buffers (9,625) crowd; the
 revised top has no routed layout yet, and no release run has used it.
 
 The figures below come from
@@ -144,8 +145,8 @@ Open:
   masks turn into the bit slices of the skid and buffer; the collector's
   buffer and crossbar have not been reorganized.
 - The revised top (column feed, column launch, early survive flags) has
-  not been routed or signed off. Its tree and global route stages (G19)
-  overflowed at the front end and column 0, where the tree's delay buffers,
+  not been routed or signed off. Its tree and global route stages (G19,
+  G20) overflowed at the front end and column 0, where the tree's delay buffers,
   gate copies and hold buffers (9,625 in all, mostly on scan links in the
   front end) crowd the first 120 um of the strip. Its placed setup at
   51.84 um is -94.0 ps with ideal clocks (O09), led by the column base
