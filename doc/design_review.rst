@@ -206,9 +206,10 @@ table at the commit that the README names.
        first and at each grid step upward until there is no overflow.
      - Trial and stage global routes of the revised top, each with its
        congestion map.
-     - open: trial routes overflowed at every height from
-       32.40 um (224,730, run O02) to 51.84 um; 408 remain at
-       47.52 um (O07), where the strip stands
+     - open: trial routes overflowed from 32.40 um (224,730, run
+       O02) to 47.52 um (408, O07) and left 8 at 51.84 um (O09);
+       the tree and global route stages at 47.52 and 51.84 um
+       overflowed at the west end (G19, G20)
    * - R17
      - Column 3's base path runs from S1 at the west end across 300 to
        375 um of feed and through a carry-save level and a 42-bit add into
@@ -236,7 +237,9 @@ table at the commit that the README names.
        repair what remains with hold buffers, counted in the area.
      - Flat FF hold from the front end to the column registers after the
        tree, then sign-off FF hold.
-     - open
+     - open: the tree stage inserted 9,625 and 10,039 hold
+       buffers (G19, G20), most of them at the front end and
+       column 0, and they crowd the strip there
    * - R19
      - If the early survive register kept loading during a stall, a block
        held at the alignment output would be offered with the next block's
