@@ -1517,6 +1517,13 @@ function automatic transfer_t bottom_quads_transfer(longint left);
     return with_edge(transfer, 2, -1, -1, 191);
 endfunction
 
+// Column 2 of block 0: quad 2 in slots 0 to 5, quads 6 and 10 in slots 6 to 13, quad 14
+function automatic transfer_t column_quads_transfer();
+    transfer_t transfer = with_side(open_edges(blank_transfer()), 0, 0, 64);
+    transfer = with_side(transfer, 1, 1, 95);
+    return with_side(transfer, 2, 3, 127);
+endfunction
+
 // Three sides of a random rectangle: from one quad to whole rows or columns
 function automatic transfer_t rectangle_transfer();
     transfer_t transfer = open_edges(blank_transfer());
@@ -1574,6 +1581,17 @@ task automatic run_packing();
             wait_cycles(int'(random_range(8, 30)));
             quad_ready_percent = 100;
         end
+        wait_drained(2000);
+    end
+
+    // The head block's slot 15 beside a next block whose slot 14 is its
+    // fifth survivor in the window, counted as one survivor in slots 0 to 5
+    // and two in slots 6 to 13. Slot 14 must wait for the next beat.
+    for (int i = 0; i < 4; i++) begin
+        quad_ready_percent = (i < 2) ? 100 : 40;
+        quad_ready_hold = (i < 2) ? 1 : int'(random_range(2, 4));
+        send(corner_block_transfer(160));
+        send(column_quads_transfer());
         wait_drained(2000);
     end
 
