@@ -116,7 +116,7 @@ The table compares the specification's targets with the latest runs (see
 | No top wire over a tile, pin facing | none over, 0 apart | 0 shapes over, 15,636 pairs 0 apart | check-die on RL03 |
 | Top scan shift | every chain shifts | 8 chains of 3,756 flops, 0 errors | scan shift on RL03 |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
-| Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels | bench runs of this commit |
+| Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels; a second draw of the top (`--seed 2`) left one survivor in the packer's count merge, which a directed packing case added to the bench now kills | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | T08, T10, T11, RL03, RL04 |
 | Hand-off views (GDS, LEF, netlists, SPEF, SDC, SS/TT/FF Liberty) | all from one run, checked | written from RL03's final databases; `make check-handoff` passes at SS, TT and FF (the top is not signed off) | HO01 |
@@ -169,12 +169,6 @@ Open:
   RL04 are calls in a clone whose earlier stages RL01 and RL02 built.
 - The hand-off views (HO01) come from RL03, which is not signed off.
 - No bench run at SAMPLE_LANES below 8 exists (review R14).
-- A second draw of the top's mutants (`signoff run --only mutants --seed 2`,
-  on the RTL of branch `column-base`) left one survivor in logic that the
-  column launch does not touch: `first[2] & second[1]` stuck at 0 in
-  `rtl/mauke_packer_count_merge.v` (the next block's survivor count). The
-  sign-off's own draw catches every mutant; the bench needs a test that
-  kills this one.
 
 ## RTL freeze
 
