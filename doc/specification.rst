@@ -850,7 +850,7 @@ reset_axi    AXI reset alone in each cycle of a write and of a read, an access i
 reset_both   both resets from a random start, and ``rst_n`` falling in each phase of each AXI handshake
 axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5, and ``quad_ready`` low with the buffer full
 extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's extreme vectors
-packing      blocks offered while the head block drains and a second block waits (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure
+packing      blocks offered while the head block drains and a second block waits (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, and a head block holding only slot 15 beside a next block whose fifth survivor is slot 14
 vectors      the model's random vectors, checked quad for quad
 ===========  ============================================================================
 
