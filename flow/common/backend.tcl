@@ -70,6 +70,18 @@ proc backend_parasitics {source} {
   switch -- $source {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
+    global_route_spef {
+      # The global route's parasitics, kept as SPEF over a placement
+      # estimate: a repair then estimates only the nets that it changes,
+      # where on the global route itself it routed again for each
+      # endpoint, about 3.6 s each on the top (run P19: 680 of 2,072
+      # hold endpoints in 41 minutes).
+      estimate_parasitics -global_routing -spef_file $::build/global_route_parasitics.spef
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::build/global_route_parasitics_$corner.spef
+      }
+    }
     default {
       foreach corner {slow fast} {
         read_spef -corner $corner $source
@@ -190,4 +202,27 @@ proc backend_report_congestion {stage route_log} {
   exec klayout -zz -r flow/common/congestion_image.py -rd heatmap=$heatmap \
     -rd png=$build/reports/${stage}_congestion.png
   return $total
+}
+
+# ----------------------------------------------------------------------
+# Clock pairs left out of a repair's hold
+# ----------------------------------------------------------------------
+# With both corners loaded, a divided clock gets the slow corner's
+# latency up to its divider at the fast corner too, so hold between it
+# and its master reads wrong by the difference. A level lists such pairs
+# in hold_skip_clock_pairs; their hold is repaired in a session with one
+# corner loaded.
+proc backend_hold_skip_begin {} {
+  if {[info exists ::hold_skip_clock_pairs]} {
+    foreach {from to} $::hold_skip_clock_pairs {
+      set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+}
+proc backend_hold_skip_end {} {
+  if {[info exists ::hold_skip_clock_pairs]} {
+    foreach {from to} $::hold_skip_clock_pairs {
+      reset_path -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
 }

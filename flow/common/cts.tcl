@@ -100,12 +100,16 @@ backend_parasitics placement
 # registers 40 to 120 ps after the front end's, which the global route
 # did not, and the repair buffered thousands of data paths for that
 # (run C18).
+#
+# The built tree is saved before repair, so that its hold can be read
+# without the repair's buffers.
+flow_write_db cts_tree
 if {[info exists cts_repair_on_global_route] && $cts_repair_on_global_route} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -allow_congestion -congestion_iterations $cts_balance_route_iterations
-  backend_parasitics global_routing
+  backend_parasitics global_route_spef
 }
 
 # ----------------------------------------------------------------------
@@ -121,6 +125,7 @@ if {[info exists cts_hold_max_iterations]} {
   set cts_hold_args [list -max_iterations $cts_hold_max_iterations]
 }
 
+backend_hold_skip_begin
 repair_design
 if {[info exists place_setup_case]} {
   # Setup as func mode times it, then hold with the inputs free, so that
@@ -142,6 +147,8 @@ if {[info exists place_setup_case]} {
     -repair_tns 100 \
     -verbose
 }
+
+backend_hold_skip_end
 
 # ----------------------------------------------------------------------
 # Legal placement

@@ -68,7 +68,15 @@ global_route -start_incremental
 detailed_placement {*}$route_placement_args
 global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args
 
-backend_parasitics global_routing
+# A level may repair on the global route's parasitics kept as SPEF
+# (backend_parasitics global_route_spef), which estimates only the nets
+# that the repair changes.
+if {[info exists global_route_repair_parasitics]} {
+  backend_parasitics $global_route_repair_parasitics
+} else {
+  backend_parasitics global_routing
+}
+backend_hold_skip_begin
 if {[info exists place_setup_case]} {
   # Setup as func mode times it, then hold with the inputs free, so that
   # the shift paths are repaired for hold too (as in the tree stage).
@@ -86,6 +94,7 @@ if {[info exists place_setup_case]} {
   repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
     -hold_margin $route_repair_hold_margin -repair_tns 100 {*}$route_hold_args -verbose
 }
+backend_hold_skip_end
 global_route -start_incremental
 detailed_placement {*}$route_placement_args
 global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args

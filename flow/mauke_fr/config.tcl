@@ -220,6 +220,14 @@ set cts_balance_rounds      2
 # hold only.
 set cts_repair_on_global_route 1
 set cts_repair_setup        0
+# Hold between core_clk and its divided axi_clk is left out of the tree
+# and global route stages' repairs. With both corners loaded, axi_clk gets
+# the slow corner's latency up to the divider at the fast corner too: on
+# P19's tree the fast corner's hold paths into the AXI registers read
+# axi_clk at 464.8 ps where its registers' own arrivals were 273 to 281 ps,
+# and the repair buffered those paths for the difference. Their hold is
+# judged in a session with the fast corner alone.
+set hold_skip_clock_pairs   {core_clk axi_clk axi_clk core_clk}
 set cts_setup_max_iterations 300
 set cts_hold_max_iterations  300
 # Bin of clock arrivals in which scan_order.tcl threads each chain's top
@@ -233,6 +241,10 @@ set cts_scan_order_bin      10.0
 # Both routes of the stage ended without overflow at the 75.60 um strip
 # (run G18), so any overflow now stops the stage (review R7).
 set global_route_overflow_limit 0
+# The stage repairs on its route's parasitics kept as SPEF, so that only
+# the nets that the repair changes are estimated again (P14's setup repair
+# on the route itself passed 2,500 iterations).
+set global_route_repair_parasitics global_route_spef
 # The first trial route (run S01) spent 5 to 7 minutes a round in the
 # front-end and collector clusters and was stopped at round 27 of 30;
 # the trials since (S02 to S09) ran ten rounds.
