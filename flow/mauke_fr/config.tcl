@@ -139,10 +139,15 @@ set place_scan_script       flow/mauke_fr/scan_chains.tcl
 # groups did not converge in global placement (overflow rising from 0.57
 # to 0.72 over 1,500 iterations). A band's registers fill 67% of it.
 set place_strip_guides      1
-set place_front_end_width   100.0
+# The front end's registers stood in a region 100 um wide, and its logic
+# filled the strip's first 100 um to 62 to 76% of cell area while the
+# east 120 um held 17 to 28% (run P19's placement); that end held 93% of
+# the global route's overflow (P14). The front end's region is 170 um
+# wide, and the collector's 70 um east of the die's centre.
+set place_front_end_width   170.0
 set place_column_band       14.0
 set place_collector_width   185.0
-set place_collector_offset  0.0
+set place_collector_offset  70.0
 
 # ----------------------------------------------------------------------
 # Clock tree
