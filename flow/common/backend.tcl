@@ -222,7 +222,7 @@ proc backend_hold_skip_begin {} {
 proc backend_hold_skip_end {} {
   if {[info exists ::hold_skip_clock_pairs]} {
     foreach {from to} $::hold_skip_clock_pairs {
-      reset_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
     }
   }
 }

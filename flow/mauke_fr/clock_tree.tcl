@@ -349,6 +349,35 @@ foreach {driver load} $divider_path {
     lappend protected_cells [[$driver getInst] getName]
   }
 }
+# The data loads behind those buffers (the divider's own toggle and
+# axi_phase) are launched from the early tap, about 230 ps ahead of the
+# strip registers at the fast corner, and hold repair does not buffer
+# them, since the path carries the AXI clock's source: axi_phase missed
+# hold by 142.1 ps at the fast corner on P21's global route (probe H15)
+# and the repair left it. A chain of cts_divider_data_buffers buffers
+# delays those loads; setup from the divider has over 700 ps to spare.
+set data_nets {}
+foreach net [$block getNets] {
+  if {[string match clock_divider_data_*_net [$net getName]]} {
+    lappend data_nets [$net getName]
+  }
+}
+set divider_delay_count 0
+foreach data_net $data_nets {
+  for {set stage 0} {$stage < $cts_divider_data_buffers} {incr stage} {
+    set loads {}
+    foreach iterm [[$block findNet $data_net] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [ct_pin_name $iterm]]
+      }
+    }
+    insert_buffer -buffer_cell $ct_pad -net [get_nets $data_net] -load_pins $loads \
+      -buffer_name clock_divider_delay_$divider_delay_count -net_name clock_divider_delay_${divider_delay_count}_net
+    set data_net clock_divider_delay_${divider_delay_count}_net
+    incr divider_delay_count
+  }
+}
+puts "clock_tree: $divider_delay_count delay buffers on the divider's data loads"
 set_dont_touch [get_nets $protected_nets]
 if {[llength $protected_cells]} {
   set_dont_touch [get_cells $protected_cells]

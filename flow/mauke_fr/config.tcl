@@ -155,6 +155,10 @@ set place_collector_offset  0.0
 set cts_tree_script         flow/mauke_fr/clock_tree.tcl
 set cts_early_tap_divider   div_q*
 set cts_early_tap_mux       u_clock_mux*
+# Buffers on the divider's data loads (clock_tree.tcl): axi_phase missed
+# hold by 142.1 ps at the fast corner (probe H15), and a BUFx2 gives 11 to
+# 14 ps there, so 14 of them leave about 30 ps.
+set cts_divider_data_buffers 14
 # Distance of the column register taps below the array's south edge
 set cts_strip_top_inset     2.7
 # The H's horizontal nets (clock, stall, rst_n) run in the row channel
@@ -220,14 +224,17 @@ set cts_balance_rounds      2
 # hold only.
 set cts_repair_on_global_route 1
 set cts_repair_setup        0
-# Hold between core_clk and its divided axi_clk is left out of the tree
-# and global route stages' repairs. With both corners loaded, axi_clk gets
+# Hold from core_clk to its divided axi_clk is left out of the tree and
+# global route stages' repairs. With both corners loaded, axi_clk gets
 # the slow corner's latency up to the divider at the fast corner too: on
 # P19's tree the fast corner's hold paths into the AXI registers read
-# axi_clk at 464.8 ps where its registers' own arrivals were 273 to 281 ps,
-# and the repair buffered those paths for the difference. Their hold is
-# judged in a session with the fast corner alone.
-set hold_skip_clock_pairs   {core_clk axi_clk axi_clk core_clk}
+# axi_clk at 464.8 ps where its registers' own arrivals were 273 to 281 ps.
+# On P21's tree (probe H15, global route) three scan paths into the AXI
+# registers missed hold by 103 to 125 ps with both corners loaded and none
+# with the fast corner alone; from axi_clk to core_clk both sessions found
+# the same endpoints, the two-corner one up to 5 ps worse, so that
+# direction is repaired here.
+set hold_skip_clock_pairs   {core_clk axi_clk}
 set cts_setup_max_iterations 300
 set cts_hold_max_iterations  300
 # Bin of clock arrivals in which scan_order.tcl threads each chain's top
