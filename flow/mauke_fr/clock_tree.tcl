@@ -356,28 +356,36 @@ foreach {driver load} $divider_path {
 # hold by 142.1 ps at the fast corner on P21's global route (probe H15)
 # and the repair left it. A chain of cts_divider_data_buffers buffers
 # delays those loads; setup from the divider has over 700 ps to spare.
+# insert_buffer appends a number to the names that it is given, so the
+# data nets are found from the buffers' outputs.
 set data_nets {}
-foreach net [$block getNets] {
-  if {[string match clock_divider_data_*_net [$net getName]]} {
-    lappend data_nets [$net getName]
+foreach inst [$block getInsts] {
+  if {[string match clock_divider_data_* [$inst getName]]} {
+    lappend data_nets [[[$inst findITerm Y] getNet] getName]
   }
+}
+if {![llength $data_nets]} {
+  error "clock_tree: no data buffer behind the divider"
 }
 set divider_delay_count 0
 foreach data_net $data_nets {
   for {set stage 0} {$stage < $cts_divider_data_buffers} {incr stage} {
-    set loads {}
+    set load_iterms {}
     foreach iterm [[$block findNet $data_net] getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [ct_pin_name $iterm]]
+        lappend load_iterms $iterm
       }
     }
-    insert_buffer -buffer_cell $ct_pad -net [get_nets $data_net] -load_pins $loads \
-      -buffer_name clock_divider_delay_$divider_delay_count -net_name clock_divider_delay_${divider_delay_count}_net
-    set data_net clock_divider_delay_${divider_delay_count}_net
+    insert_buffer -buffer_cell $ct_pad -net [get_nets $data_net] \
+      -load_pins [lmap iterm $load_iterms {get_pins [ct_pin_name $iterm]}] \
+      -buffer_name clock_divider_delay -net_name clock_divider_delay_net
+    # The loads now hang on the new buffer's net.
+    set data_net [[[lindex $load_iterms 0] getNet] getName]
     incr divider_delay_count
   }
 }
 puts "clock_tree: $divider_delay_count delay buffers on the divider's data loads"
+set_dont_touch [get_cells clock_divider_delay*]
 set_dont_touch [get_nets $protected_nets]
 if {[llength $protected_cells]} {
   set_dont_touch [get_cells $protected_cells]
