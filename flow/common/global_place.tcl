@@ -14,6 +14,57 @@ set_routing_layers -signal $route_min_layer-$route_max_layer
 if {![info exists place_global_modes]} {
   set place_global_modes {-timing_driven -routability_driven}
 }
+# A level may undo ABC's buffer chains before placing. ABC strings a high
+# fanout net's loads along buffers in series, each driving the next and
+# about ten loads, ordered by required time; placement then spreads the
+# chain over its loads. On the top 1,233 of 2,183 synthesis buffers stood
+# second or later in such a chain (up to ten deep), and a Booth digit
+# register reached its last adders through four or five of them, 230 to
+# 300 ps (runs P19 and P22, the worst setup paths at placement). Each
+# chain's buffers are put in parallel on the chain's first net, so that
+# every buffer is one stage from the driver; repair_design then sizes the
+# driver or buffers that net by the placement.
+if {[info exists place_flatten_buffer_chains] && $place_flatten_buffer_chains} {
+  set block [ord::get_db_block]
+  # Buffer instances by their output net.
+  set buffer_of_net [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      dict set buffer_of_net [$output getName] $inst
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set input_iterm [$inst findITerm A]
+    set input [$input_iterm getNet]
+    if {$input eq "NULL" || ![dict exists $buffer_of_net [$input getName]]} {
+      continue
+    }
+    # Walk up to the chain's first net: the net of a driver that is not a
+    # buffer of the chain.
+    set first $input
+    while {[dict exists $buffer_of_net [$first getName]]} {
+      set upstream [[[dict get $buffer_of_net [$first getName]] findITerm A] getNet]
+      if {$upstream eq "NULL" || [$upstream isSpecial] || [$upstream getSigType] ne "SIGNAL"} {
+        break
+      }
+      set first $upstream
+    }
+    if {$first ne $input} {
+      $input_iterm disconnect
+      $input_iterm connect $first
+      incr moved
+    }
+  }
+  puts "buffers moved from chains onto their chain's first net: $moved"
+}
 global_placement {*}$place_global_modes -density $place_density
 
 # ----------------------------------------------------------------------

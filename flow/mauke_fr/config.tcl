@@ -139,6 +139,9 @@ set place_scan_script       flow/mauke_fr/scan_chains.tcl
 # groups did not converge in global placement (overflow rising from 0.57
 # to 0.72 over 1,500 iterations). A band's registers fill 67% of it.
 set place_strip_guides      1
+# ABC's buffer chains are put in parallel before global placement
+# (global_place.tcl).
+set place_flatten_buffer_chains 1
 # The front end's registers stood in a region 100 um wide, and its logic
 # filled the strip's first 100 um to 62 to 76% of cell area while the
 # east 120 um held 17 to 28% (run P19's placement); that end held 93% of
