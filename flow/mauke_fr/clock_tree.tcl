@@ -368,8 +368,10 @@ if {![llength $data_nets]} {
   error "clock_tree: no data buffer behind the divider"
 }
 set divider_delay_count 0
+set divider_delay_nets {}
 foreach data_net $data_nets {
   for {set stage 0} {$stage < $cts_divider_data_buffers} {incr stage} {
+    lappend divider_delay_nets $data_net
     set load_iterms {}
     foreach iterm [[$block findNet $data_net] getITerms] {
       if {[$iterm isInputSignal]} {
@@ -385,7 +387,11 @@ foreach data_net $data_nets {
   }
 }
 puts "clock_tree: $divider_delay_count delay buffers on the divider's data loads"
+# The chain is kept from repair, nets too: hold repair stopped with
+# RSZ-3009 when it buffered a net whose only load was a kept buffer
+# (run P24).
 set_dont_touch [get_cells clock_divider_delay*]
+set_dont_touch [get_nets $divider_delay_nets]
 set_dont_touch [get_nets $protected_nets]
 if {[llength $protected_cells]} {
   set_dont_touch [get_cells $protected_cells]
