@@ -49,8 +49,8 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # and global route stages at 51.84 um overflowed 5,251 and 7,410 times in
 # their first global route (runs P21, P22), horizontally on M2, M4 and M6
 # beside column 0's band (x 30 to 87 um), where the bands stood at 80 to
-# 88% of cell area; the strip is 4.32 um taller and each band 4 um taller.
-set floorplan_strip_height  56.16
+# 88% of cell area; the strip is 8.64 um taller and each band 6 um taller.
+set floorplan_strip_height  60.48
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
@@ -152,7 +152,7 @@ set place_flatten_buffer_chains 1
 # the global route's overflow (P14). The front end's region is 170 um
 # wide, and the collector's 70 um east of the die's centre.
 set place_front_end_width   170.0
-set place_column_band       18.0
+set place_column_band       20.0
 set place_collector_width   185.0
 set place_collector_offset  70.0
 
