@@ -95,9 +95,17 @@ if {[info exists place_setup_case]} {
     -hold_margin $route_repair_hold_margin -repair_tns 100 {*}$route_hold_args -verbose
 }
 backend_hold_skip_end
-global_route -start_incremental
-detailed_placement {*}$route_placement_args
-global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args
+if {$::backend_parasitics eq "global_route_spef"} {
+  # A repair on SPEF leaves the router's incremental state without its
+  # new nets, and the incremental route around legalisation then stopped
+  # with a segmentation fault (run P26). The legal placement is routed
+  # again whole below.
+  detailed_placement {*}$route_placement_args
+} else {
+  global_route -start_incremental
+  detailed_placement {*}$route_placement_args
+  global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args
+}
 check_placement -verbose
 
 # The incremental runs print no layer table, and a full route of the
