@@ -64,9 +64,18 @@ backend_report_timing global_route_initial
 # Repair on global route parasitics
 # ----------------------------------------------------------------------
 repair_design
-global_route -start_incremental
-detailed_placement {*}$route_placement_args
-global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args
+if {[info exists global_route_repair_parasitics] && $global_route_repair_parasitics eq "global_route_spef"} {
+  # A repair on SPEF does not tell the router of the nets that it makes,
+  # and once an incremental route had run in the session, legalisation
+  # after that repair stopped with a segmentation fault in the router's
+  # callback (runs P26 and P27). Such a level routes again whole.
+  detailed_placement {*}$route_placement_args
+  global_route -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args
+} else {
+  global_route -start_incremental
+  detailed_placement {*}$route_placement_args
+  global_route -end_incremental -allow_congestion -congestion_iterations $global_route_iterations {*}$route_layer_args
+}
 
 # A level may repair on the global route's parasitics kept as SPEF
 # (backend_parasitics global_route_spef), which estimates only the nets
@@ -96,10 +105,7 @@ if {[info exists place_setup_case]} {
 }
 backend_hold_skip_end
 if {$::backend_parasitics eq "global_route_spef"} {
-  # A repair on SPEF leaves the router's incremental state without its
-  # new nets, and the incremental route around legalisation then stopped
-  # with a segmentation fault (run P26). The legal placement is routed
-  # again whole below.
+  # The legal placement is routed again whole below.
   detailed_placement {*}$route_placement_args
 } else {
   global_route -start_incremental
@@ -109,9 +115,13 @@ if {$::backend_parasitics eq "global_route_spef"} {
 check_placement -verbose
 
 # The incremental runs print no layer table, and a full route of the
-# tile takes seconds, so the repaired placement is routed again whole.
+# tile takes seconds, so the repaired placement is routed again whole. A
+# level may give this last route more rip-up rounds.
+if {![info exists global_route_final_iterations]} {
+  set global_route_final_iterations $global_route_iterations
+}
 utl::teeStringBegin
-global_route -allow_congestion -verbose -congestion_iterations $global_route_iterations {*}$route_layer_args \
+global_route -allow_congestion -verbose -congestion_iterations $global_route_final_iterations {*}$route_layer_args \
   -congestion_report_file $build/reports/global_route_congestion.rpt
 set route_log [utl::teeStringEnd]
 
