@@ -268,6 +268,9 @@ set global_route_repair_parasitics global_route_spef
 # front-end and collector clusters and was stopped at round 27 of 30;
 # the trials since (S02 to S09) ran ten rounds.
 set global_route_iterations 10
+# The stage's last route used all ten rounds and left 288 overflows at
+# the 56.16 um strip (run P26), so it gets 30.
+set global_route_final_iterations 30
 # Repair at global route put 921 wire buffers on the Steiner trees of
 # long nets, 13 of them over tiles and out of the legaliser's default reach
 # (500 sites, 100 rows), which stopped the stage (run G02, DPL-0036).
