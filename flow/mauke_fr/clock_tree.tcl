@@ -349,6 +349,49 @@ foreach {driver load} $divider_path {
     lappend protected_cells [[$driver getInst] getName]
   }
 }
+# The data loads behind those buffers (the divider's own toggle and
+# axi_phase) are launched from the early tap, about 230 ps ahead of the
+# strip registers at the fast corner, and hold repair does not buffer
+# them, since the path carries the AXI clock's source: axi_phase missed
+# hold by 142.1 ps at the fast corner on P21's global route (probe H15)
+# and the repair left it. A chain of cts_divider_data_buffers buffers
+# delays those loads; setup from the divider has over 700 ps to spare.
+# insert_buffer appends a number to the names that it is given, so the
+# data nets are found from the buffers' outputs.
+set data_nets {}
+foreach inst [$block getInsts] {
+  if {[string match clock_divider_data_* [$inst getName]]} {
+    lappend data_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+if {![llength $data_nets]} {
+  error "clock_tree: no data buffer behind the divider"
+}
+set divider_delay_count 0
+set divider_delay_nets {}
+foreach data_net $data_nets {
+  for {set stage 0} {$stage < $cts_divider_data_buffers} {incr stage} {
+    lappend divider_delay_nets $data_net
+    set load_iterms {}
+    foreach iterm [[$block findNet $data_net] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend load_iterms $iterm
+      }
+    }
+    insert_buffer -buffer_cell $ct_pad -net [get_nets $data_net] \
+      -load_pins [lmap iterm $load_iterms {get_pins [ct_pin_name $iterm]}] \
+      -buffer_name clock_divider_delay -net_name clock_divider_delay_net
+    # The loads now hang on the new buffer's net.
+    set data_net [[[lindex $load_iterms 0] getNet] getName]
+    incr divider_delay_count
+  }
+}
+puts "clock_tree: $divider_delay_count delay buffers on the divider's data loads"
+# The chain is kept from repair, nets too: hold repair stopped with
+# RSZ-3009 when it buffered a net whose only load was a kept buffer
+# (run P24).
+set_dont_touch [get_cells clock_divider_delay*]
+set_dont_touch [get_nets $divider_delay_nets]
 set_dont_touch [get_nets $protected_nets]
 if {[llength $protected_cells]} {
   set_dont_touch [get_cells $protected_cells]

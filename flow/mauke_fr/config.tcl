@@ -45,8 +45,12 @@ set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* D
 # With each column's alignment chain under its pins, the trial route left
 # 2,401 overflows at 43.20 um, 408 at 47.52 um and 8 at 51.84 um (runs
 # O08, O07, O09). The tree and global route stages at 47.52 um overflowed
-# at the front end and column 0 (run G19).
-set floorplan_strip_height  51.84
+# at the front end and column 0 (run G19). With the retimed feed the tree
+# and global route stages at 51.84 um overflowed 5,251 and 7,410 times in
+# their first global route (runs P21, P22), horizontally on M2, M4 and M6
+# beside column 0's band (x 30 to 87 um), where the bands stood at 80 to
+# 88% of cell area; the strip is 8.64 um taller and each band 6 um taller.
+set floorplan_strip_height  60.48
 set floorplan_west_channel  10.0
 set floorplan_row_channel   4.0
 set floorplan_north_margin  4.0
@@ -139,10 +143,18 @@ set place_scan_script       flow/mauke_fr/scan_chains.tcl
 # groups did not converge in global placement (overflow rising from 0.57
 # to 0.72 over 1,500 iterations). A band's registers fill 67% of it.
 set place_strip_guides      1
-set place_front_end_width   100.0
-set place_column_band       14.0
+# ABC's buffer chains are put in parallel before global placement
+# (global_place.tcl).
+set place_flatten_buffer_chains 1
+# The front end's registers stood in a region 100 um wide, and its logic
+# filled the strip's first 100 um to 62 to 76% of cell area while the
+# east 120 um held 17 to 28% (run P19's placement); that end held 93% of
+# the global route's overflow (P14). The front end's region is 170 um
+# wide, and the collector's 70 um east of the die's centre.
+set place_front_end_width   170.0
+set place_column_band       20.0
 set place_collector_width   185.0
-set place_collector_offset  0.0
+set place_collector_offset  70.0
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -155,6 +167,10 @@ set place_collector_offset  0.0
 set cts_tree_script         flow/mauke_fr/clock_tree.tcl
 set cts_early_tap_divider   div_q*
 set cts_early_tap_mux       u_clock_mux*
+# Buffers on the divider's data loads (clock_tree.tcl): axi_phase missed
+# hold by 142.1 ps at the fast corner (probe H15), and a BUFx2 gives 11 to
+# 14 ps there, so 14 of them leave about 30 ps.
+set cts_divider_data_buffers 14
 # Distance of the column register taps below the array's south edge
 set cts_strip_top_inset     2.7
 # The H's horizontal nets (clock, stall, rst_n) run in the row channel
@@ -220,6 +236,17 @@ set cts_balance_rounds      2
 # hold only.
 set cts_repair_on_global_route 1
 set cts_repair_setup        0
+# Hold from core_clk to its divided axi_clk is left out of the tree and
+# global route stages' repairs. With both corners loaded, axi_clk gets
+# the slow corner's latency up to the divider at the fast corner too: on
+# P19's tree the fast corner's hold paths into the AXI registers read
+# axi_clk at 464.8 ps where its registers' own arrivals were 273 to 281 ps.
+# On P21's tree (probe H15, global route) three scan paths into the AXI
+# registers missed hold by 103 to 125 ps with both corners loaded and none
+# with the fast corner alone; from axi_clk to core_clk both sessions found
+# the same endpoints, the two-corner one up to 5 ps worse, so that
+# direction is repaired here.
+set hold_skip_clock_pairs   {core_clk axi_clk}
 set cts_setup_max_iterations 300
 set cts_hold_max_iterations  300
 # Bin of clock arrivals in which scan_order.tcl threads each chain's top
@@ -233,10 +260,17 @@ set cts_scan_order_bin      10.0
 # Both routes of the stage ended without overflow at the 75.60 um strip
 # (run G18), so any overflow now stops the stage (review R7).
 set global_route_overflow_limit 0
+# The stage repairs on its route's parasitics kept as SPEF, so that only
+# the nets that the repair changes are estimated again (P14's setup repair
+# on the route itself passed 2,500 iterations).
+set global_route_repair_parasitics global_route_spef
 # The first trial route (run S01) spent 5 to 7 minutes a round in the
 # front-end and collector clusters and was stopped at round 27 of 30;
 # the trials since (S02 to S09) ran ten rounds.
 set global_route_iterations 10
+# The stage's last route used all ten rounds and left 288 overflows at
+# the 56.16 um strip (run P26), so it gets 30.
+set global_route_final_iterations 30
 # Repair at global route put 921 wire buffers on the Steiner trees of
 # long nets, 13 of them over tiles and out of the legaliser's default reach
 # (500 sites, 100 rows), which stopped the stage (run G02, DPL-0036).
