@@ -262,7 +262,14 @@ table at the commit that the README names.
        about 1,080 direct register links in column 0; on its placement the
        tree stage found 2,072 hold endpoints on the global route and its
        repair, at about 3.6 s an iteration, still left -13.1 ns of TNS
-       after 680 iterations (P19). Flat FF hold has not been timed on the revised top
+       after 680 iterations (P19). With the repair on the global
+       route's parasitics kept as SPEF it ran in about five minutes: 1,969
+       endpoints and 2,286 buffers at 56.16 um (P26), 2,068 buffers with
+       -0.40 ns of TNS left at 60.48 um (P27), then 162 and 905 more in
+       the global route stage (P27: -13.6 ps left, ``scan_en`` free). Probe H15 found the cause on the global route:
+       the balance holds the groups at SS, where the front end's clock is
+       mostly cell delay and column 0's mostly wire delay, so at FF
+       column 0 is clocked up to 92 ps later. Flat FF hold has not been timed on the revised top
    * - R19
      - If the early survive register kept loading during a stall, a block
        held at the alignment output would be offered with the next block's

@@ -711,6 +711,22 @@ and the feed into it and past it stand above the front end (run P14). The
 die is then 397.44 x 309.69 um (123,083 um²), above the outline's
 115,400 um².
 
+With the retimed feed (section 12.4) the stage's first route at 51.84 um
+overflowed 5,251 times with the front end's registers in the first 100 um
+and 7,410 times with them spread over 170 um (runs P21 and P22): nearly
+all horizontal, on M2, M4 and M6, beside column 0's band (x 30 to 87 um),
+where the feed to columns 1 to 3 crosses that band and the bands of all
+four columns stood at 80 to 88% of cell area. The front end at the die's
+centre (P25) left the increment stage's logic 194 ps short at placement.
+At 56.16 um with bands of 18 um the first route overflowed 187 times and
+the stage's last route 288 times, all horizontal at x 80 to 100 and 220
+to 240 um (P26); at 60.48 um with bands of 20 um the first route
+overflowed 23 times (P27). With the stage's last route given 30 rip-up
+rounds, P27's stage ended without overflow (P26's with 26), so the strip
+is set at 60.48 um. The die is then 397.44 x 318.33 um (126,517 um²),
+9.6% above the outline's 115,400 um²; the die area goal and the starting
+utilization stay open.
+
 The west edge of the strip holds the setup, AXI4-Lite, reset and test ports,
 445 pins. At one pin in every two tracks on M4 and M6 a 32.40 um edge has
 32.40 / 0.096 + 32.40 / 0.128 = 590 positions, so the pins would use 75% of
@@ -721,7 +737,13 @@ them at the outline's strip, and fewer at any taller strip.
 
 Each column's launch registers, stage registers and mask alignment are under
 its column, and the skid, compaction buffer and output register are at the
-centre. The front end fills the west end of the strip. A column's launch
+centre. The front end's registers stand in the first 170 um of the strip
+and the collector's in a region 185 um wide whose centre is 70 um east of
+the die's (runs P22 to P27). Before global placement the flow puts ABC's
+buffer chains in parallel on each chain's first net: ABC strings a high
+fanout net's loads along buffers in series, and a Booth digit register
+reached its last adders through four or five of them, 230 to 300 ps (P19,
+P22); placed WNS went from -43.7 to -32.1 ps with that alone (P24). A column's launch
 registers stand in the x order of the row 0 pins that they drive, and every collector register that holds bit b of a quad mask stands
 in the column of bit b, so that buses run straight to the tiles and the
 crossbar's data stays in its column. Setup, AXI4-Lite,
@@ -807,7 +829,29 @@ again from the latest clock arrival to the earliest in bins of 10 ps at
 FF, so that no scan link's capture flop is clocked more than a bin after
 its launch flop, and the stage repairs on a global route's parasitics,
 on which the groups were balanced. The divider's path to the multiplexer is kept from repair, since it is also
-data. ``stall`` and the core reset reach the tiles through trees of the same
+data. Its other loads (the divider's own toggle and ``axi_phase``) hang
+behind a chain of 14 BUFx2 that repair also leaves alone: the divider sits
+on the early tap, about 230 ps ahead of the strip registers at FF, and
+``axi_phase`` missed hold by 142.1 ps there, which the repair did not
+buffer since the path carries the AXI clock's source (probe H15).
+
+The stage's repair and the global route stage's repair keep the global
+route's parasitics as SPEF over a placement estimate, so that only the
+nets that a repair changes are estimated again; a repair on the global
+route itself routed again for every endpoint, about 3.6 s each (P19).
+The feed from the front end into column 0 and the column stages misses
+hold at FF although the balance has the two ends within about 10 ps at
+SS: the strip tap reaches the front end mostly through cell delay, the H
+reaches the columns mostly through wire delay, and only cell delay
+shrinks from SS to FF (92 ps apart at FF on P21's worst path). Those
+paths have about 630 ps of setup slack and are buffered by the repair
+(2,068 to 2,534 buffers in the tree stage, runs P21 to P27). Hold from
+``core_clk`` to ``axi_clk`` is left out of these repairs, since with
+both corners loaded the fast corner reads ``axi_clk``'s latency through
+the slow corner's divider path; probe H15 found misses on that pair only
+in that session (three scan inputs) and none with the fast corner alone.
+
+``stall`` and the core reset reach the tiles through trees of the same
 shape in the west channels.
 
 11 Tile port budgets

@@ -1037,3 +1037,83 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - 47,334 cells synthesized
      - c18
+   * - H15
+     - top
+     - probe: P21's tree database before repair on a global route, FF, ``scan_en`` free, one and two corners loaded
+     - n/a
+     - n/a
+     - -165.2 FF, 1,383 endpoints (fast corner alone); -168.6 FF, 1,411 (both)
+     - n/a
+     - n/a
+     - n/a
+     - p21
+   * - P21
+     - top
+     - P20's placement (51.84 um) with the repairs on SPEF; stopped in the global route stage's repair
+     - -100.4 (placement)
+     - -742.9 (placement)
+     - 2,409 tree-stage hold buffers, -9.09 ns left
+     - 5,251 in the stage's first route
+     - n/a
+     - n/a
+     - p21
+   * - P22
+     - top
+     - P21 with the front end's registers over 170 um; stopped in the global route stage's repair
+     - -43.7 (placement)
+     - -887.3 (placement)
+     - 2,534 tree-stage hold buffers, -3.64 ns left
+     - 7,410 in the stage's first route
+     - n/a
+     - n/a
+     - p21
+   * - P23
+     - top
+     - P21 with ABC's buffers removed before global placement; stopped at placement
+     - -201.3 (placement)
+     - -1,682.4 (placement)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p21
+   * - P24
+     - top
+     - P22 with ABC's buffer chains put in parallel; stopped in the global route stage
+     - -32.1 (placement)
+     - -594.5 (placement)
+     - 2,200 tree-stage hold buffers, -4.61 ns left
+     - n/a
+     - n/a
+     - n/a
+     - p21
+   * - P25
+     - top
+     - P24 with the front end at the die's centre; stopped at placement
+     - -194.2 (placement)
+     - -12,259.2 (placement)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p21
+   * - P26
+     - top
+     - P24 at a 56.16 um strip with 18 um bands, global route stage (failed on its overflow limit)
+     - -147.5 (the stage's setup repair on SPEF, func)
+     - n/a
+     - 2,286 tree-stage and 162 stage hold buffers, none left
+     - 187 in the first route, 26 in the last
+     - n/a
+     - n/a
+     - p21
+   * - P27
+     - top
+     - P24 at a 60.48 um strip with 20 um bands, global route stage passed
+     - -86.0 (the stage's setup repair on SPEF, func; the collector's skid gate enable)
+     - -9,700.6 (508 endpoints, same)
+     - 2,068 tree-stage and 905 stage hold buffers, -13.6 left (``scan_en`` free)
+     - 23 in the first route, 0 in the last
+     - n/a
+     - n/a
+     - p21
