@@ -14,8 +14,8 @@ The picture shows the routed tile (run T08), metal layers M1 to M6. The
 routed top of the release run RL03 (shared launch set, 75.60 um strip) is
 in `doc/images/mauke_fr_routed.png`, drawn by `flow/common/gds_image.py`
 from its GDS. The congestion map of the revised top's global route stage
-at its 51.84 um strip (run P14, 4,289 overflows after the stage's repair,
-nearly all in the strip's first 80 um) is in
+at its 60.48 um strip (run P27, the stage's last route without overflow)
+is in
 `doc/images/mauke_fr_route_congestion.png`, drawn by
 `flow/common/congestion_image.py`; the placed tile is in
 `doc/images/mauke_tile_place.png`.
@@ -66,8 +66,20 @@ then missed setup on 2,379 endpoints, by up to 405.8 ps, because its
 wire to columns 1 to 3 shared a cycle with an adder. The feed was
 retimed so that it leaves and enters registers only (review R21); the
 ports' cycle behaviour is unchanged, as `tb/run_compare.sh` shows against
-the RTL before it. The revised top has no routed layout yet, and no
-release run has used it.
+the RTL before it. With the retimed feed the tree and global route
+stages now repair on the global route's parasitics kept as SPEF (minutes
+where the repair on the route itself took hours, P19 to P21), and the
+flow puts ABC's buffer chains in parallel before placement (placed WNS
+-32.1 ps against -43.7 ps, P24). At 51.84 um the stage's first route
+overflowed 5,251 and 7,410 times beside column 0's band, which the feed
+to columns 1 to 3 crosses (P21, P22); at 56.16 um 26 overflows were left
+after the stage (P26), and at 60.48 um with 20 um column bands the global
+route stage ended without overflow (run P27,
+`runs/p21-feed-hold-and-strip.rst`), its setup repair at -86.0 ps on the
+collector's clock gate enables. That is the strip of `main` now
+(397.44 x 318.33 um, 126,517 um²). P27's detailed route was started at
+the end of the session that recorded it; the revised top has no routed
+layout yet, and no release run has used it.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
@@ -95,7 +107,11 @@ each run's record), `8a826f6` (the top bench at four lanes), `87ed480`
 to `97e9cfc` (top, C18 to C21 and P14, each run's commit named in its
 record), `7d51a99` (top, P16), and the trial branches `place-front-end`
 (P15), `place-front-centre` (P17), `feed-flow` (P18) and `feed-flow-cones`
-(P19), whose commits the record names. Open items
+(P19), and for runs P21 to P27 and probe H15 the branches `hold-spef`,
+`hold-spef2`, `place-wide-front`, `place-synth-buffers`,
+`place-chain-flat`, `place-front-centre2`, `strip-5616` and `strip-6048`
+(`ce50192`, merged to `main` as `7b4c527`), whose commits the record
+names. Open items
 are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -111,16 +127,16 @@ The table compares the specification's targets with the latest runs (see
 | Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench `+test=workload` |
 | Two passes at four lanes (review R14) | every quad exact; a block per two cycles and 8 cycles a transfer at a sample count of 8 | 11 of 11 runs pass; block rate 50, mixed stream 8 cycles, latency 13 as counted (12 by the specification); 158 back-to-back transfers in `two_pass`, 53 and 65 of them moving samples 0 to 3 and 4 to 7 | `make bench-lanes4` |
 | Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05, T08 |
-| Top placed WNS, SS func | -44 ps or better | revised top: -100.4 ps, TNS -742.9 ps, none on the column feed (retimed feed, P19); -69.2 ps before the retiming (P14); shared launch set: -29.4 ps on the routed tile's views (P10) (open) | P19, P14, P10 |
+| Top placed WNS, SS func | -44 ps or better | revised top at 60.48 um: -52.4 ps, TNS -362.4 ps (P27); at 56.16 um -22.0 ps, TNS -275.0 ps (P26); at 51.84 um -32.1 ps with ABC's chains in parallel (P24), -100.4 ps without (P19); shared launch set: -29.4 ps on the routed tile's views (P10) (P27 open) | P27, P26, P24, P19, P10 |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,334, 7,164.2 um² (retimed column feed; column launch before it 47,237, 7,167.6 um²; shared launch set 38,288, 5,676.0 um²) | synthesis of `a63acef` and of `4e48334`; P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
 | Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
-| Die area | at most 115,400 um² | 132,526 um² (RL04); 123,083 um² at the 51.84 um strip (open) | RL04; O09 |
-| Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 51.84 um from trial routes of the revised top (8 overflows left; 408 at 47.52 um, whose tree and global route stages overflowed 81,522 times, G19); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, O07, O09, G19 |
-| Top setup on global route, SS func | 0 ps | -35.4 ps, TNS -431.0 ps (`scan_en` at 0; RL01 at 66.96 um: -215.8 ps, -17,148.9 ps) (open) | G18 |
-| Top global route overflow after repair | none (review R7) | revised top at 51.84 um: 1,569 first, 4,289 after repair (P14) (open); shared launch set at 75.60 um: 0 in both routes (G18) | P14, G18 |
-| Top tree stage hold buffers | few, where the skew is made | 1,974 (P14; G20: 10,039) | P14, G20 |
+| Die area | at most 115,400 um² | 132,526 um² (RL04); 126,517 um² at the 60.48 um strip of the revised top, whose global route stage ends without overflow (open) | RL04; P27 |
+| Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 60.48 um, the revised top's global route stage without overflow (P27); 56.16 um left 26 (P26), 51.84 um 5,251 to 7,410 in the first route (P21, P22); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, P21, P22, P26, P27 |
+| Top setup on global route, SS func | 0 ps | revised top: -86.0 ps, TNS -9,700.6 ps, 508 endpoints after the stage's repair, the collector's clock gate enables (P27); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P27, G18 |
+| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 23 first, 0 after repair (P27); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P27, P26, G18 |
+| Top tree stage hold buffers | few, where the skew is made | 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P27, H15, P14, G20 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
 | Top hold, routed, sign-off | 0 ps | func -13.9 ps SS, -26.2 ps FF; shift -51.0 ps FF, 178 endpoints (open) | RL04 |
 | Top router violations | none | 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
@@ -164,10 +180,9 @@ Open:
 
 - The die area goal and the starting utilization: the outline's 32.40 um
   strip overflowed with both designs (O01, O02); the revised top's strip
-  is 51.84 um (123,083 um²) on trial routes (O09, 8 overflows left). At
-  47.52 um 408 were left under the collector, where each column's aligned
-  masks turn into the bit slices of the skid and buffer; the collector's
-  buffer and crossbar have not been reorganized.
+  is 60.48 um (126,517 um²), the smallest of the heights tried whose
+  global route stage ends without overflow (P27; 56.16 um left 26, P26).
+  The collector's buffer and crossbar have not been reorganized.
 - The revised top (column feed, column launch, early survive flags) has
   not been routed or signed off. Its tree and global route stages (G19,
   G20) overflowed at the front end and column 0, where the tree's delay
@@ -195,9 +210,13 @@ Open:
   endpoints, none on the feed) the tree stage's hold repair on the global
   route found 2,072 endpoints at about 3.6 s an iteration and was at
   iteration 680, past its bound of 300, with -13.1 ns of TNS left; no run
-  of the retimed feed has
-  reached the global route stage's end (P19 and P20 were stopped in their
-  tree stages at the end of the session).
+  of the retimed feed had then
+  reached the global route stage's end. With the repairs on SPEF, ABC's
+  chains in parallel and the 60.48 um strip, P27's global route stage
+  passed with setup at -86.0 ps (the collector's clock gate enables) and
+  hold at -13.6 ps (`scan_en` free) after its repair
+  (`runs/p21-feed-hold-and-strip.rst`); it has not been routed to the
+  end, signed off or released.
 - Routing, DRC and LVS of the top: RL04 has 694 router violations (394
   shorts, most of them M3 shorts between signals and the grid's
   rail-to-M7 via stacks in the collector; a V6-only cut pitch has not been
