@@ -1047,6 +1047,16 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - n/a
      - p21
+   * - H17
+     - top
+     - probe: P27's global route database routed again (ten rounds), FF alone, ``scan_en`` free
+     - n/a
+     - n/a
+     - -115.5 FF, 929 endpoints, mostly into column 2
+     - n/a
+     - n/a
+     - n/a
+     - p21
    * - P21
      - top
      - P20's placement (51.84 um) with the repairs on SPEF; stopped in the global route stage's repair

@@ -178,8 +178,17 @@ Open
 - A front end register that the pre-placement puts at the strip's west
   edge far from its clock tree's leaves (``axi_edge_count_q[1]`` in P24
   and P26) gets a clock wire of up to 248 ps at FF.
-- ``axi_phase``'s hold was not timed after the delay chain on P27; in P24
-  the chain of 14 left it at -51.5 ps at FF.
+- Probe H17 routed P27's ``global_route.odb`` again (ten rounds, as
+  H15) and timed hold with the fast corner alone, ``scan_en`` free: 929
+  endpoints, WNS -115.5 ps, TNS -31,472.1 ps, mostly into column 2
+  (the increment register to column 2's launch registers 325 at
+  -90.2 ps, ``feed_base`` to them 120 at -92.7 ps, row 0 of column 2 to
+  the collector 128 at -81.2 ps), where the stage's own repair had left
+  -13.6 ps. The clock nets are routed again with every global route, so
+  the arrivals that the balance and the repairs saw move with each route;
+  which route the detailed router follows decides, and the routed
+  database has not been timed. ``axi_phase`` read -5.4 ps at FF there
+  (P24: -51.5 ps with the same chain of 14).
 - The tree stage's reports still time both modes with ``scan_en`` free.
 - The runs in this record were judged at placement and global route; no
   revised top has been routed, signed off or released.
