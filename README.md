@@ -215,8 +215,10 @@ Open:
   chains in parallel and the 60.48 um strip, P27's global route stage
   passed with setup at -86.0 ps (the collector's clock gate enables) and
   hold at -13.6 ps (`scan_en` free) after its repair
-  (`runs/p21-feed-hold-and-strip.rst`); it has not been routed to the
-  end, signed off or released.
+  (`runs/p21-feed-hold-and-strip.rst`); a fresh global route of the same
+  database read 929 hold endpoints at FF, down to -115.5 ps, mostly into
+  column 2, since the clock nets are routed again each time (probe H17).
+  It has not been routed to the end, signed off or released.
 - Routing, DRC and LVS of the top: RL04 has 694 router violations (394
   shorts, most of them M3 shorts between signals and the grid's
   rail-to-M7 via stacks in the collector; a V6-only cut pitch has not been
