@@ -160,7 +160,11 @@ Runs
        collector's skid gate enable); hold repair 669 endpoints, 905
        buffers, -13.6 ps left (``scan_en`` free); the last route, in 30
        rounds, ended without overflow and the stage passed
-       (``global_route.odb``). Its detailed route was started at 19:06 UTC.
+       (``global_route.odb``). Its detailed route (eight threads) was
+       started at 19:06 UTC and left 59,416 violations after iteration 0,
+       35,041 after iteration 1 and 35,708 after iteration 2, when this
+       record was written; it was still running at the end of the
+       session.
 
 The congestion map of P27's last global route is
 ``doc/images/mauke_fr_route_congestion.png`` (drawn by the stage's
