@@ -7,7 +7,8 @@
 # views and layout), runs the machine's sign-off command on each, and
 # then the project's own checks on the routed die. Every step runs,
 # whatever the steps before it gave, except where its inputs are
-# missing; the run fails if any step fails.
+# missing; the run fails if any step fails. Steps that share no output
+# run side by side.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -35,27 +36,44 @@ passed() {
 # ----------------------------------------------------------------------
 # Layout of both levels
 # ----------------------------------------------------------------------
+# The top's synthesis needs no tile view, so it runs beside the tile's
+# layout; the top's floorplan then waits for the tile's views. Each
+# stage keeps its own thread count (THREADS, and the route stages'
+# ROUTE_THREADS), so that its results repeat.
+step synth_mauke_fr make --no-print-directory THREADS="${THREADS}" build/mauke_fr/synth.v &
+synth_top=$!
 step layout_mauke_tile make --no-print-directory THREADS="${THREADS}" views-mauke_tile build/mauke_tile/final.gds
-if passed layout_mauke_tile; then
-    step layout_mauke_fr make --no-print-directory THREADS="${THREADS}" build/mauke_fr/final.gds
+wait "${synth_top}"
+
+# The tile's sign-off and the checks that need only the tile or the RTL
+# run beside the top's layout.
+if passed layout_mauke_tile && passed synth_mauke_fr; then
+    step layout_mauke_fr make --no-print-directory THREADS="${THREADS}" build/mauke_fr/final.gds &
+    layout_top=$!
 else
-    echo "FAIL layout_mauke_fr not run, the tile's layout failed" > "${results}/layout_mauke_fr.result"
+    echo "FAIL layout_mauke_fr not run, the tile's layout or the top's synthesis failed" > "${results}/layout_mauke_fr.result"
+    layout_top=
+fi
+step signoff_mauke_tile    signoff run signoff/mauke_tile.toml --out build/signoff/mauke_tile
+step scan_shift_mauke_tile make --no-print-directory scan-shift-mauke_tile
+step reset_four_state      make --no-print-directory reset-four-state
+if [ -n "${layout_top}" ]; then
+    wait "${layout_top}"
 fi
 
 # ----------------------------------------------------------------------
-# Sign-off of each level, and the checks that need only one level
+# The top's sign-off and the checks of the whole die
 # ----------------------------------------------------------------------
-step signoff_mauke_tile signoff run signoff/mauke_tile.toml --out build/signoff/mauke_tile
-step signoff_mauke_fr   signoff run signoff/mauke_fr.toml   --out build/signoff/mauke_fr
-step scan_shift_mauke_tile make --no-print-directory scan-shift-mauke_tile
-step scan_shift_mauke_fr   make --no-print-directory scan-shift-mauke_fr
-step reset_four_state      make --no-print-directory reset-four-state
-
-# ----------------------------------------------------------------------
-# Checks of the whole die
-# ----------------------------------------------------------------------
-step flat_timing make --no-print-directory flat-timing
+# Sign-off, the scan shift and the four flat timing runs read the final
+# databases and write only their own folders, so they run side by side.
+step signoff_mauke_fr   signoff run signoff/mauke_fr.toml   --out build/signoff/mauke_fr &
+signoff_top=$!
+step scan_shift_mauke_fr make --no-print-directory scan-shift-mauke_fr &
+scan_top=$!
+step flat_timing make --no-print-directory -j4 flat-timing
+wait "${signoff_top}" "${scan_top}"
 step check_die   make --no-print-directory check-die
+# The drop sum reads both levels' sign-off reports.
 step ir_sum      make --no-print-directory ir-sum
 
 # ----------------------------------------------------------------------
