@@ -132,12 +132,18 @@ if {[info exists place_setup_case]} {
   foreach {port value} $place_setup_case {
     unset_case_analysis [get_ports $port]
   }
+  # As in the tree and global route stages, the clock pairs whose hold
+  # reads wrong with both corners loaded are left out.
+  backend_hold_skip_begin
   repair_timing -hold -hold_margin $eco_hold_margin -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_hold_args
+  backend_hold_skip_end
 } else {
+  backend_hold_skip_begin
   repair_timing -setup -hold -setup_margin $eco_setup_margin \
     -hold_margin $eco_hold_margin -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_setup_args
+  backend_hold_skip_end
 }
 
 # A level may add repairs of its own.
