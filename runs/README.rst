@@ -1127,3 +1127,33 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - n/a
      - p21
+   * - G27a
+     - top
+     - probe: P27's global route database timed on its stored route, ``scan_en`` free
+     - -657.2 (``scan_en`` to ``div_q``/SE, a path no sign-off mode times)
+     - n/a
+     - -106.9 FF
+     - n/a
+     - n/a
+     - n/a
+     - r05
+   * - G27b
+     - top
+     - probe: as G27a with ``scan_en`` at 0
+     - -60.2 (the skid gate's enables from ``quad_ready``)
+     - -5,203.1 (274 endpoints)
+     - -22.4 SS, -106.9 FF (core_clk to axi_clk scan links, two corners)
+     - n/a
+     - n/a
+     - n/a
+     - r05
+   * - P28
+     - top
+     - P27's placement with the skid gate's copies at 20 registers; tree and global route stages passed
+     - -79.3 (the stage's last route, func; ``transfer_edge_a_q`` to ``feed_base``; skid enables -56.9)
+     - -4,791.9
+     - 1,002 tree-stage and 779 stage hold buffers; -19.9 SS, -104.6 FF after the stage (``scan_en`` free)
+     - 11 in the first route, 0 in the last
+     - n/a
+     - n/a
+     - r05

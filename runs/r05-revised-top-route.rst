@@ -1,0 +1,127 @@
+.. ----------------------------------------------------------------------
+.. r05-revised-top-route.rst
+.. The revised top's detailed route and its setup classes
+.. ----------------------------------------------------------------------
+
+=============================================================
+Runs R05, P28 and P29: the revised top routed, and its setup
+=============================================================
+
+R05 is the detailed route of P27's global route database (the 60.48 um
+strip, ``runs/p21-feed-hold-and-strip.rst``) in P27's worktree, on the
+files of ``ce50192`` (branch ``strip-6048``), with the route stage's eight
+threads. P28 and P29 are worktrees at four threads, from P27's placement
+and from synthesis.
+
+Setup at the global route, mode by mode
+=======================================
+
+The stage reports timed setup with ``scan_en`` free. On P27's stored
+global route (probe G27a, no new route) the worst setup was -657.2 ps at
+SS, from ``scan_en`` through its fan-out tree to the SE pin of ``div_q``,
+whose clock comes from the clock entry (55.1 ps) while the input's budget
+follows the tree's mean (535.3 ps). ``scan_en`` is held in both sign-off
+modes, so those paths are never timed there. With ``scan_en`` at 0 (probe
+G27b) the same database read the following.
+
+::
+
+  corner  setup WNS ps  setup TNS ps  hold WNS ps  hold TNS ps
+  slow         -60.2       -5,203.1        -22.4       -541.3
+  fast          49.0            0.0       -106.9       -298.9
+
+  endpoints  worst ps  class (setup, SS, func)
+      96      -51.5   sample increments -> increment_complement_q
+      71      -38.3   collector buffer -> quad_data
+      18      -50.3   block_q -> feed_base
+      16      -60.2   quad_ready -> skid gate copies (ENA)
+      14      -38.8   transfer edge registers -> increment_complement_q
+       8      -25.1   quad_ready -> buffer gate copies (ENA)
+      51      -26.9   the rest (stall and reset to gate enables, lane enables)
+
+The fast corner's worst hold is the three scan links from core_clk to
+axi_clk that only a two-corner session reports (run H15). The stage
+reports now time setup with the level's ``place_setup_case`` held, as the
+repairs already did, and hold with the inputs free
+(``backend_report_timing``). A false path from ``scan_en`` in the flow's
+reading was tried first and left every SE pin unconstrained, which the
+placement's ``check_setup`` stopped on.
+
+The skid's clock gate enable
+============================
+
+The worst setup path ran from ``quad_ready`` (355 ps input delay) through
+the buffer's free-slot count and the refusal to the enables of the skid
+gate's 16 copies, which are clocked 139.7 ps ahead of the port's
+reference (395.6 ps against 535.3 ps) and have 69.5 ps of setup time.
+P28 gave the skid gate's copies 20 registers in place of 40 (32 copies):
+the stage's repair ended at -83.0 ps against P27's -86.0 ps, and the
+stage's final route read -56.9 ps at the skid enables, so a shallower
+tree below the gate does not remove the class.
+
+The skid now loads every offered block that has a surviving quad, and
+holds while ``stall`` is high (specification section 3.2, branch
+``skid-enable``). A refused block is in the skid in the next cycle, as
+before, and a block that the buffer took is overwritten unseen. The
+enable comes from registers only, and the skid's gate takes the common
+128 registers a copy. A review of the revision against the requirements
+and the specification worked its cases cycle by cycle and found no change
+at the ports; its three weaknesses are review rows R22 to R24. The top
+bench passes (11 of 11 runs), and ``tb/run_compare.sh`` against
+``685d0d5`` found no port difference in 600,000 cycles (three seeds).
+P29 runs that RTL through the global route stage.
+
+Runs
+====
+
+The runs are summarized in the next table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Run
+     - What changed
+     - Result
+   * - G27a
+     - probe: P27's global route database on its stored route, ``scan_en``
+       free
+     - setup -657.2 ps SS (``scan_en`` fan-out), hold -106.9 ps FF
+   * - G27b
+     - probe: as G27a, ``scan_en`` at 0
+     - setup -60.2 ps SS, TNS -5,203.1 ps, 274 endpoints; hold -22.4 ps
+       SS, -106.9 ps FF
+   * - P28
+     - P27's placement, tree and global route stages with the skid gate's
+       copies at 20 registers and the stage reports in func for setup
+     - tree stage 1,002 hold buffers (P27 2,068), -1,091.6 ps TNS left;
+       first route 11 overflows (P27 23), last route 0; repair setup
+       -83.0 ps, 512 endpoints; 779 stage hold buffers, -7.2 ps left;
+       final route setup -79.3 ps SS (``transfer_edge_a_q`` to
+       ``feed_base``), TNS -4,791.9 ps, hold -19.9 ps SS, -104.6 ps FF
+   * - P29
+     - skid enable from registers (``skid-enable``), synthesis to the
+       global route stage
+     - see below
+   * - R05
+     - detailed route of P27's global route database, 20 iterations,
+       eight threads
+     - see below
+
+Detailed route
+==============
+
+The router's violations after each iteration are given in the next
+table.
+
+::
+
+  iteration   0       1       2       3      4      5      6      7
+  violations  67,706  35,504  36,046  14,554 9,646  7,082  5,824  4,700
+  iteration   8       9       10      11     12     13     14     15
+  violations  4,085   3,617   2,805   2,168  1,879  1,696  1,625  1,508
+
+Iterations 0 to 2 took 13 to 14 minutes each on eight threads and
+iterations 3 to 9 about 6 minutes; from iteration 12 on each took 15 to
+27 minutes for a CPU time of about twice its elapsed time, since the
+remaining violations sit in a few regions that one or two workers route.
