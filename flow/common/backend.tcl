@@ -93,19 +93,44 @@ proc backend_parasitics {source} {
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
+# A level's place_setup_case (scan_en at 0 on the top) holds for the
+# setup figures and paths, as the repairs do: with scan_en free, its own
+# fan-out to every scan flop's SE pin was timed as data, and P27's global
+# route read -657.2 ps of setup there against -60.2 ps in func mode
+# (probes G27a, G27b). Hold is reported with the inputs free, so that the
+# shift paths are counted too.
 proc backend_report_timing {stage} {
   global build
-  set report [open $build/reports/${stage}_timing.txt w]
-  puts $report [format "%-8s %14s %14s %14s %14s" corner "setup WNS ps" "setup TNS ps" "hold WNS ps" "hold TNS ps"]
+  set setup {}
+  set hold  {}
+  if {[info exists ::place_setup_case]} {
+    foreach {port value} $::place_setup_case {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
   foreach corner {slow fast} {
-    puts $report [format "%-8s %14.1f %14.1f %14.1f %14.1f" $corner \
-      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
-      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    lappend setup [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max]
+  }
+  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $build/reports/${stage}_setup_paths.txt
+  if {[info exists ::place_setup_case]} {
+    foreach {port value} $::place_setup_case {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+  foreach corner {slow fast} {
+    lappend hold [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]
+  }
+  set report [open $build/reports/${stage}_timing.txt w]
+  if {[info exists ::place_setup_case]} {
+    puts $report "setup with $::place_setup_case held, hold with the inputs free"
+  }
+  puts $report [format "%-8s %14s %14s %14s %14s" corner "setup WNS ps" "setup TNS ps" "hold WNS ps" "hold TNS ps"]
+  foreach corner {slow fast} {s_wns s_tns} $setup {h_wns h_tns} $hold {
+    puts $report [format "%-8s %14.1f %14.1f %14.1f %14.1f" $corner $s_wns $s_tns $h_wns $h_tns]
   }
   close $report
 
-  report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $build/reports/${stage}_setup_paths.txt
   report_checks -path_delay min -scenes fast -group_path_count 10 -fields {slew cap fanout} -digits 1 \
     > $build/reports/${stage}_hold_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
