@@ -18,7 +18,11 @@ revised specification; its timing figures in R17 and R18 are estimates from
 the kit's Liberty on sized cells, not runs of the design. R21 comes from the
 setup timing of the revised top with global route parasitics. Its fix
 retimes the column feed and keeps the ports, the latency and the feed's
-width; it has not had an independent review. Each finding is
+width; it has not had an independent review. R22 to R24 come from a
+review of the skid enable revision (specification section 3.2), which read
+only the requirements, the specification and the interface description,
+worked the skid's cases cycle by cycle and found no change at the ports;
+its power figure is an estimate from the kit's TT Liberty. Each finding is
 listed in the next table with its failing case, severity, fix, and the
 testbench run or flow run that covers it. The fixes are part of the Mauke-FR
 Specification. The status names the run that showed the fix holding, or says
@@ -324,4 +328,40 @@ table at the commit that the README names.
        increments by 387.8 ps, and the worst path is the increment stage
        at the west end (-64.1 ps). The tree and global route stages have
        not been run on it
-
+   * - R22
+     - The skid's enable no longer takes ``quad_ready``, but admission and
+       head retirement still reach the buffer's clock gate enables in the
+       same cycle. A collector gate copy is clocked about 139.7 ps ahead of
+       the port registers (run P27), so such an enable has about 369 ps
+       after the input's 355 ps, where a D pin has 508.8 ps. On P27's
+       global route (func, SS) eight of the buffer's gate enables missed
+       setup from ``quad_ready``, by up to 25.1 ps (probe G27b).
+     - moderate
+     - None yet. The buffer's enables keep admission; a select in front of
+       the D pins or a gate enable from registers only has not been
+       designed.
+     - Setup of the buffer's gate enables at global route and at
+       sign-off.
+     - open
+   * - R23
+     - The collector's gates are copied at 40 registers a copy because
+       their enables come late in the cycle. With the skid's enable from
+       registers only, its 15 copies have no such reason.
+     - minor
+     - The skid's gate takes the common limit of 128 registers a copy
+       (specification section 10).
+     - The tree stage's gate copy count and the skid enable's setup at
+       global route.
+     - open: judged in run P29
+   * - R24
+     - The skid now loads in every cycle that offers a block with
+       survivors (every cycle of the sparse-block workload), where it
+       loaded only on a refusal. Estimated from the kit's TT Liberty for
+       about 570 registers: 0.7 mW in such a cycle, 1.2 mW at most, against
+       145.6 mW for the whole top in RL03. The specification gave no
+       figure for it.
+     - minor
+     - The estimate stands in section 3.2; the power is taken again from
+       the workload's activity at sign-off of the revised netlist.
+     - Sign-off's power check on the workload run.
+     - open

@@ -349,8 +349,24 @@ in the same cycle, through clock gates. It does not freeze the skid, the
 buffer, the packer or the output register. The array is never stalled by a
 wave, because a wave moving north would drop or repeat southbound slots.
 
-The offer, the stall decision and the skid's clock gate enable start from
-registers. The block's 16 survive flags (a quad survives when its mask under
+The offer and the stall decision start from registers. The skid's clock
+gate enable does not wait for the stall decision: the skid loads the
+offered block in every cycle in which a block with a surviving quad is
+offered (``stall`` low), whether the buffer takes it or not, and holds
+while ``stall`` is high. A refused block is therefore in the skid in the
+next cycle, when ``stall`` selects it, and a block that the buffer took is
+overwritten unseen, since the buffer's write takes the alignment output
+while ``stall`` is low. The enable is the offer and the OR of the block's
+survive flags, all from registers, with no path from ``quad_ready``. With
+the refusal in it, the enable took ``quad_ready`` through the buffer's
+free-slot count and missed setup by 60.2 ps at SS on the global route of
+run P27 (the gate copies' clock 395.6 ps against the port's reference of
+535.3 ps). The cost is the skid's clock and data power in every cycle that
+offers a block with survivors, where it loaded only on a refusal before:
+about 0.7 mW at TT in such a cycle (1.2 mW at most) by an estimate from
+the kit's TT Liberty for about 570 registers, against 145.6 mW for the
+whole top in RL03. The buffer's own enables still take admission, and so
+``quad_ready``, in the same cycle. The block's 16 survive flags (a quad survives when its mask under
 the lane enables is non-zero) are formed one cycle ahead of the alignment
 output, from the inputs of the alignment output registers and of the tag
 pipeline's last stage, and held in a 16-bit register beside the masks that
@@ -817,7 +833,8 @@ column's register tap. A register of a column's launch or alignment module,
 and a register whose only links to tiles go to one row-0 tile, belongs to
 that column and hangs on its tap behind a copy of its clock gate. Clock gates with many registers are copied
 by region (128 registers a copy, 40 in the collector, whose gate enables come
-late in the cycle), so that the tree below each gate is shallow and the
+late in the cycle, but 128 for the skid, whose enable comes from registers
+only), so that the tree below each gate is shallow and the
 gate's clock comes late enough for its enable. Every gate or tap is then
 delayed to the tiles' ``clk`` pin arrival plus the tile's mean insertion,
 measured on a global route, in two rounds. Each column's register tap and

@@ -48,10 +48,15 @@ module mauke_skid_register (
 
     assign stall = stall_q;
 
-    // Skid data, loaded when the aligned block is refused
+    // Skid data, loaded with every offered block that has a surviving
+    // quad, so that a refused block is held from the next cycle on. The
+    // enable leaves out the refusal (buffer_free), which follows
+    // quad_ready in the same cycle.
+    wire skid_load = aligned_offer & (|block_survive);
+
     mauke_clock_gate skid_gate (
         .clk         (clk),
-        .enable      ((aligned_offer & stall_next) | ~core_rst_n_q),
+        .enable      (skid_load | ~core_rst_n_q),
         .test_enable (test_mode),
         .gated_clk   (skid_clk)
     );

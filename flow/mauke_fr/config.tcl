@@ -207,12 +207,10 @@ set cts_gate_max_sinks      128
 # The collector's gates take their enables from quad_ready and the
 # buffer's slot count late in the cycle; the skid gate's enable missed
 # setup by 42.8 ps with 111 registers a copy (run C06), so their copies
-# take fewer registers and shallower trees. At 40 a copy the skid gate's
-# 16 copies still missed by up to 60.2 ps on P27's global route (func,
-# SS: the copy's clock at 395.6 ps against the port's reference of
-# 535.3 ps, probe G27b), so its copies take 20. The last matching
+# take fewer registers and shallower trees. The skid's enable comes from
+# registers only, so its gate takes the common limit. The last matching
 # pattern counts.
-set cts_gate_max_sinks_by_name {u_collector.* 40  u_collector.skid.* 20}
+set cts_gate_max_sinks_by_name {u_collector.* 40  u_collector.skid.* 128}
 # Tile inputs that get the same kind of tree as the clock. Both modes
 # hold test_mode by case analysis, so repair passes over it, and on run
 # D12 it reached the tiles with up to 1.45 ns of slew.
