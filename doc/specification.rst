@@ -1169,6 +1169,14 @@ and four wire repeaters (about 290 ps) into column 3's launch increments
 (-172.0 ps). The retiming keeps every launch register's value at every
 edge, so the ports' cycle behaviour and the latency are unchanged.
 
+The skid's clock gate enable then lost the refusal (section 3.2, reviews
+R22 to R24). On run P27's global route (SS, ``func``, ``scan_en`` at 0)
+the worst setup path ran from ``quad_ready`` through the buffer's
+free-slot count and the refusal into the skid gate copies' enables
+(-60.2 ps, 16 endpoints), and a shallower tree below the gate (run P28)
+left it at -56.9 ps. The skid now loads every offered block with a
+surviving quad, and only its unseen contents change.
+
 From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to
 ``rtl/`` after the freeze names its reason (a failing test, report or
