@@ -1157,3 +1157,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - n/a
      - r05
+   * - P29
+     - top
+     - skid enable from registers, synthesis to the global route stage (passed)
+     - -73.5 (the stage's last route, func; ``block_q`` to ``feed_base``; no skid enable)
+     - -4,894.2 (234 endpoints)
+     - 1,074 tree-stage and 654 stage hold buffers; -34.1 SS, -109.5 FF after the stage (``scan_en`` free)
+     - 5 in the first route, 0 in the last
+     - n/a
+     - n/a
+     - r05

@@ -69,7 +69,30 @@ and the specification worked its cases cycle by cycle and found no change
 at the ports; its three weaknesses are review rows R22 to R24. The top
 bench passes (11 of 11 runs), and ``tb/run_compare.sh`` against
 ``685d0d5`` found no port difference in 600,000 cycles (three seeds).
-P29 runs that RTL through the global route stage.
+P29 ran that RTL through the global route stage. Its setup classes at
+the stage's last route, against P28's on the same flow, are given in the
+next listing (SS, ``func``, ``scan_en`` at 0, ``setup_groups`` probe on
+each database).
+
+::
+
+  class                                        P28            P29
+  quad_ready -> skid gate copies (ENA)         31  -69.1      none
+  collector buffer -> quad_data                116  -45.7     97  -53.7
+  quad_ready -> buffer gate copies (ENA)       13  -38.0      22  -54.1
+  block_q, transfer edges -> feed_base         25  -79.3      32  -73.5
+  transfer edges, increments -> complement     70  -40.8      40  -36.1
+  transfer edges, block_q -> precompute         6  -26.8      21  -46.1
+  stall, reset, setup_valid -> gate enables    20  -46.0      17  -45.3
+  all endpoints                                284  -79.3     234  -73.5
+
+The skid class is gone. The worst path is now the front end's
+``feed_base``, whose register is clocked about 90 ps ahead of its
+launching register (475.1 ps against 566.2 ps in P28) and sits away from
+its logic (62.5 ps of wire into its D pin), then the buffer's own gate
+enables from ``quad_ready`` (review R22) and the buffer's output paths to
+``quad_data``. These move from run to run by up to 25 ps with the
+placement, and none of them has been worked on.
 
 Runs
 ====
@@ -100,9 +123,14 @@ The runs are summarized in the next table.
        final route setup -79.3 ps SS (``transfer_edge_a_q`` to
        ``feed_base``), TNS -4,791.9 ps, hold -19.9 ps SS, -104.6 ps FF
    * - P29
-     - skid enable from registers (``skid-enable``), synthesis to the
-       global route stage
-     - see below
+     - skid enable from registers (``skid-enable``, ``76665cd``),
+       synthesis to the global route stage
+     - 47,434 cells (7,161.0 um2); placed -65.1 ps, TNS -573.2 ps; tree
+       stage 198 gate copies and 1,074 hold buffers; first route 5
+       overflows, last route 0; repair setup -82.2 ps, 522 endpoints; 654
+       stage hold buffers, -3.5 ps left; final route setup -73.5 ps SS
+       (``block_q`` to ``feed_base``), TNS -4,894.2 ps, 234 endpoints,
+       no skid enable among them; hold -34.1 ps SS, -109.5 ps FF
    * - R05
      - detailed route of P27's global route database, 20 iterations,
        eight threads
