@@ -77,9 +77,19 @@ after the stage (P26), and at 60.48 um with 20 um column bands the global
 route stage ended without overflow (run P27,
 `runs/p21-feed-hold-and-strip.rst`), its setup repair at -86.0 ps on the
 collector's clock gate enables. That is the strip of `main` now
-(397.44 x 318.33 um, 126,517 um²). P27's detailed route was started at
-the end of the session that recorded it; the revised top has no routed
-layout yet, and no release run has used it.
+(397.44 x 318.33 um, 126,517 um²). Timed on its stored global route in
+func mode (probe G27b), P27 stood at -60.2 ps of setup at SS, led by the
+skid gate's enables from `quad_ready`; the stage's own report, with
+`scan_en` free, had read -647.6 ps on paths that no sign-off mode times,
+and the stage reports now time setup in func mode. The skid's enable now
+comes from registers only (specification section 3.2, reviews R22 to R24):
+at the global route stage of that RTL (run P29) the skid class is gone,
+and setup is -73.5 ps at SS over 234 endpoints, led by the front end's
+`feed_base` registers, the buffer's own gate enables and its paths to
+`quad_data` (`runs/r05-revised-top-route.rst`). P27's global route database
+went through detailed routing as run R05, on the RTL before the skid
+change; the revised top has not yet been through the change and final
+stages, sign-off or a release run.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
@@ -107,7 +117,9 @@ each run's record), `8a826f6` (the top bench at four lanes), `87ed480`
 to `97e9cfc` (top, C18 to C21 and P14, each run's commit named in its
 record), `7d51a99` (top, P16), and the trial branches `place-front-end`
 (P15), `place-front-centre` (P17), `feed-flow` (P18) and `feed-flow-cones`
-(P19), and for runs P21 to P27 and probe H15 the branches `hold-spef`,
+(P19), for run R05 and probes G27a and G27b the worktree of P27
+(`ce50192`), for P28 the branch `p28-scan-false` (`9878140`) and for P29
+the branch `skid-enable` (`76665cd`), and for runs P21 to P27 and probe H15 the branches `hold-spef`,
 `hold-spef2`, `place-wide-front`, `place-synth-buffers`,
 `place-chain-flat`, `place-front-centre2`, `strip-5616` and `strip-6048`
 (`ce50192`, merged to `main` as `7b4c527`), whose commits the record
@@ -134,9 +146,9 @@ The table compares the specification's targets with the latest runs (see
 | Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
 | Die area | at most 115,400 um² | 132,526 um² (RL04); 126,517 um² at the 60.48 um strip of the revised top, whose global route stage ends without overflow (open) | RL04; P27 |
 | Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 60.48 um, the revised top's global route stage without overflow (P27); 56.16 um left 26 (P26), 51.84 um 5,251 to 7,410 in the first route (P21, P22); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, P21, P22, P26, P27 |
-| Top setup on global route, SS func | 0 ps | revised top: -86.0 ps, TNS -9,700.6 ps, 508 endpoints after the stage's repair, the collector's clock gate enables (P27); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P27, G18 |
-| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 23 first, 0 after repair (P27); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P27, P26, G18 |
-| Top tree stage hold buffers | few, where the skew is made | 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P27, H15, P14, G20 |
+| Top setup on global route, SS func | 0 ps | revised top with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
+| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
+| Top tree stage hold buffers | few, where the skew is made | 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
 | Top hold, routed, sign-off | 0 ps | func -13.9 ps SS, -26.2 ps FF; shift -51.0 ps FF, 178 endpoints (open) | RL04 |
 | Top router violations | none | 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
@@ -243,7 +255,10 @@ The RTL was frozen at commit `2d7b71d`. The freeze is reopened for the
 top alone for the column feed revision (specification, section 12.4), and
 the feed was retimed to leave and enter registers only (review R21, merged
 in `6609e8b`) after the global route showed its wire sharing a cycle with an
-adder; the tile's RTL is unchanged. The new freeze commit is recorded
+adder. The skid's clock gate enable then lost the refusal (merged in
+`fe94e71`), after P27's global route showed `quad_ready` reaching it
+through the buffer's free-slot count (-60.2 ps at SS); the tile's RTL is
+unchanged. The new freeze commit is recorded
 there and here when the top's RTL is final. CI (`make ci`) runs the sign-off's coverage
 check on both levels (90% of lines and branches) with the design, bench
 and mutant checks.
