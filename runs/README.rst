@@ -1167,3 +1167,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - n/a
      - r05
+   * - R05
+     - top
+     - detailed route of P27's global route database (eight threads), not ended after 5 h 8 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,424 after iteration 16, 5,982 after iteration 17, 4,744 at 90% of iteration 18
+     - n/a
+     - r05
