@@ -86,10 +86,12 @@ comes from registers only (specification section 3.2, reviews R22 to R24):
 at the global route stage of that RTL (run P29) the skid class is gone,
 and setup is -73.5 ps at SS over 234 endpoints, led by the front end's
 `feed_base` registers, the buffer's own gate enables and its paths to
-`quad_data` (`runs/r05-revised-top-route.rst`). P27's global route database
-went through detailed routing as run R05, on the RTL before the skid
-change; the revised top has not yet been through the change and final
-stages, sign-off or a release run.
+`quad_data` (`runs/r05-revised-top-route.rst`). P27's global route
+database (the RTL before the skid change) was in detailed routing as run
+R05 for over five hours: 1,424 violations after iteration 16, then 5,982
+after iteration 17, with late iterations of 27 to 68 minutes because the
+remaining violations sit in a few regions. The revised top has not yet
+been through the change and final stages, sign-off or a release run.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
