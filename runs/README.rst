@@ -1169,11 +1169,11 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - r05
    * - R05
      - top
-     - detailed route of P27's global route database (eight threads), not ended after 5 h 8 min
+     - detailed route of P27's global route database (eight threads), not ended after 5 h 46 min
      - n/a
      - n/a
      - n/a
      - n/a
-     - 1,424 after iteration 16, 5,982 after iteration 17, 4,744 at 90% of iteration 18
+     - 1,424 after iteration 16, 5,982 after 17, 3,602 after 18
      - n/a
      - r05

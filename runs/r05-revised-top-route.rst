@@ -148,17 +148,17 @@ table.
   violations  67,706  35,504  36,046  14,554 9,646  7,082  5,824  4,700
   iteration   8       9       10      11     12     13     14     15
   violations  4,085   3,617   2,805   2,168  1,879  1,696  1,625  1,508
-  iteration   16      17
-  violations  1,424   5,982
+  iteration   16      17      18
+  violations  1,424   5,982   3,602
 
 Iterations 0 to 2 took 13 to 14 minutes each on eight threads and
 iterations 3 to 9 about 6 minutes. From iteration 12 on each took 15 to
 27 minutes for a CPU time of about twice its elapsed time (iteration 15:
 27 minutes, 53 minutes of CPU), since the remaining violations sit in a
 few regions that one or two workers route. Iteration 17 rose from 1,424
-to 5,982 violations, and iteration 18 stood at 4,744 after 90% of its
-regions and 68 minutes, against 40 minutes for the whole route of
+to 5,982 violations, and iteration 18 ended at 3,602 after about 80
+minutes (4,744 after 90% of its regions and 68 minutes), against 40 minutes for the whole route of
 iterations 3 to 9. The route was started at 20:02 UTC and had not ended
-at 01:10 UTC, 5 h 8 min later; the change and final stages and sign-off
+at 01:48 UTC, after iteration 18; the change and final stages and sign-off
 have not been run on it. Where the late violations lie is not known until
 the router writes its report at the end.

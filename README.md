@@ -89,7 +89,7 @@ and setup is -73.5 ps at SS over 234 endpoints, led by the front end's
 `quad_data` (`runs/r05-revised-top-route.rst`). P27's global route
 database (the RTL before the skid change) was in detailed routing as run
 R05 for over five hours: 1,424 violations after iteration 16, then 5,982
-after iteration 17, with late iterations of 27 to 68 minutes because the
+after iteration 17 and 3,602 after iteration 18, with late iterations of 27 to 68 minutes because the
 remaining violations sit in a few regions. The revised top has not yet
 been through the change and final stages, sign-off or a release run.
 
