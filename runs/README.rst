@@ -1177,3 +1177,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 1,424 after iteration 16, 5,982 after 17, 3,602 after 18
      - n/a
      - r05
+   * - T16
+     - tile
+     - RTL to sign-off on the files of ``0e881c6`` (empty build folder, four threads, beside R05's route)
+     - +8.3 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - n/a
+     - 1 after the route stage; sign-off's routing passes
+     - 3,135.9 um2 of cells
+     - r05

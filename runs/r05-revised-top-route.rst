@@ -162,3 +162,16 @@ iterations 3 to 9. The route was started at 20:02 UTC and had not ended
 at 01:48 UTC, after iteration 18; the change and final stages and sign-off
 have not been run on it. Where the late violations lie is not known until
 the router writes its report at the end.
+
+Tile rebuild T16
+================
+
+The common scripts changed in these runs and the ones before them
+(chain flattening before global placement, repairs on SPEF, the change
+stage's hold skip, the stage reports), so every tile stage's hash changed
+and the next release run builds the tile again. T16 built the tile from
+an empty build folder on the files of ``0e881c6`` (four threads, from
+00:40 to 02:06 UTC beside R05's route and P29) and ran its sign-off:
+SIGNOFF PASS with 26 checks passing, setup +8.3 ps and hold +7.7 ps, the
+figures of T08. The route stage left one router violation and the change
+stage cleared it.

@@ -20,8 +20,8 @@ is in
 `flow/common/congestion_image.py`; the placed tile is in
 `doc/images/mauke_tile_place.png`.
 
-**Status: the tile is signed off (SIGNOFF PASS, runs T08, T10, T11, RL03
-and RL04); the top is not, and its RTL is being revised.** The last
+**Status: the tile is signed off (SIGNOFF PASS, runs T08, T10, T11, RL03,
+RL04 and T16); the top is not, and its RTL is being revised.** The last
 routed top is release run RL04 (`runs/rl04-release-run.rst`, one call of
 `make signoff` in the clone of RL01 to RL03, on commit `1283d5f`): both
 levels to GDS, the sign-off of each and every own check. The top's
@@ -172,7 +172,7 @@ The table compares the specification's targets with the latest runs (see
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
 | Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels; a second draw of the top (`--seed 2`) left one survivor in the packer's count merge, which a directed packing case added to the bench now kills | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | T08, T10, T11, RL03, RL04 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (also rebuilt from an empty build folder on `0e881c6`) | T08, T10, T11, RL03, RL04, T16 |
 | Hand-off views (GDS, LEF, netlists, SPEF, SDC, SS/TT/FF Liberty) | all from one run, checked | written from RL03's final databases; `make check-handoff` passes at SS, TT and FF (the top is not signed off) | HO01 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 22 passing; routing, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` (open) | RL04 |
 
