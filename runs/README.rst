@@ -1169,12 +1169,12 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - r05
    * - R05
      - top
-     - detailed route of P27's global route database (eight threads), not ended after 5 h 46 min
+     - detailed route of P27's global route database (eight threads), in its last iteration after 7 h 8 min, ended by the session's end
      - n/a
      - n/a
      - n/a
      - n/a
-     - 1,424 after iteration 16, 5,982 after 17, 3,602 after 18
+     - 1,424 after iteration 16, 5,982 after 17, 3,602 after 18, 2,901 after 19
      - n/a
      - r05
    * - T16

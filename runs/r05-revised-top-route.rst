@@ -148,8 +148,8 @@ table.
   violations  67,706  35,504  36,046  14,554 9,646  7,082  5,824  4,700
   iteration   8       9       10      11     12     13     14     15
   violations  4,085   3,617   2,805   2,168  1,879  1,696  1,625  1,508
-  iteration   16      17      18
-  violations  1,424   5,982   3,602
+  iteration   16      17      18      19
+  violations  1,424   5,982   3,602   2,901
 
 Iterations 0 to 2 took 13 to 14 minutes each on eight threads and
 iterations 3 to 9 about 6 minutes. From iteration 12 on each took 15 to
@@ -158,8 +158,9 @@ iterations 3 to 9 about 6 minutes. From iteration 12 on each took 15 to
 few regions that one or two workers route. Iteration 17 rose from 1,424
 to 5,982 violations, and iteration 18 ended at 3,602 after about 80
 minutes (4,744 after 90% of its regions and 68 minutes), against 40 minutes for the whole route of
-iterations 3 to 9. The route was started at 20:02 UTC and had not ended
-at 01:48 UTC, after iteration 18; the change and final stages and sign-off
+iterations 3 to 9. Iteration 19 took about 60 minutes more. The route was started at
+20:02 UTC and was in its iteration 20 (the last) at 03:10 UTC, at 2,888
+violations after 40% of its regions, when this record was written; the session's end stops it, so the route writes no database, and the change and final stages and sign-off
 have not been run on it. Where the late violations lie is not known until
 the router writes its report at the end.
 

@@ -88,8 +88,8 @@ and setup is -73.5 ps at SS over 234 endpoints, led by the front end's
 `feed_base` registers, the buffer's own gate enables and its paths to
 `quad_data` (`runs/r05-revised-top-route.rst`). P27's global route
 database (the RTL before the skid change) was in detailed routing as run
-R05 for over five hours: 1,424 violations after iteration 16, then 5,982
-after iteration 17 and 3,602 after iteration 18, with late iterations of 27 to 68 minutes because the
+R05 for over seven hours without ending: 1,424 violations after iteration
+16, then 5,982 after iteration 17, 3,602 after 18 and 2,901 after 19, with late iterations of 27 to 80 minutes because the
 remaining violations sit in a few regions. The revised top has not yet
 been through the change and final stages, sign-off or a release run.
 
