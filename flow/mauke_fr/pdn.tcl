@@ -49,7 +49,7 @@ add_pdn_stripe -grid top -layer M9 -width $pdn_m9_width -pitch $pdn_m9_pitch \
 # cuts only become fewer (run D12 found 43,045 V6 cuts 34 nm apart
 # there).
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
