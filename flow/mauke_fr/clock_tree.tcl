@@ -585,6 +585,7 @@ foreach iterm $strip_sinks {
 # hang one each on a buffer of their own on the entry net; the balance
 # below aims that group at the target less its lead.
 set ct_group_lead [dict create]
+set ct_strip_feed_roots {}
 foreach entry $early {
   lassign $entry iterm lead
   lassign [ct_location [$iterm getInst]] x y
@@ -593,7 +594,8 @@ foreach entry $early {
   ct_move $iterm $early_net
   lappend ct_tree_nets $early_net
   set early_root [[$ct_block findInst clock_early_$index] findITerm A]
-  lappend ct_group_roots [list entry $early_root]
+  lappend ct_group_roots [list strip $early_root]
+  lappend ct_strip_feed_roots $early_root
   dict set ct_group_lead [ct_pin_name $early_root] $lead
   puts "clock_tree: [[$iterm getInst] getName] on clock_early_$index, $lead ps ahead of the target"
 }
@@ -607,15 +609,26 @@ proc ct_lead {root} {
   }
   return 0
 }
-# The directly clocked registers hang on a buffer of their own on the
-# entry net.
-lassign [ct_centroid $direct] x y
-set direct_net [ct_buffer clock_strip_registers $x $y $ct_entry clock_strip_registers]
-foreach iterm $direct {
-  ct_move $iterm $direct_net
+# The directly clocked registers hang on buffers of their own, each for
+# one region of at most cts_direct_max_sinks registers. On one buffer the
+# 66 of run P29 spread over the strip's width, and the builder's tree
+# clocked them 60.8 ps apart on the global route (probe G30, slow, late).
+# They and the early registers start on the entry net and move behind
+# the strip tap's delay buffers once those are in (see the balance).
+set direct_parts [ct_bisect $direct $cts_direct_max_sinks]
+foreach part $direct_parts index [ct_range [llength $direct_parts]] {
+  set name [expr {$index == 0 ? "clock_strip_registers" : "clock_strip_registers_part_$index"}]
+  lassign [ct_centroid $part] x y
+  set direct_net [ct_buffer $name $x $y $ct_entry $name]
+  foreach iterm $part {
+    ct_move $iterm $direct_net
+  }
+  lappend ct_tree_nets $direct_net
+  set direct_root [[$ct_block findInst $name] findITerm A]
+  lappend ct_group_roots [list strip $direct_root]
+  lappend ct_strip_feed_roots $direct_root
 }
-lappend ct_tree_nets $direct_net
-lappend ct_group_roots [list entry [[$ct_block findInst clock_strip_registers] findITerm A]]
+puts "clock_tree: [llength $direct] directly clocked registers on [llength $direct_parts] buffers"
 
 # ----------------------------------------------------------------------
 # Large gates split by region
@@ -1017,6 +1030,23 @@ dict for {kind short} $tap_short {
   puts "clock_tree: tap $kind, least short [format %.1f $short] ps, $stages delay buffers ahead of the tap"
   ct_pad [dict get $ct_tap_roots $kind] $stages
 }
+# The directly clocked and the early registers then move from the entry
+# net to the net ahead of the strip tap buffer, behind the tap's delay
+# buffers, and take the rest of their delay from buffers of their own.
+# On separate chains from the entry, a path from a direct register to a
+# gated one shared only the entry buffer, and the 5% derates on about
+# 500 ps of clock path each side cost it some 45 ps (run P29,
+# block_q[1] to feed_base[80], -73.5 ps at SS on the global route).
+set strip_feed [[dict get $ct_tap_roots strip] getNet]
+foreach root $ct_strip_feed_roots {
+  set registers [ct_registers_below $root]
+  set short [expr {$target - [ct_lead $root] - [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]}]
+  if {$short < [dict get $tap_short strip]} {
+    error "clock_tree: [ct_pin_name $root] short [format %.1f $short] ps, less than the strip tap's [format %.1f [dict get $tap_short strip]] ps"
+  }
+  ct_move $root $strip_feed
+}
+puts "clock_tree: [llength $ct_strip_feed_roots] groups moved behind the strip tap's delay buffers"
 
 set ct_previous [dict create]
 for {set pass 1} {$pass <= $cts_pad_passes} {incr pass} {

@@ -211,6 +211,9 @@ set cts_gate_max_sinks      128
 # registers only, so its gate takes the common limit. The last matching
 # pattern counts.
 set cts_gate_max_sinks_by_name {u_collector.* 40  u_collector.skid.* 128}
+# Directly clocked registers (no gate) a buffer of the strip may clock;
+# they are split by region, as the gates are.
+set cts_direct_max_sinks    20
 # Tile inputs that get the same kind of tree as the clock. Both modes
 # hold test_mode by case analysis, so repair passes over it, and on run
 # D12 it reached the tiles with up to 1.45 ns of slew.
