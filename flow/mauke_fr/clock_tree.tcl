@@ -609,26 +609,6 @@ proc ct_lead {root} {
   }
   return 0
 }
-# The directly clocked registers hang on buffers of their own, each for
-# one region of at most cts_direct_max_sinks registers. On one buffer the
-# 66 of run P29 spread over the strip's width, and the builder's tree
-# clocked them 60.8 ps apart on the global route (probe G30, slow, late).
-# They and the early registers start on the entry net and move behind
-# the strip tap's delay buffers once those are in (see the balance).
-set direct_parts [ct_bisect $direct $cts_direct_max_sinks]
-foreach part $direct_parts index [ct_range [llength $direct_parts]] {
-  set name [expr {$index == 0 ? "clock_strip_registers" : "clock_strip_registers_part_$index"}]
-  lassign [ct_centroid $part] x y
-  set direct_net [ct_buffer $name $x $y $ct_entry $name]
-  foreach iterm $part {
-    ct_move $iterm $direct_net
-  }
-  lappend ct_tree_nets $direct_net
-  set direct_root [[$ct_block findInst $name] findITerm A]
-  lappend ct_group_roots [list strip $direct_root]
-  lappend ct_strip_feed_roots $direct_root
-}
-puts "clock_tree: [llength $direct] directly clocked registers on [llength $direct_parts] buffers"
 
 # ----------------------------------------------------------------------
 # Large gates split by region
@@ -708,6 +688,27 @@ foreach group $ct_group_roots {
   }
 }
 puts "clock_tree: $split_gates gates over their register limit split, $gate_copies copies"
+
+# The directly clocked registers hang on buffers of their own, each for
+# one region of at most cts_direct_max_sinks registers. On one buffer the
+# 66 of run P29 spread over the strip's width, and the builder's tree
+# clocked them 60.8 ps apart on the global route (probe G30, slow, late).
+# They and the early registers start on the entry net and move behind
+# the strip tap's delay buffers once those are in (see the balance).
+set direct_parts [ct_bisect $direct $cts_direct_max_sinks]
+foreach part $direct_parts index [ct_range [llength $direct_parts]] {
+  set name [expr {$index == 0 ? "clock_strip_registers" : "clock_strip_registers_part_$index"}]
+  lassign [ct_centroid $part] x y
+  set direct_net [ct_buffer $name $x $y $ct_entry $name]
+  foreach iterm $part {
+    ct_move $iterm $direct_net
+  }
+  lappend ct_tree_nets $direct_net
+  set direct_root [[$ct_block findInst $name] findITerm A]
+  lappend ct_group_roots [list strip $direct_root]
+  lappend ct_strip_feed_roots $direct_root
+}
+puts "clock_tree: [llength $direct] directly clocked registers on [llength $direct_parts] buffers"
 
 # Gated nets of the strip's gates
 foreach inst [$ct_block getInsts] {
