@@ -337,12 +337,17 @@ table at the commit that the README names.
        global route (func, SS) eight of the buffer's gate enables missed
        setup from ``quad_ready``, by up to 25.1 ps (probe G27b).
      - moderate
-     - None yet. The buffer's enables keep admission; a select in front of
-       the D pins or a gate enable from registers only has not been
-       designed.
-     - Setup of the buffer's gate enables at global route and at
-       sign-off.
-     - open
+     - Each of the buffer's group gate enables and the packer's lane gate
+       enables is formed for both values of ``quad_ready`` from
+       registers, and ``quad_ready`` selects between the two at the gate
+       (specification sections 3.2 and 12.4). On P29's global route the
+       buffer's enables had missed setup from ``quad_ready`` by up to
+       54.1 ps (22 endpoints).
+     - Setup of the gate enables at global route (run P31) and at
+       sign-off; the top bench, the port comparison with the earlier RTL
+       and an equivalence run of the buffer and packer (run record of
+       P31).
+     - open: judged in run P31
    * - R23
      - The collector's gates are copied at 40 registers a copy because
        their enables come late in the cycle. With the skid's enable from

@@ -365,8 +365,11 @@ run P27 (the gate copies' clock 395.6 ps against the port's reference of
 offers a block with survivors, where it loaded only on a refusal before:
 about 0.7 mW at TT in such a cycle (1.2 mW at most) by an estimate from
 the kit's TT Liberty for about 570 registers, against 145.6 mW for the
-whole top in RL03. The buffer's own enables still take admission, and so
-``quad_ready``, in the same cycle. The block's 16 survive flags (a quad survives when its mask under
+whole top in RL03. The buffer's group gates and the packer's lane gates
+still take admission, and so ``quad_ready``, in the same cycle, but through
+a final select only: each of their enables is formed for both values of
+``quad_ready`` from registers, and ``quad_ready`` picks one at the gate
+(review R22). The block's 16 survive flags (a quad survives when its mask under
 the lane enables is non-zero) are formed one cycle ahead of the alignment
 output, from the inputs of the alignment output registers and of the tag
 pipeline's last stage, and held in a 16-bit register beside the masks that
@@ -1176,6 +1179,19 @@ free-slot count and the refusal into the skid gate copies' enables
 (-60.2 ps, 16 endpoints), and a shallower tree below the gate (run P28)
 left it at -56.9 ps. The skid now loads every offered block with a
 surviving quad, and only its unseen contents change.
+
+The buffer's group gate enables and the packer's lane gate enables then
+took ``quad_ready`` through a final select only (review R22). On run P29's
+global route (SS, ``func``, ``scan_en`` at 0) the buffer's gate enables
+missed setup from ``quad_ready`` by up to 54.1 ps (22 endpoints), after
+86 ps of input wire and about 250 ps of admission logic, and a lane gate
+enable by 37.3 ps. Each enable is now formed for both values of
+``quad_ready`` from registers, and ``quad_ready`` selects between the two;
+keep attributes on the two enables hold that select through synthesis.
+The ports' behaviour is unchanged: a Yosys equivalence run of the buffer
+and packer against the earlier RTL proved all 8,159 compared signals
+equal, and left 3 unproven when the two enables of the group gates were
+swapped.
 
 From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to

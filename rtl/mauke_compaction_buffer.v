@@ -36,6 +36,7 @@ module mauke_compaction_buffer (
     wire [251:0] group_tag;
 
     wire         pack;
+    wire         lanes_empty;
     wire [15:0]  head_rest;
     wire [15:0]  next_rest;
     wire         head_over_four;
@@ -109,10 +110,18 @@ module mauke_compaction_buffer (
             reg  [83:0]  group_tag_q;
             wire         upper_half = tail_group_q[(slot_group + 2) % 3];
 
-            // A block fills the tail group and the one after it
+            // A block fills the tail group and the one after it. quad_ready
+            // comes late in the cycle and only selects between the enables
+            // for its two values (pack is high when it is), both built from
+            // registered state; the keep attributes hold that structure
+            // through synthesis.
+            wire group_write = write_request & ~tail_group_q[(slot_group + 1) % 3];
+            (* keep *) wire group_enable_ready = (group_write & pack_fit) | ~core_rst_n_q;
+            (* keep *) wire group_enable_wait  = (group_write & (lanes_empty ? pack_fit : hold_fit)) | ~core_rst_n_q;
+
             mauke_clock_gate group_gate (
                 .clk         (clk),
-                .enable      ((admit & ~tail_group_q[(slot_group + 1) % 3]) | ~core_rst_n_q),
+                .enable      (quad_ready ? group_enable_ready : group_enable_wait),
                 .test_enable (test_mode),
                 .gated_clk   (group_clk)
             );
@@ -145,6 +154,7 @@ module mauke_compaction_buffer (
         .group_tag      (group_tag),
         .quad_ready     (quad_ready),
         .pack           (pack),
+        .lanes_empty    (lanes_empty),
         .head_rest      (head_rest),
         .next_rest      (next_rest),
         .head_over_four (head_over_four),

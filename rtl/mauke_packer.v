@@ -14,6 +14,7 @@ module mauke_packer (
     input  [251:0] group_tag,
     input          quad_ready,
     output         pack,
+    output         lanes_empty,
     output [15:0]  head_rest,
     output [15:0]  next_rest,
     output         head_over_four,
@@ -117,7 +118,8 @@ module mauke_packer (
     wire [3:0] lane_valid_next = ~core_rst_n_q ? 4'b0000 :
                                  pack          ? lane_fill : lane_valid_q;
 
-    assign pack = ~(|lane_valid_q) | quad_ready;
+    assign lanes_empty = ~(|lane_valid_q);
+    assign pack        = lanes_empty | quad_ready;
 
     always @(posedge clk) begin
         lane_valid_q <= lane_valid_next;
@@ -194,9 +196,15 @@ module mauke_packer (
                 end
             end
 
+            // quad_ready comes late in the cycle (its port budget) and only
+            // selects between two enables built from registered state; the
+            // keep attributes hold that structure through synthesis.
+            (* keep *) wire lane_enable_ready = lane_fill[lane] | ~core_rst_n_q;
+            (* keep *) wire lane_enable_wait  = (lanes_empty & lane_fill[lane]) | ~core_rst_n_q;
+
             mauke_clock_gate lane_gate (
                 .clk         (clk),
-                .enable      ((pack & lane_fill[lane]) | ~core_rst_n_q),
+                .enable      (quad_ready ? lane_enable_ready : lane_enable_wait),
                 .test_enable (test_mode),
                 .gated_clk   (lane_clk)
             );
