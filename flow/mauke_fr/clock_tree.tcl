@@ -1038,7 +1038,13 @@ dict for {kind short} $tap_short {
 # gated one shared only the entry buffer, and the 5% derates on about
 # 500 ps of clock path each side cost it some 45 ps (run P29,
 # block_q[1] to feed_base[80], -73.5 ps at SS on the global route).
+# Their buffers move beside the tap buffer too, so that the shared net,
+# driven by a delay buffer, stays short and each group's long wire is on
+# its own buffer's output (a first try left them at their registers: the
+# shared net spanned the strip, and one delay buffer ahead of a group
+# added about 50 ps at placement).
 set strip_feed [[dict get $ct_tap_roots strip] getNet]
+lassign [ct_location [[dict get $ct_tap_roots strip] getInst]] tap_x tap_y
 foreach root $ct_strip_feed_roots {
   set registers [ct_registers_below $root]
   set short [expr {$target - [ct_lead $root] - [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]}]
@@ -1046,6 +1052,7 @@ foreach root $ct_strip_feed_roots {
     error "clock_tree: [ct_pin_name $root] short [format %.1f $short] ps, less than the strip tap's [format %.1f [dict get $tap_short strip]] ps"
   }
   ct_move $root $strip_feed
+  [$root getInst] setLocation [ct_dbu $tap_x] [ct_dbu $tap_y]
 }
 puts "clock_tree: [llength $ct_strip_feed_roots] groups moved behind the strip tap's delay buffers"
 
