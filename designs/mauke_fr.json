@@ -16,6 +16,7 @@
     "rtl/mauke_compaction_buffer.v",
     "rtl/mauke_column_launch.v",
     "rtl/mauke_edge_setup.v",
+    "rtl/mauke_late_select.v",
     "rtl/mauke_launch_register.v",
     "rtl/mauke_mask_align.v",
     "rtl/mauke_packer.v",

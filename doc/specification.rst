@@ -1186,8 +1186,11 @@ global route (SS, ``func``, ``scan_en`` at 0) the buffer's gate enables
 missed setup from ``quad_ready`` by up to 54.1 ps (22 endpoints), after
 86 ps of input wire and about 250 ps of admission logic, and a lane gate
 enable by 37.3 ps. Each enable is now formed for both values of
-``quad_ready`` from registers, and ``quad_ready`` selects between the two;
-keep attributes on the two enables hold that select through synthesis.
+``quad_ready`` from registers, and ``quad_ready`` selects between the two
+in ``mauke_late_select``, which synthesis keeps whole and maps onto an
+inverter and an AO22 cell, so that ``quad_ready`` passes one complex gate
+(keep attributes on two wires were tried first: ABC folded the select
+into the enables' logic, five cells deep, where P29's netlist had six).
 The ports' behaviour is unchanged: a Yosys equivalence run of the buffer
 and packer against the earlier RTL proved all 8,159 compared signals
 equal, and left 3 unproven when the two enables of the group gates were

@@ -113,15 +113,20 @@ module mauke_compaction_buffer (
             // A block fills the tail group and the one after it. quad_ready
             // comes late in the cycle and only selects between the enables
             // for its two values (pack is high when it is), both built from
-            // registered state; the keep attributes hold that structure
-            // through synthesis.
+            // registered state.
             wire group_write = write_request & ~tail_group_q[(slot_group + 1) % 3];
-            (* keep *) wire group_enable_ready = (group_write & pack_fit) | ~core_rst_n_q;
-            (* keep *) wire group_enable_wait  = (group_write & (lanes_empty ? pack_fit : hold_fit)) | ~core_rst_n_q;
+            wire group_enable;
+
+            mauke_late_select group_enable_select (
+                .select (quad_ready),
+                .in1    ((group_write & pack_fit) | ~core_rst_n_q),
+                .in0    ((group_write & (lanes_empty ? pack_fit : hold_fit)) | ~core_rst_n_q),
+                .out    (group_enable)
+            );
 
             mauke_clock_gate group_gate (
                 .clk         (clk),
-                .enable      (quad_ready ? group_enable_ready : group_enable_wait),
+                .enable      (group_enable),
                 .test_enable (test_mode),
                 .gated_clk   (group_clk)
             );

@@ -197,14 +197,19 @@ module mauke_packer (
             end
 
             // quad_ready comes late in the cycle (its port budget) and only
-            // selects between two enables built from registered state; the
-            // keep attributes hold that structure through synthesis.
-            (* keep *) wire lane_enable_ready = lane_fill[lane] | ~core_rst_n_q;
-            (* keep *) wire lane_enable_wait  = (lanes_empty & lane_fill[lane]) | ~core_rst_n_q;
+            // selects between two enables built from registered state.
+            wire lane_enable;
+
+            mauke_late_select lane_enable_select (
+                .select (quad_ready),
+                .in1    (lane_fill[lane] | ~core_rst_n_q),
+                .in0    ((lanes_empty & lane_fill[lane]) | ~core_rst_n_q),
+                .out    (lane_enable)
+            );
 
             mauke_clock_gate lane_gate (
                 .clk         (clk),
-                .enable      (quad_ready ? lane_enable_ready : lane_enable_wait),
+                .enable      (lane_enable),
                 .test_enable (test_mode),
                 .gated_clk   (lane_clk)
             );

@@ -28,15 +28,16 @@ foreach lib $all_libs {
 }
 
 # Clock gates and muxes stay black boxes here and become kit cells below,
-# so their behavioural latches never reach synthesis.
+# so their behavioural latches never reach synthesis; so does the late
+# select, whose structure ABC would otherwise fold into its fan-in.
 set blackbox_args {}
-foreach module [concat mauke_clock_gate mauke_clock_mux $synth_blackboxes] {
+foreach module [concat mauke_clock_gate mauke_clock_mux mauke_late_select $synth_blackboxes] {
   lappend blackbox_args --blackboxed-module $module
 }
 read_slang --top $design_name {*}$blackbox_args {*}$::env(FLOW_RTL)
 hierarchy -check -top $design_name
 
-techmap -map flow/common/clock_cells.v t:mauke_clock_gate t:mauke_clock_mux
+techmap -map flow/common/clock_cells.v t:mauke_clock_gate t:mauke_clock_mux t:mauke_late_select
 
 # ----------------------------------------------------------------------
 # Generic synthesis
