@@ -237,6 +237,25 @@ proc backend_report_congestion {stage route_log} {
 # and its master reads wrong by the difference. A level lists such pairs
 # in hold_skip_clock_pairs; their hold is repaired in a session with one
 # corner loaded.
+# Hold buffers. The resizer repairs hold with the buffer that has the
+# most delay at the fast corner among the cells it may use. A level may
+# name kit delay cells (repair_hold_cells, at repair_hold_vt) that only
+# hold repair may use; every other repair keeps them out.
+proc backend_hold_cells_begin {} {
+  if {[info exists ::repair_hold_cells]} {
+    foreach cell $::repair_hold_cells {
+      unset_dont_use [get_lib_cells */[kit_cell $cell $::repair_hold_vt]]
+    }
+  }
+}
+proc backend_hold_cells_end {} {
+  if {[info exists ::repair_hold_cells]} {
+    foreach cell $::repair_hold_cells {
+      set_dont_use [get_lib_cells */[kit_cell $cell $::repair_hold_vt]]
+    }
+  }
+}
+
 proc backend_hold_skip_begin {} {
   if {[info exists ::hold_skip_clock_pairs]} {
     foreach {from to} $::hold_skip_clock_pairs {

@@ -139,7 +139,9 @@ if {[info exists place_setup_case]} {
   foreach {port value} $place_setup_case {
     unset_case_analysis [get_ports $port]
   }
+  backend_hold_cells_begin
   repair_timing -hold -hold_margin $repair_hold_margin {*}$cts_hold_args -verbose
+  backend_hold_cells_end
 } else {
   repair_timing -setup -hold \
     -setup_margin $repair_setup_margin \

@@ -97,8 +97,10 @@ if {[info exists place_setup_case]} {
   foreach {port value} $place_setup_case {
     unset_case_analysis [get_ports $port]
   }
+  backend_hold_cells_begin
   repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100 \
     {*}$route_hold_args -verbose
+  backend_hold_cells_end
 } else {
   repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
     -hold_margin $route_repair_hold_margin -repair_tns 100 {*}$route_hold_args -verbose

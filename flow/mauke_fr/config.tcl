@@ -228,6 +228,16 @@ set cts_tile_data_trees     {stall rst_n test_mode}
 # a 60 ps lead it stood 102.8 ps early on the routed top (run D12), so
 # the lead is 30 ps and the stall tree's repair takes the rest.
 set cts_early_registers     {stall$_SDFF_PN0_ 30}
+# Hold repair may use the kit's hold buffers, which have 2.5 times a
+# BUFx2's delay at the fast corner (35 ps against 14 ps at light load)
+# for 1.4 times its area; every other repair keeps them out. The tree and
+# global route stages of run P29 put in 3,053 BUFx2 for hold, 775 of them
+# in chains of two or three, mostly on the links from the front end's
+# complement registers into column 0; 458 of them stood in 20 x 26 um of
+# column 0's band (x 70 to 90 um, y 32.4 to 58.3 um), which cells filled
+# to 93%, where the router's violations gathered (probe R06).
+set repair_hold_cells       {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set repair_hold_vt          RVT
 # Rip-up rounds of the global routes on which the tree stage balances
 # its register groups again (clock_tree.tcl, the last section)
 set cts_balance_route_iterations 10
