@@ -1043,8 +1043,15 @@ dict for {kind short} $tap_short {
 # its own buffer's output (a first try left them at their registers: the
 # shared net spanned the strip, and one delay buffer ahead of a group
 # added about 50 ps at placement).
-set strip_feed [[dict get $ct_tap_roots strip] getNet]
-lassign [ct_location [[dict get $ct_tap_roots strip] getInst]] tap_x tap_y
+# A tree buffer beside the tap buffer drives them all, so that the last
+# delay buffer drives one load, as on the other taps: driving the six
+# buffers' inputs itself, it slowed every strip group by about 35 ps until
+# their own delay buffers replaced those inputs, and the second pass then
+# put back 355 delay buffers (run P30).
+set strip_tap_root [dict get $ct_tap_roots strip]
+lassign [ct_location [$strip_tap_root getInst]] tap_x tap_y
+set strip_feed [ct_buffer clock_strip_feed $tap_x $tap_y [$strip_tap_root getNet] clock_strip_feed]
+ct_move $strip_tap_root $strip_feed
 foreach root $ct_strip_feed_roots {
   set registers [ct_registers_below $root]
   set short [expr {$target - [ct_lead $root] - [ct_mean [lmap iterm $registers {ct_arrival $iterm}]]}]
