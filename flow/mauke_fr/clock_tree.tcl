@@ -558,7 +558,16 @@ foreach iterm [concat $ct_gates $ct_flops] {
 # (run C18). The tap net gets a tree from the builder, as the column taps
 # do, and so carries gates only.
 lassign [ct_centroid $strip_sinks] x y
-set ct_strip [ct_buffer clock_strip_tap $x $y $ct_entry clock_strip_tap]
+# The strip tap hangs on a column root's net (cts_strip_tap_column), not on
+# the entry. Fed from the entry, the strip's clock was mostly delay
+# buffers and the columns' mostly the H's wire; cell delay shrinks from SS
+# to FF and wire delay does not, so the front end ran ahead of column 0 at
+# FF although the two were balanced at SS (92 ps on P21's worst path), and
+# the feed's links into column 0 took about 2,000 hold buffers. On the
+# column root the two share the H up to that root, and the tap needs about
+# as much delay as the H gives there.
+set ct_strip_source [[[$ct_block findInst clock_column_$cts_strip_tap_column] findITerm Y] getNet]
+set ct_strip [ct_buffer clock_strip_tap $x $y $ct_strip_source clock_strip_tap]
 lappend ct_tree_nets $ct_strip
 set direct {}
 set early  {}
