@@ -565,8 +565,11 @@ lassign [ct_centroid $strip_sinks] x y
 # FF although the two were balanced at SS (92 ps on P21's worst path), and
 # the feed's links into column 0 took about 2,000 hold buffers. On the
 # column root the two share the H up to that root, and the tap needs about
-# as much delay as the H gives there.
+# as much delay as the H gives there. The tap buffer stands beside that
+# column's register tap, so that the root net stays short and the wire to
+# the strip's gates is on the tap's own net.
 set ct_strip_source [[[$ct_block findInst clock_column_$cts_strip_tap_column] findITerm Y] getNet]
+lassign [ct_location [$ct_block findInst clock_column_tap_$cts_strip_tap_column]] x y
 set ct_strip [ct_buffer clock_strip_tap $x $y $ct_strip_source clock_strip_tap]
 lappend ct_tree_nets $ct_strip
 set direct {}
