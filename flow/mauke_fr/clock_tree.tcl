@@ -557,7 +557,6 @@ foreach iterm [concat $ct_gates $ct_flops] {
 # in series, which clocked the gates from 118 to 309 ps after the entry
 # (run C18). The tap net gets a tree from the builder, as the column taps
 # do, and so carries gates only.
-lassign [ct_centroid $strip_sinks] x y
 # The strip tap hangs on a column root's net (cts_strip_tap_column), not on
 # the entry. Fed from the entry, the strip's clock was mostly delay
 # buffers and the columns' mostly the H's wire; cell delay shrinks from SS
