@@ -557,18 +557,18 @@ foreach iterm [concat $ct_gates $ct_flops] {
 # in series, which clocked the gates from 118 to 309 ps after the entry
 # (run C18). The tap net gets a tree from the builder, as the column taps
 # do, and so carries gates only.
-# The strip tap hangs on a column root's net (cts_strip_tap_column), not on
+# The strip tap hangs on an arm of the H (cts_strip_tap_source), not on
 # the entry. Fed from the entry, the strip's clock was mostly delay
 # buffers and the columns' mostly the H's wire; cell delay shrinks from SS
 # to FF and wire delay does not, so the front end ran ahead of column 0 at
 # FF although the two were balanced at SS (92 ps on P21's worst path), and
-# the feed's links into column 0 took about 2,000 hold buffers. On the
-# column root the two share the H up to that root, and the tap needs about
-# as much delay as the H gives there. The tap buffer stands beside that
-# column's register tap, so that the root net stays short and the wire to
-# the strip's gates is on the tap's own net.
-set ct_strip_source [[[$ct_block findInst clock_column_$cts_strip_tap_column] findITerm Y] getNet]
-lassign [ct_location [$ct_block findInst clock_column_tap_$cts_strip_tap_column]] x y
+# the feed's links into column 0 took about 2,000 hold buffers. On the H's
+# west arm the front end shares the H with columns 0 and 1 up to their
+# roots, and the tap needs about as much delay as the H gives there. On
+# column 0's root itself, the strip's earliest gate came 120.5 ps after
+# the target (a trial of the tree stage on P29's placement).
+lassign [ct_centroid $strip_sinks] x y
+set ct_strip_source [[[$ct_block findInst $cts_strip_tap_source] findITerm Y] getNet]
 set ct_strip [ct_buffer clock_strip_tap $x $y $ct_strip_source clock_strip_tap]
 lappend ct_tree_nets $ct_strip
 set direct {}

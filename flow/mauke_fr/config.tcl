@@ -214,10 +214,11 @@ set cts_gate_max_sinks_by_name {u_collector.* 40  u_collector.skid.* 128}
 # Directly clocked registers (no gate) a buffer of the strip may clock;
 # they are split by region, as the gates are.
 set cts_direct_max_sinks    20
-# Column whose root feeds the strip tap (clock_tree.tcl): column 0's,
-# beside the front end, whose feed into column 0 carries most of the
-# strip's links to the columns.
-set cts_strip_tap_column    0
+# Buffer of the H whose output feeds the strip tap (clock_tree.tcl): the
+# west arm, which drives the roots of columns 0 and 1 beside the front
+# end, whose feed into column 0 carries most of the strip's links to the
+# columns.
+set cts_strip_tap_source    clock_strip_west
 # Tile inputs that get the same kind of tree as the clock. Both modes
 # hold test_mode by case analysis, so repair passes over it, and on run
 # D12 it reached the tiles with up to 1.45 ns of slew.
