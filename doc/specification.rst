@@ -828,8 +828,11 @@ skew. A divider balanced with the core registers would reach 741 ps or more.
 
 The tree is built by the top's own script (``flow/mauke_fr/clock_tree.tcl``,
 runs C02 to C07). An entry buffer at the ``clk`` pin feeds the early tap (the
-divider and the test multiplexer's clock input), an H across the strip top
-to one root per column in its west channel, and a strip tap. Each column
+divider and the test multiplexer's clock input) and an H across the strip top
+to one root per column in its west channel. The H's west arm also feeds
+the strip tap (from run P31 on; before it the entry did), so that the
+front end shares the H with columns 0 and 1, and both ends of the feed's
+links into column 0 have the H's wire in their clock paths. Each column
 root drives the column's H-tree (a trunk buffer between the two branch
 points, one branch for rows 0 and 1 and one for rows 2 and 3) and the
 column's register tap. A register of a column's launch or alignment module,
@@ -838,7 +841,14 @@ that column and hangs on its tap behind a copy of its clock gate. Clock gates wi
 by region (128 registers a copy, 40 in the collector, whose gate enables come
 late in the cycle, but 128 for the skid, whose enable comes from registers
 only), so that the tree below each gate is shallow and the
-gate's clock comes late enough for its enable. Every gate or tap is then
+gate's clock comes late enough for its enable. The strip's directly
+clocked registers hang on buffers of their own, one for each region of at
+most 20 registers, and they and the early ``stall`` register take their
+clock behind the strip tap's delay buffers, through a tree buffer beside
+the tap, so that their paths to the strip's gated registers share that
+clock path (from run P30 on; before it each had its own chain from the
+entry, and the 66 direct registers were clocked 60.8 ps apart on P29's
+global route). Every gate or tap is then
 delayed to the tiles' ``clk`` pin arrival plus the tile's mean insertion,
 measured on a global route, in two rounds. Each column's register tap and
 the strip tap drive their gates through a tree of their own, since a
@@ -865,7 +875,12 @@ SS: the strip tap reaches the front end mostly through cell delay, the H
 reaches the columns mostly through wire delay, and only cell delay
 shrinks from SS to FF (92 ps apart at FF on P21's worst path). Those
 paths have about 630 ps of setup slack and are buffered by the repair
-(2,068 to 2,534 buffers in the tree stage, runs P21 to P27). Hold from
+(2,068 to 2,534 buffers in the tree stage, runs P21 to P27). From run P31
+on, hold repair may use the kit's hold buffers (HB1 to HB4 at RVT), which
+give about 2.5 times a BUFx2's delay at FF for 1.4 times its area; P29's
+database held 3,053 BUFx2 hold buffers, 775 of them in chains of two or
+three, and 458 of them in 20 x 26 um of column 0's band that cells filled
+to 93%, where the detailed route's violations gathered (probe R06). Hold from
 ``core_clk`` to ``axi_clk`` is left out of these repairs, since with
 both corners loaded the fast corner reads ``axi_clk``'s latency through
 the slow corner's divider path; probe H15 found misses on that pair only
