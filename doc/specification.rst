@@ -792,10 +792,9 @@ In the strip the rails reach the M7 straps through via stacks at every
 crossing. Each stack is two cuts wide (from run P30 on): stacks as wide as
 the 0.544 um strap put a 0.496 um pad on M3 at every rail crossing, and
 most of the router's shorts on the revised top were M3 signals against
-them (run R04: 306 of 478); two cuts leave a 0.106 um pad. At about
-12 uA a stack by an estimate from the strip's power, the stack's cut
-resistance adds well under 0.2% of the supply; sign-off's static drop
-measures it.
+them (run R04: 306 of 478); two cuts leave a 0.106 um pad. Fewer cuts
+raise each stack's resistance; sign-off's static drop check measures the
+result against the top's 2.0% share.
 
 A cell in a tile sees the top's drop at the tile's M6 pins plus the tile's
 own drop, because the two levels are in series. The specification's 3% static
