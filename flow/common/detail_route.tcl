@@ -30,10 +30,14 @@ check_placement -verbose
 # ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
+# The router also writes its violations after every iteration, as
+# detail_route_drc.rpt-N.rpt, so that a long route can be read while it
+# runs (R05's ran 7 h with nothing to read until the end).
 set drc_report $build/reports/detail_route_drc.rpt
-file delete $drc_report
+file delete $drc_report {*}[glob -nocomplain $drc_report-*.rpt]
 detailed_route \
   -output_drc $drc_report \
+  -drc_report_iter_step 1 \
   -droute_end_iter $route_end_iteration \
   -verbose 1
 

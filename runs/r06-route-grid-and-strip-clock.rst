@@ -1,0 +1,178 @@
+.. ----------------------------------------------------------------------
+.. r06-route-grid-and-strip-clock.rst
+.. The route's violations at their cause, the strip's clock and the
+.. buffer's late select
+.. ----------------------------------------------------------------------
+
+=====================================================================
+Runs R06, P30 and P31: the strip's grid, its clock and the late select
+=====================================================================
+
+R05, the detailed route of P27's global route database, took 7 h and
+stopped in its twentieth iteration with 2,901 violations, 896 of them M3
+shorts (``runs/r05-revised-top-route.rst``). This record finds the cause
+of the route's length and changes the grid, the strip's clock and the
+buffer's gate enables. R06 is a probe route, P30 and P31 are worktree
+runs at four threads from the power grid stage (P30) and from synthesis
+(P31). Timing is at SS in ``func`` with ``scan_en`` at 0 unless stated.
+
+The rail stacks
+===============
+
+In the strip the M1 and M2 rails reach the M7 straps through a via stack
+at every crossing. ``add_pdn_connect`` made each stack as wide as the
+0.544 um strap: a 0.496 um pad on M3, M4, M5 and M6 at every rail, 0.27 um
+apart, under every strap, which blocks about 14 M3 tracks there. Run R04
+had found 306 of its 478 violations to be M3 shorts against those stacks
+(``runs/g18-strip-height.rst``), and R05's last iterations held 896 M3
+shorts. ``flow/mauke_fr/pdn.tcl`` now limits the stacks to two cut
+columns (``-max_columns 2``): pads of 0.106 um on M3. A probe counted the
+stack shapes in the strip (y below 60.48 um) on P29's database and on
+P30's new grid:
+
+=====  ======  ==========================  ==========================
+Layer  Shapes  Area before, um2            Area after, um2
+=====  ======  ==========================  ==========================
+M3     15,978  243.4 (0.496 x 0.034 each)  50.3 (0.106 x 0.034)
+M4     15,978  196.0                       46.4
+M5     15,978  200.7                       57.3
+M6     15,978  153.3                       53.6
+=====  ======  ==========================  ==========================
+
+Probe R06 took P29's global route database (the revised top, commit
+``fe94e71``'s RTL), narrowed its stacks in place to the same two cuts by
+a database edit (the stored global route kept), and routed it with the
+flow's detailed route script and eight threads, writing the router's
+violation report after every iteration. It is a probe: its database is
+not rebuilt by make.
+
+=========  ========  ========  =========
+Iteration  R05       R06       R06 time
+=========  ========  ========  =========
+0          67,706    54,850    15.0 min
+1          35,504    24,676    15.6 min
+2          36,046    23,663    13.0 min
+3          14,554    7,922     9.5 min
+4          9,646     4,956     5.5 min
+5          7,082     3,562     5.5 min
+6          5,824     2,689     4.0 min
+7          4,700     2,253     3.8 min
+8          4,085     1,718     3.6 min
+9          3,617     1,414     5.7 min
+10         2,805     956       7.8 min
+11         2,168     572       7.4 min
+12         1,879     440       9.6 min
+13         1,696     405       9.3 min
+=========  ========  ========  =========
+
+R05 and R06 route different placements (P27's and P29's), so the table
+compares the two routes, not the grid alone. After iteration 1, 9% of
+R06's violations named VDD or VSS (2,070 of 22,738 in the report), and
+the rest lay in two places: x 60 to 100 um (8,232) and x 220 to 260 um
+(5,857). The first is the east end of column 0's band and the front end
+below it, where cells filled 93% of the 20 x 26 um box at x 70 to 90 um,
+y 32.4 to 58.3 um: 173 ``north_increment`` and 131 ``increment_set``
+registers of column 0, 94 ``increment_complement_q`` and 55
+``edge_complement_q`` registers of the front end, and 458 hold buffers.
+The second is the collector's crossbar (OA22 and buffers at 58% of the
+area). A probe that followed every hold buffer of P29's database found
+3,053 cells named ``hold``, all BUFx2, 1,190 alone on their path and 775
+in chains of two or three; those in the first box sit on the links from
+``increment_complement_q`` and ``edge_complement_q`` into column 0
+(``north_increment``, ``increment_set``, ``edge_a_stage_q`` and
+``north_edge_b``).
+
+The strip's clock
+=================
+
+Probe G30 read the clock arrival of every register of P29's global route
+database (SS, late, with derates) by the gate or tap above it. The 66
+directly clocked registers of the strip hung on one buffer with a tree
+of their own over the strip's width and arrived from 545.8 to 606.6 ps,
+the latest of the die; the gated groups arrived from 496.7 to 594.4 ps.
+On the worst path, ``block_q[1]`` to ``feed_base[80]`` (-73.5 ps), the
+launch clock came through 13 delay buffers of its own from the clock
+entry and the capture clock through the strip tap's six: the two shared
+only the entry buffer, so the clock reconvergence credit was 6.6 ps and
+the derates on about 500 ps of clock path on each side cost the path
+some 45 ps.
+
+P30 (branch ``grid-stacks``) split the direct registers by region into
+buffers of at most 20 (``cts_direct_max_sinks``) and moved them and the
+early ``stall`` register behind the strip tap's delay buffers. Its tree
+stage added 580 delay buffers in three passes, since the last delay
+buffer ahead of the tap then drove six buffer inputs and slowed every
+strip group by about 35 ps until their own delay buffers replaced those
+inputs; P31 puts a tree buffer beside the tap to drive them.
+
+P31 also feeds the strip tap from the H's west arm, which drives the
+roots of columns 0 and 1, in place of the clock entry. The specification
+(section 10) records the cause of the feed's hold buffers: the strip's
+clock was mostly delay buffers and the columns' mostly the H's wire, and
+only cell delay shrinks from SS to FF. A trial of the tree stage on
+P29's placement with the tap on column 0's root put the strip's earliest
+gate 120.5 ps after the target; on the west arm it was 29.2 ps after.
+Hold repair on the top may now use the kit's hold buffers (HB1 to HB4,
+RVT, ``repair_hold_cells``), which have about 2.5 times a BUFx2's delay
+at FF.
+
+The buffer's late select
+========================
+
+The buffer's group gate enables and the packer's lane gate enables took
+``quad_ready`` through about 250 ps of admission logic after 86 ps of
+input wire (P29: -54.1 ps, 22 endpoints; P30: -77.5 ps, 26 endpoints).
+Each enable is now formed for both values of ``quad_ready`` from
+registers, and ``quad_ready`` selects one in ``mauke_late_select``, a
+black box that synthesis maps onto an INV and an AO22 (review R22,
+specification sections 3.2 and 12.4). Keep attributes on two wires were
+tried first: synthesis tied the wires low and ABC folded the select into
+the enables' logic, five cells from ``quad_ready`` to the gate where P29
+had six.
+
+Checks of the RTL change, run on branch ``ready-select``:
+
+- Yosys equivalence of ``mauke_compaction_buffer`` with the packer
+  against ``main``'s RTL (``equiv_make``, ``equiv_simple -seq 2``,
+  ``equiv_induct``): 8,159 of 8,159 signals proven equal; with the two
+  enables of the group gates swapped, 3 were left unproven, and with
+  ``pack_fit`` replaced by ``hold_fit`` in one enable, 3.
+- Top bench (``tb/run_bench.sh mauke_fr``): 11 of 11 runs pass.
+- Port comparison with ``main`` (``tb/run_compare.sh``): 0 mismatches in
+  3 x 200,000 cycles at eight lanes and 2 x 100,000 at four lanes.
+- The four-lane bench (``make bench-lanes4``) was not run.
+- The tile's synthesized netlist with the new synthesis script is
+  byte-identical to T16's.
+
+Synthesis of P31: 47,384 cells, 7,158.2 um2 (P29 47,434, 7,161.0 um2).
+
+Results at the global route stage
+=================================
+
+=====================================  ==========  ==========  ==========
+Figure                                 P29         P30         P31
+=====================================  ==========  ==========  ==========
+Tree-stage hold endpoints (GR est.)    1,889       1,859       1,131
+Tree-stage hold buffers                1,074       2,478       1,529 HB4
+Stage setup repair, endpoints at start 1,041       1,128       974
+Stage hold buffers                     654         936
+Overflow, last route                   0           0
+Setup WNS / TNS, SS (stage report)     -73.5 /     -81.0 /
+                                       -4,894.2    -6,567.6
+Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /
+                                       -109.5      -131.7
+core_clk arrivals without the          496.7 to    484.6 to
+divider, SS late (probe)               606.6       573.1
+=====================================  ==========  ==========  ==========
+
+P30's setup classes (probe, 294 endpoints): the buffer to ``quad_data``
+142 at -58.8 ps, ``quad_ready`` to the buffer's gate enables 26 at
+-77.5 ps, ``transfer_edge_a_q`` and ``transfer_edge_b_q`` to
+``increment_complement_q`` 54 at -50.0 ps, ``block_q`` and
+``transfer_edge_a_q`` to ``feed_base`` 31 at -81.0 ps,
+``transfer_edge_a_q`` to the precompute's origin 11 at -66.5 ps; ``stall``
+to the column gates 1 at -17.1 ps (P29: 17 at -45.3 ps). The worst path
+(``transfer_edge_a_q[31]`` to ``feed_base[37]``) runs between two gated
+groups below the strip tap, with 54.8 ps of reconvergence credit: about
+760 ps of logic from QN to D, through a BUFx2 of 59 ps, an AND5x1 of
+77 ps and an XOR2 of 66 ps. Its class is set by the logic, not the clock.
