@@ -215,10 +215,11 @@ set cts_gate_max_sinks_by_name {u_collector.* 40  u_collector.skid.* 128}
 # they are split by region, as the gates are.
 set cts_direct_max_sinks    20
 # Buffer of the H whose output feeds the strip tap (clock_tree.tcl): the
-# west arm, which drives the roots of columns 0 and 1 beside the front
-# end, whose feed into column 0 carries most of the strip's links to the
-# columns.
-set cts_strip_tap_source    clock_strip_west
+# H's first buffer, which drives both arms. On the west arm (run P31) the
+# front end shared more of column 0's path, but the strip's deepest gated
+# groups came up to 38 ps after the target, and the die's registers
+# spread over 106 ps at SS on the global route.
+set cts_strip_tap_source    clock_strip_h
 # Tile inputs that get the same kind of tree as the clock. Both modes
 # hold test_mode by case analysis, so repair passes over it, and on run
 # D12 it reached the tiles with up to 1.45 ns of slew.
