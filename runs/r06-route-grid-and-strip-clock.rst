@@ -153,17 +153,31 @@ Results at the global route stage
 Figure                                 P29         P30         P31
 =====================================  ==========  ==========  ==========
 Tree-stage hold endpoints (GR est.)    1,889       1,859       1,131
-Tree-stage hold buffers                1,074       2,478       1,529 HB4
+Tree-stage hold buffers                1,074       2,478       1,529 HB4,
+                                                               1 BUFx2
 Stage setup repair, endpoints at start 1,041       1,128       974
-Stage hold buffers                     654         936
-Overflow, last route                   0           0
-Setup WNS / TNS, SS (stage report)     -73.5 /     -81.0 /
-                                       -4,894.2    -6,567.6
-Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /
-                                       -109.5      -131.7
-core_clk arrivals without the          496.7 to    484.6 to
-divider, SS late (probe)               606.6       573.1
+Stage repair's setup WNS after it      -82.2       -66.1       -46.1
+Stage hold buffers                     654         936         51
+Overflow, last route                   0           0           0
+Setup WNS, SS (stage report)           -73.5       -81.0       -62.0
+Setup TNS, SS (stage report)           -4,894.2    -6,567.6    -1,853.7
+Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /     -33.6 /
+                                       -109.5      -131.7      -93.5
+core_clk arrivals without the          496.7 to    484.6 to    491.6 to
+divider and ``stall``, SS late         606.6       573.1       598.0
+(probe)
 =====================================  ==========  ==========  ==========
+
+The arrivals are read with the 5% late derate; ``stall`` (30 ps ahead of
+the target on purpose) arrived at 467.2 ps in P31.
+
+P31's setup classes (probe, 169 endpoints): the buffer to ``quad_data``
+80 at -62.0 ps (``next_survive_q[6]`` to ``quad_data[193]``), the sample
+increments' edge slices and ``transfer_edge_a_q`` and
+``transfer_edge_b_q`` to ``increment_complement_q`` 71 at -33.5 ps, the
+buffer's own paths to its gate enables 8 at -33.5 ps, and five paths into
+``feed_base`` at -25.0 ps. No path from ``quad_ready`` and none from
+``stall`` to a gate enable fails.
 
 P30's setup classes (probe, 294 endpoints): the buffer to ``quad_data``
 142 at -58.8 ps, ``quad_ready`` to the buffer's gate enables 26 at
