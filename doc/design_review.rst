@@ -347,7 +347,12 @@ table at the commit that the README names.
        sign-off; the top bench, the port comparison with the earlier RTL
        and an equivalence run of the buffer and packer (run record of
        P31).
-     - open: judged in run P31
+     - met at global route: no path from ``quad_ready`` fails setup at
+       the end of P31's global route stage (SS, func); the buffer's own
+       paths to its gate enables miss by up to 33.5 ps (8 endpoints).
+       Top bench 11 of 11, port comparison 0 mismatches, equivalence
+       8,159 of 8,159 (``runs/r06-route-grid-and-strip-clock.rst``).
+       Sign-off open
    * - R23
      - The collector's gates are copied at 40 registers a copy because
        their enables come late in the cycle. With the skid's enable from
