@@ -90,8 +90,29 @@ and setup is -73.5 ps at SS over 234 endpoints, led by the front end's
 database (the RTL before the skid change) was in detailed routing as run
 R05 for over seven hours without ending: 1,424 violations after iteration
 16, then 5,982 after iteration 17, 3,602 after 18 and 2,901 after 19, with late iterations of 27 to 80 minutes because the
-remaining violations sit in a few regions. The revised top has not yet
-been through the change and final stages, sign-off or a release run.
+remaining violations sit in a few regions. Most of R05's shorts were M3
+signals against the strip's via stacks from the rails to the M7 straps,
+which were as wide as the straps; the stacks are now two cuts wide (M3
+pads of 0.106 um for 0.496 um). A probe route of P29's database with the
+narrow stacks (R06) fell from 54,850 violations after iteration 0 to 305
+after iteration 15, all but 15 of them in one 20 x 26 um corner of column
+0's band that cells filled to 93%, 458 of them hold buffers on the
+front end's links into column 0
+(`runs/r06-route-grid-and-strip-clock.rst`). The strip's directly
+clocked registers and the early `stall` register now take their clock
+behind the strip tap's delay buffers, split by region (P30), and the
+strip tap hangs on the H's west arm, so that the front end and column 0
+share the H's wire-heavy clock path; hold repair may use the kit's hold
+buffers; and `quad_ready` reaches the buffer's and packer's gate enables
+through one select cell (review R22). At the global route stage of that
+design (run P31) setup is -62.0 ps at SS, TNS -1,853.7 ps over 169
+endpoints, led by the buffer's paths to `quad_data` (-62.0 ps, about
+820 ps of logic) and the sample increments' complement (-33.5 ps); no
+path from `quad_ready` or `stall` fails; the stage put in 51 hold
+buffers (P29 654), the corner that held R06's violations is 86% full
+with 35 hold buffers, and the route ends without overflow. P31's detailed
+route (R07) was running at this commit. The revised top has not yet been
+through the change and final stages, sign-off or a release run.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
@@ -125,7 +146,10 @@ the branch `skid-enable` (`76665cd`), and for runs P21 to P27 and probe H15 the 
 `hold-spef2`, `place-wide-front`, `place-synth-buffers`,
 `place-chain-flat`, `place-front-centre2`, `strip-5616` and `strip-6048`
 (`ce50192`, merged to `main` as `7b4c527`), whose commits the record
-names. Open items
+names, for P30 the branch `grid-stacks` (`5a0cce4`), for P31 and R07
+the branch `ready-select` (`acb1224`, and `4158736` for R07's route
+stage), for P32 the branch `strip-h`, and for probe R06 P29's database
+with its stacks narrowed by a probe script. Open items
 are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -143,14 +167,14 @@ The table compares the specification's targets with the latest runs (see
 | Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05, T08 |
 | Top placed WNS, SS func | -44 ps or better | revised top at 60.48 um: -52.4 ps, TNS -362.4 ps (P27); at 56.16 um -22.0 ps, TNS -275.0 ps (P26); at 51.84 um -32.1 ps with ABC's chains in parallel (P24), -100.4 ps without (P19); shared launch set: -29.4 ps on the routed tile's views (P10) (P27 open) | P27, P26, P24, P19, P10 |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
-| Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,334, 7,164.2 um² (retimed column feed; column launch before it 47,237, 7,167.6 um²; shared launch set 38,288, 5,676.0 um²) | synthesis of `a63acef` and of `4e48334`; P06 |
+| Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,384, 7,158.2 um² with the late select (P31); 47,334, 7,164.2 um² (retimed column feed; column launch before it 47,237, 7,167.6 um²; shared launch set 38,288, 5,676.0 um²) | synthesis of `a63acef` and of `4e48334`; P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
 | Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
 | Die area | at most 115,400 um² | 132,526 um² (RL04); 126,517 um² at the 60.48 um strip of the revised top, whose global route stage ends without overflow (open) | RL04; P27 |
 | Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 60.48 um, the revised top's global route stage without overflow (P27); 56.16 um left 26 (P26), 51.84 um 5,251 to 7,410 in the first route (P21, P22); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, P21, P22, P26, P27 |
-| Top setup on global route, SS func | 0 ps | revised top with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
-| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
-| Top tree stage hold buffers | few, where the skew is made | 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
+| Top setup on global route, SS func | 0 ps | with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
+| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 0 after repair (P31, P30); 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
+| Top tree stage hold buffers | few, where the skew is made | 1,529 HB4 for 1,131 endpoints with the strip tap on the H's west arm, and 51 in the global route stage (P31); 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
 | Top hold, routed, sign-off | 0 ps | func -13.9 ps SS, -26.2 ps FF; shift -51.0 ps FF, 178 endpoints (open) | RL04 |
 | Top router violations | none | 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
