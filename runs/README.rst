@@ -1187,3 +1187,43 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 1 after the route stage; sign-off's routing passes
      - 3,135.9 um2 of cells
      - r05
+   * - R06
+     - top
+     - probe: P29's global route database with the rail stacks narrowed to two cuts by a probe script, detailed route with the flow's script (eight threads), stopped in iteration 16
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 54,850 after iteration 0, 7,922 after 3, 956 after 10, 305 after 15, nearly all in 20 x 26 um of column 0's band
+     - n/a
+     - r06
+   * - G30
+     - top
+     - probe: clock arrival of every register of P29's global route database by its gate or tap (SS, late)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r06
+   * - P30
+     - top
+     - rail stacks two cuts wide; direct and early registers behind the strip tap's delay buffers, direct ones split by region; power grid stage to the global route stage (passed)
+     - -81.0 (the stage's last route; ``transfer_edge_a_q`` to ``feed_base``)
+     - -6,567.6 (294 endpoints)
+     - 2,478 tree-stage and 936 stage hold buffers; -45.8 SS, -131.7 FF after the stage (``scan_en`` free)
+     - 0 in the last route
+     - n/a
+     - n/a
+     - r06
+   * - P31
+     - top
+     - P30 with a tree buffer beside the strip tap, the strip tap on the H's west arm, hold buffers from the kit's HB cells, and ``quad_ready`` through ``mauke_late_select``; synthesis to the global route stage (passed)
+     - -62.0 (the stage's last route; the buffer to ``quad_data``)
+     - -1,853.7 (169 endpoints)
+     - 1,529 tree-stage (HB4) and 51 stage hold buffers; -33.6 SS, -93.5 FF after the stage (``scan_en`` free)
+     - 0 in the last route
+     - n/a
+     - 47,384 cells, 7,158.2 um2 (synthesis)
+     - r06
