@@ -63,7 +63,23 @@ Iteration  R05       R06       R06 time
 11         2,168     572       7.4 min
 12         1,879     440       9.6 min
 13         1,696     405       9.3 min
+14         1,625     367
+15         1,508     305
+16         1,424     290       about 35 min
+17         5,982     242
+18         3,602     194
+19         2,901     152
 =========  ========  ========  =========
+
+R06 ended after iteration 19 with 152 violations (3 h 38 min for the
+route stage's script, beside P30, P31 and R07), 117 of them in one
+10 x 6.48 um box at x 80 to 90 um, y 32.4 to 38.9 um, which cells filled
+to 98.6%: 101 XNOR2 and 52 OA22 of the front end's complement logic, 68
+hold buffers and a few alignment and ``feed_base`` registers. R05 had
+jumped from 1,424 to 5,982 violations at iteration 17; R06 did not. On
+its extracted parasitics the route stage's report read -111.7 ps of setup
+at SS (TNS -14,212.0 ps), where P29's global route stage had ended at
+-73.5 ps, and -50.8 ps SS and -118.2 ps FF of hold (inputs free).
 
 R05 and R06 route different placements (P27's and P29's), so the table
 compares the two routes, not the grid alone. After iteration 1, 9% of
