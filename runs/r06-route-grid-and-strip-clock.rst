@@ -63,12 +63,12 @@ Iteration  R05       R06       R06 time
 11         2,168     572       7.4 min
 12         1,879     440       9.6 min
 13         1,696     405       9.3 min
-14         1,625     367
-15         1,508     305
-16         1,424     290       about 35 min
-17         5,982     242
-18         3,602     194
-19         2,901     152
+14         1,625     367       13.5 min
+15         1,508     305       20.4 min
+16         1,424     290       24.9 min
+17         5,982     242       8.5 min
+18         3,602     194       12.6 min
+19         2,901     152       10.1 min
 =========  ========  ========  =========
 
 R06 ended after iteration 19 with 152 violations (3 h 38 min for the
