@@ -63,7 +63,23 @@ Iteration  R05       R06       R06 time
 11         2,168     572       7.4 min
 12         1,879     440       9.6 min
 13         1,696     405       9.3 min
+14         1,625     367       13.5 min
+15         1,508     305       20.4 min
+16         1,424     290       24.9 min
+17         5,982     242       8.5 min
+18         3,602     194       12.6 min
+19         2,901     152       10.1 min
 =========  ========  ========  =========
+
+R06 ended after iteration 19 with 152 violations (3 h 38 min for the
+route stage's script, beside P30, P31 and R07), 117 of them in one
+10 x 6.48 um box at x 80 to 90 um, y 32.4 to 38.9 um, which cells filled
+to 98.6%: 101 XNOR2 and 52 OA22 of the front end's complement logic, 68
+hold buffers and a few alignment and ``feed_base`` registers. R05 had
+jumped from 1,424 to 5,982 violations at iteration 17; R06 did not. On
+its extracted parasitics the route stage's report read -111.7 ps of setup
+at SS (TNS -14,212.0 ps), where P29's global route stage had ended at
+-73.5 ps, and -50.8 ps SS and -118.2 ps FF of hold (inputs free).
 
 R05 and R06 route different placements (P27's and P29's), so the table
 compares the two routes, not the grid alone. After iteration 1, 9% of
@@ -153,17 +169,31 @@ Results at the global route stage
 Figure                                 P29         P30         P31
 =====================================  ==========  ==========  ==========
 Tree-stage hold endpoints (GR est.)    1,889       1,859       1,131
-Tree-stage hold buffers                1,074       2,478       1,529 HB4
+Tree-stage hold buffers                1,074       2,478       1,529 HB4,
+                                                               1 BUFx2
 Stage setup repair, endpoints at start 1,041       1,128       974
-Stage hold buffers                     654         936
-Overflow, last route                   0           0
-Setup WNS / TNS, SS (stage report)     -73.5 /     -81.0 /
-                                       -4,894.2    -6,567.6
-Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /
-                                       -109.5      -131.7
-core_clk arrivals without the          496.7 to    484.6 to
-divider, SS late (probe)               606.6       573.1
+Stage repair's setup WNS after it      -82.2       -66.1       -46.1
+Stage hold buffers                     654         936         51
+Overflow, last route                   0           0           0
+Setup WNS, SS (stage report)           -73.5       -81.0       -62.0
+Setup TNS, SS (stage report)           -4,894.2    -6,567.6    -1,853.7
+Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /     -33.6 /
+                                       -109.5      -131.7      -93.5
+core_clk arrivals without the          496.7 to    484.6 to    491.6 to
+divider and ``stall``, SS late         606.6       573.1       598.0
+(probe)
 =====================================  ==========  ==========  ==========
+
+The arrivals are read with the 5% late derate; ``stall`` (30 ps ahead of
+the target on purpose) arrived at 467.2 ps in P31.
+
+P31's setup classes (probe, 169 endpoints): the buffer to ``quad_data``
+80 at -62.0 ps (``next_survive_q[6]`` to ``quad_data[193]``), the sample
+increments' edge slices and ``transfer_edge_a_q`` and
+``transfer_edge_b_q`` to ``increment_complement_q`` 71 at -33.5 ps, the
+buffer's own paths to its gate enables 8 at -33.5 ps, and five paths into
+``feed_base`` at -25.0 ps. No path from ``quad_ready`` and none from
+``stall`` to a gate enable fails.
 
 P30's setup classes (probe, 294 endpoints): the buffer to ``quad_data``
 142 at -58.8 ps, ``quad_ready`` to the buffer's gate enables 26 at
