@@ -837,10 +837,14 @@ skew. A divider balanced with the core registers would reach 741 ps or more.
 The tree is built by the top's own script (``flow/mauke_fr/clock_tree.tcl``,
 runs C02 to C07). An entry buffer at the ``clk`` pin feeds the early tap (the
 divider and the test multiplexer's clock input) and an H across the strip top
-to one root per column in its west channel. The H's west arm also feeds
-the strip tap (from run P31 on; before it the entry did), so that the
-front end shares the H with columns 0 and 1, and both ends of the feed's
-links into column 0 have the H's wire in their clock paths. Each column
+to one root per column in its west channel. The H's first buffer also
+feeds the strip tap (from run P32 on; before it the entry did), so that
+the strip shares the H's first stretch with every column and both ends of
+the feed's links into column 0 have the H's wire in their clock paths
+(on the west arm, tried in run P31, the latest strip group reached
+598.0 ps on the global route at SS with the late derate, where from the
+first buffer the latest register of the die reached 568.2 ps, run P32).
+Each column
 root drives the column's H-tree (a trunk buffer between the two branch
 points, one branch for rows 0 and 1 and one for rows 2 and 3) and the
 column's register tap. A register of a column's launch or alignment module,

@@ -557,16 +557,18 @@ foreach iterm [concat $ct_gates $ct_flops] {
 # in series, which clocked the gates from 118 to 309 ps after the entry
 # (run C18). The tap net gets a tree from the builder, as the column taps
 # do, and so carries gates only.
-# The strip tap hangs on an arm of the H (cts_strip_tap_source), not on
+# The strip tap hangs on a buffer of the H (cts_strip_tap_source), not on
 # the entry. Fed from the entry, the strip's clock was mostly delay
 # buffers and the columns' mostly the H's wire; cell delay shrinks from SS
 # to FF and wire delay does not, so the front end ran ahead of column 0 at
 # FF although the two were balanced at SS (92 ps on P21's worst path), and
-# the feed's links into column 0 took about 2,000 hold buffers. On the H's
-# west arm the front end shares the H with columns 0 and 1 up to their
-# roots, and the tap needs about as much delay as the H gives there. On
-# column 0's root itself, the strip's earliest gate came 120.5 ps after
-# the target (a trial of the tree stage on P29's placement).
+# the feed's links into column 0 took about 2,000 hold buffers. On the H
+# the strip shares the H's first stretch with every column. Lower on it
+# the tap came late: on column 0's root the strip's earliest gate came
+# 120.5 ps after the target (a trial of the tree stage on P29's
+# placement), and on the west arm the latest strip group reached 598.0 ps
+# on the global route (run P31, SS, late derate), where from the H's first
+# buffer the latest register of the die reached 568.2 ps (run P32).
 lassign [ct_centroid $strip_sinks] x y
 set ct_strip_source [[[$ct_block findInst $cts_strip_tap_source] findITerm Y] getNet]
 set ct_strip [ct_buffer clock_strip_tap $x $y $ct_strip_source clock_strip_tap]

@@ -216,9 +216,10 @@ set cts_gate_max_sinks_by_name {u_collector.* 40  u_collector.skid.* 128}
 set cts_direct_max_sinks    20
 # Buffer of the H whose output feeds the strip tap (clock_tree.tcl): the
 # H's first buffer, which drives both arms. On the west arm (run P31) the
-# front end shared more of column 0's path, but the strip's deepest gated
-# groups came up to 38 ps after the target, and the die's registers
-# spread over 106 ps at SS on the global route.
+# front end shared more of column 0's path, but the strip's latest gated
+# group reached 598.0 ps and the die's registers spread over 106.4 ps on
+# the global route (SS, late derate); from the first buffer 92.9 ps
+# (run P32).
 set cts_strip_tap_source    clock_strip_h
 # Tile inputs that get the same kind of tree as the clock. Both modes
 # hold test_mode by case analysis, so repair passes over it, and on run
