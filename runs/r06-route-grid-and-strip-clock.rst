@@ -165,27 +165,33 @@ Synthesis of P31: 47,384 cells, 7,158.2 um2 (P29 47,434, 7,161.0 um2).
 Results at the global route stage
 =================================
 
-=====================================  ==========  ==========  ==========
-Figure                                 P29         P30         P31
-=====================================  ==========  ==========  ==========
-Tree-stage hold endpoints (GR est.)    1,889       1,859       1,131
-Tree-stage hold buffers                1,074       2,478       1,529 HB4,
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 P29         P30         P31         P32
+=====================================  ==========  ==========  ==========  ==========
+Tree-stage hold endpoints (GR est.)    1,889       1,859       1,131       1,584
+Tree-stage hold buffers                1,074       2,478       1,529 HB4,  1,303
                                                                1 BUFx2
-Stage setup repair, endpoints at start 1,041       1,128       974
-Stage repair's setup WNS after it      -82.2       -66.1       -46.1
-Stage hold buffers                     654         936         51
-Overflow, last route                   0           0           0
-Setup WNS, SS (stage report)           -73.5       -81.0       -62.0
-Setup TNS, SS (stage report)           -4,894.2    -6,567.6    -1,853.7
-Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /     -33.6 /
-                                       -109.5      -131.7      -93.5
-core_clk arrivals without the          496.7 to    484.6 to    491.6 to
-divider and ``stall``, SS late         606.6       573.1       598.0
-(probe)
-=====================================  ==========  ==========  ==========
+Stage setup repair, endpoints at start 1,041       1,128       974         782
+Stage repair's setup WNS after it      -82.2       -66.1       -46.1       -6.7
+Stage hold buffers                     654         936         51          195
+Hold buffers in the database           3,053       n/a         n/a         1,490 HB4,
+                                                                           8 BUFx2
+Overflow, last route                   0           0           0           0
+Setup WNS, SS (stage report)           -73.5       -81.0       -62.0       -44.0
+Setup TNS, SS (stage report)           -4,894.2    -6,567.6    -1,853.7    -725.0
+Hold WNS SS / FF (inputs free)         -34.1 /     -45.8 /     -33.6 /     -13.0 /
+                                       -109.5      -131.7      -93.5       -109.8
+core_clk arrivals without the          496.7 to    484.6 to    491.6 to    475.3 to
+divider, SS late (probe)               606.6       573.1       598.0       568.2
+=====================================  ==========  ==========  ==========  ==========
 
-The arrivals are read with the 5% late derate; ``stall`` (30 ps ahead of
-the target on purpose) arrived at 467.2 ps in P31.
+The arrivals are read with the 5% late derate and include ``stall``
+(30 ps ahead of the target on purpose), which arrived at 467.2 ps in P31
+(left out of P31's range above) and at 490.4 ps in P32. P32 (branch
+``strip-h``, ``64d2108``) is P31 with the strip tap on the H's first
+buffer (``clock_strip_h``) in place of the west arm, from P31's
+placement: the tap then needed 79.2 ps of delay buffers ahead of it where
+on the west arm its earliest gate had come 29.7 ps late.
 
 P31's setup classes (probe, 169 endpoints): the buffer to ``quad_data``
 80 at -62.0 ps (``next_survive_q[6]`` to ``quad_data[193]``), the sample
@@ -194,6 +200,15 @@ increments' edge slices and ``transfer_edge_a_q`` and
 buffer's own paths to its gate enables 8 at -33.5 ps, and five paths into
 ``feed_base`` at -25.0 ps. No path from ``quad_ready`` and none from
 ``stall`` to a gate enable fails.
+
+P32's setup classes (probe, 91 endpoints): the buffer to ``quad_data`` 52
+at -16.7 ps, the complement 20 at -17.5 ps, ``transfer_edge_a_q`` and
+``transfer_edge_b_q`` to ``feed_base`` 9 at -44.0 ps, and single paths
+from ``setup_valid`` to ``setup_ready_q`` (-24.6 ps), from the buffer to
+its own gate enables (-16.1 ps) and from ``core_rst_n_q`` to ``div_q``
+(-6.4 ps). The corner that held R06's violations (x 70 to 90 um, y 32.4
+to 58.3 um) is 88.0% full with 141 hold buffers (P31 86.3% with 35, P29
+93.4% with 458). ``main`` takes P32's design.
 
 P30's setup classes (probe, 294 endpoints): the buffer to ``quad_data``
 142 at -58.8 ps, ``quad_ready`` to the buffer's gate enables 26 at
