@@ -1227,3 +1227,23 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - 47,384 cells, 7,158.2 um2 (synthesis)
      - r06
+   * - P32
+     - top
+     - P31 with the strip tap on the H's first buffer; tree and global route stages from P31's placement (passed)
+     - -44.0 (the stage's last route; ``transfer_edge_a_q`` to ``feed_base``)
+     - -725.0 (91 endpoints)
+     - 1,303 tree-stage and 195 stage hold buffers; -13.0 SS, -109.8 FF after the stage (``scan_en`` free)
+     - 0 in the last route
+     - n/a
+     - n/a
+     - r06
+   * - R07
+     - top
+     - detailed route of P31's global route database (make, eight threads), in progress at landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48,822 after iteration 0, 5,735 after 3, 595 after 10, 60 after 16
+     - n/a
+     - r06

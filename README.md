@@ -109,10 +109,17 @@ design (run P31) setup is -62.0 ps at SS, TNS -1,853.7 ps over 169
 endpoints, led by the buffer's paths to `quad_data` (-62.0 ps, about
 820 ps of logic) and the sample increments' complement (-33.5 ps); no
 path from `quad_ready` or `stall` fails; the stage put in 51 hold
-buffers (P29 654), the corner that held R06's violations is 86% full
-with 35 hold buffers, and the route ends without overflow. P31's detailed
-route (R07) was running at this commit. The revised top has not yet been
-through the change and final stages, sign-off or a release run.
+buffers (P29 654), and the corner that held R06's violations is 86% full
+with 35 hold buffers. With the strip tap on the H's first buffer in place
+of its west arm (run P32, the design of `main` now) the stage ends at
+-44.0 ps, TNS -725.0 ps over 91 endpoints (`feed_base` -44.0 ps, the
+buffer to `quad_data` -16.7 ps), hold -13.0 ps SS and -109.8 ps FF with
+the inputs free, no overflow, and the die's registers within 92.9 ps of
+each other at SS (probe, late derate). P31's detailed route (R07) had
+60 violations after iteration 16 at this commit, and P32's (R08) had
+begun. The revised top has not yet been through the change and final
+stages, sign-off or a release run; a probe took R06's database through
+the change stage.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
@@ -148,7 +155,8 @@ the branch `skid-enable` (`76665cd`), and for runs P21 to P27 and probe H15 the 
 (`ce50192`, merged to `main` as `7b4c527`), whose commits the record
 names, for P30 the branch `grid-stacks` (`5a0cce4`), for P31 and R07
 the branch `ready-select` (`acb1224`, and `4158736` for R07's route
-stage), for P32 the branch `strip-h`, and for probe R06 P29's database
+stage), for P32 and R08 the branch `strip-h` (`64d2108`, and `bca6848` for R08's
+route stage), and for probe R06 P29's database
 with its stacks narrowed by a probe script. Open items
 are listed in `signoff/pending`.
 
@@ -172,12 +180,12 @@ The table compares the specification's targets with the latest runs (see
 | Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
 | Die area | at most 115,400 um² | 132,526 um² (RL04); 126,517 um² at the 60.48 um strip of the revised top, whose global route stage ends without overflow (open) | RL04; P27 |
 | Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 60.48 um, the revised top's global route stage without overflow (P27); 56.16 um left 26 (P26), 51.84 um 5,251 to 7,410 in the first route (P21, P22); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, P21, P22, P26, P27 |
-| Top setup on global route, SS func | 0 ps | with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
-| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 0 after repair (P31, P30); 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
-| Top tree stage hold buffers | few, where the skew is made | 1,529 HB4 for 1,131 endpoints with the strip tap on the H's west arm, and 51 in the global route stage (P31); 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
+| Top setup on global route, SS func | 0 ps | strip tap on the H's first buffer: -44.0 ps, TNS -725.0 ps, 91 endpoints, `feed_base` (P32); with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
+| Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 0 after repair (P32, P31, P30); 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
+| Top tree stage hold buffers | few, where the skew is made | 1,303 with the strip tap on the H's first buffer and 195 in the global route stage, 1,490 HB4 and 8 BUFx2 in the database (P32); 1,529 HB4 for 1,131 endpoints with the strip tap on the H's west arm, and 51 in the global route stage (P31); 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
 | Top hold, routed, sign-off | 0 ps | func -13.9 ps SS, -26.2 ps FF; shift -51.0 ps FF, 178 endpoints (open) | RL04 |
-| Top router violations | none | 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
+| Top router violations | none | revised top: 152 after iteration 19 of a probe route of P29 with narrow rail stacks (R06); 60 after iteration 16 of P31's route, in progress (R07); shared launch set: 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
 | Die flat timing | 0 ps | func setup -98.6 ps SS (top to row 0 -65.9 ps), hold -29.4 ps SS / -26.2 ps FF; shift hold -98.1 ps SS / -69.3 ps FF; tile-to-tile, row 0 to top, R5 and both R9 holds pass (open) | make flat-timing on RL04 |
 | Top hold on global route, SS and FF | 0 ps | -20.2 ps SS, -56.1 ps FF (`scan_en` free) (open) | G14 |
 | Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
