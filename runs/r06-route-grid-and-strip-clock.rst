@@ -221,3 +221,47 @@ to the column gates 1 at -17.1 ps (P29: 17 at -45.3 ps). The worst path
 groups below the strip tap, with 54.8 ps of reconvergence credit: about
 760 ps of logic from QN to D, through a BUFx2 of 59 ps, an AND5x1 of
 77 ps and an XOR2 of 66 ps. Its class is set by the logic, not the clock.
+
+The routes of P31 and P32
+=========================
+
+R07 is the route stage of P31's database by make in P31's worktree
+(eight threads, with the router's report after every iteration), started
+at 05:59 UTC beside P32 and the end of R06; R08 is P32's, started at
+07:59 UTC. R07's violations after each iteration:
+
+=========  ========  ========
+Iteration  R06       R07
+=========  ========  ========
+0          54,850    48,822
+1          24,676    20,435
+2          23,663    19,760
+3          7,922     5,735
+4          4,956     3,356
+5          3,562     2,212
+6          2,689     1,576
+7          2,253     1,124
+8          1,718     1,039
+9          1,414     881
+10         956       595
+11         572       396
+12         440       311
+13         405       141
+14         367       111
+15         305       70
+16         290       60
+=========  ========  ========
+
+The change stage on R06
+=======================
+
+A probe ran the change stage (``flow/common/eco.tcl`` of ``3bc9665``,
+eight threads) on R06's routed database in a scratch worktree. Its setup
+repair on the routed parasitics found 541 endpoints and resized 1,735
+cells (303 up, 1,432 by threshold voltage alone), swapped pins on 60 and
+put in 40 hold buffers; the router, routing again the nets of the cells
+that changed, then read 29,715 violations after iteration 0, 10,247
+after 1 and 3,828 after 4. On the routed top a repair of that size costs
+more than the route left (152), so the repairs belong before the route,
+with margins from the routed figures above (R06: -111.7 ps routed
+against -73.5 ps at P29's global route stage).
