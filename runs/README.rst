@@ -1239,11 +1239,11 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - r06
    * - R07
      - top
-     - detailed route of P31's global route database (make, eight threads), in progress at landing
+     - detailed route of P31's global route database (make, eight threads, 2 h 11 min)
+     - -99.7 (route stage report)
+     - -14,854.2
+     - -86.3 SS, -112.4 FF (``scan_en`` free)
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - 48,822 after iteration 0, 5,735 after 3, 595 after 10, 60 after 16
+     - 48,822 after iteration 0, 5,735 after 3, 595 after 10, 25 at the end
      - n/a
      - r06

@@ -228,7 +228,12 @@ The routes of P31 and P32
 R07 is the route stage of P31's database by make in P31's worktree
 (eight threads, with the router's report after every iteration), started
 at 05:59 UTC beside P32 and the end of R06; R08 is P32's, started at
-07:59 UTC. R07's violations after each iteration:
+07:59 UTC. R07 ended with 25 router violations and no antenna violation
+after 2 h 4 min of routing (the stage 2 h 11 min), 12 of the 25 in the
+collector at x 220 to 240 um. Its stage report on extracted parasitics
+read -99.7 ps of setup at SS (TNS -14,854.2 ps) against -62.0 ps at P31's
+global route stage, and -86.3 ps SS and -112.4 ps FF of hold (inputs
+free). R07's violations after each iteration:
 
 =========  ========  ========
 Iteration  R06       R07
@@ -250,6 +255,9 @@ Iteration  R06       R07
 14         367       111
 15         305       70
 16         290       60
+17         242       55
+18         194       55
+19         152       25
 =========  ========  ========
 
 The change stage on R06
@@ -261,7 +269,8 @@ repair on the routed parasitics found 541 endpoints and resized 1,735
 cells (303 up, 1,432 by threshold voltage alone), swapped pins on 60 and
 put in 40 hold buffers; the router, routing again the nets of the cells
 that changed, then read 29,715 violations after iteration 0, 10,247
-after 1 and 3,828 after 4. On the routed top a repair of that size costs
+after 1, 3,828 after 4 and 2,615 after 6, where the probe was stopped to
+leave the machine to R07 and R08. On the routed top a repair of that size costs
 more than the route left (152), so the repairs belong before the route,
 with margins from the routed figures above (R06: -111.7 ps routed
 against -73.5 ps at P29's global route stage).

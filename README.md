@@ -115,9 +115,10 @@ of its west arm (run P32, the design of `main` now) the stage ends at
 -44.0 ps, TNS -725.0 ps over 91 endpoints (`feed_base` -44.0 ps, the
 buffer to `quad_data` -16.7 ps), hold -13.0 ps SS and -109.8 ps FF with
 the inputs free, no overflow, and the die's registers within 92.9 ps of
-each other at SS (probe, late derate). P31's detailed route (R07) had
-60 violations after iteration 16 at this commit, and P32's (R08) had
-begun. The revised top has not yet been through the change and final
+each other at SS (probe, late derate). P31's detailed route (R07) ended
+with 25 violations after 2 h 11 min and read -99.7 ps of setup at SS
+on its extracted parasitics; its change stage, and P32's detailed route
+(R08), had begun at this commit. The revised top has not yet been through the change and final
 stages, sign-off or a release run; a probe took R06's database through
 the change stage.
 
@@ -185,7 +186,7 @@ The table compares the specification's targets with the latest runs (see
 | Top tree stage hold buffers | few, where the skew is made | 1,303 with the strip tap on the H's first buffer and 195 in the global route stage, 1,490 HB4 and 8 BUFx2 in the database (P32); 1,529 HB4 for 1,131 endpoints with the strip tap on the H's west arm, and 51 in the global route stage (P31); 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
 | Top hold, routed, sign-off | 0 ps | func -13.9 ps SS, -26.2 ps FF; shift -51.0 ps FF, 178 endpoints (open) | RL04 |
-| Top router violations | none | revised top: 152 after iteration 19 of a probe route of P29 with narrow rail stacks (R06); 60 after iteration 16 of P31's route, in progress (R07); shared launch set: 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
+| Top router violations | none | revised top: 152 after iteration 19 of a probe route of P29 with narrow rail stacks (R06); 25 after P31's route (R07); shared launch set: 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
 | Die flat timing | 0 ps | func setup -98.6 ps SS (top to row 0 -65.9 ps), hold -29.4 ps SS / -26.2 ps FF; shift hold -98.1 ps SS / -69.3 ps FF; tile-to-tile, row 0 to top, R5 and both R9 holds pass (open) | make flat-timing on RL04 |
 | Top hold on global route, SS and FF | 0 ps | -20.2 ps SS, -56.1 ps FF (`scan_en` free) (open) | G14 |
 | Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
