@@ -156,7 +156,8 @@ Checks of the RTL change, run on branch ``ready-select``:
 - Top bench (``tb/run_bench.sh mauke_fr``): 11 of 11 runs pass.
 - Port comparison with ``main`` (``tb/run_compare.sh``): 0 mismatches in
   3 x 200,000 cycles at eight lanes and 2 x 100,000 at four lanes.
-- The four-lane bench (``make bench-lanes4``) was not run.
+- The four-lane bench (``make bench-lanes4``) passed in CI on
+  ``0d47407`` (11 runs), with sign-off's function checks of both levels.
 - The tile's synthesized netlist with the new synthesis script is
   byte-identical to T16's.
 
