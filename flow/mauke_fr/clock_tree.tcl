@@ -389,7 +389,10 @@ foreach data_net $data_nets {
 puts "clock_tree: $divider_delay_count delay buffers on the divider's data loads"
 # The chain is kept from repair, nets too: hold repair stopped with
 # RSZ-3009 when it buffered a net whose only load was a kept buffer
-# (run P24).
+# (run P24). Its supply pins are connected first: the later stages'
+# global_connect passes over kept cells, and the final stage of run E04
+# stopped on their 56 open supply pins.
+global_connect
 set_dont_touch [get_cells clock_divider_delay*]
 set_dont_touch [get_nets $divider_delay_nets]
 set_dont_touch [get_nets $protected_nets]
