@@ -275,3 +275,27 @@ leave the machine to R07 and R08. On the routed top a repair of that size costs
 more than the route left (152), so the repairs belong before the route,
 with margins from the routed figures above (R06: -111.7 ps routed
 against -73.5 ps at P29's global route stage).
+
+The change and final stages of R07 (E04, F04)
+=============================================
+
+E04 is the change stage of R07 by make in P31's worktree (eight
+threads). Its setup repair on the routed parasitics found 515 endpoints
+and resized 1,767 cells (204 up, 1,563 by threshold voltage alone),
+swapped pins on 86; hold repair found 99 endpoints and put in 152 hold
+buffers. The router, routing the changed nets again, read 28,838
+violations after iteration 0, 4,609 after 3 and 1,756 after 9, and the
+stage passed 1,282 on (its count). Its report read -107.4 ps of setup at
+SS (TNS -4,335.8 ps, from -14,854.2 ps after the route) and -13.1 ps SS
+and -114.8 ps FF of hold with the inputs free.
+
+The final stage (F04) then stopped: 56 supply pins open, those of the 28
+BUFx2 that the tree stage puts on the divider's data loads and keeps
+from repair. The stages after the tree connect supplies with
+``global_connect``, which passes over kept cells. The tree stage now
+connects them before it keeps them (``flow/mauke_fr/clock_tree.tcl``).
+For this probe a script connected the 56 pins in E04's database, and the
+final stage ran on it: 57,851 cells without fill and taps, 75.6% of the
+core area with taps, SLVT 8.3% of the cells, 1,282 router violations.
+Sign-off on that database (a probe of P31's design, not of ``main``'s)
+follows.
