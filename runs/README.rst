@@ -1247,3 +1247,23 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 48,822 after iteration 0, 5,735 after 3, 595 after 10, 25 at the end
      - n/a
      - r06
+   * - E04
+     - top
+     - change stage of R07 (make, eight threads), then the final stage after a probe connected 56 open supply pins (F04)
+     - -107.4 (change stage report)
+     - -4,335.8
+     - 152 hold buffers; -13.1 SS, -114.8 FF (``scan_en`` free)
+     - n/a
+     - 1,282 after the change stage's ten iterations (25 before it)
+     - 57,851 cells, 75.6% of the core with taps, SLVT 8.3%
+     - r06
+   * - R08
+     - top
+     - detailed route of P32's global route database (make, eight threads), in progress at landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 49,856 after iteration 0, 547 after 9, 125 after 13
+     - n/a
+     - r06
