@@ -299,3 +299,10 @@ final stage ran on it: 57,851 cells without fill and taps, 75.6% of the
 core area with taps, SLVT 8.3% of the cells, 1,282 router violations.
 Sign-off on that database (a probe of P31's design, not of ``main``'s)
 follows.
+
+At the session's end that sign-off run had passed its design, placement,
+size, grid, structure and crossings groups, and the rest had not
+reported; the machine was then oversubscribed (load about 40, sign-off's
+parallel tools beside R08 and CI), and the session's end stopped it, R08
+(68 violations after iteration 16) and CI on ``736812a`` (4 of 7 steps
+passed by then).
