@@ -99,6 +99,8 @@ The rules for ``setup_ready`` are listed in the next table.
    * - After a core reset
      - Low until the core cycle after the second ``axi_clk`` rising edge
        after the reset (see section 6).
+   * - Any other cycle
+     - High.
 
 A transfer samples ``SAMPLE_COUNT``, ``SAMPLE_POS_LO`` and ``SAMPLE_POS_HI``
 at the edge that accepts it, with the values in force in the cycle before
@@ -110,8 +112,9 @@ that edge. It keeps them until its last quad has been delivered.
 A beat is taken at a rising ``clk`` edge at which ``quad_ready`` is high and
 ``quad_valid`` is not 0. Every valid lane of the beat is taken together.
 ``quad_valid`` is one of 0000, 0001, 0011, 0111 and 1111, and lane i carries
-the quad record in ``quad_data[64i+63:64i]``. While ``quad_ready`` is low,
-``quad_valid`` and ``quad_data`` hold their values. ``quad_ready`` may be
+the quad record in ``quad_data[64i+63:64i]``. While ``quad_ready`` is low and
+``quad_valid`` is not 0, ``quad_valid`` and the valid lanes of ``quad_data``
+hold their values. ``quad_ready`` may be
 high in any cycle, and it may depend on ``quad_valid``, because
 ``quad_valid`` does not depend on ``quad_ready`` within a cycle. The data of
 a lane whose ``quad_valid`` bit is 0 has no meaning.
@@ -240,7 +243,9 @@ is listed in the next table. Edges are ``axi_clk`` rising edges unless
    * - ``setup_valid`` high in the first cycle of a core reset
      - Not accepted, because ``setup_ready`` is ANDed with ``rst_n``.
    * - ``s_axi_aresetn`` low only while ``rst_n`` is low
-     - No effect, because ``axi_clk`` has no edges during a core reset.
+     - No effect, except at the ``axi_clk`` edge that ends the first cycle
+       of the core reset when ``axi_phase`` is high in it, which acts as in
+       section 6.2 and does not count toward the minimum.
 
 6 Resets at the ports
 =====================
@@ -292,7 +297,10 @@ with ``rst_n`` must also assert ``s_axi_aresetn``.
 edges while ``rst_n`` is high count. At every edge that samples it low the
 slave accepts nothing, clears its handshake state, drops any write or read in
 progress without a response, and loads the reset values of section 4.2. The
-``s_axi_`` valid and ready outputs are low from the first such edge. The
+``s_axi_`` valid and ready outputs are low from the first such edge. Until
+that edge the outputs keep their values, so the master ignores
+``s_axi_bvalid`` and ``s_axi_rvalid`` from the cycle in which it asserts the
+reset. The
 three ready outputs rise at the first edge that samples ``s_axi_aresetn``
 high, so an access offered in the first ``axi_clk`` cycle after the reset is
 accepted at the edge after that one. The core keeps running, and transfers

@@ -318,13 +318,14 @@ eight slots (the quad x of the four columns, the quad y of the two rows and
 the triangle ID, 84 bits), because the eight quads of a block half share
 them. A block enters as 16 slots in quad order. In every cycle the packer
 takes the first (up to) four surviving slots among the 16 oldest, moves them
-into the output register in order and clears their flags. Slots whose flags
-are clear leave from the head in the same cycle. The flag update is a
+into the output register in order and clears their flags. Every leading
+slot whose flag is clear leaves in the same cycle, up to all 24. The flag update is a
 one-cycle loop, and it drives the four 16:1 output selects.
 
 The output register loads new quads only when it is empty or is being emptied
-in this cycle (``quad_ready`` high), and it holds ``quad_valid`` and
-``quad_data`` while ``quad_ready`` is low. The 24 slots hold one entering
+in this cycle (``quad_ready`` high). While ``quad_ready`` is low and
+``quad_valid`` is not 0, ``quad_valid`` and the valid lanes of ``quad_data``
+hold their values. The 24 slots hold one entering
 block beside up to eight remaining slots of the block ahead, so a block that
 leaves at most eight slots after its first packing cycle does not hold up the
 next one.
