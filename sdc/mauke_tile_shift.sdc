@@ -61,9 +61,9 @@ set_output_delay {*}$outside -max 490 [get_ports northbound_out_valid]
 # Control from the top
 # ----------------------------------------------------------------------
 set_input_delay  {*}$outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$outside -min 15  [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
 set_input_delay  {*}$outside -max 450 [get_ports stall]
-set_input_delay  {*}$outside -min 15  [get_ports stall]
+set_input_delay  {*}$outside -min 0   [get_ports stall]
 
 # ----------------------------------------------------------------------
 # Test
@@ -71,6 +71,6 @@ set_input_delay  {*}$outside -min 15  [get_ports stall]
 set_input_delay  {*}$outside -max 400 [get_ports {test_mode scan_en}]
 set_input_delay  {*}$outside -min 15  [get_ports {test_mode scan_en}]
 set_input_delay  {*}$outside -max 400 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 15  [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0   [get_ports scan_out*]

@@ -60,7 +60,17 @@ output_ns = [0.0, 0.32]
 
 [[timing.port]]
 name      = "stall"
-input_ns  = [0.015, 0.45]
+input_ns  = [0.0, 0.45]
+
+# Control and scan inputs from the top: minimum 0 ps (specification,
+# section 11)
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.0, 0.4]
+
+[[timing.port]]
+name      = "scan_in*"
+input_ns  = [0.0, 0.4]
 
 # ----------------------------------------------------------------------
 # Scan
