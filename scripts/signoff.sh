@@ -7,8 +7,8 @@
 # views and layout), runs the machine's sign-off command on each, and
 # then the project's own checks on the routed die. Every step runs,
 # whatever the steps before it gave, except where its inputs are
-# missing; the run fails if any step fails. Steps that share no output
-# run side by side.
+# missing. The run fails if any step fails or if a sign-off gives
+# SIGNOFF OPEN. Steps that share no output run side by side.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,6 +26,27 @@ step() {
         echo "PASS ${name} $((SECONDS - start)) s" > "${results}/${name}.result"
     else
         echo "FAIL ${name} $((SECONDS - start)) s, see ${results}/${name}.log" > "${results}/${name}.result"
+    fi
+}
+
+# A sign-off step passes only on the verdict SIGNOFF PASS. The command
+# also exits 0 for SIGNOFF OPEN, which is reported as open.
+signoff_step() {
+    local name=$1
+    shift
+    local start=${SECONDS}
+    local verdict
+    echo "release: ${name}"
+    "$@" > "${results}/${name}.log" 2>&1
+    local status=$?
+    verdict=$(grep -E '^SIGNOFF [A-Z]+' "${results}/${name}.log" | tail -1)
+    if [ "${status}" -eq 0 ] && [[ "${verdict}" =~ ^SIGNOFF\ PASS([[:space:]]|$) ]]; then
+        echo "PASS ${name} $((SECONDS - start)) s, ${verdict}" > "${results}/${name}.result"
+    elif [ "${status}" -eq 0 ] && [[ "${verdict}" =~ ^SIGNOFF\ OPEN([[:space:]]|$) ]]; then
+        echo "OPEN ${name} $((SECONDS - start)) s, ${verdict}" > "${results}/${name}.result"
+    else
+        echo "FAIL ${name} $((SECONDS - start)) s, exit ${status}, ${verdict:-no verdict}, see ${results}/${name}.log" \
+            > "${results}/${name}.result"
     fi
 }
 
@@ -54,7 +75,7 @@ else
     echo "FAIL layout_mauke_fr not run, the tile's layout or the top's synthesis failed" > "${results}/layout_mauke_fr.result"
     layout_top=
 fi
-step signoff_mauke_tile    signoff run signoff/mauke_tile.toml --out build/signoff/mauke_tile
+signoff_step signoff_mauke_tile    signoff run signoff/mauke_tile.toml --out build/signoff/mauke_tile
 step scan_shift_mauke_tile make --no-print-directory scan-shift-mauke_tile
 step reset_four_state      make --no-print-directory reset-four-state
 if [ -n "${layout_top}" ]; then
@@ -66,7 +87,7 @@ fi
 # ----------------------------------------------------------------------
 # Sign-off, the scan shift and the four flat timing runs read the final
 # databases and write only their own folders, so they run side by side.
-step signoff_mauke_fr   signoff run signoff/mauke_fr.toml   --out build/signoff/mauke_fr &
+signoff_step signoff_mauke_fr   signoff run signoff/mauke_fr.toml   --out build/signoff/mauke_fr &
 signoff_top=$!
 step scan_shift_mauke_fr make --no-print-directory scan-shift-mauke_fr &
 scan_top=$!
@@ -80,12 +101,17 @@ step ir_sum      make --no-print-directory ir-sum
 # Summary
 # ----------------------------------------------------------------------
 failed=0
+open=0
 for result in "${results}"/*.result; do
     cat "${result}"
-    passed "$(basename "${result}" .result)" || failed=$((failed + 1))
+    if grep -q '^OPEN' "${result}"; then
+        open=$((open + 1))
+    elif ! passed "$(basename "${result}" .result)"; then
+        failed=$((failed + 1))
+    fi
 done
-if [ "${failed}" -ne 0 ]; then
-    echo "release: ${failed} steps failed"
+if [ "${failed}" -ne 0 ] || [ "${open}" -ne 0 ]; then
+    echo "release: ${failed} steps failed, ${open} sign-off steps open (SIGNOFF OPEN), not signed off"
     exit 1
 fi
 echo "release: every step passed"

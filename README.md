@@ -32,8 +32,9 @@ the collector's clock gate enable; hold -26.2 ps FF in func and -51.0 ps
 FF in shift), clock slew at TT (60 pins), 1,042 pins over the slew limit,
 and the die area goal (132,526 um² against 115,400 um²), each on
 `signoff/pending`. Flat timing fails setup (-98.6 ps; top to row 0
--65.9 ps) and hold (-98.1 ps SS in shift), and the die-wide skew is
-145.0 ps; both scan shifts, the four-state reset and the drop sum pass.
+-65.9 ps) and hold (-98.1 ps SS in shift), and the die-wide core_clk skew
+is 145.0 ps at SS in func (RL04) and 166.0 ps at SS and 121.5 ps at FF in
+shift (RL03); both scan shifts, the four-state reset and the drop sum pass.
 
 The locked limits now hold the die to the outline that the
 specification's 52% starting utilization gives (a 32.40 um strip). The
@@ -195,7 +196,7 @@ The table compares the specification's targets with the latest runs (see
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
 | Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 467.2 ps mean, 549.9 ps latest; axi_clk 504.7 ps mean, 507.6 ps latest | make flat-timing on RL04 |
-| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk 145.0 ps SS func; axi_clk 10.6 ps (open) | T08; make flat-timing on RL04 |
+| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk in func 145.0 ps SS (RL04), 144.3 ps SS and 91.2 ps FF (RL03); core_clk in shift 166.0 ps SS and 121.5 ps FF (RL03), the AXI registers clocked through the clock mux's clk1 input, which the flow does not balance; axi_clk 10.6 ps (open) | T08; make flat-timing on RL04 and RL03 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
 | Static drop, sum of both levels | 3% | 1.312% VDD, 2.062% VSS (top 1.097%, 1.819%) | make ir-sum on RL03 |
 | SLVT share | at most 35% | 0% tile, 6.4% top (routed) | check-die on RL03 |
@@ -274,7 +275,10 @@ Open:
   gate enable, which the revised RTL takes from a register), hold
   -26.2 ps FF in func and -51.0 ps FF in shift, clock slew 145.5 ps at TT
   on 60 pins, 1,042 pins over the slew limit; flat timing's top to row 0
-  paths -65.9 ps and shift hold -98.1 ps; die-wide skew 145.0 ps.
+  paths -65.9 ps and shift hold -98.1 ps; die-wide core_clk skew
+  145.0 ps SS in func (RL04), 166.0 ps SS and 121.5 ps FF in shift (RL03,
+  the AXI registers clocked through the clock mux's clk1 input, which the
+  flow does not balance).
 - `make signoff` on an empty clone end to end has never run; RL03 and
   RL04 are calls in a clone whose earlier stages RL01 and RL02 built.
 - The hand-off views (HO01) come from RL03, which is not signed off.
@@ -317,7 +321,8 @@ one pass/fail count.
 
 Other targets: `make signoff` (the release run: both levels to GDS, the
 sign-off of each and every own check of the die, for hours; CI does not
-run it), `make ir-sum` (with `ir-sum-selftest`),
+run it; a sign-off step passes only on SIGNOFF PASS, is listed as OPEN on
+SIGNOFF OPEN, and the run then fails), `make ir-sum` (with `ir-sum-selftest`),
 `make views-mauke_tile` (the tile to GDS and its views),
 `make place-mauke_fr`, `make strip-route-mauke_fr` (the top's trial global
 route and congestion map), `make check-floorplan-mauke_tile`,
