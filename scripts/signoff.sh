@@ -12,7 +12,9 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-4}
+# Eight threads a stage, as the layout runs of record use, so that the
+# release run repeats their results.
+THREADS=${THREADS:-8}
 results=build/release
 rm -rf "${results}"
 mkdir -p "${results}"
