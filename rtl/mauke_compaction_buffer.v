@@ -22,15 +22,18 @@ module mauke_compaction_buffer (
     // ------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------
-    // Every block keeps the 16 slots it was written to. At most two blocks
-    // are held: the head block, whose cleared leading slots count as
-    // retired, and the next block. A block with no survivor left is
-    // retired whole. Blocks advance the tail by 16 slots, so they start at
-    // slot 0, 8 or 16 and the three groups of eight are tracked one-hot.
-    // The occupied slots run from the head block's first survivor to the
-    // tail, which is the count that a shifting queue would give.
+    // At most two blocks are held, the head block and the next block. A
+    // block takes the groups from the one holding its first survivor to
+    // the one holding its last, so one group when its survivors all lie in
+    // slots 0 to 7 or all in slots 8 to 15, and keeps a group while that
+    // group still holds one of its survivors. Survivors leave in slot
+    // order, so the held groups run contiguously up to the tail.
     reg  [15:0]  head_survive_q;
     reg  [15:0]  next_survive_q;
+    reg  [2:0]   head_lower_group_q;
+    reg  [2:0]   head_upper_group_q;
+    reg  [2:0]   next_lower_group_q;
+    reg  [2:0]   next_upper_group_q;
     reg  [2:0]   tail_group_q;
     wire [767:0] slot_mask;
     wire [251:0] group_tag;
@@ -42,18 +45,28 @@ module mauke_compaction_buffer (
     wire         head_over_four;
     wire         pack_fit;
 
-    wire next_held = |next_survive_q;
+    wire next_held  = |next_survive_q;
+    wire head_lower = |head_survive_q[7:0];
+    wire head_upper = |head_survive_q[15:8];
 
-    // Head block 16 slots behind the tail, or 32 with a next block
-    wire [2:0] head_group = next_held ? {tail_group_q[0], tail_group_q[2:1]} : {tail_group_q[1:0], tail_group_q[2]};
+    // Offered block
+    wire write_lower      = |write_survive[7:0];
+    wire write_two_groups = write_lower & (|write_survive[15:8]);
+
+    wire [2:0] tail_plus_one = {tail_group_q[1:0], tail_group_q[2]};
+    wire [2:0] tail_plus_two = {tail_group_q[0], tail_group_q[2:1]};
+
+    wire [2:0] write_lower_group = tail_group_q;
+    wire [2:0] write_upper_group = write_lower ? tail_plus_one : tail_group_q;
 
     // ------------------------------------------------------------------
     // Admission and flag update
     // ------------------------------------------------------------------
     // Both outcomes of the output handshake are built from registered
     // state, and quad_ready only selects between them at the end.
-    // Room without packing: no next block, head block's lower half retired
-    wire hold_fit = ~next_held & ~(|head_survive_q[7:0]);
+    // Room without packing: no next block, and a head block that holds
+    // both its groups leaves none for a block of two.
+    wire hold_fit = ~next_held & ~(write_two_groups & head_lower & head_upper);
 
     assign buffer_free = pack ? pack_fit : hold_fit;
 
@@ -74,6 +87,16 @@ module mauke_compaction_buffer (
     wire [15:0] hold_head = hold_head_held ? head_survive_q : (write_survive & {16{hold_admit}});
     wire [15:0] hold_next = hold_head_held ? (next_survive_q | (write_survive & {16{hold_admit}})) : 16'b0;
 
+    // Group positions follow their block. A position whose half holds no
+    // survivor is left stale, because the packer never selects it.
+    wire       head_from_head = pack ? head_over_four : hold_head_held;
+    wire       head_from_next = pack & ~head_over_four & pack_head_held;
+
+    wire [2:0] head_lower_group_next = head_from_head ? head_lower_group_q :
+                                       head_from_next ? next_lower_group_q : write_lower_group;
+    wire [2:0] head_upper_group_next = head_from_head ? head_upper_group_q :
+                                       head_from_next ? next_upper_group_q : write_upper_group;
+
     always @(posedge clk) begin
         if (!core_rst_n_q) begin
             head_survive_q <= 16'b0;
@@ -83,7 +106,16 @@ module mauke_compaction_buffer (
             head_survive_q <= pack ? pack_head : hold_head;
             next_survive_q <= pack ? pack_next : hold_next;
             if (admit)
-                tail_group_q <= {tail_group_q[0], tail_group_q[2:1]};
+                tail_group_q <= write_two_groups ? tail_plus_two : tail_plus_one;
+        end
+    end
+
+    always @(posedge clk) begin
+        head_lower_group_q <= head_lower_group_next;
+        head_upper_group_q <= head_upper_group_next;
+        if (admit) begin
+            next_lower_group_q <= write_lower_group;
+            next_upper_group_q <= write_upper_group;
         end
     end
 
@@ -108,13 +140,13 @@ module mauke_compaction_buffer (
             wire         group_clk;
             reg  [255:0] slot_mask_q;
             reg  [83:0]  group_tag_q;
-            wire         upper_half = tail_group_q[(slot_group + 2) % 3];
+            wire         upper_half = tail_group_q[(slot_group + 2) % 3] | (tail_group_q[slot_group] & ~write_lower);
 
-            // A block fills the tail group and the one after it. quad_ready
-            // comes late in the cycle and only selects between the enables
-            // for its two values (pack is high when it is), both built from
-            // registered state.
-            wire group_write = write_request & ~tail_group_q[(slot_group + 1) % 3];
+            // A block fills the tail group, and the one after it when it
+            // needs two. quad_ready comes late in the cycle and only
+            // selects between the enables for its two values (pack is high
+            // when it is), both built from registered state.
+            wire group_write = write_request & (tail_group_q[slot_group] | (write_two_groups & tail_group_q[(slot_group + 2) % 3]));
             wire group_enable;
 
             mauke_late_select group_enable_select (
@@ -148,24 +180,28 @@ module mauke_compaction_buffer (
     // Packer
     // ------------------------------------------------------------------
     mauke_packer packer (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .core_rst_n_q   (core_rst_n_q),
-        .test_mode      (test_mode),
-        .head_survive   (head_survive_q),
-        .next_survive   (next_survive_q),
-        .head_group     (head_group),
-        .slot_mask      (slot_mask),
-        .group_tag      (group_tag),
-        .quad_ready     (quad_ready),
-        .pack           (pack),
-        .lanes_empty    (lanes_empty),
-        .head_rest      (head_rest),
-        .next_rest      (next_rest),
-        .head_over_four (head_over_four),
-        .pack_fit       (pack_fit),
-        .quad_valid_q   (quad_valid),
-        .quad_data      (quad_data)
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .core_rst_n_q     (core_rst_n_q),
+        .test_mode        (test_mode),
+        .head_survive     (head_survive_q),
+        .next_survive     (next_survive_q),
+        .head_lower_group (head_lower_group_q),
+        .head_upper_group (head_upper_group_q),
+        .next_lower_group (next_lower_group_q),
+        .next_upper_group (next_upper_group_q),
+        .write_two_groups (write_two_groups),
+        .slot_mask        (slot_mask),
+        .group_tag        (group_tag),
+        .quad_ready       (quad_ready),
+        .pack             (pack),
+        .lanes_empty      (lanes_empty),
+        .head_rest        (head_rest),
+        .next_rest        (next_rest),
+        .head_over_four   (head_over_four),
+        .pack_fit         (pack_fit),
+        .quad_valid_q     (quad_valid),
+        .quad_data        (quad_data)
     );
 
 endmodule

@@ -9,7 +9,11 @@ module mauke_packer (
     input          test_mode,
     input  [15:0]  head_survive,
     input  [15:0]  next_survive,
-    input  [2:0]   head_group,
+    input  [2:0]   head_lower_group,
+    input  [2:0]   head_upper_group,
+    input  [2:0]   next_lower_group,
+    input  [2:0]   next_upper_group,
+    input          write_two_groups,
     input  [767:0] slot_mask,
     input  [251:0] group_tag,
     input          quad_ready,
@@ -51,8 +55,18 @@ module mauke_packer (
     // ------------------------------------------------------------------
     // Ranks and taken slots
     // ------------------------------------------------------------------
-    // A next-block slot is in the window of the 16 oldest slots while it
-    // comes before the head block's first survivor in slot order.
+    // The window holds the 16 oldest slots from the head block's first
+    // survivor. Counted in groups, the head block ends after its upper
+    // group when it has one, and the next block starts at its lower group
+    // when it has one. With both, next slot j is in the window while it
+    // comes before the head block's first survivor, with one of them while
+    // slot j - 8 does, and with neither always.
+    wire head_upper = |head_survive[15:8];
+    wire next_lower = |next_survive[7:0];
+    wire next_upper = |next_survive[15:8];
+    wire window_two = head_upper & next_lower;
+    wire window_one = head_upper ^ next_lower;
+
     wire [4*16-1:0] head_lane;
     wire [4*16-1:0] next_lane;
     wire [15:0]     head_take;
@@ -66,7 +80,13 @@ module mauke_packer (
             wire [5:0] head_before;
             wire [5:0] next_before;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire       next_in_window = ~head_through[6*slot + 1];
+            wire       next_in_window;
+
+            if (slot < 8) begin : lower_window
+                assign next_in_window = ~(window_two & head_through[6*slot + 1]);
+            end else begin : upper_window
+                assign next_in_window = ~((window_two & head_through[6*slot + 1]) | (window_one & head_through[6*(slot-8) + 1]));
+            end
 
             if (slot == 0) begin : first
                 assign head_before = 6'b000001;
@@ -93,11 +113,11 @@ module mauke_packer (
     assign head_rest = head_survive & ~head_take;
     assign next_rest = next_survive & ~next_take;
 
-    // A block fits when at most 8 slots stay occupied after packing and
-    // retirement. Alone, the head block must keep its lower half empty,
-    // so its fifth survivor, the next first slot, lies in slots 8 to 15.
-    // With a next block, the head block must retire and the next block
-    // must lose every survivor of its lower half.
+    // The remaining survivors are the last ones of the head and next
+    // blocks in slot order, so two groups stay held when five or more
+    // survivors lie ahead of the last half that has any. A block of one
+    // group fits unless both blocks remain. The head block remains only
+    // with five or more survivors, and then nothing leaves the next block.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [5:0] low_half_total;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -108,7 +128,11 @@ module mauke_packer (
         .total  (low_half_total)
     );
 
-    assign pack_fit = (|next_survive) ? ~low_half_total[5] : ~head_through[6*7 + 5];
+    wire two_groups_held = next_upper ? low_half_total[5] :
+                           next_lower ? head_total[5] :
+                                        head_upper & head_through[6*7 + 5];
+
+    assign pack_fit = write_two_groups ? ~two_groups_held : ~(head_total[5] & (next_lower | next_upper));
 
     // ------------------------------------------------------------------
     // Output handshake
@@ -135,9 +159,8 @@ module mauke_packer (
     // ------------------------------------------------------------------
     // Crossbar and output register, one lane each
     // ------------------------------------------------------------------
-    // The head block starts at slot 8*g of its head group g. The next
-    // block follows 16 slots later, so its upper half shares the head
-    // block's lower group, which has been retired by then.
+    // Each half of the head and next blocks has its group as a one-hot
+    // register, so the slot select needs no position arithmetic.
     genvar group;
     genvar offset;
     generate
@@ -160,9 +183,10 @@ module mauke_packer (
             // Physical slot of the lane's survivor
             for (group = 0; group < 3; group = group + 1) begin : slot_group
                 for (offset = 0; offset < 8; offset = offset + 1) begin : slot_offset
-                    assign lane_slot[8*group + offset] = (head_group[group]           & (head_lane[16*lane + offset] | next_lane[16*lane + 8 + offset]))
-                                                       | (head_group[(group + 2) % 3] & head_lane[16*lane + 8 + offset])
-                                                       | (head_group[(group + 1) % 3] & next_lane[16*lane + offset]);
+                    assign lane_slot[8*group + offset] = (head_lower_group[group] & head_lane[16*lane + offset])
+                                                       | (head_upper_group[group] & head_lane[16*lane + 8 + offset])
+                                                       | (next_lower_group[group] & next_lane[16*lane + offset])
+                                                       | (next_upper_group[group] & next_lane[16*lane + 8 + offset]);
                 end
 
                 for (offset = 0; offset < 4; offset = offset + 1) begin : column_select

@@ -1078,6 +1078,18 @@ function automatic transfer_t first_block_transfer();
     return transfer;
 endfunction
 
+// At one sample per pixel centre, quads 0 to 4 of block 0 and quad 0 of
+// block 1: x + 4y <= 180 in tile sixteenths
+function automatic transfer_t light_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, -1, -4, 181);
+    transfer = with_edge(transfer, 1, 0, 0, 1);
+    transfer = with_edge(transfer, 2, 0, 0, 1);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
 task automatic send(transfer_t transfer);
     transfer.serial = transfers_sent;
     transfers_sent++;
@@ -1181,6 +1193,26 @@ task automatic run_workload();
     if (longest_period != 4 * passes || shortest_period != 4 * passes)
         report_error($sformatf("mixed stream took %0d to %0d cycles per transfer, expected %0d",
                                shortest_period, longest_period, 4 * passes));
+
+    // Six quads per transfer at the reset sample count, one pass at any lanes
+    program_registers(REGISTER_DEFAULTS);
+    longest_period = 0;
+    shortest_period = 1000;
+    first_index = accept_edges.size();
+    for (int i = 0; i < 60; i++)
+        send(light_transfer());
+    wait_drained(2000);
+    for (int i = first_index + 10; i < accept_edges.size(); i++) begin
+        int period = int'(accept_edges[i] - accept_edges[i-1]);
+        if (period > longest_period)
+            longest_period = period;
+        if (period < shortest_period)
+            shortest_period = period;
+    end
+    $display("FIGURE light_period_cycles %0d", longest_period);
+    if (longest_period != 4 || shortest_period != 4)
+        report_error($sformatf("light stream took %0d to %0d cycles per transfer, expected 4",
+                               shortest_period, longest_period));
 endtask
 
 // ----------------------------------------------------------------------
