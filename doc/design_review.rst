@@ -22,7 +22,14 @@ width; it has not had an independent review. R22 to R24 come from a
 review of the skid enable revision (specification section 3.2), which read
 only the requirements, the specification and the interface description,
 worked the skid's cases cycle by cycle and found no change at the ports;
-its power figure is an estimate from the kit's TT Liberty. Each finding is
+its power figure is an estimate from the kit's TT Liberty. R25 comes from
+a throughput case worked on the RTL after the freeze. Its fix changes the
+buffer's admission (specification sections 3.1, 3.2 and 3.4). The fix's
+plan was reviewed against the requirements and the specification: the
+review checked its admission conditions and packing window exhaustively
+over every pair of head and next block patterns in a cycle model of its
+own, found no error in them, and showed the limit that section 3.4 states
+and the setup of the group gate enables as open. Each finding is
 listed in the next table with its failing case, severity, fix, and the
 testbench run or flow run that covers it. The fixes are part of the Mauke-FR
 Specification. The status names the run that showed the fix holding, or says
@@ -375,3 +382,38 @@ table at the commit that the README names.
        the workload's activity at sign-off of the revised netlist.
      - Sign-off's power check on the workload run.
      - open
+   * - R25
+     - Sample count 1 with both position registers 0, edge 0 (A, B, C) =
+       (-1, -4, 181), edges 1 and 2 (0, 0, 1), tile (0, 0), and
+       ``setup_valid`` and ``quad_ready`` high. Block 0 has survivors in
+       quads 0 to 4 and block 1 in quad 0, and blocks 2 and 3 are empty.
+       Block 0 keeps 12 slots for its fifth quad after its first packing
+       cycle, so block 1 is refused and the array stalls. The stream runs
+       at 5 cycles a transfer (block rate 80%, 1.20 quads a cycle) where
+       the output can carry it at 4, at eight lanes and at four. Every
+       block whose fifth survivor lies in quads 4 to 7 costs up to one
+       cycle, however lightly the output is loaded.
+     - serious
+     - A block takes one group when all its survivors lie in one half and
+       two otherwise, and keeps a group while the group holds one of its
+       survivors. An offered block is admitted when at most one block
+       remains after packing and the groups in use with its own number
+       three or fewer, on the packing and the holding path, for the
+       skid's block and for the merged block of two passes. A one-hot
+       register per block half gives its group to the output selects
+       (specification sections 3.1, 3.2 and 3.4).
+     - Testbench run workload's light stream at eight and at four lanes
+       (``light_period_cycles`` must be 4), runs packing and random (every
+       quad exactly once), sign-off's function checks, and setup of the
+       buffer's paths at global route.
+     - met in RTL: ``light_period_cycles`` 4 at eight and at four lanes,
+       with the other workload figures unchanged (block rate 100, quad
+       rate 100, mixed stream 4 cycles and latency 12 at eight lanes, and
+       50, 100, 8 and 13 at four). Sign-off's function checks pass, with
+       two surviving control mutants that need better tests. The top
+       synthesizes to 47,347 cells. Open: blocks that span both halves
+       can still be refused for a cycle (section 3.4; transfers with
+       survivors in quads 0 to 4 and 8 of block 0 and quads 0 and 8 of
+       block 1 run at five cycles, by the review's cycle model), and the
+       setup of the group gate enables, which now take the offered
+       block's survive flags, at global route

@@ -316,7 +316,8 @@ The compaction buffer holds 24 quad slots in three groups of eight. A slot
 holds a 32-bit mask and a survive flag, and a group holds one tag for its
 eight slots (the quad x of the four columns, the quad y of the two rows and
 the triangle ID, 84 bits), because the eight quads of a block half share
-them. A block enters as 16 slots in quad order. In every cycle the packer
+them. Each half of a block (quads 0 to 7 or 8 to 15) enters one group in
+quad order. In every cycle the packer
 takes the first (up to) four surviving slots among the 16 oldest, moves them
 into the output register in order and clears their flags. Every leading
 slot whose flag is clear leaves in the same cycle, up to all 24. The flag update is a
@@ -325,19 +326,52 @@ one-cycle loop, and it drives the four 16:1 output selects.
 The output register loads new quads only when it is empty or is being emptied
 in this cycle (``quad_ready`` high). While ``quad_ready`` is low and
 ``quad_valid`` is not 0, ``quad_valid`` and the valid lanes of ``quad_data``
-hold their values. The 24 slots hold one entering
-block beside up to eight remaining slots of the block ahead, so a block that
-leaves at most eight slots after its first packing cycle does not hold up the
-next one.
+hold their values.
+
+A block takes the groups from the half that holds its first surviving quad
+to the half that holds its last one. That is one group when all its
+survivors lie in one half and two groups otherwise, written at the tail in
+ring order. A block keeps a group while the group holds one of its
+survivors. Survivors leave in quad order, so a block gives up its lower
+group first, and the groups in use always run without a gap up to the
+tail. The buffer holds at most two blocks, the head block and the next
+block behind it. The 16 oldest slots are counted from the head block's
+first surviving slot, through the rest of its groups and then the next
+block's groups. Each half of the head and next blocks has its group in a
+one-hot register, which drives the output selects directly.
 
 3.2 Admission, skid and stall
 -----------------------------
 
-A block is admitted in the buffer's own cycle when the slots that are free
-after this cycle's packing and head retirement number 16 or more. Admission
-therefore follows ``quad_ready`` in the same cycle. A registered stall alone
-would see the buffer one cycle late and would either halve the block rate of
-sparse blocks or lose quads of two full blocks.
+An offered block is admitted in the buffer's own cycle when, after this
+cycle's packing and head retirement, at most one block remains and the
+groups in use together with the block's own number three or fewer.
+Admission therefore follows ``quad_ready`` in the same cycle. A registered
+stall alone would see the buffer one cycle late and would either halve the
+block rate of sparse blocks or lose quads of two full blocks.
+
+The rule reduces to the survivor counts that the packer already forms.
+After packing, the head block keeps a survivor exactly when it had five or
+more, and in that case nothing leaves the next block. Two or more groups
+stay in use exactly when five or more of the survivors before packing lie
+ahead of the last block half that holds one. A next-block survivor outside the 16 oldest slots changes
+neither count, because the next block then holds only one group after
+packing. The resulting conditions are listed in the next table.
+
+=============================================  =========================================  =====================================================
+Buffer cycle                                   Block of one group is admitted             Block of two groups is admitted
+=============================================  =========================================  =====================================================
+Packing (output register empty or              unless the head block keeps a survivor     when fewer than two groups stay in use
+``quad_ready`` high)                           and a next block is held
+Holding (``quad_ready`` low, beat on output)   when no next block is held                 when no next block is held and the head block does not
+                                                                                          hold two groups
+=============================================  =========================================  =====================================================
+
+An admitted block becomes the head block when no block remains after
+packing, and the next block otherwise. When the head block retires, the
+next block becomes the head block in the same cycle. The groups of an
+offered block follow from its survive flags, which the skid keeps with a
+refused block.
 
 A one-block skid register (16 masks and the block tag) sits between the
 alignment output and the buffer. The skid is offered to the buffer first when
@@ -393,7 +427,7 @@ never overwritten.
 A block with no surviving quad after the lane mask is dropped at the buffer
 input. It needs no free slots and never enters the skid. Without the drop, a
 stream of transfers with block 0 fully covered and blocks 1 to 3 empty would
-wait for 16 free slots behind the full block, and each empty block would
+wait for two free groups behind the full block, and each empty block would
 occupy slots until the full block ahead had left. With the drop, the full
 block drains at four quads per cycle while the empty blocks pass, and the
 stream runs at four cycles per transfer.
@@ -403,15 +437,32 @@ stream runs at four cycles per transfer.
 
 One block is stepped per cycle and every tile row takes one block per cycle.
 With at most four surviving quads per block and ``quad_ready`` high, the packer
-takes every survivor of a block in its first buffer cycle, all 16 slots leave,
-and the next block is admitted, so one 8x8 block is accepted per cycle. With
-fully covered blocks a block is admitted each time eight of the previous
-block's quads remain, and the packer always has four survivors, so the output
-carries four quads per cycle. Blocks with five or more surviving quads are
-limited by the output. A block that still holds more than eight slots after
-its first packing cycle (for example five survivors in slots 0 to 4) holds the
-next block for a cycle. The testbench measures the two rates and the mixed
-stream of section 3.3.
+takes every survivor of a block in its first buffer cycle, the block gives
+up its groups, and the next block is admitted, so one 8x8 block is accepted
+per cycle. With fully covered blocks a block is admitted each time eight of
+the previous block's quads remain, and the packer always has four survivors,
+so the output carries four quads per cycle.
+
+A stream of blocks that each have all their survivors in one half also runs
+at one block per cycle with ``quad_ready`` high, provided that no two
+consecutive non-empty blocks have more than eight survivors together. The
+buffer then holds either one block with up to eight survivors, or two
+blocks with up to four survivors together, each in one group, so no block
+is refused. An example is the light stream, whose transfers have
+survivors in quads 0 to 4 of block 0 and in quad 0 of block 1, with blocks
+2 and 3 empty. It runs at four cycles per transfer, and the fifth quad of
+block 0 leaves in one beat with the quad of block 1.
+
+Other patterns can still be refused for a cycle, when the head block keeps
+a survivor beside a next block, or when a block of two groups meets two
+groups still in use. Stepped through the rule, repeated blocks of 8, 5, 1
+and 1 survivors, all in quads 0 to 7, take five cycles per four blocks
+although the output could carry them in four, because the block of five
+becomes the head block beside the next block. Transfers whose block 0 has
+survivors in quads 0 to 4 and 8 and whose block 1 has survivors in quads 0
+and 8 run at five cycles per transfer, because block 0 keeps both its
+groups after its first packing cycle and block 1 needs two. The testbench measures the
+two rates, the mixed stream of section 3.3 and the light stream above.
 
 4 Two-pass mode
 ===============
@@ -423,7 +474,8 @@ of which those at 8 or above (lanes 8-L and above) are ignored. The transfer
 is held for eight block cycles and ``setup_ready`` can be high in cycle 7. The
 collector holds the pass-0 half masks until the block's pass 1 arrives and
 merges them before the buffer (pass 0 lane s to sample s, pass 1 lane s to
-sample L+s). Only the merged block is offered to the buffer. The block rate is
+sample L+s). Only the merged block is offered to the buffer, and it takes
+groups by its merged survive flags. The block rate is
 then one block per two cycles. Block b's pass 0 is stepped at edge 2b+2 and
 the merged block is written at edge 2b+14, so the latency is 12 cycles. At
 L = 8 the pass logic is removed by the parameter.
@@ -1002,7 +1054,7 @@ state with a write response pending. The runs are listed in the next table.
 ===========  ============================================================================
 Run          Coverage
 ===========  ============================================================================
-workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3 at four cycles per transfer, and the largest block latency
+workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3 and the light stream of section 3.4 at four cycles per transfer, and the largest block latency
 random       random traffic with random ``quad_ready`` and ``setup_valid`` gaps, sample counts and positions, several seeds
 reset_core   core reset alone in mid-traffic at its minimum length, ``setup_ready`` low with ``rst_n`` low, a transfer in the first ready cycle after it
 reset_axi    AXI reset alone in each cycle of a write and of a read, an access in the first cycle after it, the core running on its sampled positions
@@ -1023,7 +1075,8 @@ two_pass and every other run of the table (random with two seeds), 11 in
 all, whose expectations follow the passes of section 4. At a sample count
 of 8 the workload then expects a block rate of 50, eight cycles per
 transfer in the mixed stream and a latency counted from each block's first
-pass. two_pass must see at least 10 back-to-back transfers that move
+pass. The light stream runs at the reset sample count of 1 in one pass, at
+four cycles per transfer. two_pass must see at least 10 back-to-back transfers that move
 samples 0 to 3, 10 that move samples 4 to 7 and 10 that change the number
 of passes.
 
@@ -1223,6 +1276,17 @@ The ports' behaviour is unchanged: a Yosys equivalence run of the buffer
 and packer against the earlier RTL proved all 8,159 compared signals
 equal, and left 3 unproven when the two enables of the group gates were
 swapped.
+
+Buffer admission then changed from free slots to groups (review R25,
+sections 3.1, 3.2 and 3.4). Every block kept its 16 slots until its last
+survivor left, so a block whose fifth survivor lay in quads 4 to 7
+refused the block behind it for a cycle however lightly the output was
+loaded. Each transfer of the light stream of section 3.4 stalled the
+array for one cycle, so it ran at five cycles per transfer. The order and
+content of the quads at the ports are unchanged, and only the cycles in
+which blocks are admitted move. Synthesis of the changed top gives 47,347
+cells and 7,147.3 um², against 47,366 cells and 7,154.3 um² for commit
+``5311394`` in the same build folder.
 
 From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to
