@@ -1267,3 +1267,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 49,856 after iteration 0, 547 after 9, 125 after 13
      - n/a
      - r06
+   * - T17
+     - tile
+     - RTL to sign-off with the 0 ps minimum input delay on ``rst_n``, ``stall`` and ``scan_in`` (empty build folder, eight threads, about 50 min to the views)
+     - +9.4 (sign-off)
+     - 0
+     - +8.5 (sign-off, FF); at FF in ``func`` ``rst_n`` +10.1, ``stall`` +7.5, ``scan_in`` +6.4 (flow probe, +29.2, +26.5 and +25.4 with the former 15 ps)
+     - n/a
+     - sign-off's routing passes
+     - 3,135.6 um2 of cells
+     - t17
