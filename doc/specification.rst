@@ -919,11 +919,18 @@ measured on a global route, in two rounds. Each column's register tap and
 the strip tap drive their gates through a tree of their own, since a
 single net across a column's 89 um or the strip's 300 um clocked the far
 gates up to 143 ps (column tap) and 191 ps (strip tap) after the near ones
-(runs G20 and C18). After the balance, each chain's top flops are threaded
-again from the latest clock arrival to the earliest in bins of 10 ps at
-FF, so that no scan link's capture flop is clocked more than a bin after
-its launch flop, and the stage repairs on a global route's parasitics,
-on which the groups were balanced. The divider's path to the multiplexer is kept from repair, since it is also
+(runs G20 and C18). After the balance, the test multiplexer's ``clk``
+input is delayed by a chain of BUFx2 beside the multiplexer. With
+``test_mode`` high that input reaches the AXI registers without the
+divider's clock-to-output and inverter, which come ahead of the other
+input in ``func``. The chain is sized on a global route so that the AXI
+registers' mean arrival at SS is the same in both modes, since in
+``shift`` they count towards ``core_clk``'s skew. Each chain's top flops
+are then threaded again from the latest clock arrival to the
+earliest in bins of 10 ps at FF, each flop taken at the later of its
+``func`` and ``shift`` arrivals, so that no scan link's capture flop is
+clocked more than a bin after its launch flop, and the stage repairs on a
+global route's parasitics, on which the groups were balanced. The divider's path to the multiplexer is kept from repair, since it is also
 data. Its other loads (the divider's own toggle and ``axi_phase``) hang
 behind a chain of 14 BUFx2 that repair also leaves alone: the divider sits
 on the early tap, about 230 ps ahead of the strip registers at FF, and
@@ -945,11 +952,18 @@ on, hold repair may use the kit's hold buffers (HB1 to HB4 at RVT), which
 give about 2.5 times a BUFx2's delay at FF for 1.4 times its area; P29's
 database held 3,053 BUFx2 hold buffers, 775 of them in chains of two or
 three, and 458 of them in 20 x 26 um of column 0's band that cells filled
-to 93%, where the detailed route's violations gathered (probe R06). Hold from
-``core_clk`` to ``axi_clk`` is left out of these repairs, since with
-both corners loaded the fast corner reads ``axi_clk``'s latency through
-the slow corner's divider path; probe H15 found misses on that pair only
-in that session (three scan inputs) and none with the fast corner alone.
+to 93%, where the detailed route's violations gathered (probe R06).
+
+The hold repairs of the tree, global route and change stages time three
+modes together: ``func`` at SS and FF, ``shift`` at SS and FF, and the
+``func`` constraints at FF alone. With both corners in one mode the fast
+corner reads ``axi_clk``'s latency through the slow corner's divider
+path, so hold from ``core_clk`` to ``axi_clk`` is repaired only in the
+FF-alone view; probe H15 found misses on that pair only with both corners
+loaded (three scan inputs) and none with the fast corner alone. In the
+flow's ``shift`` view ``test_mode`` is held at the multiplexer's select
+pins rather than at the port, because OpenSTA passes no rising edge
+through an ICG whose test enable is held high.
 
 ``stall`` and the core reset reach the tiles through trees of the same
 shape in the west channels.

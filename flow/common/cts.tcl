@@ -95,6 +95,9 @@ foreach inst [$block getInsts] {
 puts "QN inverters sized up: $sized_inverters"
 backend_parasitics placement
 
+# Further modes for the repair
+backend_modes_begin
+
 # A level whose tree was balanced on a global route repairs on one too:
 # the placement estimate of the top's long clock wires put its column
 # registers 40 to 120 ps after the front end's, which the global route

@@ -133,13 +133,16 @@ if {[info exists place_setup_case]} {
     unset_case_analysis [get_ports $port]
   }
   # As in the tree and global route stages, the clock pairs whose hold
-  # reads wrong with both corners loaded are left out.
+  # reads wrong with both corners loaded are left out, and the further
+  # modes join.
   backend_hold_skip_begin
+  backend_modes_begin
   repair_timing -hold -hold_margin $eco_hold_margin -skip_buffering \
     -skip_buffer_removal -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_hold_args
   backend_hold_skip_end
 } else {
   backend_hold_skip_begin
+  backend_modes_begin
   repair_timing -setup -hold -setup_margin $eco_setup_margin \
     -hold_margin $eco_hold_margin -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -repair_tns 100 -verbose {*}$eco_setup_args

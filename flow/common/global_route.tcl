@@ -97,11 +97,15 @@ if {[info exists place_setup_case]} {
   foreach {port value} $place_setup_case {
     unset_case_analysis [get_ports $port]
   }
+  # The further modes join for hold. The parasitics stay as the setup
+  # repair left them: its new nets are not in the route.
+  backend_modes_begin 0
   backend_hold_cells_begin
   repair_timing -hold -hold_margin $route_repair_hold_margin -repair_tns 100 \
     {*}$route_hold_args -verbose
   backend_hold_cells_end
 } else {
+  backend_modes_begin 0
   repair_timing -setup -hold -setup_margin $route_repair_setup_margin \
     -hold_margin $route_repair_hold_margin -repair_tns 100 {*}$route_hold_args -verbose
 }

@@ -916,7 +916,7 @@ proc ct_registers_below {iterm} {
 
 
 proc ct_arrival {iterm} {
-  return [get_property [get_pins [ct_pin_name $iterm]] arrival_max_rise]
+  return [backend_clock_arrival [get_pins [ct_pin_name $iterm]] slow max]
 }
 
 # The target: the tiles' clk pin arrivals plus the tile's own mean
@@ -934,7 +934,7 @@ proc ct_target {} {
 proc ct_measure {} {
   detailed_placement
   backend_read_constraints
-  unset_timing_derate
+  backend_unset_derates
   estimate_parasitics -placement
 }
 
@@ -1164,7 +1164,7 @@ proc ct_measure_routed {} {
   detailed_placement
   global_route -allow_congestion -congestion_iterations $::cts_balance_route_iterations
   backend_read_constraints
-  unset_timing_derate
+  backend_unset_derates
   estimate_parasitics -global_routing
 }
 
@@ -1292,6 +1292,117 @@ for {set ct_round 1} {$ct_round <= $cts_balance_rounds} {incr ct_round} {
 }
 
 ct_measure_routed
+ct_lateness
+
+# ----------------------------------------------------------------------
+# Test clock delay
+# ----------------------------------------------------------------------
+# With test_mode high the multiplexer takes clk from the entry on A1, and
+# the AXI registers skip the divider's clock to output and inverter that
+# come ahead of B1 in func. Delay buffers beside the multiplexer, ahead of
+# A1, make up that difference at the slow corner, so that both modes
+# clock the AXI registers alike. The balance above sees func alone; the
+# further modes join here, and the arrivals are compared in the scenes of
+# cts_test_clock_scenes on the global route.
+backend_modes_begin 0
+backend_unset_derates
+estimate_parasitics -global_routing
+
+set ct_test_pin [lindex $ct_mux 0]
+set ct_axi_root [[$ct_block findInst clock_axi] findITerm A]
+
+# Mean, earliest and latest arrival at the AXI registers in each scene
+proc ct_axi_arrivals {} {
+  set registers [ct_registers_below $::ct_axi_root]
+  set arrivals [dict create]
+  foreach scene $::cts_test_clock_scenes {
+    set side [expr {[dict get [backend_scene_corners] $scene] eq "slow" ? "max" : "min"}]
+    set values [lmap iterm $registers {backend_clock_arrival [get_pins [ct_pin_name $iterm]] $scene $side}]
+    dict set arrivals $scene [list [ct_mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  }
+  return $arrivals
+}
+
+# Delay buffers ahead of the test input, nearest first
+proc ct_test_chain {} {
+  set chain {}
+  set pin $::ct_test_pin
+  while 1 {
+    set driver [ct_driver [$pin getNet]]
+    if {$driver eq "NULL" || ![string match clock_test_delay* [[$driver getInst] getName]]} {
+      return $chain
+    }
+    lappend chain [$driver getInst]
+    set pin [[$driver getInst] findITerm A]
+  }
+}
+
+# Adds delay buffers, or takes out the nearest ones for a negative count.
+proc ct_test_delay {count} {
+  lassign [ct_location [$::ct_test_pin getInst]] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell $::ct_pad -load_pins [list [get_pins [ct_pin_name $::ct_test_pin]]] \
+      -location [list $x $y] -buffer_name clock_test_delay -net_name clock_test_delay_net
+  }
+  foreach buffer [lrange [ct_test_chain] 0 [expr {-$count - 1}]] {
+    set output [[$buffer findITerm Y] getNet]
+    ct_move $::ct_test_pin [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+proc ct_test_row {label arrivals} {
+  set row [format "%-22s" $label]
+  foreach scene $::cts_test_clock_scenes {
+    append row [format " %10.1f" [lindex [dict get $arrivals $scene] 0]]
+  }
+  return $row
+}
+
+# The first stage count comes from the pad stage delay, and the second,
+# if any, from what the first chain gave.
+set slow_scene  [lindex $cts_test_clock_scenes 0]
+set shift_scene [lindex $cts_test_clock_scenes 1]
+set arrivals [ct_axi_arrivals]
+set report [list [ct_test_row "no delay buffer" $arrivals]]
+set short [expr {[lindex [dict get $arrivals $slow_scene] 0] - [lindex [dict get $arrivals $shift_scene] 0]}]
+set stages [expr {max(0, int(round($short / $ct_stage_delay)))}]
+set stage_delay $ct_stage_delay
+for {set attempt 0} {$attempt < 2 && $stages != 0} {incr attempt} {
+  set before [lindex [dict get $arrivals $shift_scene] 0]
+  estimate_parasitics -placement
+  ct_test_delay $stages
+  ct_measure_routed
+  set arrivals [ct_axi_arrivals]
+  set count [llength [ct_test_chain]]
+  lappend report [ct_test_row "$count delay buffers" $arrivals]
+  set gain [expr {[lindex [dict get $arrivals $shift_scene] 0] - $before}]
+  if {$gain > 0} {
+    set stage_delay [expr {$gain / $stages}]
+  }
+  set short [expr {[lindex [dict get $arrivals $slow_scene] 0] - [lindex [dict get $arrivals $shift_scene] 0]}]
+  set stages [expr {max(-$count, int(round($short / $stage_delay)))}]
+}
+
+set chain [ct_test_chain]
+if {[llength $chain]} {
+  global_connect
+  set_dont_touch [get_cells [lmap buffer $chain {$buffer getName}]]
+  set_dont_touch [get_nets [lmap buffer $chain {[[$buffer findITerm Y] getNet] getName}]]
+  foreach buffer $chain {
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+  }
+}
+set file [open $build/reports/cts_test_clock.txt w]
+puts $file "Mean clock arrival at the AXI registers by scene, on the global route without derates (ps)"
+puts $file [format "%-22s%s" "" [join [lmap scene $cts_test_clock_scenes {format " %10s" $scene}] ""]]
+puts $file [join $report \n]
+dict for {scene values} $arrivals {
+  puts $file [format "%-10s earliest %7.1f latest %7.1f" $scene [lindex $values 1] [lindex $values 2]]
+}
+close $file
+puts "clock_tree: [exec cat $build/reports/cts_test_clock.txt]"
 ct_lateness
 backend_read_constraints
 

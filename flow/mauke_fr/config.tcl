@@ -159,6 +159,23 @@ set place_collector_offset  70.0
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
+# Scan shift, and the functional constraints at the fast corner alone,
+# join the functional mode for the hold repairs of the tree, global route
+# and change stages (backend.tcl, backend_modes_begin). The second is the
+# one view in which axi_clk's latency at the fast corner is right (see
+# hold_skip_clock_pairs).
+set backend_modes {
+  shift     {sdc/mauke_fr_shift.sdc}  {shift_slow slow  shift_fast fast}
+  func_fast {sdc/mauke_fr_func.sdc}   {func_fast fast}
+}
+# Every clock gate's SE is test_mode, which shift holds high, and OpenSTA
+# passes no rising edge through an ICG with SE at 1. The flow's shift mode
+# sets test_mode on the test multiplexer's select pins instead (the AO22
+# of flow/common/clock_cells.v: A2 the select, B2 its inverse).
+set backend_mode_cases {
+  shift {test_mode {u_clock_mux/A2 1  u_clock_mux/B2 0}}
+}
+
 # The top builds its own tree (clock_tree.tcl): an H across the strip
 # top to a root per column, an H-tree per column in its west channel to
 # the tiles' clk pins, a register tap per column for the base and
@@ -258,16 +275,16 @@ set cts_balance_rounds      2
 # hold only.
 set cts_repair_on_global_route 1
 set cts_repair_setup        0
-# Hold from core_clk to its divided axi_clk is left out of the tree and
-# global route stages' repairs. With both corners loaded, axi_clk gets
-# the slow corner's latency up to the divider at the fast corner too: on
-# P19's tree the fast corner's hold paths into the AXI registers read
-# axi_clk at 464.8 ps where its registers' own arrivals were 273 to 281 ps.
-# On P21's tree (probe H15, global route) three scan paths into the AXI
-# registers missed hold by 103 to 125 ps with both corners loaded and none
-# with the fast corner alone; from axi_clk to core_clk both sessions found
-# the same endpoints, the two-corner one up to 5 ps worse, so that
-# direction is repaired here.
+# Hold from core_clk to its divided axi_clk is left out of the func mode's
+# repairs and repaired in the func_fast mode. With both corners in one
+# mode, axi_clk gets the slow corner's latency up to the divider at the
+# fast corner too: on P19's tree the fast corner's hold paths into the AXI
+# registers read axi_clk at 464.8 ps where its registers' own arrivals
+# were 273 to 281 ps. On P21's tree (probe H15, global route) three scan
+# paths into the AXI registers missed hold by 103 to 125 ps with both
+# corners loaded and none with the fast corner alone; from axi_clk to
+# core_clk both sessions found the same endpoints, the two-corner one up
+# to 5 ps worse, so that direction stays in the func mode's repairs.
 set hold_skip_clock_pairs   {core_clk axi_clk}
 set cts_setup_max_iterations 300
 set cts_hold_max_iterations  300
@@ -275,6 +292,12 @@ set cts_hold_max_iterations  300
 # flops, latest bin first: under the scan flop's clock to output at the
 # fast corner less hold time, hold uncertainty and repair margin.
 set cts_scan_order_bin      10.0
+# Scenes whose fast-corner arrivals order the chains, one for each mode
+set cts_scan_order_scenes   {func_fast shift_fast}
+# Scenes in which the AXI registers' arrivals set the test clock delay
+# ahead of the multiplexer (clock_tree.tcl): func and shift at the slow
+# corner, which size it, then both at the fast corner
+set cts_test_clock_scenes   {slow shift_slow func_fast shift_fast}
 
 # ----------------------------------------------------------------------
 # Global routing

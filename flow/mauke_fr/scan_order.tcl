@@ -22,10 +22,12 @@
 # scan_in port, whose data comes at the registers' mean arrival) and the
 # tile's scan input after its last flop are left to hold repair.
 #
-# Arrivals are the fast corner's (arrival_min_rise over both corners) on
-# the parasitics loaded when this file is sourced. A chain that forks,
-# loops, passes through anything but buffers, or does not reach its tile
-# stops the stage.
+# Arrivals are the fast corner's, on the parasitics loaded when this file
+# is sourced, in each scene of cts_scan_order_scenes (one for each mode).
+# A flop is threaded by the latest of them, the mode in which it is
+# clocked latest, since a link misses hold when its capture comes late.
+# A chain that forks, loops, passes through anything but buffers, or does
+# not reach its tile stops the stage.
 
 set so_block [ord::get_db_block]
 set so_bin   $cts_scan_order_bin
@@ -65,19 +67,33 @@ proc so_next {net chain count} {
   return [lindex $found 0]
 }
 
-# In the SDC's unit, ps
-proc so_arrival {inst} {
-  return [get_property [get_pins "[$inst getName]/CLK"] arrival_min_rise]
+# Arrivals of flops by name, in the SDC's unit (ps): one list in the
+# order of cts_scan_order_scenes, and its latest
+proc so_arrivals {flops} {
+  set arrivals [dict create]
+  foreach inst $flops {
+    set pin [get_pins "[$inst getName]/CLK"]
+    set values [lmap scene $::cts_scan_order_scenes {backend_clock_arrival $pin $scene min}]
+    dict set arrivals [$inst getName] [list [tcl::mathfunc::max {*}$values] $values]
+  }
+  return $arrivals
 }
 
-# Links whose capture flop is clocked after its launch flop, in ps
-proc so_late_links {order} {
+# Links whose capture flop is clocked after its launch flop, in ps, by
+# the latest arrival (index "") or in one scene (its index)
+proc so_late_links {order arrivals {index ""}} {
   set count 0
   set worst 0.0
   set previous ""
   foreach inst $order {
     if {$previous ne ""} {
-      set late [expr {[so_arrival $inst] - [so_arrival $previous]}]
+      set capture [dict get $arrivals [$inst getName]]
+      set launch  [dict get $arrivals [$previous getName]]
+      if {$index eq ""} {
+        set late [expr {[lindex $capture 0] - [lindex $launch 0]}]
+      } else {
+        set late [expr {[lindex $capture 1 $index] - [lindex $launch 1 $index]}]
+      }
       if {$late > 0} {
         incr count
         set worst [expr {max($worst, $late)}]
@@ -90,8 +106,12 @@ proc so_late_links {order} {
 
 set so_report [open $build/reports/cts_scan_order.txt w]
 puts $so_report "Scan chain segments of the top in order of clock arrival (scan_order.tcl)"
-puts $so_report "Arrivals at the fast corner on the tree stage's placement parasitics; bin $so_bin ps"
-puts $so_report [format "%-6s %6s %5s %9s %9s %13s %13s %13s %13s" chain flops bins "first ps" "last ps" "late before" "worst before" "late after" "worst after"]
+puts $so_report "Arrivals at the fast corner in $cts_scan_order_scenes on the tree stage's placement parasitics; bin $so_bin ps"
+set so_columns [format "%-6s %6s %5s %9s %9s %13s %13s %13s %13s" chain flops bins "first ps" "last ps" "late before" "worst before" "late after" "worst after"]
+foreach scene $cts_scan_order_scenes {
+  append so_columns [format " %13s %13s" "late $scene" "worst $scene"]
+}
+puts $so_report $so_columns
 for {set chain 0} {$chain < $so_chain_count} {incr chain} {
   set port [$so_block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -116,17 +136,18 @@ for {set chain 0} {$chain < $so_chain_count} {incr chain} {
   }
 
   # Flop i drives links i+1: the net that reached its successor.
+  set arrivals [so_arrivals $flops]
   set keyed {}
   set index 0
   foreach inst $flops {
-    set arrival [so_arrival $inst]
+    set arrival [lindex [dict get $arrivals [$inst getName]] 0]
     lappend keyed [list [expr {-int(floor($arrival / $so_bin))}] $index $inst $arrival]
     incr index
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   set order [lmap entry $sorted {lindex $entry 2}]
   set bins  [llength [lsort -unique [lmap entry $sorted {lindex $entry 0}]]]
-  lassign [so_late_links $flops] late_before worst_before
+  lassign [so_late_links $flops $arrivals] late_before worst_before
 
   foreach inst $flops {
     [$inst findITerm SI] disconnect
@@ -143,10 +164,13 @@ for {set chain 0} {$chain < $so_chain_count} {incr chain} {
   }
   $tile_iterm connect $previous
 
-  lassign [so_late_links $order] late_after worst_after
-  puts $so_report [format "%-6d %6d %5d %9.1f %9.1f %13d %13.1f %13d %13.1f" $chain [llength $flops] $bins \
-                     [lindex $sorted 0 3] [lindex $sorted end 3] $late_before $worst_before \
-                     $late_after $worst_after]
+  lassign [so_late_links $order $arrivals] late_after worst_after
+  set row [format "%-6d %6d %5d %9.1f %9.1f %13d %13.1f %13d %13.1f" $chain [llength $flops] $bins \
+             [lindex $sorted 0 3] [lindex $sorted end 3] $late_before $worst_before $late_after $worst_after]
+  foreach scene $cts_scan_order_scenes index [ct_range [llength $cts_scan_order_scenes]] {
+    append row [format " %13d %13.1f" {*}[so_late_links $order $arrivals $index]]
+  }
+  puts $so_report $row
 }
 close $so_report
 puts "scan_order: [exec cat $build/reports/cts_scan_order.txt]"
