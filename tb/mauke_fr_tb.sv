@@ -512,13 +512,20 @@ end
 // ----------------------------------------------------------------------
 int quad_ready_percent = 100;
 int quad_ready_hold = 1;
+bit quad_ready_waits = 1'b0;
 
+// A waiting consumer raises quad_ready only in a cycle whose quad_valid
+// is not 0, which the quad port allows.
 initial begin : quad_ready_driver
     forever begin
         @(negedge clk);
-        quad_ready = chance(quad_ready_percent);
-        repeat (int'(random_range(1, quad_ready_hold)) - 1)
-            @(negedge clk);
+        if (quad_ready_waits) begin
+            quad_ready = quad_valid != 4'b0000 && chance(quad_ready_percent);
+        end else begin
+            quad_ready = chance(quad_ready_percent);
+            repeat (int'(random_range(1, quad_ready_hold)) - 1)
+                @(negedge clk);
+        end
     end
 end
 
@@ -1546,6 +1553,12 @@ function automatic transfer_t lower_rows_transfer();
     return with_side(open_edges(blank_transfer()), 0, 2, 192);
 endfunction
 
+// Column 0 of block 0: quads 0 and 4 in slots 0 to 7, quads 8 and 12 in slots 8 to 15
+function automatic transfer_t first_column_transfer();
+    transfer_t transfer = with_side(open_edges(blank_transfer()), 0, 1, 31);
+    return with_side(transfer, 1, 3, 127);
+endfunction
+
 // Quads 0 and 1 of block 0
 function automatic transfer_t first_quads_transfer();
     transfer_t transfer = with_side(open_edges(blank_transfer()), 0, 1, 62);
@@ -1600,7 +1613,8 @@ task automatic check_periods(int first_index, string stream);
 endtask
 
 task automatic run_packing();
-    int first_index;
+    int         first_index;
+    registers_t value;
 
     reset_both(CORE_RESET_CYCLES);
     program_registers(random_registers());
@@ -1657,6 +1671,35 @@ task automatic run_packing();
     quad_ready_percent = 100;
     quad_ready_hold = 1;
     wait_drained(4000);
+
+    // As the lower rows stream above, but the offered block has survivors
+    // in both halves. Slots 8 to 15 of the next block are all that stay
+    // held, so 16 slots are free and it is admitted without a stall. The
+    // sample count keeps one pass at any lanes.
+    value = random_registers();
+    value.count = 4'(1 << random_range(0, 2));
+    program_registers(value);
+    first_index = accept_edges.size();
+    for (int i = 0; i < 12; i++) begin
+        send(lower_rows_transfer());
+        send(first_column_transfer());
+    end
+    wait_drained(2000);
+    check_periods(first_index, "lower rows and first column");
+
+    // A consumer that waits for quad_valid must still get every quad,
+    // because an empty output register loads whatever quad_ready is.
+    quad_ready_waits = 1'b1;
+    for (int phase = 0; phase < 2; phase++) begin
+        quad_ready_percent = (phase == 0) ? 100 : int'(random_range(30, 90));
+        for (int i = 0; i < 30; i++)
+            send(rectangle_transfer());
+        wait_drained(3000);
+        if (expected_q.size() != 0)
+            report_error("quads held back from a consumer that waits for quad_valid");
+    end
+    quad_ready_waits = 1'b0;
+    quad_ready_percent = 100;
 endtask
 
 // ----------------------------------------------------------------------
