@@ -409,8 +409,9 @@ table at the commit that the README names.
      - met in RTL: ``light_period_cycles`` 4 at eight and at four lanes,
        with the other workload figures unchanged (block rate 100, quad
        rate 100, mixed stream 4 cycles and latency 12 at eight lanes, and
-       50, 100, 8 and 13 at four). Sign-off's function checks pass, with
-       two surviving control mutants that need better tests. The top
+       50, 100, 8 and 13 at four). Sign-off's function checks pass; the
+       two control mutants that first survived are caught by the
+       packing run's two-group stream and waiting consumer. The top
        synthesizes to 47,347 cells. Open: blocks that span both halves
        can still be refused for a cycle (section 3.4; transfers with
        survivors in quads 0 to 4 and 8 of block 0 and quads 0 and 8 of

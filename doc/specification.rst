@@ -1075,7 +1075,7 @@ reset_axi    AXI reset alone in each cycle of a write and of a read, an access i
 reset_both   both resets from a random start, and ``rst_n`` falling in each phase of each AXI handshake
 axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5, and ``quad_ready`` low with the buffer full
 extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's extreme vectors
-packing      blocks offered while the head block drains and a second block waits (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, and a head block holding only slot 15 beside a next block whose fifth survivor is slot 14
+packing      blocks offered while the head block drains and a second block waits (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, a head block holding only slot 15 beside a next block whose fifth survivor is slot 14, lower-row blocks against blocks with survivors in both halves at four cycles per transfer, and a consumer that raises ``quad_ready`` only when ``quad_valid`` is not 0
 vectors      the model's random vectors, checked quad for quad
 two_pass     L < 8 only: the model's two-pass vectors (sample count 8), whose positions change in one register between transfers that follow each other directly, then positions and sample counts rewritten under a stream of transfers, free and behind random backpressure
 ===========  ============================================================================
