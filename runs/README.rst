@@ -1276,4 +1276,54 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - sign-off's routing passes
      - 3,135.6 um2 of cells
-     - t17
+     - p33
+   * - T18
+     - tile
+     - T17's flow stages again on ``9eec0d7`` (shift-mode flow, which a level without further modes does not use), eight threads; final database and views byte-identical to T17's
+     - +9.4 (sign-off)
+     - 0
+     - +8.5 (sign-off, FF)
+     - n/a
+     - sign-off's routing passes
+     - 3,135.6 um2 of cells
+     - p33
+   * - P34
+     - top
+     - placement of ``5311394``'s RTL with tile views estimated from the placed tile (worktree, four threads), the start of G31 and G32
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - p33
+   * - G31
+     - top
+     - P34 through the tree and global route stages with the scripts of ``5311394`` (func only)
+     - -37.9
+     - -1,267.7
+     - -37.0 SS func, -26.9 FF shift; shift skew 147.8 SS, 114.5 FF
+     - 0
+     - n/a
+     - n/a
+     - p33
+   * - G32
+     - top
+     - P34 through the tree and global route stages with the shift-mode flow (five scenes)
+     - -45.0
+     - -941.0
+     - -31.5 SS func, -23.8 FF shift and func at FF alone; shift skew 91.6 SS, 59.4 FF
+     - 0
+     - n/a
+     - n/a
+     - p33
+   * - P33
+     - top
+     - ``9eec0d7`` from synthesis through the global route stage (admission by groups, shift-mode flow, T18's views), eight threads
+     - -79.2 (``feed_base``; the buffer to ``quad_data`` -51.4)
+     - -1,954.2
+     - -3.0 SS func, -2.1 SS and -6.9 FF shift, -6.9 func at FF alone; skew 136.5 SS in both modes
+     - 0
+     - n/a
+     - 47,347 cells synthesized
+     - p33

@@ -14,14 +14,26 @@ The picture shows the routed tile (run T08), metal layers M1 to M6. The
 routed top of the release run RL03 (shared launch set, 75.60 um strip) is
 in `doc/images/mauke_fr_routed.png`, drawn by `flow/common/gds_image.py`
 from its GDS. The congestion map of the revised top's global route stage
-at its 60.48 um strip (run P27, the stage's last route without overflow)
+at its 60.48 um strip (run P33, the stage's last route without overflow)
 is in
 `doc/images/mauke_fr_route_congestion.png`, drawn by
 `flow/common/congestion_image.py`; the placed tile is in
 `doc/images/mauke_tile_place.png`.
 
 **Status: the tile is signed off (SIGNOFF PASS, runs T08, T10, T11, RL03,
-RL04 and T16); the top is not, and its RTL is being revised.** The last
+RL04, T16, and T17 and T18 with the 0 ps minimum input delay on `rst_n`,
+`stall` and `scan_in` that the specification's tile port budgets give);
+the top is not.** The top's compaction buffer now admits a block into
+only the groups that hold its survivors (review R25), and the flow times
+and repairs `shift` beside `func` and balances the AXI registers for the
+clock mux's `clk` input (`runs/p33-light-stream-and-shift-clock.rst`).
+The layout of both (run P33, commit `9eec0d7`) has reached the top's
+global route stage: setup -79.2 ps at SS, TNS -1,954.2 ps (`feed_base`
+-79.2 ps, the buffer to `quad_data` -51.4 ps, `quad_ready` to the group
+gates -41.6 ps), hold after the stage -3.0 ps SS in func, -2.1 ps SS and
+-6.9 ps FF in shift, -6.9 ps in func at FF alone, no overflow; the AXI
+registers' mean arrival is 524.3 ps in func and 525.7 ps in shift at SS.
+The last
 routed top is release run RL04 (`runs/rl04-release-run.rst`, one call of
 `make signoff` in the clone of RL01 to RL03, on commit `1283d5f`): both
 levels to GDS, the sign-off of each and every own check. The top's
@@ -158,8 +170,11 @@ the branch `skid-enable` (`76665cd`), and for runs P21 to P27 and probe H15 the 
 names, for P30 the branch `grid-stacks` (`5a0cce4`), for P31 and R07
 the branch `ready-select` (`acb1224`, and `4158736` for R07's route
 stage), for P32 and R08 the branch `strip-h` (`64d2108`, and `bca6848` for R08's
-route stage), and for probe R06 P29's database
-with its stacks narrowed by a probe script. Open items
+route stage), for probe R06 P29's database
+with its stacks narrowed by a probe script, for T17 commit `5311394`, for
+T18 and P33 commit `9eec0d7`, and for G31 and G32 one placement of
+`5311394`'s RTL (P34) taken through the tree and global route stages by
+the scripts of `5311394` (G31) and of `9eec0d7` (G32). Open items
 are listed in `signoff/pending`.
 
 ## Targets and measured results
@@ -172,17 +187,18 @@ The table compares the specification's targets with the latest runs (see
 | Block rate, sparse blocks | 100% | 100 | top bench `+test=workload` |
 | Quad rate, full blocks | 100% | 100 | top bench `+test=workload` |
 | Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench `+test=workload` |
+| Light stream (quads 0 to 4 of block 0, quad 0 of block 1) | 4 cycles a transfer | 4 at eight and four lanes (5 before review R25) | top bench `+test=workload`, `make bench-lanes4` |
 | Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench `+test=workload` |
 | Two passes at four lanes (review R14) | every quad exact; a block per two cycles and 8 cycles a transfer at a sample count of 8 | 11 of 11 runs pass; block rate 50, mixed stream 8 cycles, latency 13 as counted (12 by the specification); 158 back-to-back transfers in `two_pass`, 53 and 65 of them moving samples 0 to 3 and 4 to 7 | `make bench-lanes4` |
 | Tile placed WNS, SS func | -44 ps or better | -5.0 ps | T05, T08 |
 | Top placed WNS, SS func | -44 ps or better | revised top at 60.48 um: -52.4 ps, TNS -362.4 ps (P27); at 56.16 um -22.0 ps, TNS -275.0 ps (P26); at 51.84 um -32.1 ps with ABC's chains in parallel (P24), -100.4 ps without (P19); shared launch set: -29.4 ps on the routed tile's views (P10) (P27 open) | P27, P26, P24, P19, P10 |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T08 |
-| Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,384, 7,158.2 um² with the late select (P31); 47,334, 7,164.2 um² (retimed column feed; column launch before it 47,237, 7,167.6 um²; shared launch set 38,288, 5,676.0 um²) | synthesis of `a63acef` and of `4e48334`; P06 |
+| Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,347, 7,147.3 um² with admission by groups (P33); 47,384, 7,158.2 um² with the late select (P31); 47,334, 7,164.2 um² (retimed column feed; column launch before it 47,237, 7,167.6 um²; shared launch set 38,288, 5,676.0 um²) | synthesis of `a63acef` and of `4e48334`; P06 |
 | Tile starting utilization | 52% | 52.35% | T05 |
 | Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
 | Die area | at most 115,400 um² | 132,526 um² (RL04); 126,517 um² at the 60.48 um strip of the revised top, whose global route stage ends without overflow (open) | RL04; P27 |
 | Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 60.48 um, the revised top's global route stage without overflow (P27); 56.16 um left 26 (P26), 51.84 um 5,251 to 7,410 in the first route (P21, P22); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, P21, P22, P26, P27 |
-| Top setup on global route, SS func | 0 ps | strip tap on the H's first buffer: -44.0 ps, TNS -725.0 ps, 91 endpoints, `feed_base` (P32); with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
+| Top setup on global route, SS func | 0 ps | admission by groups and the shift-mode flow: -79.2 ps, TNS -1,954.2 ps, `feed_base` -79.2 ps, the buffer to `quad_data` -51.4 ps, `quad_ready` to the group gates -41.6 ps (P33); strip tap on the H's first buffer: -44.0 ps, TNS -725.0 ps, 91 endpoints, `feed_base` (P32); with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
 | Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 0 after repair (P32, P31, P30); 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
 | Top tree stage hold buffers | few, where the skew is made | 1,303 with the strip tap on the H's first buffer and 195 in the global route stage, 1,490 HB4 and 8 BUFx2 in the database (P32); 1,529 HB4 for 1,131 endpoints with the strip tap on the H's west arm, and 51 in the global route stage (P31); 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
 | Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
@@ -196,7 +212,7 @@ The table compares the specification's targets with the latest runs (see
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
 | Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 467.2 ps mean, 549.9 ps latest; axi_clk 504.7 ps mean, 507.6 ps latest | make flat-timing on RL04 |
-| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk in func 145.0 ps SS (RL04), 144.3 ps SS and 91.2 ps FF (RL03); core_clk in shift 166.0 ps SS and 121.5 ps FF (RL03), the AXI registers clocked through the clock mux's clk1 input, which the flow does not balance; axi_clk 10.6 ps (open) | T08; make flat-timing on RL04 and RL03 |
+| Skew per clock | 100 ps | 32.0 ps (tile); top registers on the global route with the shift-mode balance (P33, stored route, without the divider and tile pins): 136.5 ps SS and 56.5 ps FF in func, 137.9 ps SS and 56.5 ps FF in shift, the earliest `u_collector.aligned_mask_next[13]` at 395.0 ps in both, 81.9 ps ahead of the mean; AXI registers 524.3 ps (func) and 525.7 ps (shift) mean at SS; die core_clk in func 145.0 ps SS (RL04), 144.3 ps SS and 91.2 ps FF (RL03); core_clk in shift 166.0 ps SS and 121.5 ps FF (RL03), the AXI registers clocked through the clock mux's clk1 input, which the flow did not balance then; axi_clk 10.6 ps (open) | T08; P33; make flat-timing on RL04 and RL03 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
 | Static drop, sum of both levels | 3% | 1.312% VDD, 2.062% VSS (top 1.097%, 1.819%) | make ir-sum on RL03 |
 | SLVT share | at most 35% | 0% tile, 6.4% top (routed) | check-die on RL03 |
@@ -204,9 +220,9 @@ The table compares the specification's targets with the latest runs (see
 | No top wire over a tile, pin facing | none over, 0 apart | 0 shapes over, 15,636 pairs 0 apart | check-die on RL03 |
 | Top scan shift | every chain shifts | 8 chains of 3,756 flops, 0 errors | scan shift on RL03 |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T08 |
-| Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels; a second draw of the top (`--seed 2`) left one survivor in the packer's count merge, which a directed packing case added to the bench now kills | bench runs of this commit |
+| Mutants caught | 26 of 30, 14 of 20 | 30/30 and 20/20 on both levels (the top with admission by groups: two control mutants of the packer survived until the packing run gained a two-group admission stream and a consumer that waits for `quad_valid`); a second draw of the top (`--seed 2`) left one survivor in the packer's count merge, which a directed packing case added to the bench now kills | bench runs of this commit |
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (also rebuilt from an empty build folder on `0e881c6`) | T08, T10, T11, RL03, RL04, T16 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (also rebuilt from an empty build folder on `0e881c6`, and on `5311394` and `9eec0d7` with the 0 ps input minimums: setup +9.4 ps, hold +8.5 ps) | T08, T10, T11, RL03, RL04, T16, T17, T18 |
 | Hand-off views (GDS, LEF, netlists, SPEF, SDC, SS/TT/FF Liberty) | all from one run, checked | written from RL03's final databases; `make check-handoff` passes at SS, TT and FF (the top is not signed off) | HO01 |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 22 passing; routing, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` (open) | RL04 |
 
@@ -278,7 +294,29 @@ Open:
   paths -65.9 ps and shift hold -98.1 ps; die-wide core_clk skew
   145.0 ps SS in func (RL04), 166.0 ps SS and 121.5 ps FF in shift (RL03,
   the AXI registers clocked through the clock mux's clk1 input, which the
-  flow does not balance).
+  flow did not balance then).
+- P33, the layout with admission by groups, the shift-mode flow and the
+  tile's 0 ps input minimums, has reached the top's global route stage
+  only: setup -79.2 ps at SS, with the buffer's paths 25 to 35 ps worse
+  than on P32 (the four-term slot select, and the offered block's flags in
+  the group gate enables), and core_clk skew 136.5 ps at SS in both modes,
+  the earliest register `u_collector.aligned_mask_next[13]` at 395.0 ps
+  against a mean of 476.9 ps (not yet traced). It has not been routed, changed, finished, signed off or
+  timed flat, so its shift-mode skew and hold are global route figures.
+- Blocks whose survivors span both halves can still be refused for a
+  cycle behind a head block that keeps both its groups (specification
+  section 3.4): transfers with survivors in quads 0 to 4 and 8 of block 0
+  and quads 0 and 8 of block 1 run at five cycles a transfer, by the cycle
+  model of the admission plan's review; no bench run measures that stream.
+- The flow's `shift` view holds `test_mode` at the clock mux's select
+  pins and leaves every clock gate's test enable free, because OpenSTA
+  passes no rising edge through an ICG whose test enable is held high, so
+  the gates' enable checks are timed there although sign-off holds them
+  at 1. The per-scene clock arrivals are read from OpenSTA's path tags,
+  and the flow keeps sign-off's SDC helper's record of referenced input
+  delays for each mode; a change to either stops the stage with an error.
+  The test clock chain is sized at SS, and at FF the AXI registers are
+  9 to 10 ps later in `shift` than in `func` (G32).
 - `make signoff` on an empty clone end to end has never run; RL03 and
   RL04 are calls in a clone whose earlier stages RL01 and RL02 built.
 - The hand-off views (HO01) come from RL03, which is not signed off.
@@ -297,7 +335,9 @@ in `6609e8b`) after the global route showed its wire sharing a cycle with an
 adder. The skid's clock gate enable then lost the refusal (merged in
 `fe94e71`), after P27's global route showed `quad_ready` reaching it
 through the buffer's free-slot count (-60.2 ps at SS); the tile's RTL is
-unchanged. The new freeze commit is recorded
+unchanged. The buffer's admission then changed from free slots to groups
+(review R25, merged in `483eb9c`), after a light stream was shown to run
+at five cycles a transfer where the output carries it at four. The new freeze commit is recorded
 there and here when the top's RTL is final. CI (`make ci`) runs the sign-off's coverage
 check on both levels (90% of lines and branches) with the design, bench
 and mutant checks.
