@@ -182,8 +182,13 @@ The test clock chain (five BUFx2) moved the AXI registers' mean in
 ``shift`` from 432.1 to 554.2 ps at SS and from 224.0 to 284.9 ps at FF
 on the tree stage's global route, against 552.8 and 276.5 ps in
 ``func``. The skew in ``shift`` now equals that in ``func``; both exceed
-100 ps at SS because of the early collector register, which has not been
-traced.
+100 ps at SS because of the early collector register. A probe traced its
+clock: clock entry, the H's first buffer, the strip feed and the strip tap,
+then ``u_collector.column_align[0].mask_align.align_gate_part_5``, 414.8 ps
+at SS with the early derate against 447.0 ps for the column 0 register
+that launches into it. The tree stage's log gives the strip tap's earliest
+group 41.9 ps early after the balance's second round, which added 50 delay
+buffers; a third round has not been tried.
 
 Open
 ====

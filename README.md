@@ -301,7 +301,10 @@ Open:
   than on P32 (the four-term slot select, and the offered block's flags in
   the group gate enables), and core_clk skew 136.5 ps at SS in both modes,
   the earliest register `u_collector.aligned_mask_next[13]` at 395.0 ps
-  against a mean of 476.9 ps (not yet traced). It has not been routed, changed, finished, signed off or
+  against a mean of 476.9 ps. It is clocked from the strip tap through a
+  gate copy of column 0's mask alignment (`align_gate_part_5`), and the
+  balance's second round on the global route ended with the strip tap's
+  earliest group 41.9 ps early (a third round has not been tried). It has not been routed, changed, finished, signed off or
   timed flat, so its shift-mode skew and hold are global route figures.
 - Blocks whose survivors span both halves can still be refused for a
   cycle behind a head block that keeps both its groups (specification
