@@ -124,16 +124,22 @@ endpoints, led by the buffer's paths to `quad_data` (-62.0 ps, about
 path from `quad_ready` or `stall` fails; the stage put in 51 hold
 buffers (P29 654), and the corner that held R06's violations is 86% full
 with 35 hold buffers. With the strip tap on the H's first buffer in place
-of its west arm (run P32, the design of `main` now) the stage ends at
+of its west arm (run P32) the stage ends at
 -44.0 ps, TNS -725.0 ps over 91 endpoints (`feed_base` -44.0 ps, the
 buffer to `quad_data` -16.7 ps), hold -13.0 ps SS and -109.8 ps FF with
 the inputs free, no overflow, and the die's registers within 92.9 ps of
 each other at SS (probe, late derate). P31's detailed route (R07) ended
 with 25 violations after 2 h 11 min and read -99.7 ps of setup at SS
-on its extracted parasitics; its change stage, and P32's detailed route
-(R08), had begun at this commit. The revised top has not yet been through the change and final
-stages, sign-off or a release run; a probe took R06's database through
-the change stage.
+on its extracted parasitics; its change stage (E04) put in 152 hold
+buffers and resized 1,767 cells, after which the router read 1,282
+violations, and P32's detailed route (R08) was ended by a session's end
+after iteration 16. With admission by groups (review R25), the shift-mode
+flow and the tile's 0 ps input minimums, P33 (the design of `main`) ends
+its global route stage at -79.2 ps of setup, the buffer's paths 25 to
+35 ps worse than P32's (`runs/p33-light-stream-and-shift-clock.rst`). No
+layout of the revised top has yet been through the change and final
+stages by make, sign-off or a release run; a probe took R06's database
+through the change stage.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
