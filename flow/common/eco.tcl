@@ -22,14 +22,26 @@ set block [ord::get_db_block]
 # path's launch side too, which moves every register below them. The
 # global route stage of run P33 swapped ten buffers of the strip's trunk
 # and tap to SLVT, and the strip's registers came 70 ps earlier than the
-# balance had left them.
+# balance had left them. Clock gates and the clock multiplexer stay free:
+# the resizer cannot buffer a net into a kept cell's pin (RSZ-3006 on a
+# gate's enable, probe G33).
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set clock_only 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && ([$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK")} {
+        set clock_only 0
+      }
+    }
+    if {$clock_only} {
+      $inst setDoNotTouch 1
     }
   }
 }
