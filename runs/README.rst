@@ -1327,3 +1327,53 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - 47,347 cells synthesized
      - p33
+   * - G33
+     - top
+     - global route stage on P33's tree stage database with its 2,122 clock buffers and inverters kept (``dont_touch``), four threads
+     - -45.6 (the front end's ``feed_base``; the buffer to ``quad_data`` -33.2)
+     - -1,283.0
+     - -8.8 SS func and shift, -8.0 FF; skew 83.1 SS in both modes, 67.5 FF
+     - 0
+     - n/a
+     - n/a
+     - r09
+   * - C22
+     - top
+     - tree and global route stages on P33's placement with the clock cells kept and the balance's routes assigned by resistance (branch of ``04ba9cb``), four threads
+     - -65.5 (``feed_base``; the buffer to ``quad_data`` -43.9)
+     - -3,527.3
+     - -16.7 SS func, -15.3 SS shift, -12.7 FF shift, -14.1 func at FF alone; skew 54.6 SS in both modes, 62.8 FF func, 56.4 FF shift
+     - 0
+     - n/a
+     - n/a
+     - r09
+   * - R09
+     - top
+     - detailed route of P33's global route database (make, eight threads, 2 h 10 min)
+     - -129.2 (route stage report)
+     - -9,447.6
+     - -11.8 SS
+     - n/a
+     - 50,139 after iteration 0, 912 after 9, 27 at the end (iteration 19)
+     - n/a
+     - r09
+   * - E05
+     - top
+     - change stage of R09 (make, eight threads, commit ``1bac36e``: clock buffers and inverters kept)
+     - -100.7 (change stage report)
+     - -1,841.9
+     - +10.1 SS, +0.9 FF (func and shift)
+     - n/a
+     - 787 after the change stage's ten iterations (27 before it)
+     - 169 cells new or resized, 1,554 swapped in place, 436 nets routed again
+     - r09
+   * - F05
+     - top
+     - final stage of E05, sign-off and flat timing (sign-off alone on the machine, 41 min)
+     - -100.7 (sign-off, 95 endpoints)
+     - -1,835
+     - every hold and output hold item passes; flat -0.8 FF func, -2.5 FF shift, +10.1 SS; skew 131.2 SS func, 132.0 SS shift, 69.6 FF
+     - n/a
+     - 759 by sign-off's count (197 shorts); DRC markers in M4, M5, V4, V5, V6; 71 LVS shorts
+     - 126,517 um² die
+     - r09

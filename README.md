@@ -11,8 +11,8 @@ logic-only tile (`mauke_tile`) in a 4x4 grid.
 ![Routed tile](doc/images/mauke_tile_routed.png)
 
 The picture shows the routed tile (run T08), metal layers M1 to M6. The
-routed top of the release run RL03 (shared launch set, 75.60 um strip) is
-in `doc/images/mauke_fr_routed.png`, drawn by `flow/common/gds_image.py`
+routed revised top (run F05, P33 routed) is in
+`doc/images/mauke_fr_routed.png`, drawn by `flow/common/gds_image.py`
 from its GDS. The congestion map of the revised top's global route stage
 at its 60.48 um strip (run P33, the stage's last route without overflow)
 is in
@@ -186,7 +186,9 @@ are listed in `signoff/pending`.
 ## Targets and measured results
 
 The table compares the specification's targets with the latest runs (see
-`runs/README.rst` for each run).
+`runs/README.rst` for each run). The routed top's figures (R09, E05, F05)
+come from P33's database of commit `9eec0d7`, routed on `c5479eb` and
+changed and finished on `1bac36e`.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
@@ -204,21 +206,21 @@ The table compares the specification's targets with the latest runs (see
 | Top starting utilization | 52% | 21.79% of the 75.60 um strip (RL04); the revised top fills 52% of a 38.88 um strip at the start, 45.9% of the 51.84 um strip after placement repair (open) | check-die on RL04; O07 |
 | Die area | at most 115,400 um² | 132,526 um² (RL04); 126,517 um² at the 60.48 um strip of the revised top, whose global route stage ends without overflow (open) | RL04; P27 |
 | Top strip height | 45 to 70 um from the first global route; outline 32.40 um | 60.48 um, the revised top's global route stage without overflow (P27); 56.16 um left 26 (P26), 51.84 um 5,251 to 7,410 in the first route (P21, P22); 32.40 um overflowed 470,171 times with the shared launch set and 224,730 with the column launch (open) | O01, O02, P21, P22, P26, P27 |
-| Top setup on global route, SS func | 0 ps | admission by groups and the shift-mode flow: -79.2 ps, TNS -1,954.2 ps, `feed_base` -79.2 ps, the buffer to `quad_data` -51.4 ps, `quad_ready` to the group gates -41.6 ps (P33); strip tap on the H's first buffer: -44.0 ps, TNS -725.0 ps, 91 endpoints, `feed_base` (P32); with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | P29, G27b, G18 |
+| Top setup on global route, SS func | 0 ps | clock buffers kept from repair: -45.6 ps, TNS -1,283.0 ps on P33's tree (G33); with the balance routed by resistance too -65.5 ps, TNS -3,527.3 ps (C22); admission by groups and the shift-mode flow: -79.2 ps, TNS -1,954.2 ps, `feed_base` -79.2 ps, the buffer to `quad_data` -51.4 ps, `quad_ready` to the group gates -41.6 ps (P33); strip tap on the H's first buffer: -44.0 ps, TNS -725.0 ps, 91 endpoints, `feed_base` (P32); with the strip clock and late select changes: -62.0 ps, TNS -1,853.7 ps, 169 endpoints, the buffer's paths to `quad_data` (P31); with the skid enable from registers: -73.5 ps, TNS -4,894.2 ps, 234 endpoints on the stage's last route, the front end's `feed_base` (P29); before it -60.2 ps, 274 endpoints, the skid gate's enables (P27, probe G27b); shared launch set: -35.4 ps, TNS -431.0 ps (`scan_en` at 0, G18) (open) | G33, C22, P33, P29, G27b, G18 |
 | Top global route overflow after repair | none (review R7) | revised top at 60.48 um: 0 after repair (P32, P31, P30); 5 first, 0 after repair (P29; P27 23 and 0); at 56.16 um 187 and 26 (P26); shared launch set at 75.60 um: 0 in both routes (G18) | P29, P27, P26, G18 |
 | Top tree stage hold buffers | few, where the skew is made | 1,303 with the strip tap on the H's first buffer and 195 in the global route stage, 1,490 HB4 and 8 BUFx2 in the database (P32); 1,529 HB4 for 1,131 endpoints with the strip tap on the H's west arm, and 51 in the global route stage (P31); 1,074 with the skid enable from registers (P29), 1,002 on P27's placement (P28), 2,068 on the retimed feed (P27), mostly the feed into column 0 and the column stages, whose clock comes through wire where the front end's comes through cells (probe H15); 1,974 before the retiming (P14; G20: 10,039) | P29, P28, P27, H15, P14, G20 |
-| Top setup, routed, sign-off SS func | 0 ps | -98.6 ps, a clock gate enable in the collector, 88 endpoints (RL03: -104.4 ps) (open) | RL04 |
-| Top hold, routed, sign-off | 0 ps | func -13.9 ps SS, -26.2 ps FF; shift -51.0 ps FF, 178 endpoints (open) | RL04 |
-| Top router violations | none | revised top: 152 after iteration 19 of a probe route of P29 with narrow rail stacks (R06); 25 after P31's route (R07); shared launch set: 694 by sign-off's count (394 shorts; RL03: 2,095) (open) | RL04 |
-| Die flat timing | 0 ps | func setup -98.6 ps SS (top to row 0 -65.9 ps), hold -29.4 ps SS / -26.2 ps FF; shift hold -98.1 ps SS / -69.3 ps FF; tile-to-tile, row 0 to top, R5 and both R9 holds pass (open) | make flat-timing on RL04 |
+| Top setup, routed, sign-off SS func | 0 ps | -100.7 ps, the front end's `feed_base` and the collector's `block_survive`, 95 endpoints (P33 routed; the route stage read -129.2 ps where the global route stage read -79.2 ps); RL04 -98.6 ps (open) | F05, R09, RL04 |
+| Top hold, routed, sign-off | 0 ps | every hold and output hold item passes in `func` and `shift` at SS, TT and FF (RL04: -51.0 ps FF shift) | F05 |
+| Top router violations | none | 27 after P33's route, 787 after its change stage, 759 by sign-off's count (197 shorts, in the collector and column 0's band); RL04 694 (open) | R09, E05, F05 |
+| Die flat timing | 0 ps | func setup -100.7 ps SS; hold +10.1 ps SS in both modes, -0.8 ps FF func and -2.5 ps FF shift; every neighbour class passes (RL04: shift hold -98.1 ps SS, -69.3 ps FF) (open) | make flat-timing on F05 |
 | Top hold on global route, SS and FF | 0 ps | -20.2 ps SS, -56.1 ps FF (`scan_en` free) (open) | G14 |
 | Top clock tree, SS, placement parasitics | tile pins within 345 ps, registers at the tiles' mean | tile pins 317.4 to 318.4 ps; registers 532.8 ps mean, 563.9 ps latest; divider on the early tap at 90.4 ps | C07 |
 | Top clock tree with the `stall` register 60 ps early | registers at the tiles' mean | registers 533.4 ps mean, 583.2 ps latest; `stall` register 470.1 ps | C08 |
 | Top clock tree, H in the row channel | tile pins of all columns together | tile clk pins 324.7 to 326.2 ps (columns' means 1.0 ps apart); target 534.8 ps | C11 |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +8.3 ps / +7.7 ps | T08 |
 | Tile insertion delay, SS | 250 ps of 595 | 196.8 to 228.8 ps | T08, T10 |
-| Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 467.2 ps mean, 549.9 ps latest; axi_clk 504.7 ps mean, 507.6 ps latest | make flat-timing on RL04 |
-| Skew per clock | 100 ps | 32.0 ps (tile); top registers on the global route with the shift-mode balance (P33, stored route, without the divider and tile pins): 136.5 ps SS and 56.5 ps FF in func, 137.9 ps SS and 56.5 ps FF in shift, the earliest `u_collector.aligned_mask_next[13]` at 395.0 ps in both, 81.9 ps ahead of the mean; AXI registers 524.3 ps (func) and 525.7 ps (shift) mean at SS; die core_clk in func 145.0 ps SS (RL04), 144.3 ps SS and 91.2 ps FF (RL03); core_clk in shift 166.0 ps SS and 121.5 ps FF (RL03), the AXI registers clocked through the clock mux's clk1 input, which the flow did not balance then; axi_clk 10.6 ps (open) | T08; P33; make flat-timing on RL04 and RL03 |
+| Die insertion delay, SS | core_clk 595 ps, axi_clk 714 ps | core_clk 454.6 ps mean, 517.2 ps latest; axi_clk 503.4 ps mean, 516.4 ps latest | make flat-timing on F05 |
+| Skew per clock | 100 ps | 32.0 ps (tile); die core_clk 131.2 ps SS func, 132.0 ps SS shift, 69.6 ps FF in both, earliest `u_collector.aligned_mask[13]` below the strip tap, whose buffers the global route stage's setup repair had swapped to SLVT (RL03: 144.3 and 166.0 ps SS); top registers on the global route with the clock buffers kept 83.1 ps SS (G33), and 54.6 ps SS with the balance routed by resistance (C22), not yet routed; axi_clk 17.1 ps (open) | T08; make flat-timing on F05; G33, C22 |
 | Static drop, tile share | 1.0% | 0.216% VDD, 0.244% VSS | T08 |
 | Static drop, sum of both levels | 3% | 1.312% VDD, 2.062% VSS (top 1.097%, 1.819%) | make ir-sum on RL03 |
 | SLVT share | at most 35% | 0% tile, 6.4% top (routed) | check-die on RL03 |
@@ -230,7 +232,7 @@ The table compares the specification's targets with the latest runs (see
 | Coverage, lines and branches | 90% | 100% on both levels | bench runs of this commit |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (also rebuilt from an empty build folder on `0e881c6`, and on `5311394` and `9eec0d7` with the 0 ps input minimums: setup +9.4 ps, hold +8.5 ps) | T08, T10, T11, RL03, RL04, T16, T17, T18 |
 | Hand-off views (GDS, LEF, netlists, SPEF, SDC, SS/TT/FF Liberty) | all from one run, checked | written from RL03's final databases; `make check-handoff` passes at SS, TT and FF (the top is not signed off) | HO01 |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 22 passing; routing, drc, lvs, slack, clocks, electrical and goals open, each in `signoff/pending` (open) | RL04 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 passing: gatesim (the final netlist with seed 1's initial state), ir (VSS 2.687%), drc, slack (setup), clocks (port skew 56.9 ps), electrical (slew) and record fail; routing, lvs and goals open (RL04: SIGNOFF OPEN) (open) | F05 |
 
 ## Closed and open
 
@@ -241,9 +243,10 @@ every workload figure met and every drawn mutant caught, the constraints of
 both modes of both levels, the tile from RTL to GDS with its views and a
 full SIGNOFF PASS, the shared launch set's top to GDS with the whole
 sign-off run on it, not clean (runs R02, D12, RL03 and RL04), gatesim on
-both of the top's netlists, the own scan-shift, four-state reset, flat
+both of that top's netlists (RL04), the revised top to GDS with the whole
+sign-off run on it, not clean (F05), the own scan-shift, four-state reset, flat
 timing, die floorplan and static drop sum checks with their bad cases, the
-die-wide insertion delay (RL04), the hand-off views and their check
+die-wide insertion delay (RL04, F05), the hand-off views and their check
 (HO01, on RL03), and CI.
 
 Open:
@@ -253,8 +256,8 @@ Open:
   is 60.48 um (126,517 um²), the smallest of the heights tried whose
   global route stage ends without overflow (P27; 56.16 um left 26, P26).
   The collector's buffer and crossbar have not been reorganized.
-- The revised top (column feed, column launch, early survive flags) has
-  not been routed or signed off. Its tree and global route stages (G19,
+- The history of the revised top (column feed, column launch, early
+  survive flags) before P33: its tree and global route stages (G19,
   G20) overflowed at the front end and column 0, where the tree's delay
   buffers, gate copies and about 10,000 hold buffers (mostly on scan links
   in the front end) crowded the first 120 um of the strip. With the tree
@@ -288,30 +291,33 @@ Open:
   (`runs/p21-feed-hold-and-strip.rst`); a fresh global route of the same
   database read 929 hold endpoints at FF, down to -115.5 ps, mostly into
   column 2, since the clock nets are routed again each time (probe H17).
-  It has not been routed to the end, signed off or released.
-- Routing, DRC and LVS of the top: RL04 has 694 router violations (394
-  shorts, most of them M3 shorts between signals and the grid's
-  rail-to-M7 via stacks in the collector; a V6-only cut pitch has not been
-  tried), 28 DRC markers on a fifth of the die and 28 traced shorts.
-- The top's timing on RL04: setup -98.6 ps at SS (the collector's clock
-  gate enable, which the revised RTL takes from a register), hold
-  -26.2 ps FF in func and -51.0 ps FF in shift, clock slew 145.5 ps at TT
-  on 60 pins, 1,042 pins over the slew limit; flat timing's top to row 0
-  paths -65.9 ps and shift hold -98.1 ps; die-wide core_clk skew
-  145.0 ps SS in func (RL04), 166.0 ps SS and 121.5 ps FF in shift (RL03,
-  the AXI registers clocked through the clock mux's clk1 input, which the
-  flow did not balance then).
-- P33, the layout with admission by groups, the shift-mode flow and the
-  tile's 0 ps input minimums, has reached the top's global route stage
-  only: setup -79.2 ps at SS, with the buffer's paths 25 to 35 ps worse
-  than on P32 (the four-term slot select, and the offered block's flags in
-  the group gate enables), and core_clk skew 136.5 ps at SS in both modes,
-  the earliest register `u_collector.aligned_mask_next[13]` at 395.0 ps
-  against a mean of 476.9 ps. It is clocked from the strip tap through a
-  gate copy of column 0's mask alignment (`align_gate_part_5`), and the
-  balance's second round on the global route ended with the strip tap's
-  earliest group 41.9 ps early (a third round has not been tried). It has not been routed, changed, finished, signed off or
-  timed flat, so its shift-mode skew and hold are global route figures.
+  P27 itself was not routed to the end.
+- The revised top was routed and signed off once (P33: route R09,
+  change stage E05, final stage and sign-off F05, record
+  `runs/r09-p33-route-and-clock-cells.rst`), with SIGNOFF FAIL. Setup is
+  -100.7 ps at SS (the front end's `feed_base` and the collector's
+  `block_survive`); the route stage read -129.2 ps where the global route
+  stage read -79.2 ps, because the global route's estimate puts data nets
+  of 3 to 30 fF about 15% light (probe H18) and its setup repair swapped
+  ten clock buffers of the strip's trunk and tap to SLVT. Every hold item
+  of the sign-off passes; flat timing's hold is -0.8 ps at FF in `func`
+  and -2.5 ps at FF in `shift`, and its core_clk skew 131.2 ps (func) and
+  132.0 ps (shift) at SS and 69.6 ps at FF.
+- The flow keeps clock buffers and inverters from repair from the tree
+  stage on, and the balance routes by resistance as the global route stage
+  does. On P33's placement these gave 54.6 ps of skew at SS on the global
+  route with setup at -65.5 ps (C22); no layout with them has been routed.
+- F05's router violations (759, 197 shorts), DRC markers (M4, M5, V4, V5,
+  V6) and 71 LVS shorts lie in the collector and column 0's band, where
+  the change stage routed 436 nets again into a full strip (27 violations
+  before it). Slew is over the limit on 422 pins at SS, clock slew on 18
+  pins at TT, and port skew is 56.9 ps against 44.4 ps.
+- The final netlist's gate simulation fails in all eleven runs with seed
+  1's random initial state (one port rule error at 1,332 ns, an AXI
+  output changing on a core_clk edge that was not an axi_clk edge), and
+  passes with the other states; the synthesis netlist passes. The static
+  drop at VSS is 2.687% (limit 2%) at `clock_column_1`. Neither cause has
+  been traced.
 - Blocks whose survivors span both halves can still be refused for a
   cycle behind a head block that keeps both its groups (specification
   section 3.4): transfers with survivors in quads 0 to 4 and 8 of block 0
