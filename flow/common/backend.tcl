@@ -576,3 +576,25 @@ proc backend_hold_skip_end {} {
     }
   }
 }
+
+# Clock cells kept from repair. Setup repair swaps the threshold voltage
+# of clock buffers on a failing path's launch side, which moves every
+# register below them against the balance (run P33: ten cells of the
+# strip's trunk and tap went to SLVT in the global route stage, and the
+# strip's registers came about 70 ps early).
+proc backend_keep_clock_cells {} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "clock cells kept from repair: $kept"
+}

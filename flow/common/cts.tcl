@@ -48,6 +48,7 @@ if {[info exists cts_tree_script]} {
 # ----------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------
+backend_keep_clock_cells
 backend_read_constraints
 detailed_placement
 backend_parasitics placement
@@ -163,6 +164,8 @@ optimize_mirroring
 check_placement -verbose
 backend_parasitics placement
 
+# Clock cells that the repair put in, such as buffers on the entry net
+backend_keep_clock_cells
 flow_check_constraints
 flow_write_db cts
 

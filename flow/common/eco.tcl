@@ -18,21 +18,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 # Clock cells kept
 # ----------------------------------------------------------------------
-# Setup repair swaps the threshold voltage of clock buffers on a failing
-# path's launch side too, which moves every register below them. The
-# global route stage of run P33 swapped ten buffers of the strip's trunk
-# and tap to SLVT, and the strip's registers came 70 ps earlier than the
-# balance had left them.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setDoNotTouch 1
-    }
-  }
-}
+backend_keep_clock_cells
 
 # ----------------------------------------------------------------------
 # Extracted parasitics
