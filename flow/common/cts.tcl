@@ -112,7 +112,11 @@ if {[info exists cts_repair_on_global_route] && $cts_repair_on_global_route} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -allow_congestion -congestion_iterations $cts_balance_route_iterations
+  set route_args {}
+  if {[info exists cts_balance_resistance_aware] && $cts_balance_resistance_aware} {
+    lappend route_args -resistance_aware
+  }
+  global_route -allow_congestion -congestion_iterations $cts_balance_route_iterations {*}$route_args
   backend_parasitics global_route_spef
 }
 

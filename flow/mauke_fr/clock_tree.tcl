@@ -1160,9 +1160,14 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+set ct_route_args {}
+if {[info exists cts_balance_resistance_aware] && $cts_balance_resistance_aware} {
+  lappend ct_route_args -resistance_aware
+}
+
 proc ct_measure_routed {} {
   detailed_placement
-  global_route -allow_congestion -congestion_iterations $::cts_balance_route_iterations
+  global_route -allow_congestion -congestion_iterations $::cts_balance_route_iterations {*}$::ct_route_args
   backend_read_constraints
   backend_unset_derates
   estimate_parasitics -global_routing

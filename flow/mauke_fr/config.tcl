@@ -267,6 +267,11 @@ set repair_hold_vt          RVT
 set cts_balance_route_iterations 10
 # Correction rounds of that balance, each on a global route of its own
 set cts_balance_rounds      2
+# Those routes assign layers by resistance, as the global route stage's
+# do. Without it, P33's tree stage database read 118.6 ps of skew on its
+# top registers (527.7 to 646.3 ps) and with it 82.5 ps (466.7 to
+# 549.2 ps), and the tiles' clk pins 40 ps earlier (probe C22a).
+set cts_balance_resistance_aware 1
 # The stage's repair runs on a global route's parasitics, as the balance.
 # There its setup repair found 2,948 endpoints and was still at -232 ps
 # after 4,000 iterations and 40 minutes (run C21), and its iteration bound
