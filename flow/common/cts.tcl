@@ -48,6 +48,7 @@ if {[info exists cts_tree_script]} {
 # ----------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------
+backend_keep_clock_cells
 backend_read_constraints
 detailed_placement
 backend_parasitics placement
@@ -111,7 +112,11 @@ if {[info exists cts_repair_on_global_route] && $cts_repair_on_global_route} {
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -allow_congestion -congestion_iterations $cts_balance_route_iterations
+  set route_args {}
+  if {[info exists cts_balance_resistance_aware] && $cts_balance_resistance_aware} {
+    lappend route_args -resistance_aware
+  }
+  global_route -allow_congestion -congestion_iterations $cts_balance_route_iterations {*}$route_args
   backend_parasitics global_route_spef
 }
 
@@ -163,6 +168,8 @@ optimize_mirroring
 check_placement -verbose
 backend_parasitics placement
 
+# Clock cells that the repair put in, such as buffers on the entry net
+backend_keep_clock_cells
 flow_check_constraints
 flow_write_db cts
 
