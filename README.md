@@ -27,14 +27,22 @@ the top is not.** The top's compaction buffer now admits a block into
 only the groups that hold its survivors (review R25), and the flow times
 and repairs `shift` beside `func` and balances the AXI registers for the
 clock mux's `clk` input (`runs/p33-light-stream-and-shift-clock.rst`).
-The layout of both (run P33, commit `9eec0d7`) has reached the top's
-global route stage: setup -79.2 ps at SS, TNS -1,954.2 ps (`feed_base`
--79.2 ps, the buffer to `quad_data` -51.4 ps, `quad_ready` to the group
-gates -41.6 ps), hold after the stage -3.0 ps SS in func, -2.1 ps SS and
--6.9 ps FF in shift, -6.9 ps in func at FF alone, no overflow; the AXI
-registers' mean arrival is 524.3 ps in func and 525.7 ps in shift at SS.
+The layout of both (run P33, commit `9eec0d7`) was routed (R09), changed
+(E05) and finished and signed off (F05), record
+`runs/r09-p33-route-and-clock-cells.rst`. The top's sign-off gives
+SIGNOFF FAIL with 20 checks passing: every hold item passes in both modes
+at every corner, but setup is -100.7 ps at SS (the front end's
+`feed_base` and the collector's `block_survive`), the final netlist's
+gate simulation fails with one drawn initial state, the static drop at VSS
+is 2.687%, port skew is 56.9 ps, and the change stage left 759 router
+violations (197 shorts, 71 traced in LVS). Flat timing's hold is +10.1 ps
+at SS and -0.8 ps (func) and -2.5 ps (shift) at FF, and core_clk skew is
+132.0 ps at SS, because the global route stage's setup repair swapped the
+strip's clock buffers to SLVT. The flow now keeps clock buffers from
+repair and balances on the stage's own route (G33, C22); no layout with
+that has been routed.
 The last
-routed top is release run RL04 (`runs/rl04-release-run.rst`, one call of
+release run is RL04 (`runs/rl04-release-run.rst`, one call of
 `make signoff` in the clone of RL01 to RL03, on commit `1283d5f`): both
 levels to GDS, the sign-off of each and every own check. The top's
 sign-off gives SIGNOFF OPEN with 22 checks passing; open are routing (694
@@ -136,10 +144,9 @@ violations, and P32's detailed route (R08) was ended by a session's end
 after iteration 16. With admission by groups (review R25), the shift-mode
 flow and the tile's 0 ps input minimums, P33 (the design of `main`) ends
 its global route stage at -79.2 ps of setup, the buffer's paths 25 to
-35 ps worse than P32's (`runs/p33-light-stream-and-shift-clock.rst`). No
-layout of the revised top has yet been through the change and final
-stages by make, sign-off or a release run; a probe took R06's database
-through the change stage.
+35 ps worse than P32's (`runs/p33-light-stream-and-shift-clock.rst`). P33 was
+then routed, changed, finished and signed off by make (R09, E05, F05);
+no release run of the revised top has been made.
 
 The figures below come from
 the runs recorded in `runs/`, made on the files of commits `c718b48`
