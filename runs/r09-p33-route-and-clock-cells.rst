@@ -143,7 +143,7 @@ Skew, FF func / shift              56.5 / 56.5      67.5 / 67.5      62.8 / 56.4
 C22 halves P33's skew at SS, but its setup is 20 ps worse than G33's on
 the same two paths (``feed_base`` -65.5 ps, the buffer to ``quad_data``
 -43.9 ps), and its hold repair left more behind. Neither has been routed.
-The flow on ``main`` carries both changes from this record's commit on, so
+The flow on ``main`` carries both changes from commit ``62680a0`` on, so
 the next layout of the top is C22's.
 
 Change and final stages
