@@ -1377,3 +1377,13 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 759 by sign-off's count (197 shorts); DRC markers in M4, M5, V4, V5, V6; 71 LVS shorts
      - 126,517 um² die
      - r09
+   * - P35
+     - top
+     - synthesis to placement again on ``62680a0`` (make, eight threads), to compare with P33
+     - -85.0
+     - -1,171.8
+     - n/a
+     - n/a
+     - n/a
+     - the same cells and places as P33, 120 of 62,061 instances in another orientation
+     - r09

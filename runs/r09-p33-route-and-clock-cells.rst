@@ -247,4 +247,10 @@ Open
   top's synthesis to global placement in the build folder, since the
   stage hashes include the thread count; the synthesis netlist came out
   byte-identical to CI's, and the call was stopped before placement
-  finished. F05's databases were not touched.
+  finished. F05's databases were not touched. P35 then rebuilt the top
+  from synthesis to placement at eight threads: the global placement came
+  out byte-identical to the stopped call's, and the placement, with the
+  same -85.0 ps and -1,171.8 ps as P33, differs from P33's in the
+  orientation of 120 of 62,061 instances (locations and masters equal),
+  so a rebuild at a fixed thread count has not been shown to repeat P33
+  exactly.
