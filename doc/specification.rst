@@ -1068,7 +1068,7 @@ state with a write response pending. The runs are listed in the next table.
 ===========  ============================================================================
 Run          Coverage
 ===========  ============================================================================
-workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3 and the light stream of section 3.4 at four cycles per transfer, and the largest block latency
+workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3, the light stream of section 3.4 and streams A and B (``stream_a_period_cycles`` and ``stream_b_period_cycles``) at four cycles per transfer, and the largest block latency
 random       random traffic with random ``quad_ready`` and ``setup_valid`` gaps, sample counts and positions, several seeds
 reset_core   core reset alone in mid-traffic at its minimum length, ``setup_ready`` low with ``rst_n`` low, a transfer in the first ready cycle after it
 reset_axi    AXI reset alone in each cycle of a write and of a read, an access in the first cycle after it, the core running on its sampled positions
@@ -1090,7 +1090,8 @@ all, whose expectations follow the passes of section 4. At a sample count
 of 8 the workload then expects a block rate of 50, eight cycles per
 transfer in the mixed stream and a latency counted from each block's first
 pass. The light stream runs at the reset sample count of 1 in one pass, at
-four cycles per transfer. two_pass must see at least 10 back-to-back transfers that move
+four cycles per transfer. Streams A and B must also run at four cycles per
+transfer. two_pass must see at least 10 back-to-back transfers that move
 samples 0 to 3, 10 that move samples 4 to 7 and 10 that change the number
 of passes.
 

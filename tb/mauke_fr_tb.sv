@@ -1097,6 +1097,28 @@ function automatic transfer_t light_transfer();
     return transfer;
 endfunction
 
+// At one sample per pixel centre, quads 1, 2, 3, 6, 7 and 11 of block 0 and quads 4 and 8 of block 1
+function automatic transfer_t stream_a_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, 5, -14, 1891);
+    transfer = with_edge(transfer, 1, 7, -7, -308);
+    transfer = with_edge(transfer, 2, -13, 1, 1741);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
+// At one sample per pixel centre, quads 6 to 14 of block 0, quad 4 of block 1 and quad 0 of block 2
+function automatic transfer_t stream_b_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, -7, -10, 1580);
+    transfer = with_edge(transfer, 1, -16, -9, 4245);
+    transfer = with_edge(transfer, 2, 1, 7, -456);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
 task automatic send(transfer_t transfer);
     transfer.serial = transfers_sent;
     transfers_sent++;
@@ -1133,6 +1155,28 @@ function automatic int accepted_between(longint first_edge, longint last_edge);
             count++;
     return count;
 endfunction
+
+// Period of a repeated transfer from its 10th acceptance on
+task automatic check_stream_period(string name, string figure, transfer_t transfer);
+    int longest_period = 0;
+    int shortest_period = 1000;
+    int first_index = accept_edges.size();
+
+    for (int i = 0; i < 60; i++)
+        send(transfer);
+    wait_drained(2000);
+    for (int i = first_index + 10; i < accept_edges.size(); i++) begin
+        int period = int'(accept_edges[i] - accept_edges[i-1]);
+        if (period > longest_period)
+            longest_period = period;
+        if (period < shortest_period)
+            shortest_period = period;
+    end
+    $display("FIGURE %s %0d", figure, longest_period);
+    if (longest_period != 4 || shortest_period != 4)
+        report_error($sformatf("%s took %0d to %0d cycles per transfer, expected 4",
+                               name, shortest_period, longest_period));
+endtask
 
 task automatic run_workload();
     longint window_start;
@@ -1220,6 +1264,14 @@ task automatic run_workload();
     if (longest_period != 4 || shortest_period != 4)
         report_error($sformatf("light stream took %0d to %0d cycles per transfer, expected 4",
                                shortest_period, longest_period));
+
+    // Stream A, eight quads per transfer
+    program_registers(REGISTER_DEFAULTS);
+    check_stream_period("stream A", "stream_a_period_cycles", stream_a_transfer());
+
+    // Stream B, eleven quads per transfer
+    program_registers(REGISTER_DEFAULTS);
+    check_stream_period("stream B", "stream_b_period_cycles", stream_b_transfer());
 endtask
 
 // ----------------------------------------------------------------------
