@@ -14,7 +14,20 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 # Supplies and placement
 # ----------------------------------------------------------------------
+# global_connect passes over dont-touch instances (ODB-0383), and the
+# clock cells kept from repair since the tree stage have open supply pins
+# until here, so their flag is lifted around it.
+set kept_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept_cells $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 set open_supplies 0
