@@ -29,7 +29,15 @@ plan was reviewed against the requirements and the specification: the
 review checked its admission conditions and packing window exhaustively
 over every pair of head and next block patterns in a cycle model of its
 own, found no error in them, and showed the limit that section 3.4 states
-and the setup of the group gate enables as open. Each finding is
+and the setup of the group gate enables as open. R26 comes from two
+streams of real triangles that still ran at five cycles a transfer after
+R25's fix. Its fix holds the buffer as groups of one block row
+(specification sections 3.1, 3.2 and 3.4), and was reviewed against the
+requirements, the specification and the interface description alone. The
+review built a cycle model of the plan, of the earlier buffer and of two
+buffers kept at slot granularity, saw each of its checks fail on a planted
+fault, and ran the models on every transfer of two non-empty blocks and on
+one million random triangles. R27 to R30 are its other findings. Each finding is
 listed in the next table with its failing case, severity, fix, and the
 testbench run or flow run that covers it. The fixes are part of the Mauke-FR
 Specification. The status names the run that showed the fix holding, or says
@@ -412,9 +420,91 @@ table at the commit that the README names.
        50, 100, 8 and 13 at four). Sign-off's function checks pass; the
        two control mutants that first survived are caught by the
        packing run's two-group stream and waiting consumer. The top
-       synthesizes to 47,347 cells. Open: blocks that span both halves
-       can still be refused for a cycle (section 3.4; transfers with
-       survivors in quads 0 to 4 and 8 of block 0 and quads 0 and 8 of
-       block 1 run at five cycles, by the review's cycle model), and the
-       setup of the group gate enables, which now take the offered
-       block's survive flags, at global route
+       synthesizes to 47,347 cells. The blocks that span both halves and
+       were still refused are R26.
+   * - R26
+     - Reset registers (one sample at each pixel centre), tile (0, 0),
+       ``setup_valid`` and ``quad_ready`` high. Stream A: edges (5, -14,
+       1891), (7, -7, -308), (-13, 1, 1741), so block 0 has survivors in
+       quads 1, 2, 3, 6, 7 and 11 and block 1 in quads 4 and 8. After its
+       first beat block 0 keeps a group of eight in each half, and block
+       1 needs two, so it is refused. Stream B: edges (-7, -10, 1580),
+       (-16, -9, 4245), (1, 7, -456), so block 0 has survivors in quads 6
+       to 14, block 1 in quad 4 and block 2 in quad 0. Block 0 and block 1
+       fill the buffer's two block places, so block 2 is refused although
+       a group is free. Both streams run at 5 cycles a transfer at eight
+       lanes and at four, where the output carries them at 4.
+     - serious
+     - The 24 slots form a ring of six groups of four, one block row
+       each. A block takes one group for each of its rows that holds a
+       survivor, in row order from the tail, and is admitted when the
+       group n - 1 places after the tail is free after this cycle's
+       packing. The buffer holds any number of blocks, and the packer's
+       window is the four groups from the head group. The group tag keeps
+       the upper bits of the quad x and y, since block origins are
+       multiples of four (specification sections 3.1, 3.2 and 3.4).
+     - Testbench run workload's streams A and B at eight and at four
+       lanes (``stream_a_period_cycles`` and ``stream_b_period_cycles``
+       must be 4), the other workload figures, runs packing and random
+       (every quad exactly once), sign-off's function checks, and the
+       setup of the packing loop at global route (R29).
+     - met in RTL: ``stream_a_period_cycles`` and
+       ``stream_b_period_cycles`` 4 at eight and at four lanes (5 on the
+       earlier RTL), with the other workload figures unchanged (block
+       rate 100, quad rate 100, mixed stream 4, light stream 4 and
+       latency 12 at eight lanes, and 50, 100, 8, 4 and 13 at four), and
+       every bench run passes at both lane counts. The top synthesizes to
+       47,899 cells. Left: the five-cycle class of section 3.4 (0.96% of
+       random triangle streams in the review's model, 5.08% before).
+   * - R27
+     - Stream B's third beat carries quads of blocks 0, 1 and 2, and a
+       transfer of 13, 1, 1 and 1 survivors gives a beat of four blocks,
+       so the specification's "a beat can carry quads of two blocks or
+       two transfers" is false for the new buffer. A beat of three
+       transfers also occurs.
+     - moderate
+     - Sections 1.6 of the specification and 3 of the interface
+       description state up to four blocks from up to three transfers.
+     - Runs random and packing, whose checker takes quads in order
+       without a limit on the blocks of a beat.
+     - met
+   * - R28
+     - Four lanes, sample count 8, positions at reset, ``quad_ready``
+       high, the transfer with survivors in quads 2, 3, 7, 11 and 15 of
+       block 0, 0, 4, 8, 9, 12 and 13 of block 1 and 14 quads of block 3,
+       repeated. Block 1's merged block is refused, and the stall that
+       follows freezes the array in a cycle whose alignment output holds
+       a first pass, which offers nothing. The stream runs at 9 cycles a
+       transfer where two passes allow 8. In the review's cycle model
+       1,180 of 942,493 random triangles of up to 32 quads are affected.
+     - minor
+     - None in this change. The stall is decided by the skid alone, as
+       before. Raising it only when the next block would be offered
+       (the pass bit of the tag pipeline) brings the count to 1 in the
+       model.
+     - The review's cycle model.
+     - open
+   * - R29
+     - The packing loop's flag update now selects each window slot among
+       six groups and clears each group through four head positions, and
+       the admission reads the group n - 1 places after the tail through
+       a 6:1 select. The same loop's gate enables missed setup at global
+       route before (R22). No timing run backs the one-cycle loop of
+       requirement item 5.
+     - moderate
+     - None in the logic. The loop is timed at the top's global route
+       stage.
+     - Setup of the buffer's and packer's paths at SS on the global
+       route of the changed top.
+     - open until that run
+   * - R30
+     - Section 2.4 counts a block's latency in cycles without stall. In
+       the review's model a light transfer reaches 14 wall cycles and a
+       stream of full blocks 47, because stalled blocks wait in the
+       pipeline for the output.
+     - minor
+     - None. The 17 cycles of requirement item 5 bound the pipeline, and
+       a block that waits for the output is held by the output's rate,
+       which no depth of pipeline changes. Section 2.4 says so.
+     - Workload run's ``max_block_latency``.
+     - no change

@@ -117,7 +117,8 @@ Bits     Field         Value
 
 Quads leave in transfer order, in block order 0 to 3 within a transfer and in
 quad order q = 0 to 15 within a block. Only surviving quads leave. A beat is
-filled from lane 0 and can carry quads of two blocks or two transfers.
+filled from lane 0 and can carry quads of up to four blocks from up to three
+transfers.
 
 2 Pipeline
 ==========
@@ -297,7 +298,9 @@ ports and pin edges are listed in section 8.2.
 
 A block is accepted when it is stepped into S1. Its latency is the number
 of cycles without stall from that edge (b+2) to the write of its last quad
-into the compaction buffer (b+13), which is 11 cycles. Counted from the
+into the compaction buffer (b+13), which is 11 cycles. Stall cycles are not
+counted, because a stalled block waits for the output's rate, which no
+pipeline depth changes. Counted from the
 transfer handshake, block 3 is written at edge 16. Both readings are within
 the specification's 17 cycles. In two-pass mode the latency counts from the
 block's first pass and is 12 cycles (section 4). The workload run measures
@@ -312,66 +315,62 @@ passes).
 3.1 Compaction buffer
 ---------------------
 
-The compaction buffer holds 24 quad slots in three groups of eight. A slot
-holds a 32-bit mask and a survive flag, and a group holds one tag for its
-eight slots (the quad x of the four columns, the quad y of the two rows and
-the triangle ID, 84 bits), because the eight quads of a block half share
-them. Each half of a block (quads 0 to 7 or 8 to 15) enters one group in
-quad order. In every cycle the packer
-takes the first (up to) four surviving slots among the 16 oldest, moves them
-into the output register in order and clears their flags. Every leading
-slot whose flag is clear leaves in the same cycle, up to all 24. The flag update is a
-one-cycle loop, and it drives the four 16:1 output selects.
+The compaction buffer holds 24 quad slots in a ring of six groups of four.
+A group holds one block row: four 32-bit masks with their survive flags and
+one tag. The masks arrive cleared above the sample count, because the lane
+enables are applied at the alignment output, ahead of the skid. A block's quad x and y are multiples of four, so the tag holds the
+triangle ID, the row's quad y and the upper 11 bits of the block's quad x
+(30 bits), and the packer forms the two low bits of x from the slot's
+column. An admitted block takes one group for each of its rows that holds
+a surviving quad, in row order from the tail of the ring. A row without a
+survivor takes no group. A group is free again once its last survivor has
+left.
+
+In every cycle the packer takes the first (up to) four surviving slots among
+the 16 oldest, which are the four groups from the head group, moves them
+into the output register in order and clears their flags. A group whose
+flags are all clear is free after that cycle, and the head moves past it.
+Survivors leave in ring order, so the groups in use run without a gap from
+the head group to the tail, and every one of them holds a survivor. In
+every packing cycle the window therefore offers four survivors whenever
+the buffer holds four, and the head group empties, since no group holds
+more than four. The flag update is a one-cycle loop. The head group
+is a one-hot register, and the output selects take its rotation of the
+window's ranks directly, without position arithmetic.
 
 The output register loads new quads only when it is empty or is being emptied
 in this cycle (``quad_ready`` high). While ``quad_ready`` is low and
 ``quad_valid`` is not 0, ``quad_valid`` and the valid lanes of ``quad_data``
 hold their values.
 
-A block takes the groups from the half that holds its first surviving quad
-to the half that holds its last one. That is one group when all its
-survivors lie in one half and two groups otherwise, written at the tail in
-ring order. A block keeps a group while the group holds one of its
-survivors. Survivors leave in quad order, so a block gives up its lower
-group first, and the groups in use always run without a gap up to the
-tail. The buffer holds at most two blocks, the head block and the next
-block behind it. The 16 oldest slots are counted from the head block's
-first surviving slot, through the rest of its groups and then the next
-block's groups. Each half of the head and next blocks has its group in a
-one-hot register, which drives the output selects directly.
-
 3.2 Admission, skid and stall
 -----------------------------
 
-An offered block is admitted in the buffer's own cycle when, after this
-cycle's packing and head retirement, at most one block remains and the
-groups in use together with the block's own number three or fewer.
-Admission therefore follows ``quad_ready`` in the same cycle. A registered
-stall alone would see the buffer one cycle late and would either halve the
-block rate of sparse blocks or lose quads of two full blocks.
+An offered block is admitted in the buffer's own cycle when its rows fit in
+the groups that are free after this cycle's packing. A block whose
+survivors lie in n rows needs the n groups from the tail. The free groups
+run without a gap from the tail, so the block fits exactly when the group
+n - 1 places after the tail is free. Admission therefore follows
+``quad_ready`` in the same cycle. A registered stall alone would see the
+buffer one cycle late and would either halve the block rate of sparse
+blocks or lose quads of two full blocks.
 
-The rule reduces to the survivor counts that the packer already forms.
-After packing, the head block keeps a survivor exactly when it had five or
-more, and in that case nothing leaves the next block. Two or more groups
-stay in use exactly when five or more of the survivors before packing lie
-ahead of the last block half that holds one. A next-block survivor outside the 16 oldest slots changes
-neither count, because the next block then holds only one group after
-packing. The resulting conditions are listed in the next table.
+A group in use is emptied by the packing when at most four survivors of the
+window lie up to its end, which the packer's running counts give. The
+resulting conditions are listed in the next table.
 
-=============================================  =========================================  =====================================================
-Buffer cycle                                   Block of one group is admitted             Block of two groups is admitted
-=============================================  =========================================  =====================================================
-Packing (output register empty or              unless the head block keeps a survivor     when fewer than two groups stay in use
-``quad_ready`` high)                           and a next block is held
-Holding (``quad_ready`` low, beat on output)   when no next block is held                 when no next block is held and the head block does not
-                                                                                          hold two groups
-=============================================  =========================================  =====================================================
+=============================================  ============================================================
+Buffer cycle                                   Block of n rows is admitted
+=============================================  ============================================================
+Packing (output register empty or              when the group n - 1 places after the tail is free or is
+``quad_ready`` high)                           emptied in this cycle
+Holding (``quad_ready`` low, beat on output)   when the group n - 1 places after the tail is free
+=============================================  ============================================================
 
-An admitted block becomes the head block when no block remains after
-packing, and the next block otherwise. When the head block retires, the
-next block becomes the head block in the same cycle. The groups of an
-offered block follow from its survive flags, which the skid keeps with a
-refused block.
+The rule is the same for every block the buffer is offered: a block from
+the alignment output, the skid's block and the merged block of two-pass
+mode (section 4). The groups and rows of an offered block follow from its
+survive flags, which the skid keeps with a refused block.
 
 A one-block skid register (16 masks and the block tag) sits between the
 alignment output and the buffer. The skid is offered to the buffer first when
@@ -427,8 +426,8 @@ never overwritten.
 A block with no surviving quad after the lane mask is dropped at the buffer
 input. It needs no free slots and never enters the skid. Without the drop, a
 stream of transfers with block 0 fully covered and blocks 1 to 3 empty would
-wait for two free groups behind the full block, and each empty block would
-occupy slots until the full block ahead had left. With the drop, the full
+wait for free groups behind the full block, and each empty block would
+occupy a place in the buffer until the full block ahead had left. With the drop, the full
 block drains at four quads per cycle while the empty blocks pass, and the
 stream runs at four cycles per transfer.
 
@@ -436,33 +435,53 @@ stream runs at four cycles per transfer.
 --------------
 
 One block is stepped per cycle and every tile row takes one block per cycle.
-With at most four surviving quads per block and ``quad_ready`` high, the packer
-takes every survivor of a block in its first buffer cycle, the block gives
-up its groups, and the next block is admitted, so one 8x8 block is accepted
-per cycle. With fully covered blocks a block is admitted each time eight of
-the previous block's quads remain, and the packer always has four survivors,
-so the output carries four quads per cycle.
+With ``quad_ready`` high every cycle is a packing cycle, and the packer
+moves four quads in every cycle in which the buffer holds four or more. A
+block is refused only when the groups still in use after the beat and the
+block's own rows number more than six. Every group in use holds a survivor,
+so at least three quads are then left after a beat of four. With
+``quad_ready`` high a block is therefore never refused in a cycle whose
+beat carries fewer than four quads.
 
-A stream of blocks that each have all their survivors in one half also runs
-at one block per cycle with ``quad_ready`` high, provided that no two
-consecutive non-empty blocks have more than eight survivors together. The
-buffer then holds either one block with up to eight survivors, or two
-blocks with up to four survivors together, each in one group, so no block
-is refused. An example is the light stream, whose transfers have
-survivors in quads 0 to 4 of block 0 and in quad 0 of block 1, with blocks
-2 and 3 empty. It runs at four cycles per transfer, and the fifth quad of
-block 0 leaves in one beat with the quad of block 1.
+It follows that, with ``quad_ready`` high, a stream runs at one block per
+cycle when every run of k consecutive blocks, empty blocks included, has
+at most 4k + 2 surviving quads. At most two quads, in at most two groups,
+are then left after any beat, and a block of up to four rows fits beside
+them. The light stream (block 0 with survivors in quads 0 to 4, block 1 in
+quad 0, blocks 2 and 3 empty) and stream A (block 0 with survivors in quads
+1, 2, 3, 6, 7 and 11, block 1 in quads 4 and 8) are of this kind, and each
+runs at four cycles per transfer. In stream A the last two quads of
+block 0 leave in one beat with the two of block 1.
 
-Other patterns can still be refused for a cycle, when the head block keeps
-a survivor beside a next block, or when a block of two groups meets two
-groups still in use. Stepped through the rule, repeated blocks of 8, 5, 1
-and 1 survivors, all in quads 0 to 7, take five cycles per four blocks
-although the output could carry them in four, because the block of five
-becomes the head block beside the next block. Transfers whose block 0 has
-survivors in quads 0 to 4 and 8 and whose block 1 has survivors in quads 0
-and 8 run at five cycles per transfer, because block 0 keeps both its
-groups after its first packing cycle and block 1 needs two. The testbench measures the
-two rates, the mixed stream of section 3.3 and the light stream above.
+Streams beyond that bound run at one block per cycle as long as the groups
+left after each beat leave room for the next block's rows. In stream B
+(block 0 with survivors in quads 6 to 14, block 1 in quad 4, block 2 in
+quad 0) block 0 keeps two groups after its first beat and one after its
+second, and blocks 1 and 2 need one group each, so the stream runs at four
+cycles per transfer, and quad 14 of block 0 leaves in one beat with the
+quads of blocks 1 and 2. With fully covered blocks a block is admitted each
+time eight of the previous block's quads remain, and the packer always has
+four survivors, so the output carries four quads per cycle.
+
+A block can still be refused for a cycle although the output could carry
+the stream, when it needs more rows than the groups left after a beat of
+four allow. The groups then hold three or more quads, some of them with
+one survivor each. An example is a block 0 with survivors in quads 0 to
+3, 4, 8 and 12 followed by a block 1 with survivors in quads 0, 4, 8 and
+12, which runs at five cycles per transfer, because block 0 keeps three
+groups of one quad after its first beat and block 1 needs four. In a cycle
+model of the buffer run on one million random triangles, each repeated as
+a stream with ``quad_ready`` high, 0.96% of the streams ran slower than the
+output could carry them (5.08% with the earlier groups of eight, one per
+block half). A buffer that kept each block's slots from its first survivor
+to its last would leave 0.29%, but it needs a 16:1 write select for each
+of its 768 mask bits, an estimated 8,000 cells at about ten AND-OR cells a
+bit, where the groups' 4:1 selects take about 1,500. The top
+synthesizes to 47,899 cells with the groups, against the sign-off size
+limit of 48,000 (1.5 times the 32,000 cells that the top's limits allow
+its own logic), so that buffer does not fit.
+The testbench measures the block and quad rates, the mixed stream of
+section 3.3, the light stream and streams A and B.
 
 4 Two-pass mode
 ===============
@@ -1075,7 +1094,7 @@ reset_axi    AXI reset alone in each cycle of a write and of a read, an access i
 reset_both   both resets from a random start, and ``rst_n`` falling in each phase of each AXI handshake
 axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5, and ``quad_ready`` low with the buffer full
 extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's extreme vectors
-packing      blocks offered while the head block drains and a second block waits (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, a head block holding only slot 15 beside a next block whose fifth survivor is slot 14, lower-row blocks against blocks with survivors in both halves at four cycles per transfer, and a consumer that raises ``quad_ready`` only when ``quad_valid`` is not 0
+packing      blocks offered while two earlier blocks drain (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, a block with only quad 15 left beside a block whose fifth survivor in the window is quad 14, blocks with survivors in rows 0 and 1 alternating with blocks with survivors in every row at four cycles per transfer, and a consumer that raises ``quad_ready`` only when ``quad_valid`` is not 0
 vectors      the model's random vectors, checked quad for quad
 two_pass     L < 8 only: the model's two-pass vectors (sample count 8), whose positions change in one register between transfers that follow each other directly, then positions and sample counts rewritten under a stream of transfers, free and behind random backpressure
 ===========  ============================================================================
@@ -1302,6 +1321,15 @@ content of the quads at the ports are unchanged, and only the cycles in
 which blocks are admitted move. Synthesis of the changed top gives 47,347
 cells and 7,147.3 um², against 47,366 cells and 7,154.3 um² for commit
 ``5311394`` in the same build folder.
+
+Buffer admission then changed from groups of eight, one per block half, to
+groups of four, one per block row (review R26, sections 3.1, 3.2 and 3.4).
+A block kept a group of eight for one survivor in each half, and the
+buffer held at most two blocks, so streams A and B of section 3.4 refused
+a block for a cycle and ran at five cycles per transfer. The order and
+content of the quads at the ports are unchanged, and only the cycles in
+which blocks are admitted move. Synthesis of the changed top gives 47,899
+cells and 7,300.1 um².
 
 From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // mauke_compaction_buffer.v
-// 24-slot quad buffer with admission and head retirement
+// 24-slot quad buffer with admission by block row
 // ----------------------------------------------------------------------
 module mauke_compaction_buffer (
     input          clk,
@@ -22,137 +22,198 @@ module mauke_compaction_buffer (
     // ------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------
-    // At most two blocks are held, the head block and the next block. A
-    // block takes the groups from the one holding its first survivor to
-    // the one holding its last, so one group when its survivors all lie in
-    // slots 0 to 7 or all in slots 8 to 15, and keeps a group while that
-    // group still holds one of its survivors. Survivors leave in slot
-    // order, so the held groups run contiguously up to the tail.
-    reg  [15:0]  head_survive_q;
-    reg  [15:0]  next_survive_q;
-    reg  [2:0]   head_lower_group_q;
-    reg  [2:0]   head_upper_group_q;
-    reg  [2:0]   next_lower_group_q;
-    reg  [2:0]   next_upper_group_q;
-    reg  [2:0]   tail_group_q;
+    // The slots form six groups of four, one block row each. A block takes
+    // one group for each of its rows that holds a survivor, in row order
+    // from the tail, and a group is free again once its last survivor has
+    // left. Survivors leave in ring order from the head group, so the
+    // groups in use run without a gap from the head to the tail and each
+    // of them holds a survivor.
+    reg  [23:0]  survive_q;
+    reg  [5:0]   head_group_q;
+    reg  [5:0]   tail_group_q;
     wire [767:0] slot_mask;
-    wire [251:0] group_tag;
+    wire [179:0] group_tag;
 
     wire         pack;
     wire         lanes_empty;
-    wire [15:0]  head_rest;
-    wire [15:0]  next_rest;
-    wire         head_over_four;
-    wire         pack_fit;
+    wire [23:0]  slot_take;
+    wire [5:0]   group_emptied;
+    wire [5:0]   head_group_after;
 
-    wire next_held  = |next_survive_q;
-    wire head_lower = |head_survive_q[7:0];
-    wire head_upper = |head_survive_q[15:8];
+    // ------------------------------------------------------------------
+    // Rows of the offered block
+    // ------------------------------------------------------------------
+    // Write position k takes the k-th row that holds a survivor.
+    wire [3:0] row_used;
 
-    // Offered block
-    wire write_lower      = |write_survive[7:0];
-    wire write_two_groups = write_lower & (|write_survive[15:8]);
+    genvar row;
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : offered_row
+            assign row_used[row] = |write_survive[4*row +: 4];
+        end
+    endgenerate
 
-    wire [2:0] tail_plus_one = {tail_group_q[1:0], tail_group_q[2]};
-    wire [2:0] tail_plus_two = {tail_group_q[0], tail_group_q[2:1]};
+    wire [1:0] rows_before_1 = {1'b0, row_used[0]};
+    wire [1:0] rows_before_2 = row_used[0] + row_used[1];
+    wire [1:0] rows_before_3 = row_used[0] + row_used[1] + row_used[2];
 
-    wire [2:0] write_lower_group = tail_group_q;
-    wire [2:0] write_upper_group = write_lower ? tail_plus_one : tail_group_q;
+    wire [15:0] position_row;
+
+    genvar position;
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : write_position
+            assign position_row[4*position + 0] = row_used[0] & (position == 0);
+            assign position_row[4*position + 1] = row_used[1] & (rows_before_1 == position);
+            assign position_row[4*position + 2] = row_used[2] & (rows_before_2 == position);
+            assign position_row[4*position + 3] = row_used[3] & (rows_before_3 == position);
+        end
+    endgenerate
+
+    wire [3:0] position_used;
+    wire [3:0] position_last;
+
+    generate
+        for (position = 0; position < 4; position = position + 1) begin : position_count
+            assign position_used[position] = |position_row[4*position +: 4];
+            if (position < 3) begin : inner
+                assign position_last[position] = position_used[position] & ~(|position_row[4*(position+1) +: 4]);
+            end else begin : outer
+                assign position_last[position] = position_used[position];
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Group of each write position
+    // ------------------------------------------------------------------
+    // Group g is write position k when the tail is group g - k. The
+    // block fits when the group of its last position is free.
+    wire [5:0]  group_write;
+    wire [5:0]  group_last;
+    wire [23:0] group_row;
+
+    genvar slot_group;
+    generate
+        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : group_position
+            wire [3:0] tail_distance;
+            integer    index;
+            reg  [3:0] row_select;
+
+            for (position = 0; position < 4; position = position + 1) begin : distance
+                assign tail_distance[position] = tail_group_q[(slot_group + 6 - position) % 6];
+            end
+
+            assign group_write[slot_group] = write_request & (|(tail_distance & position_used));
+            assign group_last[slot_group]  = |(tail_distance & position_last);
+
+            always @* begin
+                row_select = 4'b0;
+                for (index = 0; index < 4; index = index + 1) begin
+                    row_select = row_select | ({4{tail_distance[index]}} & position_row[4*index +: 4]);
+                end
+            end
+
+            assign group_row[4*slot_group +: 4] = row_select;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Admission and flag update
     // ------------------------------------------------------------------
     // Both outcomes of the output handshake are built from registered
     // state, and quad_ready only selects between them at the end.
-    // Room without packing: no next block, and a head block that holds
-    // both its groups leaves none for a block of two.
-    wire hold_fit = ~next_held & ~(write_two_groups & head_lower & head_upper);
+    wire [5:0] group_held;
 
-    assign buffer_free = pack ? pack_fit : hold_fit;
-
-    wire admit      = write_request & buffer_free;
-    wire pack_admit = write_request & pack_fit;
-    wire hold_admit = write_request & hold_fit;
-
-    // With packing, the head block retires when it had four survivors or fewer
-    wire [15:0] pack_head_kept = head_over_four ? head_rest : next_rest;
-    wire [15:0] pack_next_kept = head_over_four ? next_survive_q : 16'b0;
-    wire        pack_head_held = head_over_four | (|next_rest);
-
-    wire [15:0] pack_head = pack_head_held ? pack_head_kept : (write_survive & {16{pack_admit}});
-    wire [15:0] pack_next = pack_head_held ? (pack_next_kept | (write_survive & {16{pack_admit}})) : 16'b0;
-
-    // Without packing, only an empty buffer moves a block to the head
-    wire        hold_head_held = |head_survive_q;
-    wire [15:0] hold_head = hold_head_held ? head_survive_q : (write_survive & {16{hold_admit}});
-    wire [15:0] hold_next = hold_head_held ? (next_survive_q | (write_survive & {16{hold_admit}})) : 16'b0;
-
-    // Group positions follow their block. A position whose half holds no
-    // survivor is left stale, because the packer never selects it.
-    wire       head_from_head = pack ? head_over_four : hold_head_held;
-    wire       head_from_next = pack & ~head_over_four & pack_head_held;
-
-    wire [2:0] head_lower_group_next = head_from_head ? head_lower_group_q :
-                                       head_from_next ? next_lower_group_q : write_lower_group;
-    wire [2:0] head_upper_group_next = head_from_head ? head_upper_group_q :
-                                       head_from_next ? next_upper_group_q : write_upper_group;
-
-    always @(posedge clk) begin
-        if (!core_rst_n_q) begin
-            head_survive_q <= 16'b0;
-            next_survive_q <= 16'b0;
-            tail_group_q   <= 3'b001;
-        end else begin
-            head_survive_q <= pack ? pack_head : hold_head;
-            next_survive_q <= pack ? pack_next : hold_next;
-            if (admit)
-                tail_group_q <= write_two_groups ? tail_plus_two : tail_plus_one;
-        end
-    end
-
-    always @(posedge clk) begin
-        head_lower_group_q <= head_lower_group_next;
-        head_upper_group_q <= head_upper_group_next;
-        if (admit) begin
-            next_lower_group_q <= write_lower_group;
-            next_upper_group_q <= write_upper_group;
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Quad slots, written in groups of eight
-    // ------------------------------------------------------------------
-    // Quad coordinates are added here, away from the output crossbar.
-    wire [12:0] column_x [0:3];
-    wire [12:0] row_y    [0:3];
-
-    genvar step;
     generate
-        for (step = 0; step < 4; step = step + 1) begin : coordinate
-            assign column_x[step] = write_quad_x + step;
-            assign row_y[step]    = write_quad_y + step;
+        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : held
+            assign group_held[slot_group] = |survive_q[4*slot_group +: 4];
         end
     endgenerate
 
-    genvar slot_group;
-    generate
-        for (slot_group = 0; slot_group < 3; slot_group = slot_group + 1) begin : group_write
-            wire         group_clk;
-            reg  [255:0] slot_mask_q;
-            reg  [83:0]  group_tag_q;
-            wire         upper_half = tail_group_q[(slot_group + 2) % 3] | (tail_group_q[slot_group] & ~write_lower);
+    wire hold_fit = |(group_last & ~group_held);
+    wire pack_fit = |(group_last & (~group_held | group_emptied));
 
-            // A block fills the tail group, and the one after it when it
-            // needs two. quad_ready comes late in the cycle and only
-            // selects between the enables for its two values (pack is high
-            // when it is), both built from registered state.
-            wire group_write = write_request & (tail_group_q[slot_group] | (write_two_groups & tail_group_q[(slot_group + 2) % 3]));
+    assign buffer_free = pack ? pack_fit : hold_fit;
+
+    wire admit = write_request & buffer_free;
+
+    wire [23:0] pack_survive;
+    wire [23:0] hold_survive;
+
+    generate
+        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : group_flags
+            wire [3:0] row_survive = ({4{group_row[4*slot_group + 0]}} & write_survive[3:0])
+                                   | ({4{group_row[4*slot_group + 1]}} & write_survive[7:4])
+                                   | ({4{group_row[4*slot_group + 2]}} & write_survive[11:8])
+                                   | ({4{group_row[4*slot_group + 3]}} & write_survive[15:12]);
+            wire [3:0] kept        = survive_q[4*slot_group +: 4];
+
+            assign pack_survive[4*slot_group +: 4] = (group_write[slot_group] & pack_fit) ? row_survive : (kept & ~slot_take[4*slot_group +: 4]);
+            assign hold_survive[4*slot_group +: 4] = (group_write[slot_group] & hold_fit) ? row_survive : kept;
+        end
+    endgenerate
+
+    // Tail after the admitted block's rows
+    wire [5:0] tail_group_after;
+
+    generate
+        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : tail_step
+            assign tail_group_after[slot_group] = (tail_group_q[(slot_group + 5) % 6] & position_last[0])
+                                                | (tail_group_q[(slot_group + 4) % 6] & position_last[1])
+                                                | (tail_group_q[(slot_group + 3) % 6] & position_last[2])
+                                                | (tail_group_q[(slot_group + 2) % 6] & position_last[3]);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!core_rst_n_q) begin
+            survive_q    <= 24'b0;
+            head_group_q <= 6'b000001;
+            tail_group_q <= 6'b000001;
+        end else begin
+            survive_q    <= pack ? pack_survive : hold_survive;
+            head_group_q <= pack ? head_group_after : head_group_q;
+            if (admit)
+                tail_group_q <= tail_group_after;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Quad slots, written one group per block row
+    // ------------------------------------------------------------------
+    // A block's quad x and y are multiples of four, so a group keeps only
+    // their upper bits and its row, and the packer forms the low bits of x
+    // from the slot's column.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [1:0] block_corner = write_quad_x[1:0] | write_quad_y[1:0];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    generate
+        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : group_slots
+            wire         group_clk;
+            reg  [127:0] slot_mask_q;
+            reg  [29:0]  group_tag_q;
+            wire [3:0]   row_select = group_row[4*slot_group +: 4];
+            wire [1:0]   row_index  = {row_select[3] | row_select[2], row_select[3] | row_select[1]};
+            reg  [127:0] row_mask;
+            integer      index;
+
+            always @* begin
+                row_mask = 128'b0;
+                for (index = 0; index < 4; index = index + 1) begin
+                    row_mask = row_mask | ({128{row_select[index]}} & write_mask[128*index +: 128]);
+                end
+            end
+
+            // quad_ready comes late in the cycle and only selects between
+            // the enables for its two values (pack is high when it is),
+            // both built from registered state.
             wire group_enable;
 
             mauke_late_select group_enable_select (
                 .select (quad_ready),
-                .in1    ((group_write & pack_fit) | ~core_rst_n_q),
-                .in0    ((group_write & (lanes_empty ? pack_fit : hold_fit)) | ~core_rst_n_q),
+                .in1    ((group_write[slot_group] & pack_fit) | ~core_rst_n_q),
+                .in0    ((group_write[slot_group] & (lanes_empty ? pack_fit : hold_fit)) | ~core_rst_n_q),
                 .out    (group_enable)
             );
 
@@ -164,15 +225,12 @@ module mauke_compaction_buffer (
             );
 
             always @(posedge group_clk) begin
-                slot_mask_q <= upper_half ? write_mask[511:256] : write_mask[255:0];
-                group_tag_q <= {write_triangle_id,
-                                upper_half ? row_y[3] : row_y[1],
-                                upper_half ? row_y[2] : row_y[0],
-                                column_x[3], column_x[2], column_x[1], column_x[0]};
+                slot_mask_q <= row_mask;
+                group_tag_q <= {write_triangle_id, write_quad_y[12:2], row_index, write_quad_x[12:2]};
             end
 
-            assign slot_mask[256*slot_group +: 256] = slot_mask_q;
-            assign group_tag[84*slot_group +: 84]   = group_tag_q;
+            assign slot_mask[128*slot_group +: 128] = slot_mask_q;
+            assign group_tag[30*slot_group +: 30]   = group_tag_q;
         end
     endgenerate
 
@@ -184,22 +242,16 @@ module mauke_compaction_buffer (
         .rst_n            (rst_n),
         .core_rst_n_q     (core_rst_n_q),
         .test_mode        (test_mode),
-        .head_survive     (head_survive_q),
-        .next_survive     (next_survive_q),
-        .head_lower_group (head_lower_group_q),
-        .head_upper_group (head_upper_group_q),
-        .next_lower_group (next_lower_group_q),
-        .next_upper_group (next_upper_group_q),
-        .write_two_groups (write_two_groups),
+        .survive          (survive_q),
+        .head_group       (head_group_q),
         .slot_mask        (slot_mask),
         .group_tag        (group_tag),
         .quad_ready       (quad_ready),
         .pack             (pack),
         .lanes_empty      (lanes_empty),
-        .head_rest        (head_rest),
-        .next_rest        (next_rest),
-        .head_over_four   (head_over_four),
-        .pack_fit         (pack_fit),
+        .slot_take        (slot_take),
+        .group_emptied    (group_emptied),
+        .head_group_after (head_group_after),
         .quad_valid_q     (quad_valid),
         .quad_data        (quad_data)
     );

@@ -7,132 +7,129 @@ module mauke_packer (
     input          rst_n,
     input          core_rst_n_q,
     input          test_mode,
-    input  [15:0]  head_survive,
-    input  [15:0]  next_survive,
-    input  [2:0]   head_lower_group,
-    input  [2:0]   head_upper_group,
-    input  [2:0]   next_lower_group,
-    input  [2:0]   next_upper_group,
-    input          write_two_groups,
+    input  [23:0]  survive,
+    input  [5:0]   head_group,
     input  [767:0] slot_mask,
-    input  [251:0] group_tag,
+    input  [179:0] group_tag,
     input          quad_ready,
     output         pack,
     output         lanes_empty,
-    output [15:0]  head_rest,
-    output [15:0]  next_rest,
-    output         head_over_four,
-    output         pack_fit,
+    output [23:0]  slot_take,
+    output [5:0]   group_emptied,
+    output [5:0]   head_group_after,
     output reg [3:0] quad_valid_q,
     output [255:0] quad_data
 );
 
     // ------------------------------------------------------------------
-    // Survivor counts
+    // Window
     // ------------------------------------------------------------------
-    // Counts are thermometer codes (bit n set for n or more survivors).
-    // Head and next block are counted in parallel, and the head total is
-    // added to the next block's counts afterwards.
-    wire [6*16-1:0] head_through;
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [6*16-1:0] next_through;
-    /* verilator lint_on UNUSEDSIGNAL */
+    // The 16 oldest slots are the four groups from the head group. Every
+    // group in use holds a survivor, so the window holds four survivors
+    // whenever the buffer does.
+    wire [15:0] window_survive;
 
-    mauke_packer_prefix head_prefix (
-        .survive (head_survive),
-        .through (head_through)
-    );
+    genvar window_group;
+    genvar offset;
+    genvar group;
+    generate
+        for (window_group = 0; window_group < 4; window_group = window_group + 1) begin : window_select
+            for (offset = 0; offset < 4; offset = offset + 1) begin : window_slot
+                wire [5:0] source;
 
-    mauke_packer_prefix next_prefix (
-        .survive (next_survive),
-        .through (next_through)
-    );
+                for (group = 0; group < 6; group = group + 1) begin : rotate
+                    assign source[group] = head_group[group] & survive[4*((group + window_group) % 6) + offset];
+                end
 
-    wire [5:0] head_total = head_through[6*15 +: 6];
-
-    assign head_over_four = head_total[5];
+                assign window_survive[4*window_group + offset] = |source;
+            end
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Ranks and taken slots
     // ------------------------------------------------------------------
-    // The window holds the 16 oldest slots from the head block's first
-    // survivor. Counted in groups, the head block ends after its upper
-    // group when it has one, and the next block starts at its lower group
-    // when it has one. With both, next slot j is in the window while it
-    // comes before the head block's first survivor, with one of them while
-    // slot j - 8 does, and with neither always.
-    wire head_upper = |head_survive[15:8];
-    wire next_lower = |next_survive[7:0];
-    wire next_upper = |next_survive[15:8];
-    wire window_two = head_upper & next_lower;
-    wire window_one = head_upper ^ next_lower;
+    // Counts are thermometer codes (bit n set for n or more survivors).
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [6*16-1:0] window_through;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    wire [4*16-1:0] head_lane;
-    wire [4*16-1:0] next_lane;
-    wire [15:0]     head_take;
-    wire [15:0]     next_take;
+    mauke_packer_prefix window_prefix (
+        .survive (window_survive),
+        .through (window_through)
+    );
+
+    wire [4*16-1:0] window_lane;
+    wire [15:0]     window_take;
 
     genvar slot;
     genvar lane;
     generate
         for (slot = 0; slot < 16; slot = slot + 1) begin : slot_rank
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [5:0] head_before;
-            wire [5:0] next_before;
+            wire [5:0] earlier;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire       next_in_window;
-
-            if (slot < 8) begin : lower_window
-                assign next_in_window = ~(window_two & head_through[6*slot + 1]);
-            end else begin : upper_window
-                assign next_in_window = ~((window_two & head_through[6*slot + 1]) | (window_one & head_through[6*(slot-8) + 1]));
-            end
 
             if (slot == 0) begin : first
-                assign head_before = 6'b000001;
-                assign next_before = head_total;
+                assign earlier = 6'b000001;
             end else begin : later
-                assign head_before = head_through[6*(slot-1) +: 6];
-                mauke_packer_count_merge offset_merge (
-                    .first  (head_total),
-                    .second (next_through[6*(slot-1) +: 6]),
-                    .total  (next_before)
-                );
+                assign earlier = window_through[6*(slot-1) +: 6];
             end
 
             for (lane = 0; lane < 4; lane = lane + 1) begin : lane_rank
-                assign head_lane[16*lane + slot] = head_survive[slot] & head_before[lane] & ~head_before[lane + 1];
-                assign next_lane[16*lane + slot] = next_survive[slot] & next_in_window & next_before[lane] & ~next_before[lane + 1];
+                assign window_lane[16*lane + slot] = window_survive[slot] & earlier[lane] & ~earlier[lane + 1];
             end
 
-            assign head_take[slot] = head_survive[slot] & ~head_before[4];
-            assign next_take[slot] = next_survive[slot] & next_in_window & ~next_before[4];
+            assign window_take[slot] = window_survive[slot] & ~earlier[4];
         end
     endgenerate
 
-    assign head_rest = head_survive & ~head_take;
-    assign next_rest = next_survive & ~next_take;
+    // A window group empties when it holds a survivor and no more than
+    // four survivors lie up to its end. The emptied groups lead the window.
+    wire [3:0] window_emptied;
 
-    // The remaining survivors are the last ones of the head and next
-    // blocks in slot order, so two groups stay held when five or more
-    // survivors lie ahead of the last half that has any. A block of one
-    // group fits unless both blocks remain. The head block remains only
-    // with five or more survivors, and then nothing leaves the next block.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [5:0] low_half_total;
-    /* verilator lint_on UNUSEDSIGNAL */
+    generate
+        for (window_group = 0; window_group < 4; window_group = window_group + 1) begin : window_retire
+            assign window_emptied[window_group] = (|window_survive[4*window_group +: 4]) & ~window_through[6*(4*window_group + 3) + 5];
+        end
+    endgenerate
 
-    mauke_packer_count_merge low_half_merge (
-        .first  (head_total),
-        .second (next_through[6*7 +: 6]),
-        .total  (low_half_total)
-    );
+    // Groups that the head moves on by, one-hot
+    wire [4:0] head_advance;
 
-    wire two_groups_held = next_upper ? low_half_total[5] :
-                           next_lower ? head_total[5] :
-                                        head_upper & head_through[6*7 + 5];
+    assign head_advance[0] = ~window_emptied[0];
+    assign head_advance[1] = window_emptied[0] & ~window_emptied[1];
+    assign head_advance[2] = window_emptied[1] & ~window_emptied[2];
+    assign head_advance[3] = window_emptied[2] & ~window_emptied[3];
+    assign head_advance[4] = window_emptied[3];
 
-    assign pack_fit = write_two_groups ? ~two_groups_held : ~(head_total[5] & (next_lower | next_upper));
+    // ------------------------------------------------------------------
+    // Window back to groups
+    // ------------------------------------------------------------------
+    // Group g is window group w when the head is group g - w.
+    wire [23:0] head_distance;
+
+    generate
+        for (group = 0; group < 6; group = group + 1) begin : group_map
+            wire [4:0] head_step;
+
+            for (window_group = 0; window_group < 4; window_group = window_group + 1) begin : distance
+                assign head_distance[4*group + window_group] = head_group[(group + 6 - window_group) % 6];
+            end
+
+            for (window_group = 0; window_group < 5; window_group = window_group + 1) begin : step
+                assign head_step[window_group] = head_group[(group + 6 - window_group) % 6] & head_advance[window_group];
+            end
+
+            for (offset = 0; offset < 4; offset = offset + 1) begin : take_map
+                assign slot_take[4*group + offset] = |(head_distance[4*group +: 4] & {window_take[12 + offset], window_take[8 + offset],
+                                                                        window_take[4 + offset], window_take[offset]});
+            end
+
+            assign group_emptied[group]    = |(head_distance[4*group +: 4] & window_emptied);
+            assign head_group_after[group] = |head_step;
+        end
+    endgenerate
 
     // ------------------------------------------------------------------
     // Output handshake
@@ -159,43 +156,34 @@ module mauke_packer (
     // ------------------------------------------------------------------
     // Crossbar and output register, one lane each
     // ------------------------------------------------------------------
-    // Each half of the head and next blocks has its group as a one-hot
-    // register, so the slot select needs no position arithmetic.
-    genvar group;
-    genvar offset;
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lane_output
             wire [23:0] lane_slot;
-            wire [11:0] lane_column;
-            wire [5:0]  lane_row;
-            wire [2:0]  lane_group;
+            wire [5:0]  lane_group;
+            wire [3:1]  lane_column;
             reg  [31:0] lane_mask;
-            reg  [5:0]  lane_triangle_id;
-            reg  [12:0] lane_quad_x;
-            reg  [12:0] lane_quad_y;
+            reg  [29:0] lane_tag;
             wire        lane_clk;
             reg  [63:0] lane_data_q;
             integer     source;
             integer     index;
 
-            assign lane_fill[lane] = |{head_lane[16*lane +: 16], next_lane[16*lane +: 16]};
+            assign lane_fill[lane] = |window_lane[16*lane +: 16];
 
-            // Physical slot of the lane's survivor
-            for (group = 0; group < 3; group = group + 1) begin : slot_group
-                for (offset = 0; offset < 8; offset = offset + 1) begin : slot_offset
-                    assign lane_slot[8*group + offset] = (head_lower_group[group] & head_lane[16*lane + offset])
-                                                       | (head_upper_group[group] & head_lane[16*lane + 8 + offset])
-                                                       | (next_lower_group[group] & next_lane[16*lane + offset])
-                                                       | (next_upper_group[group] & next_lane[16*lane + 8 + offset]);
+            // Slot of the lane's survivor
+            for (group = 0; group < 6; group = group + 1) begin : slot_group
+                for (offset = 0; offset < 4; offset = offset + 1) begin : slot_offset
+                    assign lane_slot[4*group + offset] = |(head_distance[4*group +: 4]
+                                                           & {window_lane[16*lane + 12 + offset], window_lane[16*lane + 8 + offset],
+                                                              window_lane[16*lane + 4 + offset],  window_lane[16*lane + offset]});
                 end
 
-                for (offset = 0; offset < 4; offset = offset + 1) begin : column_select
-                    assign lane_column[4*group + offset] = lane_slot[8*group + offset] | lane_slot[8*group + 4 + offset];
-                end
+                assign lane_group[group] = |lane_slot[4*group +: 4];
+            end
 
-                assign lane_row[2*group]     = |lane_slot[8*group +: 4];
-                assign lane_row[2*group + 1] = |lane_slot[8*group + 4 +: 4];
-                assign lane_group[group]     = |lane_slot[8*group +: 8];
+            for (offset = 1; offset < 4; offset = offset + 1) begin : column_select
+                assign lane_column[offset] = |{lane_slot[20 + offset], lane_slot[16 + offset], lane_slot[12 + offset],
+                                               lane_slot[8 + offset],  lane_slot[4 + offset],  lane_slot[offset]};
             end
 
             always @* begin
@@ -205,20 +193,15 @@ module mauke_packer (
                 end
             end
 
-            // Group tag: x of columns 0 to 3, y of the two rows, triangle ID
+            // Group tag: triangle ID, quad y, upper bits of quad x
             always @* begin
-                lane_quad_x      = 13'b0;
-                lane_quad_y      = 13'b0;
-                lane_triangle_id = 6'b0;
-                for (index = 0; index < 3; index = index + 1) begin
-                    lane_triangle_id = lane_triangle_id | ({6{lane_group[index]}} & group_tag[84*index + 78 +: 6]);
-                    lane_quad_y      = lane_quad_y | ({13{lane_row[2*index]}} & group_tag[84*index + 52 +: 13]);
-                    lane_quad_y      = lane_quad_y | ({13{lane_row[2*index + 1]}} & group_tag[84*index + 65 +: 13]);
-                end
-                for (index = 0; index < 12; index = index + 1) begin
-                    lane_quad_x = lane_quad_x | ({13{lane_column[index]}} & group_tag[84*(index / 4) + 13*(index % 4) +: 13]);
+                lane_tag = 30'b0;
+                for (index = 0; index < 6; index = index + 1) begin
+                    lane_tag = lane_tag | ({30{lane_group[index]}} & group_tag[30*index +: 30]);
                 end
             end
+
+            wire [12:0] lane_quad_x = {lane_tag[10:0], lane_column[3] | lane_column[2], lane_column[3] | lane_column[1]};
 
             // quad_ready comes late in the cycle (its port budget) and only
             // selects between two enables built from registered state.
@@ -239,7 +222,7 @@ module mauke_packer (
             );
 
             always @(posedge lane_clk) begin
-                lane_data_q <= {lane_triangle_id, lane_quad_y, lane_quad_x, lane_mask};
+                lane_data_q <= {lane_tag[29:11], lane_quad_x, lane_mask};
             end
 
             assign quad_data[64*lane +: 64] = lane_data_q;

@@ -177,7 +177,7 @@ proc launch_load {inst} {
 # the output register follow the mask bits, and the rest of the group the
 # tag bits.
 proc collector_bit {name} {
-    if {[regexp {^u_collector\.(skid\.skid_mask_q|buffer\.group_write\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
+    if {[regexp {^u_collector\.(skid\.skid_mask_q|buffer\.group_slots\\?\[[0-9]+\\?\]\.slot_mask_q)\\?\[([0-9]+)\\?\]} $name -> kind bit]} {
         return [expr {$bit % 32}]
     }
     if {[regexp {^quad_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
