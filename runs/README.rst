@@ -1387,3 +1387,23 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - the same cells and places as P33, 120 of 62,061 instances in another orientation
      - r09
+   * - T19
+     - tile
+     - tree stage to GDS with the clock cells kept (flow of ``43fe533``, final stage of ``b992696``), eight threads, and sign-off
+     - +9.4
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 21,360 cells synth; SIGNOFF PASS, 27 checks
+     - p36
+   * - P36
+     - top
+     - ``274b096`` (groups of one block row) from synthesis through the global route stage on T19's views, eight threads
+     - -144.0 (``setup_valid`` through a hold buffer to ``u_digits_gate``; the repair's own count -34.2); placed -10.5
+     - -4,840.9
+     - -8.6 SS func, -9.5 SS shift, -11.4 FF shift, -13.6 func at FF alone
+     - 2 in the first route, 0 in the last
+     - n/a
+     - 47,899 cells synthesized
+     - p36
