@@ -133,10 +133,12 @@ enable of ``u_sample_increments.u_digits_gate``:
     17.6 1281.9 ^ u_sample_increments.u_digits_gate/ENA (ICGx2_ASAP7_75t_R)
               -144.0   slack (VIOLATED)
 
-So the stage's hold repair, which runs after its setup repair, bought an
-input's hold with that input's setup, where P33 ended at -79.2 ps. The
-cause has not been traced further (whether the buffer came from the tree
-stage or the global route stage, and which hold check it served). The
+A probe of the stage's database shows ``hold7188`` driving the whole of
+``setup_valid``'s fan-out (four buffers) behind the input buffer, so
+every load of the port pays its 144.8 ps. A hold repair bought the hold
+of some of those loads with the setup of all of them, where P33 ended at
+-79.2 ps. Which stage put the buffer in, and which hold check it served,
+has not been traced. The
 core_clk figures of the stage's clock report (496.3 ps at SS) include
 the divider on the early tap; the skew of the top's registers alone was
 not measured on this run. The congestion map of the last route is
