@@ -401,6 +401,10 @@ set eco_antennas_to_final   100000
 # (probe H08). Each new buffer's nets are routed into a finished route,
 # so the top repairs hold to 0 ps.
 set eco_hold_margin          0
+# A hold buffer that misses setup becomes a BUFx2 where its output keeps
+# this much hold slack without any buffer (eco_hold_buffers.tcl).
+set eco_hold_swap_cell       BUFx2
+set eco_hold_swap_guard      5
 # Sizing repair on the routed database, bounded as at global route.
 set eco_setup_max_iterations 300
 set eco_hold_max_iterations  300

@@ -52,7 +52,7 @@ TILE_VIEW_FILES := $(TILE_VIEWS)/mauke_tile.lef $(TILE_VIEWS)/mauke_tile_ss.lib 
 CTS_INPUTS_mauke_fr := flow/mauke_fr/clock_tree.tcl flow/mauke_fr/route_keepouts.tcl flow/mauke_fr/scan_order.tcl
 
 # The top's change stage adds repairs of its own.
-ECO_INPUTS_mauke_fr := flow/mauke_fr/eco_repairs.tcl
+ECO_INPUTS_mauke_fr := flow/mauke_fr/eco_repairs.tcl flow/mauke_fr/eco_hold_buffers.tcl
 
 # The top's GDS takes in the routed tile's layout.
 FINISH_INPUTS_mauke_fr := build/mauke_tile/final.gds
