@@ -96,6 +96,10 @@ logic [1:0]   previous_rresp;
 
 always @(posedge clk) begin
     logic phase_model;
+    bit   phase_defined;
+
+    // axi_phase holds its power-up value until the first edge with rst_n low
+    phase_defined = started;
 
     // Mid-cycle stability
     if (started && snapshot_taken) begin
@@ -149,7 +153,7 @@ always @(posedge clk) begin
     // is clk itself.
     if (started && previous_core_edge_quiet && axi_outputs !== previous_axi)
         report_error("an AXI output changed on a core_clk edge that was not an axi_clk edge");
-    previous_core_edge_quiet = started && !axi_phase && !test_mode;
+    previous_core_edge_quiet = phase_defined && !axi_phase && !test_mode;
     previous_axi = axi_outputs;
 
     // AXI responses hold until taken
