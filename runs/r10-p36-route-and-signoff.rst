@@ -1,0 +1,81 @@
+.. ----------------------------------------------------------------------
+.. r10-p36-route-and-signoff.rst
+.. P36 routed, changed, finished and signed off
+.. ----------------------------------------------------------------------
+
+=====================================================
+Runs R10, E06 and F06: the row-group top routed
+=====================================================
+
+R10 is the detailed route of P36's global route stage database (commit
+``274b096``'s RTL on tile T19's views, eight threads). E06 is the change
+stage on R10 and F06 the final stage and the sign-off of E06, both on
+commit ``2f7e213``.
+
+Hold buffer on setup_valid (probe H19)
+======================================
+
+A probe of P36's global route stage database (global route parasitics,
+the five scenes) read the loads of ``hold7188``, the HB4 hold buffer
+behind ``setup_valid``'s input buffer. It drives all four of the port's
+fan-out buffers. The setup and hold slack at each load:
+
+================  ============  ===========
+Load              Setup (ps)    Hold (ps)
+================  ============  ===========
+``_57925_/A``     -133.9        +73.8
+``_57940_/A``     +58.6         +74.3
+``_57946_/A``     +62.6         +71.0
+``_57982_/A``     +56.1         +80.2
+================  ============  ===========
+
+Without the buffer, the worst hold slack at its output less its own delay
+is +12.7 ps (fast scene; +18.8 ps func at FF alone, +21.0 ps shift at FF),
+so no load needs it. A second hold buffer, ``hold7432``, also missed
+setup (-4.0 ps) with +18.6 ps left without it. The stage's hold repair put
+in 393 buffers one endpoint at a time, and a buffer near the port that
+served an early endpoint stays in after later buffers nearer the
+registers have made it redundant. The change stage cannot add or remove
+buffers through its sizing repairs, so it now swaps such a buffer for a
+BUFx2 where the hold slack left without any buffer is 5 ps or more
+(``flow/mauke_fr/eco_hold_buffers.tcl``, commit ``de36f92``). On P36's
+database with placement parasitics the swap moved the worst
+``setup_valid`` path from -138.8 ps to -36.8 ps. The resizer's
+``remove_buffers`` refused the kit's hold cells (RSZ-0097), and taking the
+buffer out in the database stopped the parasitics estimator with
+EST-0104, so the swap keeps both nets. The global route stage's hold
+repair itself is unchanged.
+
+Port checker and the gate simulation of F05
+===========================================
+
+F05's final netlist failed every one of its eleven gate simulation runs
+with seed 1's initial state:
+
+::
+
+   ERROR 1332 ns: port rule: an AXI output changed on a core_clk edge that was not an axi_clk edge
+
+The time is 1,332 ps, the second rising edge of ``clk``, inside the first
+reset. Seed 1 draws ``core_rst_n_q`` 1, ``div_q`` 0 and ``axi_phase`` 0 in
+the final netlist, so the divider toggles at edge 1 and the AXI registers
+reset on that ``axi_clk`` edge, which ``axi_phase`` did not announce. The
+port checker judged edge 1 by ``axi_phase``'s power-up value, although
+``axi_phase`` is defined only from cycle 1 (specification section 6.2).
+Verilator draws each flop's power-up value from its name, and the layout
+renames the flops, so the synthesis netlist met the same state only with
+draw seeds 13, 14 and 20 (a sweep of seeds 1 to 24 on both netlists). The
+checker now starts that rule one edge later (commit ``2f7e213``). With
+``bvalid_q`` moved to ``core_clk`` in a scratch copy of the RTL, the axi
+run still reports the rule at 12,876 ns. The unchanged RTL passes 11 of 11
+runs at eight and at four lanes with the figures of P36, and the axi run
+passes with eight random initial states at each lane count. A rebuild of
+F05's gate simulation with the changed checker passed all eleven runs of
+seed 1 and the runs of draw seeds 2 and 13. The RTL and the layout were
+not at fault.
+
+Not run
+=======
+
+R10's detailed route was still running when this record was written, so
+E06, F06, their sign-off and flat timing have no figures here yet.

@@ -91,13 +91,17 @@ Each run's record in `runs/` names its commit.
 
 ## Open
 
-- The top's RTL of `274b096` has no routed layout. P36 stops at the
-  global route stage, whose last route reads -144.0 ps of setup at SS
-  because a 144.8 ps hold buffer stands on `setup_valid`'s net ahead of a
-  clock gate enable; that is to be traced before the detailed route. The
-  detailed route, change and final stages and sign-off follow, and with
-  them the shift-mode skew and hold of flat timing, which F05 missed at
-  132.0 ps (SS) and -2.5 ps (FF).
+- The top's RTL of `274b096` has no signed-off layout. P36's global
+  route stage read -144.0 ps of setup at SS because `hold7188`, a 144.8 ps
+  hold buffer behind `setup_valid`'s input buffer, drove the port's whole
+  fan-out while no load needed it (probe H19: 12.7 ps of hold left at FF
+  without it). The change stage now swaps such buffers for a BUFx2
+  (commit `de36f92`, record `runs/r10-p36-route-and-signoff.rst`). The
+  same stage read -90.1 ps at the enables of the buffer's group gates,
+  whose clock arrives 193 ps before the launching flag registers' (review
+  R29's class). P36's detailed route (R10), change stage, final stage and
+  sign-off follow, and with them the shift-mode skew and hold of flat
+  timing, which F05 missed at 132.0 ps (SS) and -2.5 ps (FF).
 - The buffer still refuses a block for a cycle when the groups left after
   a beat of four cannot take its rows (specification section 3.4, about
   1% of random triangle streams in the review's model), and a refused
@@ -107,9 +111,12 @@ Each run's record in `runs/` names its commit.
   strip overflowed in global route with both top designs (O01, O02), and
   the smallest strip whose global route stage ends without overflow is
   60.48 um (P27).
-- F05's final netlist fails gate simulation with seed 1's initial state,
-  and its static drop at VSS is 2.687% at `clock_column_1`. Neither cause
-  has been traced.
+- F05's final netlist failed gate simulation with seed 1's initial
+  state because the port checker judged the first edge of a reset by
+  `axi_phase`'s power-up value; the checker now starts that rule at cycle
+  1 (commit `2f7e213`), and the gate simulation of a routed top has not
+  run with it. F05's static drop at VSS is 2.687% at `clock_column_1`,
+  whose cause has not been traced.
 - `make signoff` on an empty clone end to end has never run, and the
   hand-off views come from RL03, which is not signed off.
 - Sign-off builds the top bench at eight lanes only, so its coverage,
