@@ -1407,3 +1407,23 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - n/a
      - 47,899 cells synthesized
      - p36
+   * - R10
+     - top
+     - detailed route of P36's global route stage database (make, eight threads, 5 h 18 min)
+     - -126.6 (route stage report)
+     - -27,260.8
+     - -25.0 SS
+     - n/a
+     - 55,739 after iteration 0, 343 after 16, 568 at the end (iteration 19), 557 of them over the compaction buffer
+     - n/a
+     - r10
+   * - E06
+     - top
+     - change stage of R10 (make, eight threads, flow of ``de36f92``), its route unfinished when this row was written
+     - -91.6 (sizing repair's own count)
+     - -12,003.3
+     - +0.05 (hold repair's own count)
+     - n/a
+     - 39,726 after iteration 0 of 10
+     - 330 cells new or resized, 1,519 swapped in place, 892 nets routed again
+     - r10

@@ -9,8 +9,7 @@ Runs R10, E06 and F06: the row-group top routed
 
 R10 is the detailed route of P36's global route stage database (commit
 ``274b096``'s RTL on tile T19's views, eight threads). E06 is the change
-stage on R10 and F06 the final stage and the sign-off of E06, both on
-commit ``2f7e213``.
+stage on R10 (commit ``de36f92``'s flow, eight threads).
 
 Hold buffer on setup_valid (probe H19)
 ======================================
@@ -74,8 +73,67 @@ F05's gate simulation with the changed checker passed all eleven runs of
 seed 1 and the runs of draw seeds 2 and 13. The RTL and the layout were
 not at fault.
 
+Detailed route R10
+==================
+
+R10 took 5 h 18 min (16:05 to 21:23 UTC), where R09 took 2 h 10 min: the
+last iterations ran on one thread in the collector. Its violations after
+each of the 20 iterations:
+
+::
+
+   55739 25273 26158 8961 5800 4370 3515 3060 2653 2361
+    1583  1252   838  572  490  432  343 1398  787  568
+
+Of the 568 left (R09: 27), 557 lie at x 200 to 240 um and y 0 to 40 um,
+over the compaction buffer, and 89 are shorts. The route stage's timing
+on extracted parasitics:
+
+============  ============  =============  ===========  ============
+Scene         Setup WNS     Setup TNS      Hold WNS     Hold TNS
+============  ============  =============  ===========  ============
+slow          -126.6        -27,260.8      -25.0        -159.9
+fast          +54.4         0.0            -106.9       -1,028.2
+============  ============  =============  ===========  ============
+
+The worst setup paths run from the buffer's head and flag registers into
+the enables of its group gates (-126.6 ps at
+``u_collector.buffer.group_slots[2].group_gate``), from ``setup_valid``
+through ``hold7188`` into ``u_digits_gate`` (-126.4 ps), from the sample
+increment complement registers into the column launch's
+``north_increment`` registers (-122.1 ps), and from the head group
+register to ``quad_data`` (-118.2 ps). The group gates' clock arrives
+about 193 ps before their launching registers' (360.4 ps against 553.3 ps
+at SS on P36's global route), which review R29 did not count.
+
+Change stage E06
+================
+
+E06 began at 21:23 UTC. Its sizing repair found 715 endpoints and ended at
+-91.6 ps on its own count (TNS -12,003.3 ps, 182 endpoints), at the
+enable of ``group_slots[2].group_gate``, after resizing 1,872 cells
+(1,608 of them by threshold voltage alone) and swapping pins on 115. It
+resized ``hold7188`` and ``hold7432`` to BUFx4 (SLVT) itself, so the
+section of ``eco_hold_buffers.tcl`` found no hold buffer that missed
+setup:
+
+::
+
+   eco: 0 hold buffers miss setup, swapped:
+
+The hold repair then found 116 endpoints and put in 47 hold buffers, and
+ended at +0.05 ps. The stage moved no cell (568 violations from the route
+stage, more than ``eco_violations_to_move``) and routed 892 nets again.
+Its router read 39,726 violations after iteration 0 of 10. Every read of
+``route.spef`` warns that ``input_s_axi_araddr[3]1084``, an instance and
+net of the SPEF, is not in the database (90 warnings), which has not been
+traced.
+
 Not run
 =======
 
-R10's detailed route was still running when this record was written, so
-E06, F06, their sign-off and flat timing have no figures here yet.
+The change stage's route was still running when this record was
+written, so E06's figures after its route, the final stage
+F06, the top's sign-off, flat timing, scan shift, check-die and the drop
+sum have not run on this layout. The next run starts from R10's
+``route.odb``.

@@ -27,12 +27,15 @@ The top is not signed off. Its RTL of commit `274b096` holds the
 compaction buffer as six groups of one block row (review R26,
 specification sections 3.1 to 3.4), so streams A and B of the workload
 run, like the light stream, run at four cycles a transfer at eight and at
-four lanes. That RTL has been laid out through the global route stage
-only (run P36, record `runs/p36-row-groups.rst`), where its
-last route has no overflow and reads setup -144.0 ps at SS (the
-`setup_valid` port through a 144.8 ps hold buffer into a clock gate
-enable; the setup repair itself ended at -34.2 ps) and hold -8.6 ps at SS
-and -13.6 ps at FF. No layout of it has been routed or signed off.
+four lanes. That RTL has been laid out through the detailed route (run
+R10 of P36's global route stage database, record
+`runs/r10-p36-route-and-signoff.rst`), which ended with 568 router
+violations over the compaction buffer and setup -126.6 ps at SS, at the
+enables of the buffer's group gates, whose clock arrives about 193 ps
+before their launching registers'. Its change stage (E06) resized the
+hold buffer that had broken `setup_valid`'s paths and ended its sizing
+repair at -91.6 ps; its route, the final stage and sign-off have not run
+to the end, so no layout of this RTL is signed off.
 
 The last top that was routed and signed off is F05 (run P33 of commit
 `9eec0d7`, the buffer of review R25, record
@@ -70,6 +73,8 @@ Each run's record in `runs/` names its commit.
 | Top setup on global route, SS func | 0 ps | -144.0 ps, TNS -4,840.9 ps, `setup_valid` through a hold buffer to `u_digits_gate`; the setup repair's own count -34.2 ps at the buffer's group gate enable (P33: -79.2 ps) (open) | P36, `274b096` |
 | Top hold on global route | 0 ps | -8.6 ps SS func, -9.5 ps SS shift, -11.4 ps FF shift, -13.6 ps FF func (open) | P36 |
 | Top global route overflow | none | 2 in the first route, 0 in the last | P36 |
+| Top setup after detailed route, SS func | 0 ps | -126.6 ps, TNS -27,260.8 ps, group gate enables (open); change stage's sizing repair -91.6 ps | R10, E06 (`de36f92`) |
+| Top router violations after detailed route | none | 568, 557 of them over the compaction buffer (open) | R10 |
 | Top skew on global route | 100 ps | not measured on the top's registers alone (the stage's report, 496.3 ps at SS, includes the divider on the early tap) | P36 |
 | Top setup, routed, sign-off SS func | 0 ps | -100.7 ps (open) | F05, `9eec0d7` and `1bac36e` |
 | Top hold, routed, sign-off | 0 ps | every hold item passes in `func` and `shift` at SS, TT and FF | F05 |
@@ -91,17 +96,20 @@ Each run's record in `runs/` names its commit.
 
 ## Open
 
-- The top's RTL of `274b096` has no signed-off layout. P36's global
+- The top's RTL of `274b096` has no signed-off layout. R10 routed it with
+  568 violations over the compaction buffer and -126.6 ps of setup at the
+  buffer's group gate enables, and E06's route, F06 and sign-off have not
+  run to the end. P36's global
   route stage read -144.0 ps of setup at SS because `hold7188`, a 144.8 ps
   hold buffer behind `setup_valid`'s input buffer, drove the port's whole
   fan-out while no load needed it (probe H19: 12.7 ps of hold left at FF
   without it). The change stage now swaps such buffers for a BUFx2
-  (commit `de36f92`, record `runs/r10-p36-route-and-signoff.rst`). The
-  same stage read -90.1 ps at the enables of the buffer's group gates,
-  whose clock arrives 193 ps before the launching flag registers' (review
-  R29's class). P36's detailed route (R10), change stage, final stage and
-  sign-off follow, and with them the shift-mode skew and hold of flat
-  timing, which F05 missed at 132.0 ps (SS) and -2.5 ps (FF).
+  (commit `de36f92`); on E06 the stage's own sizing repair had already
+  resized it to a BUFx4. The group gate enables, whose clock arrives about
+  193 ps before the launching flag registers' (review R29's class), read
+  -90.1 ps on P36's global route and -126.6 ps after R10. The shift-mode
+  skew and hold of flat timing, which F05 missed at 132.0 ps (SS) and
+  -2.5 ps (FF), have not been measured on this RTL's layout.
 - The buffer still refuses a block for a cycle when the groups left after
   a beat of four cannot take its rows (specification section 3.4, about
   1% of random triangle streams in the review's model), and a refused
