@@ -1424,6 +1424,6 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - -12,003.3
      - +0.05 (hold repair's own count)
      - n/a
-     - 39,726 after iteration 0 of 10
+     - 39,726 after iteration 0 of 10, 10,148 after 3; DRT-1231 at iteration 4, route begun again
      - 330 cells new or resized, 1,519 swapped in place, 892 nets routed again
      - r10

@@ -124,7 +124,15 @@ setup:
 The hold repair then found 116 endpoints and put in 47 hold buffers, and
 ended at +0.05 ps. The stage moved no cell (568 violations from the route
 stage, more than ``eco_violations_to_move``) and routed 892 nets again.
-Its router read 39,726 violations after iteration 0 of 10. Every read of
+Its router read 39,726 violations after iteration 0 of 10, then 15,231,
+12,826 and 10,148, and stopped as it began iteration 4:
+
+::
+
+   [ERROR DRT-1231] Pin u_column_launch_c1.edge_a_stage_q\[17\]$_DFF_P_/SE does not have access point
+   eco: DRT-1231 on u_column_launch_c1.edge_a_stage_q\[17\]$_DFF_P_/SE, wires of net4111 destroyed
+
+The stage then began its route again from iteration 0, as on E02. Every read of
 ``route.spef`` warns that ``input_s_axi_araddr[3]1084``, an instance and
 net of the SPEF, is not in the database (90 warnings), which has not been
 traced.
