@@ -1419,11 +1419,11 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - r10
    * - E06
      - top
-     - change stage of R10 (make, eight threads, flow of ``de36f92``), its route unfinished when this row was written
+     - change stage of R10 (make, eight threads, flow of ``de36f92``), stopped in its route with too little of the session left
      - -91.6 (sizing repair's own count)
      - -12,003.3
      - +0.05 (hold repair's own count)
      - n/a
-     - 39,726 after iteration 0 of 10, 10,148 after 3; DRT-1231 at iteration 4, route begun again
+     - 39,726 after iteration 0 of 10, 10,148 after 3; DRT-1231 at iteration 4, 49,405 after the new iteration 0, stopped there
      - 330 cells new or resized, 1,519 swapped in place, 892 nets routed again
      - r10

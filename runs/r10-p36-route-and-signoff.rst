@@ -132,7 +132,9 @@ Its router read 39,726 violations after iteration 0 of 10, then 15,231,
    [ERROR DRT-1231] Pin u_column_launch_c1.edge_a_stage_q\[17\]$_DFF_P_/SE does not have access point
    eco: DRT-1231 on u_column_launch_c1.edge_a_stage_q\[17\]$_DFF_P_/SE, wires of net4111 destroyed
 
-The stage then began its route again from iteration 0, as on E02. Every read of
+The stage then began its route again from iteration 0, as on E02, and
+read 49,405 violations after it. E06 was stopped there (22:43 UTC), with
+too little of the session left for its route, and wrote no database. Every read of
 ``route.spef`` warns that ``input_s_axi_araddr[3]1084``, an instance and
 net of the SPEF, is not in the database (90 warnings), which has not been
 traced.
@@ -140,8 +142,7 @@ traced.
 Not run
 =======
 
-The change stage's route was still running when this record was
-written, so E06's figures after its route, the final stage
+E06 did not finish, so its figures after its route, the final stage
 F06, the top's sign-off, flat timing, scan shift, check-die and the drop
 sum have not run on this layout. The next run starts from R10's
 ``route.odb``.
