@@ -460,11 +460,14 @@ table at the commit that the README names.
      - Stream B's third beat carries quads of blocks 0, 1 and 2, and a
        transfer of 13, 1, 1 and 1 survivors gives a beat of four blocks,
        so the specification's "a beat can carry quads of two blocks or
-       two transfers" is false for the new buffer. A beat of three
-       transfers also occurs.
+       two transfers" is false for the new buffer. A beat of four
+       transfers also occurs: transfers whose only survivor is quad 0 of
+       block 0, sent while ``quad_ready`` is low until the array stalls,
+       leave with quads of four transfers in one beat once
+       ``quad_ready`` rises.
      - moderate
      - Sections 1.6 of the specification and 3 of the interface
-       description state up to four blocks from up to three transfers.
+       description state up to four blocks and up to four transfers.
      - Runs random and packing, whose checker takes quads in order
        without a limit on the blocks of a beat.
      - met

@@ -120,9 +120,9 @@ high in any cycle, and it may depend on ``quad_valid``, because
 a lane whose ``quad_valid`` bit is 0 has no meaning.
 
 Quads leave in transfer order, block order and quad order, and each surviving
-quad leaves exactly once. A beat can carry quads of up to four blocks from
-up to three transfers. With ``quad_ready`` held high, the port carries four quads per
-cycle for fully covered blocks. ``quad_valid`` is low from the cycle after
+quad leaves exactly once. A beat can carry quads of up to four blocks and
+up to four transfers. With ``quad_ready`` held high, the port carries four
+quads per cycle for fully covered blocks. ``quad_valid`` is low from the cycle after
 ``rst_n`` is first low.
 
 4 AXI4-Lite slave

@@ -117,7 +117,7 @@ Bits     Field         Value
 
 Quads leave in transfer order, in block order 0 to 3 within a transfer and in
 quad order q = 0 to 15 within a block. Only surviving quads leave. A beat is
-filled from lane 0 and can carry quads of up to four blocks from up to three
+filled from lane 0 and can carry quads of up to four blocks and up to four
 transfers.
 
 2 Pipeline
