@@ -276,7 +276,17 @@ of its own (450 ps against the global 550 ps), because at the global target
 it was left 16 levels deep and missed setup by 102.9 ps with no wire in
 its path (placement of commit ``43a2808``). The top then synthesizes to
 47,334 cells and 7,164.2 um² (commit ``a63acef``), against 47,237 cells
-and 7,167.6 um² before the retiming (commit ``4e48334``).
+and 7,167.6 um² before the retiming (commit ``4e48334``). The column
+launch registers of the base, A, B and the increments also hold
+complements, so their QN drives the tile pins, while the stage registers
+of A and the increments hold true values and join them QN to D. In the
+mask alignment each delay stage holds the complement of the stage before
+it. An inverter remains only where a launch register copies a complement
+register: column 0's base, the five or six low bits of each edge of the
+other column bases, which equal column 0's, and B and samples 4 to 7,
+whose inverters serve all four columns. With these registers the top synthesizes to 40,144 cells and
+6,949.2 um² (2,604 inverters), against 47,899 cells and 7,300.1 um²
+(10,209 inverters) at commit ``c0b5bc2``.
 
 2.3 Tile
 --------

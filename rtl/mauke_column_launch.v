@@ -20,10 +20,10 @@ module mauke_column_launch #(
     input      [95:0]                 feed_edge,
     input      [125:0]                feed_base,
     output reg                        launch_valid_q,
-    output reg [125:0]                launch_base_q,
-    output reg [95:0]                 launch_edge_a_q,
-    output reg [95:0]                 launch_edge_b_q,
-    output reg [111*SAMPLE_LANES-1:0] launch_increment_q
+    output     [125:0]                launch_base_q,
+    output     [95:0]                 launch_edge_a_q,
+    output     [95:0]                 launch_edge_b_q,
+    output     [111*SAMPLE_LANES-1:0] launch_increment_q
 );
 
     // ------------------------------------------------------------------
@@ -94,7 +94,9 @@ module mauke_column_launch #(
     // ------------------------------------------------------------------
     // Every column holds equal values. The keep attribute on each register
     // process stops flat synthesis from merging the four columns' copies
-    // back into one set at the west end.
+    // back into one set at the west end. These two hold true values, so
+    // they join the feed's complement registers and the launch registers
+    // QN to D.
     reg [443:0] increment_stage_q;
     reg [95:0]  edge_a_stage_q;
 
@@ -103,9 +105,8 @@ module mauke_column_launch #(
         edge_a_stage_q    <= feed_edge;
     end
 
-    // The base stage register holds the complement. The feed's register
-    // and this one then join QN to D, and column 0's launch base takes
-    // QN, with no inverter on any of the three.
+    // The base stage register holds the complement, so it joins the feed's
+    // register QN to D and the column adders take its QN.
     reg [125:0] base_complement_q;
 
     (* keep *) always @(posedge base_clk) begin
@@ -175,6 +176,13 @@ module mauke_column_launch #(
     // ------------------------------------------------------------------
     // Block set
     // ------------------------------------------------------------------
+    // Every launch register except valid holds the complement, so its QN
+    // drives the tile pin with the true value. Column 0's base (and the low
+    // bits of the other column bases, which equal it), B and samples 4 to 7
+    // copy complement registers and take one inverter a bit. The four
+    // columns share the inverters of B and the samples.
+    reg [125:0] launch_base_complement_q;
+
     (* keep *) always @(posedge clk) begin
         if (!core_rst_n_q)
             launch_valid_q <= 1'b0;
@@ -183,18 +191,28 @@ module mauke_column_launch #(
     end
 
     (* keep *) always @(posedge block_clk) begin
-        launch_base_q <= base;
+        launch_base_complement_q <= ~base;
     end
+
+    assign launch_base_q = ~launch_base_complement_q;
 
     // ------------------------------------------------------------------
     // Shared set
     // ------------------------------------------------------------------
     // A comes from the stage register and B from the feed. Samples 0 to 3
     // come from the stage register and samples 4 to 7 from the feed.
+    reg [95:0]                 launch_edge_a_complement_q;
+    reg [95:0]                 launch_edge_b_complement_q;
+    reg [111*SAMPLE_LANES-1:0] launch_increment_complement_q;
+
     (* keep *) always @(posedge shared_clk) begin
-        launch_edge_a_q <= edge_a_stage_q;
-        launch_edge_b_q <= feed_edge;
+        launch_edge_a_complement_q <= ~edge_a_stage_q;
+        launch_edge_b_complement_q <= ~feed_edge;
     end
+
+    assign launch_edge_a_q    = ~launch_edge_a_complement_q;
+    assign launch_edge_b_q    = ~launch_edge_b_complement_q;
+    assign launch_increment_q = ~launch_increment_complement_q;
 
     wire [887:0] increment_set;
 
@@ -220,7 +238,7 @@ module mauke_column_launch #(
     generate
         if (SAMPLE_LANES == 8) begin : all_lanes
             (* keep *) always @(posedge shared_clk) begin
-                launch_increment_q <= increment_set;
+                launch_increment_complement_q <= ~increment_set;
             end
         end else begin : lane_select
             reg [443:0] second_half_q;
@@ -259,7 +277,7 @@ module mauke_column_launch #(
             end
 
             (* keep *) always @(posedge block_clk) begin
-                launch_increment_q <= lane_increment;
+                launch_increment_complement_q <= ~lane_increment;
             end
         end
     endgenerate

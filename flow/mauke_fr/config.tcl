@@ -32,7 +32,9 @@ set synth_output_cones      {}
 # Each column's base adder (a carry-save level and a 42-bit add between
 # registers under the column) gets a tighter target. Against the global one
 # ABC left it 16 levels deep, and it missed setup by 102.9 ps at placement.
-set synth_register_cones    {{north_base* 450}}
+# The cone is found from the launch base register, which holds the
+# complement and is named after it.
+set synth_register_cones    {{u_column_launch_c*.launch_base_complement_q* 450}}
 set synth_adder_map         +/choices/kogge-stone.v
 set synth_blackboxes        {mauke_tile}
 set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}

@@ -54,10 +54,11 @@ set centre       [expr {([$die xMin] + [$die xMax]) / 2}]
 # skid, buffer and output register take the collector's rectangle below
 # the bands. The edge setup and Booth registers, and the reset, divider,
 # stall, AXI and tag pipeline registers, stay free.
-# Synthesis names a launch register after the top's link to its row 0
-# tile (north_base and the rest), so its column is the tile that it drives.
+# The launch registers of the base, A, B and the increments hold
+# complements under their own names, and their column is the tile that
+# each drives. The valid launch register counts with the stage registers.
 proc register_group {name} {
-    if {[regexp {^north_(valid|base|edge_a|edge_b|increment)} $name]} {
+    if {[regexp {^u_column_launch_c[0-9]+\.launch_(base|edge_a|edge_b|increment)_complement_q} $name]} {
         return [list launch 2]
     }
     if {[regexp {^u_column_launch_c([0-9]+)\.} $name -> column]} {
@@ -78,11 +79,11 @@ proc register_group {name} {
     return ""
 }
 
-# A launch register drives row 0 of its own column through at most one
-# inverter or buffer. Within its rank it is placed in the order of that
-# pin's x, so each bus runs straight to the tile instead of crossing
-# itself, as it did in name order. A stage register follows the launch
-# register that it feeds.
+# A launch register drives row 0 of its own column from QN, directly or
+# through one inverter or buffer. Within its rank it is placed in the
+# order of that pin's x, so each bus runs straight to the tile instead of
+# crossing itself, as it did in name order. A stage register follows the
+# launch register that it feeds.
 proc tile_pin {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
     for {set level 0} {$level < 2} {incr level} {
@@ -155,7 +156,7 @@ proc launch_load {inst} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set load [$iterm getInst]
-                if {[string match "north_*" [$load getName]]} {
+                if {[lindex [register_group [$load getName]] 0] eq "launch"} {
                     return [$load getName]
                 }
                 if {[regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
