@@ -73,14 +73,18 @@ foreach lib $logic_libs {
 foreach cone $synth_output_cones {
   lassign $cone port delay
   select -set cone o:$port %ci*:-DFFHQNx1_ASAP7_75t_$kit_vt_tag($primary_vt)\[D,CLK\]
+  select -assert-min 1 @cone
   abc -D $delay -script flow/common/abc_delay.script {*}$abc_liberty_args {*}$dont_use_args -constr $build/abc.constr @cone
 }
 # Registers at the far end of a long wire get their fan-in cones mapped
-# with their own target too, because ABC sees no wire after the cone.
+# with their own target too, because ABC sees no wire after the cone. A
+# pattern that selects nothing stops synthesis, since ABC would run on an
+# empty cone without a word.
 if {[info exists synth_register_cones]} {
   foreach cone $synth_register_cones {
     lassign $cone pattern delay
     select -set cone c:$pattern %ci1:+\[D\] %ci*:-DFFHQNx1_ASAP7_75t_$kit_vt_tag($primary_vt)\[D,CLK\]
+    select -assert-min 1 @cone
     abc -D $delay -script flow/common/abc_delay.script {*}$abc_liberty_args {*}$dont_use_args -constr $build/abc.constr @cone
   }
 }
