@@ -41,6 +41,7 @@ typedef struct packed {
 } registers_t;
 
 localparam registers_t REGISTER_DEFAULTS = '{count: 4'd1, pos_lo: 32'd0, pos_hi: 32'd0};
+localparam registers_t CENTRED_EIGHT     = '{count: 4'd8, pos_lo: 32'd0, pos_hi: 32'd0};
 
 typedef struct {
     logic [95:0] edge_a;
@@ -382,6 +383,8 @@ int          last_accepted_serial = -1;
 longint      quads_delivered = 0;
 int          quads_expected = 0;
 int          max_latency = -1;
+int          quads_of_transfer [longint];
+longint      last_quad_edge = -1;
 int          commit_edge_acceptances = 0;
 int          after_commit_acceptances = 0;
 
@@ -433,6 +436,7 @@ function automatic void check_quad(logic [63:0] record, int lane);
         return;
     end
     item = expected_q.pop_front();
+    quads_of_transfer[item.accept_edge]++;
     if (record !== item.record)
         report_error($sformatf("lane %0d quad %h, expected %h (transfer of edge %0d, block %0d)",
                                lane, record, item.record, item.accept_edge, item.block));
@@ -455,6 +459,7 @@ always @(posedge clk) begin
             if (quad_valid[lane] === 1'b1) begin
                 check_quad(quad_data[64*lane +: 64], lane);
                 quads_delivered++;
+                last_quad_edge = edge_count;
             end
 
     // A core reset drops everything in flight after the quads of its first cycle
@@ -1119,6 +1124,68 @@ function automatic transfer_t stream_b_transfer();
     return transfer;
 endfunction
 
+// Quads 1, 2, 3, 6, 7, 11 and 15 of block 0 and quads 0, 4, 5, 8, 9 and 12
+// of block 1 at one sample per pixel centre
+function automatic transfer_t stream_c_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, 135, -108, -4779);
+    transfer = with_edge(transfer, 1, -35, 165, 1650);
+    transfer = with_edge(transfer, 2, -100, -57, 21624);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
+// Quad 15 of block 0, quads 0, 1, 2, 4, 5, 6, 8, 9, 12 and 13 of block 1,
+// quads 3, 7, 10, 11 and 14 of block 2 and quad 0 of block 3 at one sample
+// per pixel centre
+function automatic transfer_t stream_e_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, 410, 135, -63080);
+    transfer = with_edge(transfer, 1, -364, -188, 80808);
+    transfer = with_edge(transfer, 2, -46, 53, 10212);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
+// At eight samples on the pixel centre, every quad of block 0 but 12,
+// quads 0, 1, 4, 5, 8 and 12 of block 1 and quads 1, 2, 3, 5, 6 and 10 of
+// block 2
+function automatic transfer_t stream_f_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, 540, -221, 8168);
+    transfer = with_edge(transfer, 1, -484, -308, 97944);
+    transfer = with_edge(transfer, 2, -56, 529, 167172);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
+// At eight samples on the pixel centre, all of block 0, quads 0 to 14 of
+// block 1 and quads 0 and 1 of block 2
+function automatic transfer_t stream_g1_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, -257, 645, 145548);
+    transfer = with_edge(transfer, 1, -205, -957, 141114);
+    transfer = with_edge(transfer, 2, 462, 312, 91512);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
+// At eight samples on the pixel centre, all of block 0, quads 0 to 14 of
+// block 1, quad 3 of block 2 and quad 0 of block 3
+function automatic transfer_t stream_g2_transfer();
+    transfer_t transfer = blank_transfer();
+    transfer = with_edge(transfer, 0, 27, 861, 33582);
+    transfer = with_edge(transfer, 1, 178, -446, 43848);
+    transfer = with_edge(transfer, 2, -205, -415, 87870);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
 task automatic send(transfer_t transfer);
     transfer.serial = transfers_sent;
     transfers_sent++;
@@ -1176,6 +1243,75 @@ task automatic check_stream_period(string name, string figure, transfer_t transf
     if (longest_period != 4 || shortest_period != 4)
         report_error($sformatf("%s took %0d to %0d cycles per transfer, expected 4",
                                name, shortest_period, longest_period));
+endtask
+
+// A repeated transfer of Q surviving quads at P passes must take exactly
+// 4P cycles when Q <= 16P, and must keep the output at four quads in every
+// steady cycle when it is heavier.
+task automatic check_stream(string name, string figure, transfer_t transfer, registers_t value,
+                            logic [15:0] listed [4]);
+    int     quads = 0;
+    int     passes;
+    int     first_index;
+    int     longest_period = 0;
+    int     shortest_period = 1000;
+    longint window_start;
+    longint first_count;
+    int     quad_rate;
+
+    program_registers(value);
+    passes = passes_of(programmed);
+
+    // Survivors against the listed ones
+    for (int block = 0; block < 4; block++) begin
+        logic [15:0] found = '0;
+        for (int q = 0; q < 16; q++)
+            found[q] = quad_mask(transfer, value, block, q % 4, q / 4) != 0;
+        if (found != listed[block])
+            report_error($sformatf("%s: block %0d survivors %h, listed %h", name, block, found, listed[block]));
+        quads += $countones(listed[block]);
+    end
+
+    first_index = transfers_accepted;
+    if (quads <= 16 * passes) begin
+        for (int i = 0; i < 60; i++)
+            send(transfer);
+        wait_drained(3000);
+        for (int i = first_index + 10; i < accept_edges.size(); i++) begin
+            int period = int'(accept_edges[i] - accept_edges[i-1]);
+            if (period > longest_period)
+                longest_period = period;
+            if (period < shortest_period)
+                shortest_period = period;
+        end
+        $display("FIGURE %s_period_cycles %0d", figure, longest_period);
+        if (longest_period != 4 * passes || shortest_period != 4 * passes)
+            report_error($sformatf("%s (%0d quads, %0d passes) took %0d to %0d cycles per transfer, expected %0d",
+                                   name, quads, passes, shortest_period, longest_period, 4 * passes));
+    end else begin
+        // Enough transfers to keep the output busy for about 600 cycles
+        for (int i = 0; i < 2400 / quads + 20; i++)
+            send(transfer);
+        wait (transfers_accepted > first_index);
+        window_start = accept_edges[first_index] + 100;
+        wait (edge_count == window_start);
+        @(negedge clk);
+        first_count = quads_delivered;
+        wait (edge_count == window_start + 400);
+        @(negedge clk);
+        quad_rate = int'((quads_delivered - first_count) * 100 / (4 * 400));
+        $display("FIGURE %s_quad_rate_pct %0d", figure, quad_rate);
+        if (quad_rate != 100)
+            report_error($sformatf("%s (%0d quads, %0d passes): %0d quads in 400 steady cycles, expected 1600",
+                                   name, quads, passes, quads_delivered - first_count));
+        wait_drained(4000);
+    end
+
+    // Quads of every transfer
+    for (int i = first_index; i < accept_edges.size(); i++)
+        if (quads_of_transfer[accept_edges[i]] != quads)
+            report_error($sformatf("%s: transfer of edge %0d delivered %0d quads, expected %0d",
+                                   name, accept_edges[i], quads_of_transfer[accept_edges[i]], quads));
 endtask
 
 task automatic run_workload();
@@ -1272,6 +1408,18 @@ task automatic run_workload();
     // Stream B, eleven quads per transfer
     program_registers(REGISTER_DEFAULTS);
     check_stream_period("stream B", "stream_b_period_cycles", stream_b_transfer());
+
+    // Streams C to G2, survivors per block as 16-bit masks of q
+    check_stream("stream C", "stream_c", stream_c_transfer(), REGISTER_DEFAULTS,
+                 '{16'h88CE, 16'h1331, 16'h0000, 16'h0000});
+    check_stream("stream E", "stream_e", stream_e_transfer(), REGISTER_DEFAULTS,
+                 '{16'h8000, 16'h3377, 16'h4C88, 16'h0001});
+    check_stream("stream F", "stream_f", stream_f_transfer(), CENTRED_EIGHT,
+                 '{16'hEFFF, 16'h1133, 16'h046E, 16'h0000});
+    check_stream("stream G1", "stream_g1", stream_g1_transfer(), CENTRED_EIGHT,
+                 '{16'hFFFF, 16'h7FFF, 16'h0003, 16'h0000});
+    check_stream("stream G2", "stream_g2", stream_g2_transfer(), CENTRED_EIGHT,
+                 '{16'hFFFF, 16'h7FFF, 16'h0008, 16'h0001});
 endtask
 
 // ----------------------------------------------------------------------
@@ -1664,6 +1812,57 @@ task automatic check_periods(int first_index, string stream);
     end
 endtask
 
+// Fully covered transfers back to back, then none. The last block is
+// refused and waits in the skid with no block behind it. Block 0's first
+// quads are seen 14 + P cycles after the handshake (written at 13 + P, then
+// the output register), and such a stream is heavier than the output, which
+// must then carry four quads in every cycle, so the last of the 64 quads of
+// each transfer is seen no later than 13 + P + 16 x transfers.
+task automatic check_refused_last_block(string figure, int transfers);
+    int     first_index;
+    int     passes;
+    longint handshake;
+    longint bound;
+
+    quad_ready_percent = 100;
+    quad_ready_hold = 1;
+    setup_gap_percent = 0;
+    program_registers(standard_positions());
+    passes = passes_of(programmed);
+    wait_drained(3000);
+    wait_cycles(20);
+
+    first_index = transfers_accepted;
+    for (int i = 0; i < transfers; i++)
+        send(full_transfer());
+    wait (transfers_accepted == first_index + transfers);
+    handshake = accept_edges[first_index];
+    bound = longint'(13 + passes + 16 * transfers);
+
+    // Idle with the output free
+    wait_cycles(100);
+    $display("FIGURE %s %0d", figure, last_quad_edge - handshake);
+    if (expected_q.size() != 0 || pending_q.size() != 0)
+        report_error($sformatf("%s: %0d quads of %0d full transfers still missing after 100 idle cycles",
+                               figure, expected_q.size(), transfers));
+    else if (last_quad_edge - handshake > bound)
+        report_error($sformatf("%s: last quad seen %0d cycles after the handshake, bound %0d",
+                               figure, last_quad_edge - handshake, bound));
+    for (int i = first_index; i < accept_edges.size(); i++)
+        if (quads_of_transfer[accept_edges[i]] != 64)
+            report_error($sformatf("%s: full transfer of edge %0d delivered %0d quads",
+                                   figure, accept_edges[i], quads_of_transfer[accept_edges[i]]));
+
+    // Nothing more with quad_ready toggling
+    quad_ready_percent = 50;
+    repeat (100) begin
+        @(posedge clk);
+        if (quad_valid !== 4'b0000)
+            report_error($sformatf("%s: quad_valid %b with nothing left to send", figure, quad_valid));
+    end
+    quad_ready_percent = 100;
+endtask
+
 task automatic run_packing();
     int         first_index;
     registers_t value;
@@ -1752,6 +1951,10 @@ task automatic run_packing();
     end
     quad_ready_waits = 1'b0;
     quad_ready_percent = 100;
+
+    // Refused last block, alone and after a stream
+    check_refused_last_block("refused_single_last_quad_cycles", 1);
+    check_refused_last_block("refused_stream_last_quad_cycles", 3);
 endtask
 
 // ----------------------------------------------------------------------
