@@ -68,11 +68,13 @@ module mauke_collector #(
         end
     endgenerate
 
-    // Block tag. Only the pass and the lane enables are read one cycle
-    // ahead, for the survive flags.
+    // Block tag. Only the valid, pass and lane enable fields are read one
+    // cycle ahead, for the survive flags and the stall decision.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [41:0] aligned_tag_next;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire        aligned_valid_next;
+    wire        aligned_last_pass_next   = aligned_tag_next[41];
     wire        aligned_pass_next        = aligned_tag_next[40];
     wire [7:0]  aligned_lane_enable_next = aligned_tag_next[39:32];
     wire        aligned_valid;
@@ -86,15 +88,16 @@ module mauke_collector #(
     mauke_collector_tag_pipeline #(
         .TAG_WIDTH (42)
     ) tag_pipeline (
-        .clk              (clk),
-        .core_rst_n_q     (core_rst_n_q),
-        .test_mode        (test_mode),
-        .stall            (stall),
-        .launch_valid     (launch_valid),
-        .launch_tag       ({launch_last_pass, launch_pass, launch_lane_enable, launch_quad_y, launch_quad_x, launch_triangle_id}),
-        .aligned_valid    (aligned_valid),
-        .aligned_tag_next (aligned_tag_next),
-        .aligned_tag      ({aligned_last_pass, aligned_pass, aligned_lane_enable, aligned_quad_y, aligned_quad_x, aligned_triangle_id})
+        .clk                (clk),
+        .core_rst_n_q       (core_rst_n_q),
+        .test_mode          (test_mode),
+        .stall              (stall),
+        .launch_valid       (launch_valid),
+        .launch_tag         ({launch_last_pass, launch_pass, launch_lane_enable, launch_quad_y, launch_quad_x, launch_triangle_id}),
+        .aligned_valid_next (aligned_valid_next),
+        .aligned_valid      (aligned_valid),
+        .aligned_tag_next   (aligned_tag_next),
+        .aligned_tag        ({aligned_last_pass, aligned_pass, aligned_lane_enable, aligned_quad_y, aligned_quad_x, aligned_triangle_id})
     );
 
     // ------------------------------------------------------------------
@@ -145,6 +148,7 @@ module mauke_collector #(
         .block_triangle_id (aligned_triangle_id),
         .block_quad_x      (aligned_quad_x),
         .block_quad_y      (aligned_quad_y),
+        .offer_next        (aligned_valid_next & aligned_last_pass_next),
         .buffer_free       (buffer_free),
         .write_request     (write_request),
         .write_mask        (write_mask),

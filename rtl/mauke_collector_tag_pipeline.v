@@ -11,6 +11,7 @@ module mauke_collector_tag_pipeline #(
     input                  stall,
     input                  launch_valid,
     input  [TAG_WIDTH-1:0] launch_tag,
+    output                 aligned_valid_next,
     output                 aligned_valid,
     output [TAG_WIDTH-1:0] aligned_tag_next,
     output [TAG_WIDTH-1:0] aligned_tag
@@ -41,8 +42,9 @@ module mauke_collector_tag_pipeline #(
         tag_q <= {tag_q[(STAGES-1)*TAG_WIDTH-1:0], launch_tag};
     end
 
-    assign aligned_valid    = valid_q[STAGES-1];
-    assign aligned_tag_next = tag_q[(STAGES-2)*TAG_WIDTH +: TAG_WIDTH];
-    assign aligned_tag      = tag_q[(STAGES-1)*TAG_WIDTH +: TAG_WIDTH];
+    assign aligned_valid_next = valid_q[STAGES-2];
+    assign aligned_valid      = valid_q[STAGES-1];
+    assign aligned_tag_next   = tag_q[(STAGES-2)*TAG_WIDTH +: TAG_WIDTH];
+    assign aligned_tag        = tag_q[(STAGES-1)*TAG_WIDTH +: TAG_WIDTH];
 
 endmodule

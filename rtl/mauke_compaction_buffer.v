@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // mauke_compaction_buffer.v
-// 24-slot quad buffer with admission by block row
+// 24-slot quad buffer with admission by survivor pair
 // ----------------------------------------------------------------------
 module mauke_compaction_buffer (
     input          clk,
@@ -22,98 +22,134 @@ module mauke_compaction_buffer (
     // ------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------
-    // The slots form six groups of four, one block row each. A block takes
-    // one group for each of its rows that holds a survivor, in row order
-    // from the tail, and a group is free again once its last survivor has
-    // left. Survivors leave in ring order from the head group, so the
-    // groups in use run without a gap from the head to the tail and each
-    // of them holds a survivor.
+    // The slots form twelve groups of two. The survivors of each block
+    // row are paired in column order, and a block takes one group for
+    // each pair, in row order from the tail. A group is free again once
+    // its last survivor has left. Survivors leave in ring order from the
+    // head group, so the groups in use run without a gap from the head to
+    // the tail and each of them holds a survivor.
     reg  [23:0]  survive_q;
-    reg  [5:0]   head_group_q;
-    reg  [5:0]   tail_group_q;
+    reg  [11:0]  head_group_q;
+    reg  [11:0]  tail_group_q;
     wire [767:0] slot_mask;
-    wire [179:0] group_tag;
+    wire [47:0]  slot_column;
+    wire [359:0] group_tag;
 
     wire         pack;
     wire         lanes_empty;
     wire [23:0]  slot_take;
-    wire [5:0]   group_emptied;
-    wire [5:0]   head_group_after;
+    wire [11:0]  group_emptied;
+    wire [11:0]  head_group_after;
 
     // ------------------------------------------------------------------
-    // Rows of the offered block
+    // Row compaction
     // ------------------------------------------------------------------
-    // Write position k takes the k-th row that holds a survivor.
-    wire [3:0] row_used;
+    // Rank k of row r is its k-th survivor, in column order.
+    wire [15:0]  rank_used;
+    wire [511:0] rank_mask;
+    wire [31:0]  rank_index;
 
     genvar row;
+    genvar rank;
     generate
-        for (row = 0; row < 4; row = row + 1) begin : offered_row
-            assign row_used[row] = |write_survive[4*row +: 4];
-        end
-    endgenerate
+        for (row = 0; row < 4; row = row + 1) begin : row_compact
+            wire [3:0] flags = write_survive[4*row +: 4];
+            wire [1:0] before_1 = {1'b0, flags[0]};
+            wire [1:0] before_2 = flags[0] + flags[1];
+            wire [1:0] before_3 = flags[0] + flags[1] + flags[2];
 
-    wire [1:0] rows_before_1 = {1'b0, row_used[0]};
-    wire [1:0] rows_before_2 = row_used[0] + row_used[1];
-    wire [1:0] rows_before_3 = row_used[0] + row_used[1] + row_used[2];
+            for (rank = 0; rank < 4; rank = rank + 1) begin : row_rank
+                wire [3:0] select;
+                reg  [31:0] mask;
+                integer     index;
 
-    wire [15:0] position_row;
+                assign select[0] = flags[0] & (rank == 0);
+                assign select[1] = flags[1] & (before_1 == rank);
+                assign select[2] = flags[2] & (before_2 == rank);
+                assign select[3] = flags[3] & (before_3 == rank);
 
-    genvar position;
-    generate
-        for (position = 0; position < 4; position = position + 1) begin : write_position
-            assign position_row[4*position + 0] = row_used[0] & (position == 0);
-            assign position_row[4*position + 1] = row_used[1] & (rows_before_1 == position);
-            assign position_row[4*position + 2] = row_used[2] & (rows_before_2 == position);
-            assign position_row[4*position + 3] = row_used[3] & (rows_before_3 == position);
-        end
-    endgenerate
+                always @* begin
+                    mask = 32'b0;
+                    for (index = rank; index < 4; index = index + 1) begin
+                        mask = mask | ({32{select[index]}} & write_mask[32*(4*row + index) +: 32]);
+                    end
+                end
 
-    wire [3:0] position_used;
-    wire [3:0] position_last;
-
-    generate
-        for (position = 0; position < 4; position = position + 1) begin : position_count
-            assign position_used[position] = |position_row[4*position +: 4];
-            if (position < 3) begin : inner
-                assign position_last[position] = position_used[position] & ~(|position_row[4*(position+1) +: 4]);
-            end else begin : outer
-                assign position_last[position] = position_used[position];
+                assign rank_used[4*row + rank]            = |select;
+                assign rank_mask[128*row + 32*rank +: 32] = mask;
+                assign rank_index[8*row + 2*rank +: 2]    = {select[3] | select[2], select[3] | select[1]};
             end
         end
     endgenerate
 
     // ------------------------------------------------------------------
-    // Group of each write position
+    // Pairs of the offered block
+    // ------------------------------------------------------------------
+    // Pair 2r + p holds ranks 2p and 2p + 1 of row r. Its write position
+    // is the number of pairs ahead of it in the block.
+    wire [7:0] pair_used;
+    wire [2:0] pairs_before_row [0:3];
+    wire [63:0] pair_position;
+
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : row_pairs
+            assign pair_used[2*row]     = rank_used[4*row];
+            assign pair_used[2*row + 1] = rank_used[4*row + 2];
+        end
+    endgenerate
+
+    assign pairs_before_row[0] = 3'd0;
+    assign pairs_before_row[1] = pairs_before_row[0] + pair_used[0] + pair_used[1];
+    assign pairs_before_row[2] = pairs_before_row[1] + pair_used[2] + pair_used[3];
+    assign pairs_before_row[3] = pairs_before_row[2] + pair_used[4] + pair_used[5];
+
+    wire [3:0] pair_count = pairs_before_row[3] + pair_used[6] + pair_used[7];
+
+    genvar pair;
+    genvar position;
+    generate
+        for (pair = 0; pair < 8; pair = pair + 1) begin : pair_place
+            wire [2:0] place = pairs_before_row[pair / 2] + ((pair % 2 == 1) ? 3'd1 : 3'd0);
+
+            for (position = 0; position < 8; position = position + 1) begin : place_decode
+                assign pair_position[8*pair + position] = pair_used[pair] & (place == position);
+            end
+        end
+    endgenerate
+
+    // The last pair's position, one-hot
+    wire [7:0] position_last;
+
+    generate
+        for (position = 0; position < 8; position = position + 1) begin : last_decode
+            assign position_last[position] = (pair_count == position + 1);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------
+    // Pair of each group
     // ------------------------------------------------------------------
     // Group g is write position k when the tail is group g - k. The
     // block fits when the group of its last position is free.
-    wire [5:0]  group_write;
-    wire [5:0]  group_last;
-    wire [23:0] group_row;
+    wire [11:0] group_write;
+    wire [11:0] group_last;
+    wire [95:0] group_pair;
 
     genvar slot_group;
     generate
-        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : group_position
-            wire [3:0] tail_distance;
-            integer    index;
-            reg  [3:0] row_select;
+        for (slot_group = 0; slot_group < 12; slot_group = slot_group + 1) begin : group_position
+            wire [7:0] tail_distance;
 
-            for (position = 0; position < 4; position = position + 1) begin : distance
-                assign tail_distance[position] = tail_group_q[(slot_group + 6 - position) % 6];
+            for (position = 0; position < 8; position = position + 1) begin : distance
+                assign tail_distance[position] = tail_group_q[(slot_group + 12 - position) % 12];
             end
 
-            assign group_write[slot_group] = write_request & (|(tail_distance & position_used));
+            for (pair = 0; pair < 8; pair = pair + 1) begin : pair_select
+                assign group_pair[8*slot_group + pair] = |(tail_distance & pair_position[8*pair +: 8]);
+            end
+
+            assign group_write[slot_group] = write_request & (|group_pair[8*slot_group +: 8]);
             assign group_last[slot_group]  = |(tail_distance & position_last);
-
-            always @* begin
-                row_select = 4'b0;
-                for (index = 0; index < 4; index = index + 1) begin
-                    row_select = row_select | ({4{tail_distance[index]}} & position_row[4*index +: 4]);
-                end
-            end
-
-            assign group_row[4*slot_group +: 4] = row_select;
         end
     endgenerate
 
@@ -122,11 +158,11 @@ module mauke_compaction_buffer (
     // ------------------------------------------------------------------
     // Both outcomes of the output handshake are built from registered
     // state, and quad_ready only selects between them at the end.
-    wire [5:0] group_held;
+    wire [11:0] group_held;
 
     generate
-        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : held
-            assign group_held[slot_group] = |survive_q[4*slot_group +: 4];
+        for (slot_group = 0; slot_group < 12; slot_group = slot_group + 1) begin : held
+            assign group_held[slot_group] = |survive_q[2*slot_group +: 2];
         end
     endgenerate
 
@@ -139,37 +175,45 @@ module mauke_compaction_buffer (
 
     wire [23:0] pack_survive;
     wire [23:0] hold_survive;
+    wire [23:0] pair_survive;
 
     generate
-        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : group_flags
-            wire [3:0] row_survive = ({4{group_row[4*slot_group + 0]}} & write_survive[3:0])
-                                   | ({4{group_row[4*slot_group + 1]}} & write_survive[7:4])
-                                   | ({4{group_row[4*slot_group + 2]}} & write_survive[11:8])
-                                   | ({4{group_row[4*slot_group + 3]}} & write_survive[15:12]);
-            wire [3:0] kept        = survive_q[4*slot_group +: 4];
+        for (slot_group = 0; slot_group < 12; slot_group = slot_group + 1) begin : group_flags
+            wire [7:0] source = group_pair[8*slot_group +: 8];
+            wire [7:0] second;
+            wire [1:0] kept   = survive_q[2*slot_group +: 2];
 
-            assign pack_survive[4*slot_group +: 4] = (group_write[slot_group] & pack_fit) ? row_survive : (kept & ~slot_take[4*slot_group +: 4]);
-            assign hold_survive[4*slot_group +: 4] = (group_write[slot_group] & hold_fit) ? row_survive : kept;
+            for (pair = 0; pair < 8; pair = pair + 1) begin : second_flag
+                assign second[pair] = rank_used[4*(pair / 2) + 2*(pair % 2) + 1];
+            end
+
+            assign pair_survive[2*slot_group +: 2] = {|(source & second), |source};
+
+            assign pack_survive[2*slot_group +: 2] = (group_write[slot_group] & pack_fit) ? pair_survive[2*slot_group +: 2] : (kept & ~slot_take[2*slot_group +: 2]);
+            assign hold_survive[2*slot_group +: 2] = (group_write[slot_group] & hold_fit) ? pair_survive[2*slot_group +: 2] : kept;
         end
     endgenerate
 
-    // Tail after the admitted block's rows
-    wire [5:0] tail_group_after;
+    // Tail after the admitted block's pairs
+    wire [11:0] tail_group_after;
 
     generate
-        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : tail_step
-            assign tail_group_after[slot_group] = (tail_group_q[(slot_group + 5) % 6] & position_last[0])
-                                                | (tail_group_q[(slot_group + 4) % 6] & position_last[1])
-                                                | (tail_group_q[(slot_group + 3) % 6] & position_last[2])
-                                                | (tail_group_q[(slot_group + 2) % 6] & position_last[3]);
+        for (slot_group = 0; slot_group < 12; slot_group = slot_group + 1) begin : tail_step
+            wire [7:0] step;
+
+            for (position = 0; position < 8; position = position + 1) begin : step_decode
+                assign step[position] = tail_group_q[(slot_group + 11 - position) % 12] & position_last[position];
+            end
+
+            assign tail_group_after[slot_group] = |step;
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!core_rst_n_q) begin
             survive_q    <= 24'b0;
-            head_group_q <= 6'b000001;
-            tail_group_q <= 6'b000001;
+            head_group_q <= 12'b1;
+            tail_group_q <= 12'b1;
         end else begin
             survive_q    <= pack ? pack_survive : hold_survive;
             head_group_q <= pack ? head_group_after : head_group_q;
@@ -179,29 +223,33 @@ module mauke_compaction_buffer (
     end
 
     // ------------------------------------------------------------------
-    // Quad slots, written one group per block row
+    // Quad slots, written one group per pair
     // ------------------------------------------------------------------
     // A block's quad x and y are multiples of four, so a group keeps only
-    // their upper bits and its row, and the packer forms the low bits of x
-    // from the slot's column.
+    // their upper bits and its row, and each slot its column.
     /* verilator lint_off UNUSEDSIGNAL */
     wire [1:0] block_corner = write_quad_x[1:0] | write_quad_y[1:0];
     /* verilator lint_on UNUSEDSIGNAL */
 
     generate
-        for (slot_group = 0; slot_group < 6; slot_group = slot_group + 1) begin : group_slots
-            wire         group_clk;
-            reg  [127:0] slot_mask_q;
-            reg  [29:0]  group_tag_q;
-            wire [3:0]   row_select = group_row[4*slot_group +: 4];
-            wire [1:0]   row_index  = {row_select[3] | row_select[2], row_select[3] | row_select[1]};
-            reg  [127:0] row_mask;
-            integer      index;
+        for (slot_group = 0; slot_group < 12; slot_group = slot_group + 1) begin : group_slots
+            wire        group_clk;
+            reg  [63:0] slot_mask_q;
+            reg  [3:0]  slot_column_q;
+            reg  [29:0] group_tag_q;
+            wire [7:0]  source = group_pair[8*slot_group +: 8];
+            wire [1:0]  row_index = {source[7] | source[6] | source[5] | source[4],
+                                     source[7] | source[6] | source[3] | source[2]};
+            reg  [63:0] pair_mask;
+            reg  [3:0]  pair_column;
+            integer     index;
 
             always @* begin
-                row_mask = 128'b0;
-                for (index = 0; index < 4; index = index + 1) begin
-                    row_mask = row_mask | ({128{row_select[index]}} & write_mask[128*index +: 128]);
+                pair_mask   = 64'b0;
+                pair_column = 4'b0;
+                for (index = 0; index < 8; index = index + 1) begin
+                    pair_mask   = pair_mask   | ({64{source[index]}} & rank_mask[128*(index / 2) + 64*(index % 2) +: 64]);
+                    pair_column = pair_column | ({4{source[index]}}  & rank_index[8*(index / 2) + 4*(index % 2) +: 4]);
                 end
             end
 
@@ -225,12 +273,14 @@ module mauke_compaction_buffer (
             );
 
             always @(posedge group_clk) begin
-                slot_mask_q <= row_mask;
-                group_tag_q <= {write_triangle_id, write_quad_y[12:2], row_index, write_quad_x[12:2]};
+                slot_mask_q   <= pair_mask;
+                slot_column_q <= pair_column;
+                group_tag_q   <= {write_triangle_id, write_quad_y[12:2], row_index, write_quad_x[12:2]};
             end
 
-            assign slot_mask[128*slot_group +: 128] = slot_mask_q;
-            assign group_tag[30*slot_group +: 30]   = group_tag_q;
+            assign slot_mask[64*slot_group +: 64]  = slot_mask_q;
+            assign slot_column[4*slot_group +: 4]  = slot_column_q;
+            assign group_tag[30*slot_group +: 30]  = group_tag_q;
         end
     endgenerate
 
@@ -245,6 +295,7 @@ module mauke_compaction_buffer (
         .survive          (survive_q),
         .head_group       (head_group_q),
         .slot_mask        (slot_mask),
+        .slot_column      (slot_column),
         .group_tag        (group_tag),
         .quad_ready       (quad_ready),
         .pack             (pack),

@@ -8,15 +8,16 @@ module mauke_packer (
     input          core_rst_n_q,
     input          test_mode,
     input  [23:0]  survive,
-    input  [5:0]   head_group,
+    input  [11:0]  head_group,
     input  [767:0] slot_mask,
-    input  [179:0] group_tag,
+    input  [47:0]  slot_column,
+    input  [359:0] group_tag,
     input          quad_ready,
     output         pack,
     output         lanes_empty,
     output [23:0]  slot_take,
-    output [5:0]   group_emptied,
-    output [5:0]   head_group_after,
+    output [11:0]  group_emptied,
+    output [11:0]  head_group_after,
     output reg [3:0] quad_valid_q,
     output [255:0] quad_data
 );
@@ -24,24 +25,24 @@ module mauke_packer (
     // ------------------------------------------------------------------
     // Window
     // ------------------------------------------------------------------
-    // The 16 oldest slots are the four groups from the head group. Every
-    // group in use holds a survivor, so the window holds four survivors
-    // whenever the buffer does.
-    wire [15:0] window_survive;
+    // The eight oldest slots are the four groups from the head group.
+    // Every group in use holds a survivor and no group holds more than
+    // two, so the window holds four survivors whenever the buffer does.
+    wire [7:0] window_survive;
 
     genvar window_group;
     genvar offset;
     genvar group;
     generate
         for (window_group = 0; window_group < 4; window_group = window_group + 1) begin : window_select
-            for (offset = 0; offset < 4; offset = offset + 1) begin : window_slot
-                wire [5:0] source;
+            for (offset = 0; offset < 2; offset = offset + 1) begin : window_slot
+                wire [11:0] source;
 
-                for (group = 0; group < 6; group = group + 1) begin : rotate
-                    assign source[group] = head_group[group] & survive[4*((group + window_group) % 6) + offset];
+                for (group = 0; group < 12; group = group + 1) begin : rotate
+                    assign source[group] = head_group[group] & survive[2*((group + window_group) % 12) + offset];
                 end
 
-                assign window_survive[4*window_group + offset] = |source;
+                assign window_survive[2*window_group + offset] = |source;
             end
         end
     endgenerate
@@ -51,7 +52,7 @@ module mauke_packer (
     // ------------------------------------------------------------------
     // Counts are thermometer codes (bit n set for n or more survivors).
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [6*16-1:0] window_through;
+    wire [6*8-1:0] window_through;
     /* verilator lint_on UNUSEDSIGNAL */
 
     mauke_packer_prefix window_prefix (
@@ -59,13 +60,13 @@ module mauke_packer (
         .through (window_through)
     );
 
-    wire [4*16-1:0] window_lane;
-    wire [15:0]     window_take;
+    wire [4*8-1:0] window_lane;
+    wire [7:0]     window_take;
 
     genvar slot;
     genvar lane;
     generate
-        for (slot = 0; slot < 16; slot = slot + 1) begin : slot_rank
+        for (slot = 0; slot < 8; slot = slot + 1) begin : slot_rank
             /* verilator lint_off UNUSEDSIGNAL */
             wire [5:0] earlier;
             /* verilator lint_on UNUSEDSIGNAL */
@@ -77,7 +78,7 @@ module mauke_packer (
             end
 
             for (lane = 0; lane < 4; lane = lane + 1) begin : lane_rank
-                assign window_lane[16*lane + slot] = window_survive[slot] & earlier[lane] & ~earlier[lane + 1];
+                assign window_lane[8*lane + slot] = window_survive[slot] & earlier[lane] & ~earlier[lane + 1];
             end
 
             assign window_take[slot] = window_survive[slot] & ~earlier[4];
@@ -90,7 +91,7 @@ module mauke_packer (
 
     generate
         for (window_group = 0; window_group < 4; window_group = window_group + 1) begin : window_retire
-            assign window_emptied[window_group] = (|window_survive[4*window_group +: 4]) & ~window_through[6*(4*window_group + 3) + 5];
+            assign window_emptied[window_group] = (|window_survive[2*window_group +: 2]) & ~window_through[6*(2*window_group + 1) + 5];
         end
     endgenerate
 
@@ -107,23 +108,23 @@ module mauke_packer (
     // Window back to groups
     // ------------------------------------------------------------------
     // Group g is window group w when the head is group g - w.
-    wire [23:0] head_distance;
+    wire [47:0] head_distance;
 
     generate
-        for (group = 0; group < 6; group = group + 1) begin : group_map
+        for (group = 0; group < 12; group = group + 1) begin : group_map
             wire [4:0] head_step;
 
             for (window_group = 0; window_group < 4; window_group = window_group + 1) begin : distance
-                assign head_distance[4*group + window_group] = head_group[(group + 6 - window_group) % 6];
+                assign head_distance[4*group + window_group] = head_group[(group + 12 - window_group) % 12];
             end
 
             for (window_group = 0; window_group < 5; window_group = window_group + 1) begin : step
-                assign head_step[window_group] = head_group[(group + 6 - window_group) % 6] & head_advance[window_group];
+                assign head_step[window_group] = head_group[(group + 12 - window_group) % 12] & head_advance[window_group];
             end
 
-            for (offset = 0; offset < 4; offset = offset + 1) begin : take_map
-                assign slot_take[4*group + offset] = |(head_distance[4*group +: 4] & {window_take[12 + offset], window_take[8 + offset],
-                                                                        window_take[4 + offset], window_take[offset]});
+            for (offset = 0; offset < 2; offset = offset + 1) begin : take_map
+                assign slot_take[2*group + offset] = |(head_distance[4*group +: 4] & {window_take[6 + offset], window_take[4 + offset],
+                                                                        window_take[2 + offset], window_take[offset]});
             end
 
             assign group_emptied[group]    = |(head_distance[4*group +: 4] & window_emptied);
@@ -159,49 +160,46 @@ module mauke_packer (
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lane_output
             wire [23:0] lane_slot;
-            wire [5:0]  lane_group;
-            wire [3:1]  lane_column;
+            wire [11:0] lane_group;
             reg  [31:0] lane_mask;
+            reg  [1:0]  lane_column;
             reg  [29:0] lane_tag;
             wire        lane_clk;
             reg  [63:0] lane_data_q;
             integer     source;
             integer     index;
 
-            assign lane_fill[lane] = |window_lane[16*lane +: 16];
+            assign lane_fill[lane] = |window_lane[8*lane +: 8];
 
             // Slot of the lane's survivor
-            for (group = 0; group < 6; group = group + 1) begin : slot_group
-                for (offset = 0; offset < 4; offset = offset + 1) begin : slot_offset
-                    assign lane_slot[4*group + offset] = |(head_distance[4*group +: 4]
-                                                           & {window_lane[16*lane + 12 + offset], window_lane[16*lane + 8 + offset],
-                                                              window_lane[16*lane + 4 + offset],  window_lane[16*lane + offset]});
+            for (group = 0; group < 12; group = group + 1) begin : slot_group
+                for (offset = 0; offset < 2; offset = offset + 1) begin : slot_offset
+                    assign lane_slot[2*group + offset] = |(head_distance[4*group +: 4]
+                                                           & {window_lane[8*lane + 6 + offset], window_lane[8*lane + 4 + offset],
+                                                              window_lane[8*lane + 2 + offset], window_lane[8*lane + offset]});
                 end
 
-                assign lane_group[group] = |lane_slot[4*group +: 4];
-            end
-
-            for (offset = 1; offset < 4; offset = offset + 1) begin : column_select
-                assign lane_column[offset] = |{lane_slot[20 + offset], lane_slot[16 + offset], lane_slot[12 + offset],
-                                               lane_slot[8 + offset],  lane_slot[4 + offset],  lane_slot[offset]};
+                assign lane_group[group] = |lane_slot[2*group +: 2];
             end
 
             always @* begin
-                lane_mask = 32'b0;
+                lane_mask   = 32'b0;
+                lane_column = 2'b0;
                 for (source = 0; source < 24; source = source + 1) begin
-                    lane_mask = lane_mask | ({32{lane_slot[source]}} & slot_mask[32*source +: 32]);
+                    lane_mask   = lane_mask   | ({32{lane_slot[source]}} & slot_mask[32*source +: 32]);
+                    lane_column = lane_column | ({2{lane_slot[source]}}  & slot_column[2*source +: 2]);
                 end
             end
 
             // Group tag: triangle ID, quad y, upper bits of quad x
             always @* begin
                 lane_tag = 30'b0;
-                for (index = 0; index < 6; index = index + 1) begin
+                for (index = 0; index < 12; index = index + 1) begin
                     lane_tag = lane_tag | ({30{lane_group[index]}} & group_tag[30*index +: 30]);
                 end
             end
 
-            wire [12:0] lane_quad_x = {lane_tag[10:0], lane_column[3] | lane_column[2], lane_column[3] | lane_column[1]};
+            wire [12:0] lane_quad_x = {lane_tag[10:0], lane_column};
 
             // quad_ready comes late in the cycle (its port budget) and only
             // selects between two enables built from registered state.

@@ -1,21 +1,20 @@
 // ----------------------------------------------------------------------
 // mauke_packer_prefix.v
-// Running survivor count over one block, saturating at five
+// Running survivor count over the window, saturating at five
 // ----------------------------------------------------------------------
 module mauke_packer_prefix (
-    input  [15:0]     survive,
-    output [6*16-1:0] through
+    input  [7:0]     survive,
+    output [6*8-1:0] through
 );
 
     // Kogge-Stone prefix, slot j counts slots 0 to j
-    wire [6*16-1:0] level0;
-    wire [6*16-1:0] level1;
-    wire [6*16-1:0] level2;
-    wire [6*16-1:0] level3;
+    wire [6*8-1:0] level0;
+    wire [6*8-1:0] level1;
+    wire [6*8-1:0] level2;
 
     genvar slot;
     generate
-        for (slot = 0; slot < 16; slot = slot + 1) begin : prefix
+        for (slot = 0; slot < 8; slot = slot + 1) begin : prefix
             assign level0[6*slot +: 6] = {4'b0000, survive[slot], 1'b1};
 
             if (slot >= 1) begin : span1
@@ -42,20 +41,10 @@ module mauke_packer_prefix (
                 mauke_packer_count_merge merge (
                     .first  (level2[6*slot +: 6]),
                     .second (level2[6*(slot-4) +: 6]),
-                    .total  (level3[6*slot +: 6])
-                );
-            end else begin : edge4
-                assign level3[6*slot +: 6] = level2[6*slot +: 6];
-            end
-
-            if (slot >= 8) begin : span8
-                mauke_packer_count_merge merge (
-                    .first  (level3[6*slot +: 6]),
-                    .second (level3[6*(slot-8) +: 6]),
                     .total  (through[6*slot +: 6])
                 );
-            end else begin : edge8
-                assign through[6*slot +: 6] = level3[6*slot +: 6];
+            end else begin : edge4
+                assign through[6*slot +: 6] = level2[6*slot +: 6];
             end
         end
     endgenerate

@@ -12,6 +12,7 @@ module mauke_skid_register (
     input  [5:0]   block_triangle_id,
     input  [12:0]  block_quad_x,
     input  [12:0]  block_quad_y,
+    input          offer_next,
     input          buffer_free,
     output         write_request,
     output [511:0] write_mask,
@@ -23,8 +24,7 @@ module mauke_skid_register (
     output         stall_next
 );
 
-    // The skid holds a block exactly when the stall register is set, so
-    // one register serves as both.
+    reg          skid_full_q;
     reg          stall_q;
     wire         skid_clk;
     reg  [511:0] skid_mask_q;
@@ -34,16 +34,27 @@ module mauke_skid_register (
     reg  [12:0]  skid_quad_y_q;
 
     // Offer
-    wire aligned_offer = block_valid & ~stall_q;
+    wire aligned_offer = block_valid & ~stall_q & (|block_survive);
 
-    assign write_request = stall_q | (aligned_offer & (|block_survive));
-    assign stall_next    = write_request & ~buffer_free;
+    assign write_request = skid_full_q | aligned_offer;
+
+    wire skid_full_next = write_request & ~buffer_free;
+
+    // The array stalls only when a block will wait behind the skid:
+    // either it waits already, or the alignment output's next block is
+    // one that the buffer is offered (offer_next, from the tag pipeline's
+    // valid and pass bits). A skid block with nothing offered behind it
+    // is offered again while the array moves on.
+    assign stall_next = skid_full_next & (stall_q | offer_next);
 
     always @(posedge clk) begin
-        if (!core_rst_n_q)
-            stall_q <= 1'b0;
-        else
-            stall_q <= stall_next;
+        if (!core_rst_n_q) begin
+            skid_full_q <= 1'b0;
+            stall_q     <= 1'b0;
+        end else begin
+            skid_full_q <= skid_full_next;
+            stall_q     <= stall_next;
+        end
     end
 
     assign stall = stall_q;
@@ -51,8 +62,10 @@ module mauke_skid_register (
     // Skid data, loaded with every offered block that has a surviving
     // quad, so that a refused block is held from the next cycle on. The
     // enable leaves out the refusal (buffer_free), which follows
-    // quad_ready in the same cycle.
-    wire skid_load = aligned_offer & (|block_survive);
+    // quad_ready in the same cycle. While the skid is full and stall is
+    // low the alignment output offers nothing, so a held block is never
+    // overwritten.
+    wire skid_load = aligned_offer;
 
     mauke_clock_gate skid_gate (
         .clk         (clk),
@@ -70,10 +83,10 @@ module mauke_skid_register (
     end
 
     // Skid first
-    assign write_mask        = stall_q ? skid_mask_q        : block_mask;
-    assign write_survive     = stall_q ? skid_survive_q     : block_survive;
-    assign write_triangle_id = stall_q ? skid_triangle_id_q : block_triangle_id;
-    assign write_quad_x      = stall_q ? skid_quad_x_q      : block_quad_x;
-    assign write_quad_y      = stall_q ? skid_quad_y_q      : block_quad_y;
+    assign write_mask        = skid_full_q ? skid_mask_q        : block_mask;
+    assign write_survive     = skid_full_q ? skid_survive_q     : block_survive;
+    assign write_triangle_id = skid_full_q ? skid_triangle_id_q : block_triangle_id;
+    assign write_quad_x      = skid_full_q ? skid_quad_x_q      : block_quad_x;
+    assign write_quad_y      = skid_full_q ? skid_quad_y_q      : block_quad_y;
 
 endmodule
