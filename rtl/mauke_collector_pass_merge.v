@@ -23,6 +23,7 @@ module mauke_collector_pass_merge #(
     input  [64*SAMPLE_LANES-1:0]  aligned_mask,
     output                        block_valid,
     output [511:0]                block_mask,
+    output [15:0]                 block_survive_next,
     output [15:0]                 block_survive
 );
 
@@ -108,9 +109,10 @@ module mauke_collector_pass_merge #(
     // Survive register
     // ------------------------------------------------------------------
     // The flags are formed one cycle ahead and load with the alignment
-    // output, so the offer, the stall decision and the skid's gate enable
-    // start from this register instead of the lane mask's 512-bit AND
-    // and each quad's OR.
+    // output, so the offer and the skid's gate enable start from this
+    // register instead of the lane mask's 512-bit AND and each quad's OR.
+    // The stall decision reads the flags of the next block before they
+    // load, from the same logic.
     wire survive_clk;
 
     mauke_clock_gate survive_gate (
@@ -124,6 +126,7 @@ module mauke_collector_pass_merge #(
         survive_q <= survive_next;
     end
 
-    assign block_survive = survive_q;
+    assign block_survive_next = survive_next;
+    assign block_survive      = survive_q;
 
 endmodule

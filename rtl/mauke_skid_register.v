@@ -41,10 +41,10 @@ module mauke_skid_register (
     wire skid_full_next = write_request & ~buffer_free;
 
     // The array stalls only when a block will wait behind the skid:
-    // either it waits already, or the alignment output's next block is
-    // one that the buffer is offered (offer_next, from the tag pipeline's
-    // valid and pass bits). A skid block with nothing offered behind it
-    // is offered again while the array moves on.
+    // either it waits already, or the alignment output's next block will
+    // be offered (offer_next: valid, one pass or a second pass, with a
+    // surviving quad). A skid block with nothing offered behind it is
+    // offered again while the array moves on.
     assign stall_next = skid_full_next & (stall_q | offer_next);
 
     always @(posedge clk) begin
