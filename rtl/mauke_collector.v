@@ -105,7 +105,7 @@ module mauke_collector #(
     // ------------------------------------------------------------------
     wire         block_valid;
     wire [511:0] block_mask;
-    wire [15:0]  block_survive_next;
+    wire         block_any_next;
     wire [15:0]  block_survive;
 
     mauke_collector_pass_merge #(
@@ -125,7 +125,7 @@ module mauke_collector #(
         .aligned_mask             (aligned_mask),
         .block_valid              (block_valid),
         .block_mask               (block_mask),
-        .block_survive_next       (block_survive_next),
+        .block_any_next           (block_any_next),
         .block_survive            (block_survive)
     );
 
@@ -150,7 +150,7 @@ module mauke_collector #(
         .block_triangle_id (aligned_triangle_id),
         .block_quad_x      (aligned_quad_x),
         .block_quad_y      (aligned_quad_y),
-        .offer_next        (aligned_valid_next & aligned_last_pass_next & (|block_survive_next)),
+        .offer_next        (aligned_valid_next & aligned_last_pass_next & block_any_next),
         .buffer_free       (buffer_free),
         .write_request     (write_request),
         .write_mask        (write_mask),

@@ -23,7 +23,7 @@ module mauke_collector_pass_merge #(
     input  [64*SAMPLE_LANES-1:0]  aligned_mask,
     output                        block_valid,
     output [511:0]                block_mask,
-    output [15:0]                 block_survive_next,
+    output                        block_any_next,
     output [15:0]                 block_survive
 );
 
@@ -33,9 +33,30 @@ module mauke_collector_pass_merge #(
     wire [15:0]  survive_next;
     reg  [15:0]  survive_q;
 
+    // Any surviving quad in the next block, for the stall decision. The
+    // masks are ORed per sample lane first and the lane enables applied
+    // last, so that the enables' fan-out to every mask bit stays off the
+    // stall's path.
+    wire [SAMPLE_LANES-1:0] lane_any_next;
+
+    genvar lane;
     genvar quad;
     genvar pixel;
     genvar sample;
+    generate
+        for (lane = 0; lane < SAMPLE_LANES; lane = lane + 1) begin : lane_any
+            wire [63:0] lane_bits;
+
+            for (quad = 0; quad < 16; quad = quad + 1) begin : quad_bits
+                for (pixel = 0; pixel < 4; pixel = pixel + 1) begin : pixel_bits
+                    assign lane_bits[4*quad + pixel] = aligned_mask_next[MASK_WIDTH*quad + SAMPLE_LANES*pixel + lane];
+                end
+            end
+
+            assign lane_any_next[lane] = |lane_bits;
+        end
+    endgenerate
+
     generate
         if (SAMPLE_LANES < 8) begin : two_pass
             wire                     hold_clk;
@@ -86,6 +107,19 @@ module mauke_collector_pass_merge #(
                 // alignment output.
                 assign survive_next[quad] = aligned_pass_next ? survive_q[quad] | (|high_lanes) : |low_lanes;
             end
+
+            wire [SAMPLE_LANES-1:0] high_enable;
+
+            for (sample = 0; sample < SAMPLE_LANES; sample = sample + 1) begin : high_enable_lane
+                if (SAMPLE_LANES + sample < 8) begin : second_sample
+                    assign high_enable[sample] = aligned_lane_enable_next[SAMPLE_LANES+sample];
+                end else begin : no_second_sample
+                    assign high_enable[sample] = 1'b0;
+                end
+            end
+
+            assign block_any_next = aligned_pass_next ? (|survive_q) | (|(lane_any_next & high_enable))
+                                                      : |(lane_any_next & aligned_lane_enable_next[SAMPLE_LANES-1:0]);
         end else begin : one_pass
             assign block_valid = aligned_valid;
             assign merged_mask = aligned_mask;
@@ -93,6 +127,8 @@ module mauke_collector_pass_merge #(
             for (quad = 0; quad < 16; quad = quad + 1) begin : quad_next
                 assign survive_next[quad] = |(aligned_mask_next[32*quad +: 32] & {4{aligned_lane_enable_next}});
             end
+
+            assign block_any_next = |(lane_any_next & aligned_lane_enable_next);
         end
     endgenerate
 
@@ -111,8 +147,6 @@ module mauke_collector_pass_merge #(
     // The flags are formed one cycle ahead and load with the alignment
     // output, so the offer and the skid's gate enable start from this
     // register instead of the lane mask's 512-bit AND and each quad's OR.
-    // The stall decision reads the flags of the next block before they
-    // load, from the same logic.
     wire survive_clk;
 
     mauke_clock_gate survive_gate (
@@ -126,7 +160,6 @@ module mauke_collector_pass_merge #(
         survive_q <= survive_next;
     end
 
-    assign block_survive_next = survive_next;
-    assign block_survive      = survive_q;
+    assign block_survive = survive_q;
 
 endmodule

@@ -33,8 +33,12 @@ set synth_output_cones      {}
 # registers under the column) gets a tighter target. Against the global one
 # ABC left it 16 levels deep, and it missed setup by 102.9 ps at placement.
 # The cone is found from the launch base register, which holds the
-# complement and is named after it.
-set synth_register_cones    {{u_column_launch_c*.launch_base_complement_q* 450}}
+# complement and is named after it. The sample increments' multiplier
+# (Booth partial products and the final add from the transfer register)
+# gets the same target: at the global one it was left 24 cells deep and
+# missed setup by 141.5 ps at placement (run P37).
+set synth_register_cones    {{u_column_launch_c*.launch_base_complement_q* 450}
+                             {u_sample_increments.increment_complement_q* 450}}
 set synth_adder_map         +/choices/kogge-stone.v
 set synth_blackboxes        {mauke_tile}
 set synth_dont_use          {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL*}
