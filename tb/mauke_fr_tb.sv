@@ -1186,6 +1186,76 @@ function automatic transfer_t stream_g2_transfer();
     return transfer;
 endfunction
 
+// Transfers of the alternating streams, at tile (0, 0)
+function automatic transfer_t stream_transfer(longint a [3], longint b [3], longint c [3]);
+    transfer_t transfer = blank_transfer();
+    for (int e = 0; e < 3; e++)
+        transfer = with_edge(transfer, e, a[e], b[e], c[e]);
+    transfer.tile_x = '0;
+    transfer.tile_y = '0;
+    return transfer;
+endfunction
+
+// Quads 1 to 3, 5 to 7, 9 to 11 and 13 to 15 of block 3 at one sample per
+// pixel centre
+function automatic transfer_t stream_w12a_transfer();
+    longint a [3] = '{3328, -3328, 0};
+    longint b [3] = '{0, -3296, 3296};
+    longint c [3] = '{-532480, 11923456, -421888};
+    return stream_transfer(a, b, c);
+endfunction
+
+// Quads 0 to 2, 4 to 6, 8 to 10 and 12 to 14 of block 0 at one sample per
+// pixel centre
+function automatic transfer_t stream_w12b_transfer();
+    longint a [3] = '{-3328, 3328, 0};
+    longint b [3] = '{0, 3296, -3296};
+    longint c [3] = '{319488, 10227712, 421888};
+    return stream_transfer(a, b, c);
+endfunction
+
+// All of block 3 at the pixel centre
+function automatic transfer_t stream_w16a_transfer();
+    longint a [3] = '{3328, -3328, 0};
+    longint b [3] = '{0, -3328, 3328};
+    longint c [3] = '{-425984, 11927552, -425984};
+    return stream_transfer(a, b, c);
+endfunction
+
+// All of block 0 at the pixel centre
+function automatic transfer_t stream_w16b_transfer();
+    longint a [3] = '{-3328, 3328, 0};
+    longint b [3] = '{0, 3328, -3328};
+    longint c [3] = '{425984, 10223616, 425984};
+    return stream_transfer(a, b, c);
+endfunction
+
+// All of blocks 2 and 3 at eight samples on the pixel centre
+function automatic transfer_t stream_p2a_transfer();
+    longint a [3] = '{0, -3328, 3328};
+    longint b [3] = '{6656, -3328, -3328};
+    longint c [3] = '{-851968, 11927552, 11075584};
+    return stream_transfer(a, b, c);
+endfunction
+
+// At one sample per pixel centre, all of block 0, quads 0, 1, 2, 4, 5, 8, 9
+// and 12 of block 1 and quads 0 to 6, 8, 9 and 12 of block 2
+function automatic transfer_t stream_ha_transfer();
+    longint a [3] = '{-379, 563, -184};
+    longint b [3] = '{-356, 66, 290};
+    longint c [3] = '{89882, 17828, 67704};
+    return stream_transfer(a, b, c);
+endfunction
+
+// Quads 8, 13 and 14 of block 0, quad 3 of block 2 and quad 6 of block 3 at
+// one sample per pixel centre
+function automatic transfer_t stream_hb_transfer();
+    longint a [3] = '{-118, 70, 48};
+    longint b [3] = '{271, -190, -81};
+    longint c [3] = '{-21474, 18060, 6864};
+    return stream_transfer(a, b, c);
+endfunction
+
 task automatic send(transfer_t transfer);
     transfer.serial = transfers_sent;
     transfers_sent++;
@@ -1245,37 +1315,52 @@ task automatic check_stream_period(string name, string figure, transfer_t transf
                                name, shortest_period, longest_period));
 endtask
 
-// A repeated transfer of Q surviving quads at P passes must take exactly
-// 4P cycles when Q <= 16P, and must keep the output at four quads in every
-// steady cycle when it is heavier.
-task automatic check_stream(string name, string figure, transfer_t transfer, registers_t value,
-                            logic [15:0] listed [4]);
-    int     quads = 0;
+// A stream repeats its pattern of one or two transfers. With Q surviving
+// quads in the pattern and P passes, every transfer must take exactly 4P
+// cycles when Q <= 16P per transfer of the pattern, and the output must
+// carry four quads in every steady cycle when the stream is heavier.
+task automatic check_stream(string name, string figure, transfer_t pattern [$], registers_t value,
+                            logic [15:0] listed [$]);
+    int     quads [$];
+    int     total = 0;
     int     passes;
     int     first_index;
     int     longest_period = 0;
     int     shortest_period = 1000;
+    longint period_sum = 0;
+    int     periods = 0;
     longint window_start;
     longint first_count;
     int     quad_rate;
+    string  load;
 
     program_registers(value);
     passes = passes_of(programmed);
 
     // Survivors against the listed ones
-    for (int block = 0; block < 4; block++) begin
-        logic [15:0] found = '0;
-        for (int q = 0; q < 16; q++)
-            found[q] = quad_mask(transfer, value, block, q % 4, q / 4) != 0;
-        if (found != listed[block])
-            report_error($sformatf("%s: block %0d survivors %h, listed %h", name, block, found, listed[block]));
-        quads += $countones(listed[block]);
+    if (listed.size() != 4 * pattern.size())
+        report_error($sformatf("%s: %0d survivor masks listed for %0d transfers", name, listed.size(), pattern.size()));
+    foreach (pattern[t]) begin
+        string label = (pattern.size() == 1) ? name : $sformatf("%s transfer %c", name, 8'("a" + t));
+        int    count = 0;
+        for (int block = 0; block < 4; block++) begin
+            logic [15:0] found = '0;
+            for (int q = 0; q < 16; q++)
+                found[q] = quad_mask(pattern[t], value, block, q % 4, q / 4) != 0;
+            if (found != listed[4*t + block])
+                report_error($sformatf("%s: block %0d survivors %h, listed %h", label, block, found, listed[4*t + block]));
+            count += $countones(listed[4*t + block]);
+        end
+        quads.push_back(count);
+        total += count;
     end
+    load = (pattern.size() == 1) ? $sformatf("%0d quads", total)
+                                 : $sformatf("%0d quads in %0d transfers", total, pattern.size());
 
     first_index = transfers_accepted;
-    if (quads <= 16 * passes) begin
+    if (total <= 16 * passes * pattern.size()) begin
         for (int i = 0; i < 60; i++)
-            send(transfer);
+            send(pattern[i % pattern.size()]);
         wait_drained(3000);
         for (int i = first_index + 10; i < accept_edges.size(); i++) begin
             int period = int'(accept_edges[i] - accept_edges[i-1]);
@@ -1283,15 +1368,19 @@ task automatic check_stream(string name, string figure, transfer_t transfer, reg
                 longest_period = period;
             if (period < shortest_period)
                 shortest_period = period;
+            period_sum += period;
+            periods++;
         end
         $display("FIGURE %s_period_cycles %0d", figure, longest_period);
         if (longest_period != 4 * passes || shortest_period != 4 * passes)
-            report_error($sformatf("%s (%0d quads, %0d passes) took %0d to %0d cycles per transfer, expected %0d",
-                                   name, quads, passes, shortest_period, longest_period, 4 * passes));
+            report_error($sformatf("%s (%s, %0d passes) took %0d to %0d cycles per transfer (mean %0.2f), expected %0d",
+                                   name, load, passes, shortest_period, longest_period,
+                                   real'(period_sum) / real'((periods > 0) ? periods : 1), 4 * passes));
     end else begin
         // Enough transfers to keep the output busy for about 600 cycles
-        for (int i = 0; i < 2400 / quads + 20; i++)
-            send(transfer);
+        for (int i = 0; i < 2400 / total + 20; i++)
+            foreach (pattern[t])
+                send(pattern[t]);
         wait (transfers_accepted > first_index);
         window_start = accept_edges[first_index] + 100;
         wait (edge_count == window_start);
@@ -1302,16 +1391,17 @@ task automatic check_stream(string name, string figure, transfer_t transfer, reg
         quad_rate = int'((quads_delivered - first_count) * 100 / (4 * 400));
         $display("FIGURE %s_quad_rate_pct %0d", figure, quad_rate);
         if (quad_rate != 100)
-            report_error($sformatf("%s (%0d quads, %0d passes): %0d quads in 400 steady cycles, expected 1600",
-                                   name, quads, passes, quads_delivered - first_count));
+            report_error($sformatf("%s (%s, %0d passes): %0d quads in 400 steady cycles, expected 1600",
+                                   name, load, passes, quads_delivered - first_count));
         wait_drained(4000);
     end
 
     // Quads of every transfer
     for (int i = first_index; i < accept_edges.size(); i++)
-        if (quads_of_transfer[accept_edges[i]] != quads)
+        if (quads_of_transfer[accept_edges[i]] != quads[(i - first_index) % pattern.size()])
             report_error($sformatf("%s: transfer of edge %0d delivered %0d quads, expected %0d",
-                                   name, accept_edges[i], quads_of_transfer[accept_edges[i]], quads));
+                                   name, accept_edges[i], quads_of_transfer[accept_edges[i]],
+                                   quads[(i - first_index) % pattern.size()]));
 endtask
 
 task automatic run_workload();
@@ -1410,16 +1500,26 @@ task automatic run_workload();
     check_stream_period("stream B", "stream_b_period_cycles", stream_b_transfer());
 
     // Streams C to G2, survivors per block as 16-bit masks of q
-    check_stream("stream C", "stream_c", stream_c_transfer(), REGISTER_DEFAULTS,
+    check_stream("stream C", "stream_c", '{stream_c_transfer()}, REGISTER_DEFAULTS,
                  '{16'h88CE, 16'h1331, 16'h0000, 16'h0000});
-    check_stream("stream E", "stream_e", stream_e_transfer(), REGISTER_DEFAULTS,
+    check_stream("stream E", "stream_e", '{stream_e_transfer()}, REGISTER_DEFAULTS,
                  '{16'h8000, 16'h3377, 16'h4C88, 16'h0001});
-    check_stream("stream F", "stream_f", stream_f_transfer(), CENTRED_EIGHT,
+    check_stream("stream F", "stream_f", '{stream_f_transfer()}, CENTRED_EIGHT,
                  '{16'hEFFF, 16'h1133, 16'h046E, 16'h0000});
-    check_stream("stream G1", "stream_g1", stream_g1_transfer(), CENTRED_EIGHT,
+    check_stream("stream G1", "stream_g1", '{stream_g1_transfer()}, CENTRED_EIGHT,
                  '{16'hFFFF, 16'h7FFF, 16'h0003, 16'h0000});
-    check_stream("stream G2", "stream_g2", stream_g2_transfer(), CENTRED_EIGHT,
+    check_stream("stream G2", "stream_g2", '{stream_g2_transfer()}, CENTRED_EIGHT,
                  '{16'hFFFF, 16'h7FFF, 16'h0008, 16'h0001});
+
+    // Two transfers in turn, survivors of a, then of b
+    check_stream("stream W12", "stream_w12", '{stream_w12a_transfer(), stream_w12b_transfer()}, REGISTER_DEFAULTS,
+                 '{16'h0000, 16'h0000, 16'h0000, 16'hEEEE, 16'h7777, 16'h0000, 16'h0000, 16'h0000});
+    check_stream("stream W16", "stream_w16", '{stream_w16a_transfer(), stream_w16b_transfer()}, REGISTER_DEFAULTS,
+                 '{16'h0000, 16'h0000, 16'h0000, 16'hFFFF, 16'hFFFF, 16'h0000, 16'h0000, 16'h0000});
+    check_stream("stream P2", "stream_p2", '{stream_p2a_transfer(), stream_w16b_transfer()}, CENTRED_EIGHT,
+                 '{16'h0000, 16'h0000, 16'hFFFF, 16'hFFFF, 16'hFFFF, 16'h0000, 16'h0000, 16'h0000});
+    check_stream("stream H", "stream_h", '{stream_ha_transfer(), stream_hb_transfer()}, REGISTER_DEFAULTS,
+                 '{16'hFFFF, 16'h1337, 16'h137F, 16'h0000, 16'h6100, 16'h0000, 16'h0008, 16'h0040});
 endtask
 
 // ----------------------------------------------------------------------
