@@ -1726,12 +1726,15 @@ endtask
 // ----------------------------------------------------------------------
 // Run: AXI register map and collisions
 // ----------------------------------------------------------------------
+int commit_round_limit = 32;
+
 task automatic run_axi();
     logic [11:0] reserved [7] = '{12'h010, 12'h014, 12'h01C, 12'h100, 12'h7FC, 12'h800, 12'hFFC};
     logic [1:0]  response;
     logic [31:0] data;
     logic [31:0] value;
     bit          aborted;
+    int          aimed_rounds;
 
     reset_both(CORE_RESET_CYCLES);
 
@@ -1806,9 +1809,40 @@ task automatic run_axi();
         program_registers(random_registers());
     end
     wait_drained(4000);
-    if (commit_edge_acceptances == 0 || after_commit_acceptances == 0)
-        report_error($sformatf("transfers met a commit edge %0d times and the edge after %0d times",
-                               commit_edge_acceptances, after_commit_acceptances));
+
+    // Light transfers hold at most 16 quads, so they are taken every 4P
+    // cycles. Round r starts them r mod 8 cycles after an axi_clk edge and
+    // a SAMPLE_POS_LO write 8 cycles after it, so the commit edge sweeps
+    // every phase of the period. The rounds go on until transfers have been
+    // taken on a commit edge and on the edge after one.
+    setup_gap_percent = 0;
+    aimed_rounds = 0;
+    while (commit_edge_acceptances == 0 || after_commit_acceptances == 0) begin
+        if (aimed_rounds >= commit_round_limit) begin
+            report_error($sformatf("transfers met a commit edge %0d times and the edge after %0d times in %0d aimed rounds",
+                                   commit_edge_acceptances, after_commit_acceptances, aimed_rounds));
+            break;
+        end
+        value = random_word();
+        wait_axi_edges(1);
+        fork
+            begin
+                wait_cycles(aimed_rounds % 8);
+                for (int i = 0; i < 12; i++)
+                    send(light_transfer());
+            end
+            begin
+                wait_cycles(8);
+                axi_write(ADDRESS_POS_LO, value, 4'hF, 0, 0, 0, response, aborted);
+            end
+        join
+        if (aborted || response !== OKAY)
+            report_error($sformatf("aimed write to SAMPLE_POS_LO answered %b", response));
+        programmed.pos_lo = value;
+        wait_drained(2000);
+        aimed_rounds++;
+    end
+    $display("FIGURE aimed_commit_rounds %0d", aimed_rounds);
 
     // Output held with the buffer full, then released
     program_registers(standard_positions());
@@ -2278,6 +2312,7 @@ longint  seed = 1;
 initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("commit_rounds=%d", commit_round_limit));
     random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
     void'(random64());
 
