@@ -37,7 +37,19 @@ requirements, the specification and the interface description alone. The
 review built a cycle model of the plan, of the earlier buffer and of two
 buffers kept at slot granularity, saw each of its checks fail on a planted
 fault, and ran the models on every transfer of two non-empty blocks and on
-one million random triangles. R27 to R30 are its other findings. Each finding is
+one million random triangles. R27 to R30 are its other findings. R31
+comes from three streams of real triangles that still missed the required
+rates after R26's fix. Its fix holds the buffer as twelve groups of two
+that keep pairs of a row's survivors and raises the stall only when a
+block waits behind the skid (specification sections 3.1, 3.2 and 3.4). A
+review of a first form of that fix, with groups of half rows and a window
+of eight groups, read the requirements, the specification and the
+interface description alone, built a cycle model of its own and ran it on
+6,000 random runs; R32 to R36 are its findings. A second review of the fix
+as built, with the same reading, built its own cycle model, saw four
+faults planted in the model caught, and ran it on about 17 million cycles
+of repeated, alternating and distinct transfers with random and bursty
+``quad_ready``; R37 to R39 are its findings. Each finding is
 listed in the next table with its failing case, severity, fix, and the
 testbench run or flow run that covers it. The fixes are part of the Mauke-FR
 Specification. The status names the run that showed the fix holding, or says
@@ -455,7 +467,8 @@ table at the commit that the README names.
        latency 12 at eight lanes, and 50, 100, 8, 4 and 13 at four), and
        every bench run passes at both lane counts. The top synthesizes to
        47,899 cells. Left: the five-cycle class of section 3.4 (0.96% of
-       random triangle streams in the review's model, 5.08% before).
+       random triangle streams in the review's model, 5.08% before), which
+       R31 mends.
    * - R27
      - Stream B's third beat carries quads of blocks 0, 1 and 2, and a
        transfer of 13, 1, 1 and 1 survivors gives a beat of four blocks,
@@ -481,12 +494,14 @@ table at the commit that the README names.
        transfer where two passes allow 8. In the review's cycle model
        1,180 of 942,493 random triangles of up to 32 quads are affected.
      - minor
-     - None in this change. The stall is decided by the skid alone, as
-       before. Raising it only when the next block would be offered
-       (the pass bit of the tag pipeline) brings the count to 1 in the
-       model.
-     - The review's cycle model.
-     - open
+     - The stall is raised only when the skid will hold a block and a
+       block that will be offered waits behind it (R31's fix and R37,
+       specification section 3.2).
+     - Testbench run workload's stream F and streams G1 and G2 at four
+       lanes (8 cycles a transfer, or four quads a cycle for the 33
+       quads of G1 and G2).
+     - met in RTL: stream F 8 cycles a transfer at four lanes (9
+       before), G1 and G2 four quads a cycle (97% before)
    * - R29
      - The packing loop's flag update now selects each window slot among
        six groups and clears each group through four head positions, and
@@ -511,3 +526,153 @@ table at the commit that the README names.
        which no depth of pipeline changes. Section 2.4 says so.
      - Workload run's ``max_block_latency``.
      - no change
+   * - R31
+     - Reset registers, tile (0, 0), ``setup_valid`` and ``quad_ready``
+       high, stream C of specification section 3.5 (edges (135, -108,
+       -4779), (-35, 165, 1650), (-100, -57, 21624)): block 0 has
+       survivors in quads 1, 2, 3, 6, 7, 11 and 15, block 1 in quads 0,
+       4, 5, 8, 9 and 12. After block 0's first beat its quads 7, 11 and
+       15 hold three row groups of four, block 1 needs four groups, and
+       it is refused, so the stream runs at 5 cycles a transfer where the
+       output carries it at 4. Stream E (17 quads a transfer) keeps the
+       output at 3.40 quads a cycle, and stream F at eight lanes at 3.86.
+     - moderate
+     - The 24 slots form twelve groups of two. The survivors of each
+       block row are paired in column order, a block takes one group for
+       each pair, and the packer's window is the four groups from the
+       head group. Admission reads the group n - 1 places after the tail
+       for a block of n pairs (specification sections 3.1, 3.2 and 3.4).
+     - Testbench run workload's streams C, E and F at eight and at four
+       lanes, the other workload figures, runs packing and random (every
+       quad exactly once), sign-off's function checks, and the setup of
+       the packing loop at global route (R29).
+     - met in RTL: streams C, E and F at their required rates at eight
+       and at four lanes (C 4 cycles, E 100%, F 100% at eight lanes and
+       8 cycles at four, against 5, 85%, 96% and 9 on the row groups of
+       commit ``8e19d22``), with the other workload figures unchanged.
+       The top synthesizes to 45,280 cells. The packing loop's setup is
+       R29's.
+   * - R32
+     - Once the stall is raised only when a block waits behind the skid
+       (R28's fix), the skid can hold a refused block while ``stall`` is
+       low. The first text of the fix loaded the skid with the alignment
+       output's block whenever ``stall`` was low and the block had a
+       survivor. Read that way, at four lanes with sample count 8 and
+       fully covered blocks back to back, the next block's first pass
+       overwrites a refused merged block and its quads are lost.
+     - serious
+     - Section 3.2 states the load enable: ``stall`` low and a block at
+       the alignment output that the buffer is offered (one pass or a
+       second pass) with a surviving quad. While the skid is full and
+       ``stall`` is low, the alignment output holds no such block.
+     - Testbench runs packing (a refused last block at eight lanes and
+       fully covered blocks back to back at four) and random, whose
+       scoreboard checks every quad.
+     - met in RTL: the refused-last-block cases deliver every quad
+       within their bound at both lane counts, and a scratch build whose
+       skid drops a refused block with nothing behind it fails them
+   * - R33
+     - A refused block is written into the skid, not into the buffer, at
+       edge b+13, so the latency of section 2.4, counted to the write
+       into the buffer, was not defined for it.
+     - moderate
+     - Section 2.4 counts to the write into the buffer or into the skid,
+       and leaves out the cycles that a refused block waits in the skid,
+       as it leaves out stall cycles.
+     - Workload run's ``max_block_latency``, which counts the blocks that
+       the buffer takes when offered.
+     - text fixed; no run measures the latency of a refused block
+   * - R34
+     - The first form of the fix held each block half row in a group of
+       two. In the review's cycle model the survive patterns X1 (one pass:
+       block 1 quads 1, 3, 5, 7, 8, 9, 12, 14 and 15, block 2 quads 1, 2,
+       5, 7, 9, 11, 13 and 15, blocks 0 and 3 empty) and X2 (two passes:
+       block 0 quads 1, 3, 4, 7, 8, 10, 12 and 15, block 1 quads 2 and
+       15, block 2 every quad, block 3 quads 0, 5, 7, 9, 10, 13 and 15)
+       ran at 3.922 and 3.960 quads a cycle, where section 3.4 claimed
+       four for every stream heavier than the output.
+     - minor
+     - Pairs of a row's survivors in column order, which run both
+       patterns at 4.00 quads a cycle in the same model. Section 3.4
+       gives no bound for every heavy stream and names the streams that
+       are measured.
+     - The cycle model of the review of R37 to R39, outside the
+       repository. Neither pattern is shown to come from one triangle,
+       so no bench run covers them.
+     - met in the cycle model of the review of R37 to R39 (X1 and X2 at
+       4.000 quads a cycle, no short beat); no bench run
+   * - R35
+     - The first form of the fix gave the packer a window of eight
+       groups. Every group in use holds a survivor, so the first four
+       survivors always lie in the four groups from the head, and the
+       other four never supply a quad.
+     - minor
+     - A window of four groups (the eight oldest slots).
+     - Runs packing and random.
+     - met in RTL
+   * - R36
+     - The interface description's row on ``quad_ready`` held low while
+       the buffer is full said that every refusal stalls the array.
+     - minor
+     - Section 5 of the interface description states the stall of
+       section 3.2.
+     - None (text).
+     - met
+   * - R37
+     - Reset registers, eight lanes, ``quad_ready`` high, two triangles
+       alternating at tile (0, 0): a wedge with survivors in quads 1 to 3,
+       5 to 7, 9 to 11 and 13 to 15 of block 3 (edges (3328, 0, -532480),
+       (-3328, -3296, 11923456), (0, 3296, -421888)) and one with
+       survivors in quads 0 to 2, 4 to 6, 8 to 10 and 12 to 14 of block 0
+       (edges (-3328, 0, 319488), (3328, 3296, 10227712), (0, -3296,
+       421888)). Block 0 is refused, and the stall, raised from the next
+       block's valid and pass bits, freezes the array for block 1, which
+       is empty and is then dropped. The stream runs at 4.52 cycles a
+       transfer where the output carries it at 4, and the same holds for
+       the fully covered wedges (16 + 16 quads) and, at four lanes with
+       sample count 8, for a triangle over blocks 2 and 3 alternating
+       with one over block 0 (8.5 cycles where two passes allow 8).
+     - moderate
+     - The stall decision also takes the next block's survive flags,
+       formed one cycle ahead for the survive register, so an empty
+       block passes behind the skid (specification section 3.2).
+     - Testbench run workload's alternating streams W12, W16 and H at
+       eight and at four lanes and P2 at four (specification section
+       3.5).
+     - met in RTL: W12 and W16 4 cycles a transfer, P2 8 at four lanes
+       and H four quads a cycle, at both lane counts (4.50, 4.50, 8.50
+       and 3.90 quads a cycle on commit ``16be685``)
+   * - R38
+     - Reset registers, eight lanes, ``quad_ready`` high, two triangles
+       alternating: edges (-379, -356, 89882), (563, 66, 17828), (-184,
+       290, 67704), with block rows of 4, 4, 4, 4; 3, 2, 2, 1; 4, 3, 2, 1
+       and no survivors, and edges (-118, 271, -21474), (70, -190,
+       18060), (48, -81, 6864). A row with one or three survivors leaves
+       half a group unused, and with R37's stall the output falls to 3.90
+       quads a cycle. With R37's fix this pair keeps four quads a cycle,
+       but in the review's model 26 of 1,500 heavy alternating pairs of
+       random triangles still have short beats at eight lanes (1 with a
+       buffer kept at slot granularity), and 1 of 1,500 light pairs runs
+       slower than four cycles a transfer.
+     - moderate
+     - None. Pairs formed across rows, in quad order over the whole
+       block, bring the model to 3 and 0 of 1,500, but need a 16:1 select
+       for each pair slot, an estimated 7,000 cells more against the size
+       limit of 48,000. Section 3.4 states the limit with these figures.
+     - The review's cycle model, outside the repository.
+     - open
+   * - R39
+     - Text. Section 3.1 said that the packer takes four survivors in
+       every cycle, where it does so in every packing cycle. Section 3.4
+       derived the five quads left at a refusal from the quad count,
+       where it follows from a block's eight pairs at most, claimed a
+       two-pass refusal is never followed by a stall (it is when a
+       one-pass block or a bubble follows), and gave a model figure
+       without saying that it covers repeated single transfers only.
+       Section 2.4 did not say which reading of a block's acceptance the
+       17 cycles use, and counted from the transfer handshake block 3 is
+       written at edge 20 in two passes.
+     - minor
+     - Sections 2.4, 3.1 and 3.4 reworded.
+     - None (text).
+     - met

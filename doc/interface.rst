@@ -237,8 +237,11 @@ is listed in the next table. Edges are ``axi_clk`` rising edges unless
        until every B response has returned when a consistent set is needed.
    * - ``quad_ready`` low while the compaction buffer is full
      - ``quad_valid`` and ``quad_data`` hold. The next block waits in the
-       skid register, the array stalls and ``setup_ready`` goes low. Nothing
-       is lost or repeated, and the output resumes in order at the first edge
+       skid register. The array stalls, and ``setup_ready`` goes low, once
+       another block for the buffer reaches the alignment output behind
+       it, so a transfer can still be accepted while the skid alone holds
+       a block. Nothing is
+       lost or repeated, and the output resumes in order at the first edge
        with ``quad_ready`` high.
    * - ``setup_valid`` high in the first cycle of a core reset
      - Not accepted, because ``setup_ready`` is ANDed with ``rst_n``.

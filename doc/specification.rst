@@ -284,9 +284,10 @@ mask alignment each delay stage holds the complement of the stage before
 it. An inverter remains only where a launch register copies a complement
 register: column 0's base, the five or six low bits of each edge of the
 other column bases, which equal column 0's, and B and samples 4 to 7,
-whose inverters serve all four columns. With these registers the top synthesizes to 40,144 cells and
-6,949.2 um² (2,604 inverters), against 47,899 cells and 7,300.1 um²
-(10,209 inverters) at commit ``c0b5bc2``.
+whose inverters serve all four columns. With these registers the top
+synthesized to 40,144 cells and 6,949.2 um² (2,604 inverters) at commit
+``8e19d22``, against 47,899 cells and 7,300.1 um² (10,209 inverters) at
+commit ``c0b5bc2``.
 
 2.3 Tile
 --------
@@ -308,12 +309,15 @@ ports and pin edges are listed in section 8.2.
 
 A block is accepted when it is stepped into S1. Its latency is the number
 of cycles without stall from that edge (b+2) to the write of its last quad
-into the compaction buffer (b+13), which is 11 cycles. Stall cycles are not
-counted, because a stalled block waits for the output's rate, which no
-pipeline depth changes. Counted from the
-transfer handshake, block 3 is written at edge 16. Both readings are within
-the specification's 17 cycles. In two-pass mode the latency counts from the
-block's first pass and is 12 cycles (section 4). The workload run measures
+into the compaction buffer or into the skid register (b+13), which is 11
+cycles. Stall cycles are not counted, and neither are the cycles that a
+refused block waits in the skid, because such a block waits for the
+output's rate, which no pipeline depth changes. In two-pass mode the
+latency counts from the block's first pass and is 12 cycles (section 4).
+Both are within the 17 cycles that the requirements allow from a block's
+acceptance, which is its step into S1. Counted from the transfer handshake
+instead, block 3 is written at edge 16 in one pass and at edge 20 in two
+passes, and every stall cycle adds one to that reading. The workload run measures
 the latency from outside, from the handshake edge plus b + 1 (2b + 1 in two
 passes) to the first observation of the block's quads less two cycles, so
 it reads one cycle more than this definition (12 at eight lanes, 13 in two
@@ -325,28 +329,34 @@ passes).
 3.1 Compaction buffer
 ---------------------
 
-The compaction buffer holds 24 quad slots in a ring of six groups of four.
-A group holds one block row: four 32-bit masks with their survive flags and
-one tag. The masks arrive cleared above the sample count, because the lane
-enables are applied at the alignment output, ahead of the skid. A block's quad x and y are multiples of four, so the tag holds the
-triangle ID, the row's quad y and the upper 11 bits of the block's quad x
-(30 bits), and the packer forms the two low bits of x from the slot's
-column. An admitted block takes one group for each of its rows that holds
-a surviving quad, in row order from the tail of the ring. A row without a
-survivor takes no group. A group is free again once its last survivor has
-left.
+The compaction buffer holds 24 quad slots in a ring of twelve groups of two.
+The surviving quads of each block row are paired in column order: the
+row's first and second survivors form its first pair, and its third and
+fourth survivors its second. A group holds one pair: two 32-bit masks with
+their survive flags (the second flag is clear when the row's last pair has
+one quad) and one tag. The masks arrive cleared above the sample count,
+because the lane enables are applied at the alignment output, ahead of the
+skid. A block's quad x and y are multiples of four, so the tag holds the
+triangle ID, the upper 11 bits of the block's quad x and y, the row, and
+the column of each slot (34 bits). The packer forms the low bits of quad x
+from the slot's column and those of quad y from the row. An admitted block
+takes one group for each of its pairs, in row order from the tail of the
+ring, so a row with c survivors takes c/2 groups rounded up and a row
+without a survivor takes none. A group is free again once its last
+survivor has left.
 
-In every cycle the packer takes the first (up to) four surviving slots among
-the 16 oldest, which are the four groups from the head group, moves them
-into the output register in order and clears their flags. A group whose
-flags are all clear is free after that cycle, and the head moves past it.
-Survivors leave in ring order, so the groups in use run without a gap from
-the head group to the tail, and every one of them holds a survivor. In
-every packing cycle the window therefore offers four survivors whenever
-the buffer holds four, and the head group empties, since no group holds
-more than four. The flag update is a one-cycle loop. The head group
-is a one-hot register, and the output selects take its rotation of the
-window's ranks directly, without position arithmetic.
+In every packing cycle the packer takes the first (up to) four surviving
+slots, moves them into the output register in order and clears their
+flags. A group whose flags are all clear is free after that cycle,
+and the head moves past it. Survivors leave in ring order, so the groups in
+use run without a gap from the head group to the tail, and every one of
+them holds a survivor. The first four survivors therefore lie in the four
+groups from the head group (the eight oldest slots), which form the
+packer's window, and the window offers four survivors whenever the buffer
+holds four. A beat empties at most four groups. The flag update is a
+one-cycle loop. The head group is a one-hot register, and the
+output selects take its rotation of the window's ranks directly, without
+position arithmetic.
 
 The output register loads new quads only when it is empty or is being emptied
 in this cycle (``quad_ready`` high). While ``quad_ready`` is low and
@@ -356,11 +366,11 @@ hold their values.
 3.2 Admission, skid and stall
 -----------------------------
 
-An offered block is admitted in the buffer's own cycle when its rows fit in
-the groups that are free after this cycle's packing. A block whose
-survivors lie in n rows needs the n groups from the tail. The free groups
-run without a gap from the tail, so the block fits exactly when the group
-n - 1 places after the tail is free. Admission therefore follows
+An offered block is admitted in the buffer's own cycle when its pairs fit
+in the groups that are free after this cycle's packing. A block of n pairs
+needs the n groups from the tail. The free
+groups run without a gap from the tail, so the block fits exactly when the
+group n - 1 places after the tail is free. Admission therefore follows
 ``quad_ready`` in the same cycle. A registered stall alone would see the
 buffer one cycle late and would either halve the block rate of sparse
 blocks or lose quads of two full blocks.
@@ -370,7 +380,7 @@ window lie up to its end, which the packer's running counts give. The
 resulting conditions are listed in the next table.
 
 =============================================  ============================================================
-Buffer cycle                                   Block of n rows is admitted
+Buffer cycle                                   Block of n pairs is admitted
 =============================================  ============================================================
 Packing (output register empty or              when the group n - 1 places after the tail is free or is
 ``quad_ready`` high)                           emptied in this cycle
@@ -379,28 +389,46 @@ Holding (``quad_ready`` low, beat on output)   when the group n - 1 places after
 
 The rule is the same for every block the buffer is offered: a block from
 the alignment output, the skid's block and the merged block of two-pass
-mode (section 4). The groups and rows of an offered block follow from its
-survive flags, which the skid keeps with a refused block.
+mode (section 4). The pairs of an offered block follow from its survive
+flags, which the skid keeps with a refused block.
 
-A one-block skid register (16 masks and the block tag) sits between the
-alignment output and the buffer. The skid is offered to the buffer first when
-it holds a block. When the skid is empty and ``stall`` is low, the alignment
-output block is offered, and a refused block goes into the skid. The stall
-register is set for the next cycle when the skid will hold a block then. A
-stall freezes every pipeline register of the top (transfer register, stepper,
-S1, launch, capture, alignment delays and tag pipeline) and of all 16 tiles
-in the same cycle, through clock gates. It does not freeze the skid, the
+A one-block skid register (16 masks, the block tag and a full flag) sits
+between the alignment output and the buffer. The skid is offered to the
+buffer first when it holds a block. When the skid is empty and ``stall`` is
+low, the alignment output block is offered, and a refused block goes into
+the skid. The stall register is set for the next cycle when the skid will
+hold a block then and a block will wait behind it at the alignment output.
+That is the case when ``stall`` is already set, since the alignment output
+then keeps its block, or when the block that reaches the alignment output
+next will be offered: the tag pipeline's last stage but one holds a valid
+block of one pass or the second pass of a block, and that block holds a
+surviving quad. The last term is formed from the masks at the inputs of
+the alignment output registers, ORed over each sample lane before the
+lane enables are applied (and ORed with the first pass's survive flags for
+a second pass), so that the lane enables' fan-out to every mask bit stays
+off the path to the stall and ``setup_ready`` registers.
+When the skid holds a block and ``stall`` is low, the alignment output
+therefore holds no offered block (a first pass, an empty block or no
+block), so the skid is offered alone and the array moves on, and an empty
+block passes without being offered.
+
+A stall freezes every pipeline register of the top (transfer register,
+stepper, S1, launch, capture, alignment delays and tag pipeline) and of all
+16 tiles in the same cycle, through clock gates. It does not freeze the skid, the
 buffer, the packer or the output register. The array is never stalled by a
 wave, because a wave moving north would drop or repeat southbound slots.
 
-The offer and the stall decision start from registers. The skid's clock
-gate enable does not wait for the stall decision: the skid loads the
-offered block in every cycle in which a block with a surviving quad is
-offered (``stall`` low), whether the buffer takes it or not, and holds
-while ``stall`` is high. A refused block is therefore in the skid in the
-next cycle, when ``stall`` selects it, and a block that the buffer took is
-overwritten unseen, since the buffer's write takes the alignment output
-while ``stall`` is low. The enable is the offer and the OR of the block's
+The offer starts from registers. The skid's clock
+gate enable does not wait for the stall decision. The skid loads the
+alignment output's block in every cycle in which ``stall`` is low and the
+alignment output holds a block that the buffer is offered (a block of one
+pass, or a second pass) with a surviving quad, whether the buffer takes it
+or not, and holds otherwise. While the skid holds a block and ``stall`` is
+low, the alignment output holds no offered block, so a held block is never
+overwritten. A refused block is therefore in the skid in the next cycle, when
+the full flag selects it, and a block that the buffer took is overwritten
+unseen, since the buffer's write takes the alignment output while the skid
+is empty. The enable is the offer and the OR of the block's
 survive flags, all from registers, with no path from ``quad_ready``. With
 the refusal in it, the enable took ``quad_ready`` through the buffer's
 free-slot count and missed setup by 60.2 ps at SS on the global route of
@@ -448,50 +476,92 @@ One block is stepped per cycle and every tile row takes one block per cycle.
 With ``quad_ready`` high every cycle is a packing cycle, and the packer
 moves four quads in every cycle in which the buffer holds four or more. A
 block is refused only when the groups still in use after the beat and the
-block's own rows number more than six. Every group in use holds a survivor,
-so at least three quads are then left after a beat of four. With
-``quad_ready`` high a block is therefore never refused in a cycle whose
-beat carries fewer than four quads.
+block's own pairs number more than twelve. A group in use holds one or two
+survivors and a block has no more pairs than surviving quads, so the quads
+left after the beat and the block's own quads then number more than twelve.
+A block has at most eight pairs, so at least five groups, and at least five
+quads, are then left after a beat of four.
 
-It follows that, with ``quad_ready`` high, a stream runs at one block per
-cycle when every run of k consecutive blocks, empty blocks included, has
-at most 4k + 2 surviving quads. At most two quads, in at most two groups,
-are then left after any beat, and a block of up to four rows fits beside
-them. The light stream (block 0 with survivors in quads 0 to 4, block 1 in
-quad 0, blocks 2 and 3 empty) and stream A (block 0 with survivors in quads
-1, 2, 3, 6, 7 and 11, block 1 in quads 4 and 8) are of this kind, and each
-runs at four cycles per transfer. In stream A the last two quads of
-block 0 leave in one beat with the two of block 1.
+A stream that repeats a transfer of at most 16 surviving quads, which the
+output carries at four cycles a transfer, is never refused and runs at one
+block per cycle. The quads left after a beat, when there are any, are those
+of the last one, two or three blocks less four for each beat since each
+arrived, because a run of four blocks holds at most 16 quads and has had
+four beats. With the offered block they number at most 16 less four for
+each earlier block in the run, which is at most 12. The light stream,
+streams A and B and stream C of section 3.5 are of this kind.
 
-Streams beyond that bound run at one block per cycle as long as the groups
-left after each beat leave room for the next block's rows. In stream B
-(block 0 with survivors in quads 6 to 14, block 1 in quad 4, block 2 in
-quad 0) block 0 keeps two groups after its first beat and one after its
-second, and blocks 1 and 2 need one group each, so the stream runs at four
-cycles per transfer, and quad 14 of block 0 leaves in one beat with the
-quads of blocks 1 and 2. With fully covered blocks a block is admitted each
-time eight of the previous block's quads remain, and the packer always has
-four survivors, so the output carries four quads per cycle.
+In a stream heavier than the output, a refused block waits in the skid and
+is offered again in every cycle. The beat after the refusal carries four
+quads, since at least five were left. A beat empties at most four groups,
+so when the block is admitted at least nine quads are in the buffer, and
+the array, which stalls only while a block waits behind the skid, offers
+the next block in the following cycle. Whether the output then stays at
+four quads in every cycle depends on the blocks that follow, and no bound
+is given for every stream. Streams E, G1 and G2, the H pair, stream F and
+the P2 pair at eight lanes and the fully covered blocks of the quad rate
+keep it at four. A cycle model of the buffer, the skid and the stall,
+built from this specification for the review of R37 to R39, found no
+refusal in 8,122 repeated light transfers and no short beat in 7,218
+repeated heavy ones, at one and at two passes, both with the stall rule
+of section 3.2 and with an earlier rule that also stalled for an empty
+block.
 
-A block can still be refused for a cycle although the output could carry
-the stream, when it needs more rows than the groups left after a beat of
-four allow. The groups then hold three or more quads, some of them with
-one survivor each. An example is a block 0 with survivors in quads 0 to
-3, 4, 8 and 12 followed by a block 1 with survivors in quads 0, 4, 8 and
-12, which runs at five cycles per transfer, because block 0 keeps three
-groups of one quad after its first beat and block 1 needs four. In a cycle
-model of the buffer run on one million random triangles, each repeated as
-a stream with ``quad_ready`` high, 0.96% of the streams ran slower than the
-output could carry them (5.08% with the earlier groups of eight, one per
-block half). A buffer that kept each block's slots from its first survivor
-to its last would leave 0.29%, but it needs a 16:1 write select for each
-of its 768 mask bits, an estimated 8,000 cells at about ten AND-OR cells a
-bit, where the groups' 4:1 selects take about 1,500. The top
-synthesizes to 47,899 cells with the groups, against the sign-off size
-limit of 48,000 (1.5 times the 32,000 cells that the top's limits allow
-its own logic), so that buffer does not fit.
-The testbench measures the block and quad rates, the mixed stream of
-section 3.3, the light stream and streams A and B.
+Streams that alternate two transfers can still run below the output's
+rate, because a row with one or three survivors leaves half a group
+unused, so twelve groups can hold as few as 16 quads. In the same model
+26 of 1,500 heavy alternating pairs of random triangles at eight lanes
+had short beats (1 with a buffer kept at slot granularity and the same
+stall rule), and 1 of 1,500 light pairs ran slower than four cycles a
+transfer (0 at slot granularity, review R38). Pairs formed across rows
+would bring both close to the slot-granular figures, but need a 16:1
+select for each pair slot, an estimated 7,000 cells more, against the
+sign-off size limit of 48,000.
+
+In two-pass mode (section 4) a merged block is offered every second cycle,
+and the output carries eight quads between two of them. A merged block that
+is refused is offered again from the skid in the next cycle without a stall
+when the alignment output then holds the next block's first pass, which is
+not offered. The stall is raised only if the skid is refused again while a
+merged block waits behind it. Stream F at four lanes (27 quads a
+transfer) and the P2 pair run at eight cycles a transfer.
+
+3.5 Measured streams
+--------------------
+
+The testbench's workload run repeats each transfer of the next table, or
+alternates the two transfers of a pair, with ``setup_valid`` and
+``quad_ready`` high, at tile (0, 0), and measures the period between
+transfers or the quads delivered per cycle. Survivors are given by quad
+number q = 4y + x within each block. A stream whose transfers hold at most
+16 quads for each pass, or a pair at most 32, is required to run at four
+cycles a transfer for each pass, and a heavier one to keep the output at
+four quads a cycle.
+
+==========  =================  ===============================================================
+Stream      Registers          Survivors (blocks 0 to 3)
+==========  =================  ===============================================================
+Light       reset values       0 to 4; 0; none; none
+A           reset values       1, 2, 3, 6, 7, 11; 4, 8; none; none
+B           reset values       6 to 14; 4; 0; none
+C           reset values       1, 2, 3, 6, 7, 11, 15; 0, 4, 5, 8, 9, 12; none; none
+E           reset values       15; 0, 1, 2, 4, 5, 6, 8, 9, 12, 13; 3, 7, 10, 11, 14; 0
+F           count 8, pos. 0    all but 12; 0, 1, 4, 5, 8, 12; 1, 2, 3, 5, 6, 10; none
+G1          count 8, pos. 0    all; 0 to 14; 0, 1; none
+G2          count 8, pos. 0    all; 0 to 14; 3; 0
+W12 pair    reset values       none; none; none; all but 0, 4, 8, 12, then
+                               all but 3, 7, 11, 15; none; none; none
+W16 pair    reset values       none; none; none; all, then all; none; none; none
+P2 pair     count 8, pos. 0    none; none; all; all, then all; none; none; none
+H pair      reset values       all; 0, 1, 2, 4, 5, 8, 9, 12; 0 to 6, 8, 9, 12; none, then
+                               8, 13, 14; none; 3; 6
+==========  =================  ===============================================================
+
+Count 8, pos. 0 stands for a sample count of 8 with both position
+registers 0, so that every sample lies at the pixel centre. It takes two
+passes at four lanes. The edges of each stream are given in the
+testbench. The run also measures the block rate of sparse blocks, the quad
+rate of fully covered blocks and the mixed stream of section 3.3.
 
 4 Two-pass mode
 ===============
@@ -1097,14 +1167,14 @@ state with a write response pending. The runs are listed in the next table.
 ===========  ============================================================================
 Run          Coverage
 ===========  ============================================================================
-workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3, the light stream of section 3.4 and streams A and B (``stream_a_period_cycles`` and ``stream_b_period_cycles``) at four cycles per transfer, and the largest block latency
+workload     ``block_rate_pct`` and ``quad_rate_pct`` (both must be 100), the mixed stream of section 3.3, the streams of section 3.5 at their required rates, and the largest block latency
 random       random traffic with random ``quad_ready`` and ``setup_valid`` gaps, sample counts and positions, several seeds
 reset_core   core reset alone in mid-traffic at its minimum length, ``setup_ready`` low with ``rst_n`` low, a transfer in the first ready cycle after it
 reset_axi    AXI reset alone in each cycle of a write and of a read, an access in the first cycle after it, the core running on its sampled positions
 reset_both   both resets from a random start, and ``rst_n`` falling in each phase of each AXI handshake
-axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5, and ``quad_ready`` low with the buffer full
+axi          register map, reset values, the collisions in the Mauke-FR Interface, section 5 (position writes aimed at transfer acceptances until a transfer is accepted on a write's commit edge and on the edge after), and ``quad_ready`` low with the buffer full
 extreme      A, B and C at -2^31 and 2^31 - 1, degenerate edges, samples exactly on edges, every sample count, and the model's extreme vectors
-packing      blocks offered while two earlier blocks drain (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, a block with only quad 15 left beside a block whose fifth survivor in the window is quad 14, blocks with survivors in rows 0 and 1 alternating with blocks with survivors in every row at four cycles per transfer, and a consumer that raises ``quad_ready`` only when ``quad_valid`` is not 0
+packing      blocks offered while two earlier blocks drain (admission in the same cycle), blocks of 1 to 16 quads behind random backpressure, a block with only quad 15 left beside a block whose fifth survivor in the window is quad 14, blocks with survivors in rows 0 and 1 alternating with blocks with survivors in every row at four cycles per transfer, a consumer that raises ``quad_ready`` only when ``quad_valid`` is not 0, and a last block refused with nothing behind it (one fully covered transfer, and three back to back, at sample count 8), whose last quad must arrive within 13 + P + 16N cycles of the first handshake for N transfers of P passes
 vectors      the model's random vectors, checked quad for quad
 two_pass     L < 8 only: the model's two-pass vectors (sample count 8), whose positions change in one register between transfers that follow each other directly, then positions and sample counts rewritten under a stream of transfers, free and behind random backpressure
 ===========  ============================================================================
@@ -1325,7 +1395,7 @@ Buffer admission then changed from free slots to groups (review R25,
 sections 3.1, 3.2 and 3.4). Every block kept its 16 slots until its last
 survivor left, so a block whose fifth survivor lay in quads 4 to 7
 refused the block behind it for a cycle however lightly the output was
-loaded. Each transfer of the light stream of section 3.4 stalled the
+loaded. Each transfer of the light stream of section 3.5 stalled the
 array for one cycle, so it ran at five cycles per transfer. The order and
 content of the quads at the ports are unchanged, and only the cycles in
 which blocks are admitted move. Synthesis of the changed top gives 47,347
@@ -1335,11 +1405,37 @@ cells and 7,147.3 um², against 47,366 cells and 7,154.3 um² for commit
 Buffer admission then changed from groups of eight, one per block half, to
 groups of four, one per block row (review R26, sections 3.1, 3.2 and 3.4).
 A block kept a group of eight for one survivor in each half, and the
-buffer held at most two blocks, so streams A and B of section 3.4 refused
+buffer held at most two blocks, so streams A and B of section 3.5 refused
 a block for a cycle and ran at five cycles per transfer. The order and
 content of the quads at the ports are unchanged, and only the cycles in
 which blocks are admitted move. Synthesis of the changed top gives 47,899
 cells and 7,300.1 um².
+
+The column launch and mask alignment registers then took complements
+(section 2.2), which brought the top from 47,899 to 40,144 cells against
+the sign-off size limit of 48,000, so that the buffer change that follows
+fits. The ports are unchanged: the port comparison with commit ``c0b5bc2``
+found no mismatch in 200,000 cycles with each of three seeds, at eight
+and at four lanes.
+
+Buffer admission then changed from groups of four, one per block row, to
+twelve groups of two that hold pairs of a row's survivors, and the stall
+register was separated from the skid's full flag (review R31 and R28,
+sections 3.1, 3.2 and 3.4). A block kept a group of four while one
+survivor was left in a row, so stream C of section 3.5 refused a block
+for a cycle and ran at five cycles per transfer, and stream E kept the
+output at 3.40 quads a cycle. Every refusal stalled the array, also in a
+cycle whose alignment output offered nothing or an empty block, so stream
+F at four lanes ran at nine cycles per transfer (review R37 has the empty
+block's case). The order and content of the quads at
+the ports are unchanged, and only the cycles in which blocks are admitted
+move. The stall decision's survive term is ORed per sample lane before
+the lane enables, because formed from the survive flags it took the lane
+enables' fan-out and missed setup at ``setup_ready_q`` by 130.1 ps at
+placement (run P37). Synthesis of the changed top gives 45,280 cells and
+7,593.4 um² (commit ``8ee10b1``, with the sample increments' cone at its
+own synthesis target), against 40,144 cells and 6,949.2 um² at commit
+``8e19d22``.
 
 From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to
