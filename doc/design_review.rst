@@ -514,7 +514,10 @@ table at the commit that the README names.
        stage.
      - Setup of the buffer's and packer's paths at SS on the global
        route of the changed top.
-     - open until that run
+     - open: the six row groups read -90.1 ps at the group gate enables
+       on P36's global route and -126.6 ps after R10's route; the twelve
+       pair groups of R31 have no global route yet (P38 did not reach
+       it)
    * - R30
      - Section 2.4 counts a block's latency in cycles without stall. In
        the review's model a light transfer reaches 14 wall cycles and a

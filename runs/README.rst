@@ -1427,3 +1427,53 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - 39,726 after iteration 0 of 10, 10,148 after 3; DRT-1231 at iteration 4, 49,405 after the new iteration 0, stopped there
      - 330 cells new or resized, 1,519 swapped in place, 892 nets routed again
      - r10
+   * - T21
+     - tile
+     - synthesis to GDS and views on an empty build folder at ``8e19d22`` (the tile of ``b992696``), eight threads, and sign-off
+     - +9.4
+     - 0.0
+     - +8.5
+     - 0
+     - 0
+     - 21,360 cells synth; SIGNOFF PASS, 27 checks
+     - p38
+   * - P37
+     - top
+     - ``db279e8`` (groups of survivor pairs) from synthesis through placement on T21's views, eight threads; stopped in the tree stage
+     - -141.5 (placed; ``increment_complement_q`` from ``transfer_edge_a_q``; ``setup_ready_q`` -130.1)
+     - -46,418.1
+     - +17.8 (placed)
+     - n/a
+     - n/a
+     - 44,345 cells synthesized
+     - p38
+   * - P38
+     - top
+     - ``8ee10b1`` (per-lane stall term, increments' cone at 450 ps) from synthesis through placement, four threads, and on into the tree stage, which ends with the session unfinished (before its repairs: -634.0 ps, ``core_rst_n_q`` to the column launch's gate enables)
+     - -119.4 (placed; ``transfer_edge_a_q`` to ``feed_base``)
+     - -20,958.7
+     - +19.0 (placed)
+     - n/a
+     - n/a
+     - 45,280 cells synthesized
+     - p38
+   * - P39
+     - top
+     - ``b0cdf7b`` with a cone target of 450 ps for ``feed_base``, placement only, eight threads
+     - -153.3 (placed; increments' cone; ``setup_ready_q`` -143.0; ``feed_base`` -127.1)
+     - -31,682.3
+     - +17.5 (placed)
+     - n/a
+     - n/a
+     - 45,756 cells synthesized; target not kept
+     - p38
+   * - P40
+     - top
+     - ``b0cdf7b`` with cone targets of 400 ps for ``setup_ready_q`` and the stall register, placement only, eight threads
+     - -136.8 (placed; increments' cone; ``setup_ready_q`` -113.3)
+     - -64,494.4
+     - +18.3 (placed)
+     - n/a
+     - n/a
+     - 45,782 cells synthesized; targets not kept
+     - p38

@@ -12,30 +12,34 @@ logic-only tile (`mauke_tile`) in a 4x4 grid.
 
 The picture shows the routed tile of run T19, metal layers M1 to M6, drawn
 by `flow/common/gds_image.py` from its GDS. The last routed top (run F05,
-the RTL before review R26) is in `doc/images/mauke_fr_routed.png`, and
-the congestion map of the current top's global route stage (run P36) in
-`doc/images/mauke_fr_route_congestion.png`.
+the RTL before review R26) is in `doc/images/mauke_fr_routed.png`, the
+congestion map of the row-group top's global route stage (run P36) in
+`doc/images/mauke_fr_route_congestion.png`, and the placement of the
+current top (run P38, drawn by the place stage through
+`flow/common/layout_image.py`) in `doc/images/mauke_fr_place.png`.
 
 ## Status
 
-The tile is signed off: run T19 (commit `b992696`, eight threads) gives
-SIGNOFF PASS with 27 checks passing, setup +9.4 ps at SS and hold +8.5 ps
-at FF, with the 0 ps minimum input delay on `rst_n`, `stall` and
+The tile is signed off: run T21 (the tile's RTL and flow of commit
+`b992696`, rebuilt at `8e19d22`, eight threads) gives SIGNOFF PASS with 27
+checks passing, setup +9.4 ps at SS and hold +8.5 ps at FF, the figures
+of T19, with the 0 ps minimum input delay on `rst_n`, `stall` and
 `scan_in` that the specification's tile port budgets give.
 
-The top is not signed off. Its RTL of commit `274b096` holds the
-compaction buffer as six groups of one block row (review R26,
-specification sections 3.1 to 3.4), so streams A and B of the workload
-run, like the light stream, run at four cycles a transfer at eight and at
-four lanes. That RTL has been laid out through the detailed route (run
-R10 of P36's global route stage database, record
-`runs/r10-p36-route-and-signoff.rst`), which ended with 568 router
-violations over the compaction buffer and setup -126.6 ps at SS, at the
-enables of the buffer's group gates, whose clock arrives about 193 ps
-before their launching registers'. Its change stage (E06) resized the
-hold buffer that had broken `setup_valid`'s paths and ended its sizing
-repair at -91.6 ps; its route, the final stage and sign-off have not run
-to the end, so no layout of this RTL is signed off.
+The top is not signed off. Its RTL of commit `e9af7c5` holds the
+compaction buffer as twelve groups of two that keep pairs of a row's
+survivors, and raises the stall only when a block with a surviving quad
+will wait behind the skid (reviews R31 and R37, specification sections
+3.1 to 3.5). Every stream of the workload run meets its required rate at
+eight and at four lanes, streams C, E, F, G1 and G2 among them, which
+failed on the row groups of commit `8e19d22`. Heavy streams that
+alternate two transfers can still fall short of four quads a cycle
+(review R38, below). The function figures below come from commit
+`b0cdf7b`, whose RTL is that of `e9af7c5` with later testbench runs. The
+RTL's layout, P38, was placed at -119.4 ps of setup (record
+`runs/p38-pair-groups.rst`) and had not finished its tree stage when
+these figures were written. No layout of this RTL, or of any RTL from
+`274b096` on, has been routed to the end.
 
 The last top that was routed and signed off is F05 (run P33 of commit
 `9eec0d7`, the buffer of review R25, record
@@ -44,11 +48,11 @@ with 20 checks passing: setup -100.7 ps at SS, the final netlist's gate
 simulation with one drawn initial state, a static drop of 2.687% at VSS,
 port skew 56.9 ps, slew on 422 pins, 759 router violations (197 shorts)
 with their DRC and LVS markers, and the die area goal. Every hold item
-passed. Its core_clk skew in flat timing was 132.0 ps at SS because the
-global route stage's setup repair swapped the strip's clock buffers to
-SLVT. The flow has since kept clock buffers and inverters from repair and
-routes the tree's balance by resistance (C22: 54.6 ps at SS on P33's
-global route), which P36 is the first full layout to use.
+passed. The RTL of `274b096` (groups of one block row) was routed as R10
+(568 router violations over the compaction buffer, setup -126.6 ps at SS
+at the buffer's group gate enables) and its change stage E06 stopped in
+its route (`runs/r10-p36-route-and-signoff.rst`). The scripts of those
+runs stand in the tree at the commits that their records name.
 
 Open items stand in `signoff/pending` with their figures and runs.
 
@@ -59,18 +63,21 @@ Each run's record in `runs/` names its commit.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Block rate, sparse blocks | 100% | 100 | top bench, `274b096` |
-| Quad rate, full blocks | 100% | 100 | top bench, `274b096` |
-| Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench, `274b096` |
-| Light stream, streams A and B (specification section 3.4) | 4 cycles a transfer | 4, 4 and 4 at eight and at four lanes (A and B 5 on `e795231`) | top bench and `make bench-lanes4`, `274b096` |
-| Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench, `274b096` |
-| Two passes at four lanes | a block per two cycles | block rate 50, mixed stream 8 cycles, latency 13 as counted | `make bench-lanes4`, `274b096` |
-| Tile cells (synthesis) | plan 24,000 | 21,360 | T19 |
-| Top cells (synthesis) | plan 16,000, size limit 48,000 | 47,899, 7,300.1 um² | synthesis of `274b096` |
-| Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +9.4 ps / +8.5 ps | T19, `b992696` |
-| Tile router violations, DRC, LVS | none | 0, pass, pass | T19 |
-| Top placed WNS, SS func | -44 ps or better | -10.5 ps, TNS -85.8 ps (P33: -85.0 ps) | P36, `274b096` |
-| Top setup on global route, SS func | 0 ps | -144.0 ps, TNS -4,840.9 ps, `setup_valid` through a hold buffer to `u_digits_gate`; the setup repair's own count -34.2 ps at the buffer's group gate enable (P33: -79.2 ps) (open) | P36, `274b096` |
+| Block rate, sparse blocks | 100% | 100 | top bench, `b0cdf7b` |
+| Quad rate, full blocks | 100% | 100 | top bench, `b0cdf7b` |
+| Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench, `b0cdf7b` |
+| Streams of specification section 3.5 at or under the output's rate (light, A, B, C, W12 and W16 pairs) | 4 cycles a transfer | 4 for each at eight and at four lanes (C 5 on `8e19d22`; W12 and W16 4.50 on `16be685`) | top bench and `make bench-lanes4`, `b0cdf7b` |
+| Streams heavier than the output (E, G1, G2, H pair; F and P2 pair at eight lanes) | 4 quads a cycle | 100% for each (E 85%, F 96% on `8e19d22`; H 97% on `16be685`) | top bench and `make bench-lanes4`, `b0cdf7b` |
+| Two-pass streams F and P2 pair at four lanes | 8 cycles a transfer | 8 and 8 (F 9 on `8e19d22`, P2 8.50 on `16be685`) | `make bench-lanes4`, `b0cdf7b` |
+| Heavy streams of two alternating transfers | 4 quads a cycle | 26 of 1,500 random pairs short at eight lanes in the review's cycle model (review R38) (open) | review model |
+| Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench, `b0cdf7b` |
+| Two passes at four lanes | a block per two cycles | block rate 50, mixed stream 8 cycles, latency 13 as counted | `make bench-lanes4`, `b0cdf7b` |
+| Tile cells (synthesis) | plan 24,000 | 21,360 | T21 |
+| Top cells (synthesis) | plan 16,000, size limit 48,000 | 45,280, 7,593.4 um² | synthesis of `e9af7c5` (P38) |
+| Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +9.4 ps / +8.5 ps | T21 (tile of `b992696`) |
+| Tile router violations, DRC, LVS | none | 0, pass, pass | T21 |
+| Top placed WNS, SS func | -44 ps or better | -119.4 ps, TNS -20,958.7 ps, `transfer_edge_a_q` to `feed_base` (open; P36 of `274b096`: -10.5 ps) | P38, `e9af7c5` |
+| Top setup on global route, SS func (row groups of `274b096`; no global route of the current RTL yet) | 0 ps | -144.0 ps, TNS -4,840.9 ps, `setup_valid` through a hold buffer to `u_digits_gate`; the setup repair's own count -34.2 ps at the buffer's group gate enable (P33: -79.2 ps) (open) | P36, `274b096` |
 | Top hold on global route | 0 ps | -8.6 ps SS func, -9.5 ps SS shift, -11.4 ps FF shift, -13.6 ps FF func (open) | P36 |
 | Top global route overflow | none | 2 in the first route, 0 in the last | P36 |
 | Top setup after detailed route, SS func | 0 ps | -126.6 ps, TNS -27,260.8 ps, group gate enables (open); change stage's sizing repair -91.6 ps | R10, E06 (`de36f92`) |
@@ -89,32 +96,45 @@ Each run's record in `runs/` names its commit.
 | SLVT share | at most 35% | 0% tile, 6.4% top | check-die on RL03 |
 | Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on RL03 |
 | Top scan shift | every chain shifts | 8 chains of 3,756 flops, 0 errors | scan shift on RL03 |
-| Mutants caught, coverage | every drawn mutant, 90% | top 49 of 51 caught, one equivalent, one surviving term that no stimulus reaches (`runs/p36-row-groups.rst`); tile 20 of 20; coverage 100% on both levels | function sign-off on `274b096` |
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T19, `b992696` |
+| Mutants caught, coverage | every drawn mutant, 90% | top 50 of 51 caught (30 of 30 of all kinds, 20 of 20 control), one proved equivalent; lines 270 of 270 and branches 103 of 103 covered; tile 20 of 20 and 100% | function sign-off on `b0cdf7b` (`runs/p38-pair-groups.rst`); tile on `274b096` |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T21 (tile of `b992696`, built at `8e19d22`) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 passing (open) | F05 |
 | Hand-off views | all from one signed-off run | written from RL03's final databases, not signed off (open) | HO01 |
 
 ## Open
 
-- The top's RTL of `274b096` has no signed-off layout. R10 routed it with
-  568 violations over the compaction buffer and -126.6 ps of setup at the
-  buffer's group gate enables, and E06's route, F06 and sign-off have not
-  run to the end. P36's global
-  route stage read -144.0 ps of setup at SS because `hold7188`, a 144.8 ps
-  hold buffer behind `setup_valid`'s input buffer, drove the port's whole
-  fan-out while no load needed it (probe H19: 12.7 ps of hold left at FF
-  without it). The change stage now swaps such buffers for a BUFx2
-  (commit `de36f92`); on E06 the stage's own sizing repair had already
-  resized it to a BUFx4. The group gate enables, whose clock arrives about
-  193 ps before the launching flag registers' (review R29's class), read
-  -90.1 ps on P36's global route and -126.6 ps after R10. The shift-mode
-  skew and hold of flat timing, which F05 missed at 132.0 ps (SS) and
-  -2.5 ps (FF), have not been measured on this RTL's layout.
-- The buffer still refuses a block for a cycle when the groups left after
-  a beat of four cannot take its rows (specification section 3.4, about
-  1% of random triangle streams in the review's model), and a refused
-  merged block in two-pass mode stalls the array in a cycle that offers
-  nothing (review R28).
+- The top's RTL of `e9af7c5` has no finished layout. P38 placed it at
+  -119.4 ps of setup at SS (ideal clocks, TNS -20,958.7 ps), against a
+  placement target of -44 ps: the front end's `transfer_edge_a_q` to
+  `feed_base` (-119.4 ps) and the sample increments' cone (-114.8 ps)
+  lead, and placements P39 and P40 with other synthesis targets did no
+  better. `setup_ready_q` and the stall register take the next block's
+  survivors from the alignment registers and the row 0 tiles' mask pins
+  across the strip, and read -113.3 to -143.0 ps in those placements.
+  P38's tree stage had not finished when these figures were written, so
+  it has no global route. The timing of the twelve
+  groups' packing loop and gate enables (review R29) is not yet known on
+  a global route. A full layout from an empty build folder (placement,
+  tree stage of about 2 h, global route stage of about 1.5 h, detailed
+  route of 2 to 5 h, change and final stages, sign-off) takes longer
+  than one working session on this machine.
+- The row-group RTL of `274b096` was routed as R10 (568 violations over
+  the compaction buffer, -126.6 ps at the buffer's group gate enables)
+  and its change stage E06 stopped in its route. The shift-mode skew and
+  hold of flat timing, which F05 missed at 132.0 ps (SS) and -2.5 ps
+  (FF), have not been measured on a layout since.
+- Heavy streams that alternate two transfers can fall short of four
+  quads a cycle, because a row with one or three survivors leaves half a
+  group unused (review R38: 26 of 1,500 random heavy pairs at eight
+  lanes and 1 of 1,500 light pairs in the review's cycle model, against
+  1 and 0 for a buffer kept at slot granularity). Pairs formed across
+  rows would need about 7,000 more cells, against the size limit. A
+  refused block's own latency is measured by no bench run (R33).
+- The packing run's refused-last-block cases cannot see at the ports
+  that the block was refused; a probe inside a scratch build showed the
+  refusal on `16be685` only. The axi run's aimed commit-edge rounds are
+  sure to meet both cases within eight rounds only when light transfers
+  are taken every 4P cycles, and otherwise rely on their bound of 32.
 - The die area goal and the starting utilization: the outline's 32.40 um
   strip overflowed in global route with both top designs (O01, O02), and
   the smallest strip whose global route stage ends without overflow is
@@ -136,8 +156,11 @@ Each run's record in `runs/` names its commit.
 The RTL was frozen at commit `2d7b71d`. The freeze is reopened for the top
 alone, each change with its reason in section 12.4 of the specification:
 the column feed and its retiming (reviews R14 to R21), the skid's clock
-gate enable (R22 to R24), admission by groups (R25) and groups of one
-block row (R26). The tile's RTL is unchanged since the freeze. The new
+gate enable (R22 to R24), admission by groups (R25), groups of one
+block row (R26), complement registers in the column launch and mask
+alignment, and groups of survivor pairs with the stall taken only for a
+block behind the skid (R31 and R37). The tile's RTL is unchanged since
+the freeze. The new
 freeze commit is recorded there and here when the top's RTL is final.
 
 ## Using the repository
