@@ -141,14 +141,47 @@ paths. The front end leads: ``transfer_edge_a_q`` to ``feed_base``
 (-119.4 ps, a path that the global route stages of P31 to P33 read at
 -44.0 to -81.0 ps) and the increments' cone (-114.8 ps).
 
-The tree stage of P38 (four threads, started at 08:50 UTC) was still
-running when this record was written, at 11:10 UTC, and ends with the
-session. Before its repairs, on placement parasitics with propagated clocks,
-it read -634.0 ps of setup at SS (TNS -101,507.8 ps) from
-``core_rst_n_q`` through an INVx1 with 658.4 ps of slew into the enables
-of the column launch's clock gates, and -85.3 ps of hold at SS (-95.1 ps
-at FF). Its repairs, the global route stage and the timing of the twelve
-groups' packing loop (review R29) have no figures yet.
+The tree stage of P38 (four threads) took 2 h 13 min (08:50 to 11:03
+UTC). Before its repairs, on placement parasitics with propagated
+clocks, it read -634.0 ps of setup at SS from ``core_rst_n_q`` through an
+INVx1 with 658.4 ps of slew into the enables of the column launch's clock
+gates. It kept 2,141 clock buffers and inverters from repair, buffered
+1,039 nets and put in 1,399 hold buffers for 1,270 endpoints, and ends
+at:
+
+============  ============  =============  ===========  ============
+Scene         Setup WNS     Setup TNS      Hold WNS     Hold TNS
+============  ============  =============  ===========  ============
+slow          -351.5        -153,663.1     -10.8        -32.4
+shift_slow    +8,521.1      0.0            -13.9        -36.1
+shift_fast    +8,774.2      0.0            -40.9        -6,134.5
+func_fast     +43.2         0.0            -40.9        -6,140.5
+============  ============  =============  ===========  ============
+
+Every leading setup path is R29's: from ``u_collector.skid.skid_full_q``
+through the skid's select of the offered survive flags, the row
+compaction, the pair positions, the tail distance and the admission into
+the enables of the buffer's twelve group gates (-351.5 ps at
+``group_slots[6]``), about 1,050 ps of logic, 24 cells deep, launched at
+501.9 ps and captured at the gate at 377.0 ps:
+
+::
+
+  501.9  501.9   clock network delay (propagated)
+   43.8  545.7 v u_collector.skid.skid_full_q$_SDFF_PN0_/QN
+   86.9 1476.2 ^ u_collector.buffer.group_slots[11].group_enable_select/Y (AO22x2_ASAP7_75t_R)
+   17.6 1554.2 ^ u_collector.buffer.group_slots[11].group_gate/ENA (ICGx2_ASAP7_75t_SL)
+  377.0 1265.8   clock network delay (propagated)
+             -350.2   slack (VIOLATED)
+
+The six row groups read -90.1 ps at the same enables on P36's global
+route. A group's enable needs only whether the group lies within the
+block's n pairs from the tail and whether the block fits, and both follow
+from n, which can be formed a cycle ahead from the survive flags'
+inputs and held with them (and with the skid's block), instead of from
+the pair positions that the data selects need. That change is not made
+here. P38's global route stage started at 11:19 UTC and ends with the
+session unfinished.
 
 P39 and P40
 ===========
@@ -191,9 +224,8 @@ at -113 to -153 ps, and their order changes from run to run.
 Not run
 =======
 
-P38 did not reach the global route, so R29's loop timing, the
-congestion over the new buffer and every routed figure are unknown for
-this RTL. P37 to P40 are single placements, and the spread between them
+P38 did not finish its global route stage, so the congestion over the
+new buffer and every routed figure are unknown for this RTL. P37 to P40 are single placements, and the spread between them
 (about 40 ps on the leading paths) is larger than the effect of each
 synthesis target tried. No layout from ``274b096`` on has been routed to
 the end or signed off. The eight-lane bench of ``b0cdf7b`` was run by

@@ -37,8 +37,9 @@ alternate two transfers can still fall short of four quads a cycle
 (review R38, below). The function figures below come from commit
 `b0cdf7b`, whose RTL is that of `e9af7c5` with later testbench runs. The
 RTL's layout, P38, was placed at -119.4 ps of setup (record
-`runs/p38-pair-groups.rst`) and had not finished its tree stage when
-these figures were written. No layout of this RTL, or of any RTL from
+`runs/p38-pair-groups.rst`), and its tree stage ended at -351.5 ps at
+the buffer's group gate enables; its global route stage had not finished
+when these figures were written. No layout of this RTL, or of any RTL from
 `274b096` on, has been routed to the end.
 
 The last top that was routed and signed off is F05 (run P33 of commit
@@ -77,6 +78,7 @@ Each run's record in `runs/` names its commit.
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +9.4 ps / +8.5 ps | T21 (tile of `b992696`) |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T21 |
 | Top placed WNS, SS func | -44 ps or better | -119.4 ps, TNS -20,958.7 ps, `transfer_edge_a_q` to `feed_base` (open; P36 of `274b096`: -10.5 ps) | P38, `e9af7c5` |
+| Top setup after the tree stage, SS func | 0 ps | -351.5 ps, TNS -153,663.1 ps, `skid_full_q` to the buffer's group gate enables (review R29) (open); hold -10.8 ps SS, -40.9 ps FF | P38, `e9af7c5` |
 | Top setup on global route, SS func (row groups of `274b096`; no global route of the current RTL yet) | 0 ps | -144.0 ps, TNS -4,840.9 ps, `setup_valid` through a hold buffer to `u_digits_gate`; the setup repair's own count -34.2 ps at the buffer's group gate enable (P33: -79.2 ps) (open) | P36, `274b096` |
 | Top hold on global route | 0 ps | -8.6 ps SS func, -9.5 ps SS shift, -11.4 ps FF shift, -13.6 ps FF func (open) | P36 |
 | Top global route overflow | none | 2 in the first route, 0 in the last | P36 |
@@ -111,10 +113,14 @@ Each run's record in `runs/` names its commit.
   better. `setup_ready_q` and the stall register take the next block's
   survivors from the alignment registers and the row 0 tiles' mask pins
   across the strip, and read -113.3 to -143.0 ps in those placements.
-  P38's tree stage had not finished when these figures were written, so
-  it has no global route. The timing of the twelve
-  groups' packing loop and gate enables (review R29) is not yet known on
-  a global route. A full layout from an empty build folder (placement,
+  P38's tree stage ended at -351.5 ps of setup at SS (TNS -153,663.1
+  ps; hold -10.8 ps SS, -40.9 ps FF), every leading path running from
+  `skid_full_q` through the pair positions and the admission into the
+  enables of the twelve group gates, about 1,050 ps of logic (review
+  R29; the six row groups read -90.1 ps there on P36's global route).
+  Forming the block's pair count a cycle ahead and deriving the enables
+  from it is the next change; it has not been made. P38's global route
+  stage had not finished when these figures were written. A full layout from an empty build folder (placement,
   tree stage of about 2 h, global route stage of about 1.5 h, detailed
   route of 2 to 5 h, change and final stages, sign-off) takes longer
   than one working session on this machine.
