@@ -107,6 +107,7 @@ module mauke_collector #(
     wire [511:0] block_mask;
     wire         block_any_next;
     wire [15:0]  block_survive;
+    wire [7:0]   block_pairs;
 
     mauke_collector_pass_merge #(
         .SAMPLE_LANES (SAMPLE_LANES)
@@ -126,7 +127,8 @@ module mauke_collector #(
         .block_valid              (block_valid),
         .block_mask               (block_mask),
         .block_any_next           (block_any_next),
-        .block_survive            (block_survive)
+        .block_survive            (block_survive),
+        .block_pairs              (block_pairs)
     );
 
     // ------------------------------------------------------------------
@@ -136,6 +138,7 @@ module mauke_collector #(
     wire         write_request;
     wire [511:0] write_mask;
     wire [15:0]  write_survive;
+    wire [7:0]   write_pairs;
     wire [5:0]   write_triangle_id;
     wire [12:0]  write_quad_x;
     wire [12:0]  write_quad_y;
@@ -147,6 +150,7 @@ module mauke_collector #(
         .block_valid       (block_valid),
         .block_mask        (block_mask),
         .block_survive     (block_survive),
+        .block_pairs       (block_pairs),
         .block_triangle_id (aligned_triangle_id),
         .block_quad_x      (aligned_quad_x),
         .block_quad_y      (aligned_quad_y),
@@ -155,6 +159,7 @@ module mauke_collector #(
         .write_request     (write_request),
         .write_mask        (write_mask),
         .write_survive     (write_survive),
+        .write_pairs       (write_pairs),
         .write_triangle_id (write_triangle_id),
         .write_quad_x      (write_quad_x),
         .write_quad_y      (write_quad_y),
@@ -170,6 +175,7 @@ module mauke_collector #(
         .write_request     (write_request),
         .write_mask        (write_mask),
         .write_survive     (write_survive),
+        .write_pairs       (write_pairs),
         .write_triangle_id (write_triangle_id),
         .write_quad_x      (write_quad_x),
         .write_quad_y      (write_quad_y),

@@ -24,7 +24,8 @@ module mauke_collector_pass_merge #(
     output                        block_valid,
     output [511:0]                block_mask,
     output                        block_any_next,
-    output [15:0]                 block_survive
+    output [15:0]                 block_survive,
+    output [7:0]                  block_pairs
 );
 
     localparam MASK_WIDTH = 4 * SAMPLE_LANES;
@@ -156,10 +157,38 @@ module mauke_collector_pass_merge #(
         .gated_clk   (survive_clk)
     );
 
+    // Pairs of the next block, for the buffer's admission and group gate
+    // enables, as a thermometer code (bit k set for k + 1 or more pairs).
+    // A row with c survivors takes c/2 groups rounded up.
+    wire [1:0] row_pairs [0:3];
+    wire [7:0] pairs_next;
+    reg  [7:0] pairs_q;
+
+    genvar row;
+    genvar count;
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : row_pair_count
+            wire [3:0] flags = survive_next[4*row +: 4];
+            wire       three = (flags[0] & flags[1] & (flags[2] | flags[3])) | (flags[2] & flags[3] & (flags[0] | flags[1]));
+
+            assign row_pairs[row] = {three, (|flags) & ~three};
+        end
+    endgenerate
+
+    wire [3:0] pair_total = {2'b0, row_pairs[0]} + {2'b0, row_pairs[1]} + {2'b0, row_pairs[2]} + {2'b0, row_pairs[3]};
+
+    generate
+        for (count = 0; count < 8; count = count + 1) begin : pair_thermometer
+            assign pairs_next[count] = (pair_total > count);
+        end
+    endgenerate
+
     always @(posedge survive_clk) begin
         survive_q <= survive_next;
+        pairs_q   <= pairs_next;
     end
 
     assign block_survive = survive_q;
+    assign block_pairs   = pairs_q;
 
 endmodule

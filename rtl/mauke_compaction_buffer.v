@@ -10,6 +10,7 @@ module mauke_compaction_buffer (
     input          write_request,
     input  [511:0] write_mask,
     input  [15:0]  write_survive,
+    input  [7:0]   write_pairs,
     input  [5:0]   write_triangle_id,
     input  [12:0]  write_quad_x,
     input  [12:0]  write_quad_y,
@@ -103,8 +104,6 @@ module mauke_compaction_buffer (
     assign pairs_before_row[2] = pairs_before_row[1] + pair_used[2] + pair_used[3];
     assign pairs_before_row[3] = pairs_before_row[2] + pair_used[4] + pair_used[5];
 
-    wire [3:0] pair_count = pairs_before_row[3] + pair_used[6] + pair_used[7];
-
     genvar pair;
     genvar position;
     generate
@@ -117,14 +116,11 @@ module mauke_compaction_buffer (
         end
     endgenerate
 
-    // The last pair's position, one-hot
-    wire [7:0] position_last;
-
-    generate
-        for (position = 0; position < 8; position = position + 1) begin : last_decode
-            assign position_last[position] = (pair_count == position + 1);
-        end
-    endgenerate
+    // The block's pair count arrives as a thermometer code from registers
+    // (bit k set for k + 1 or more pairs), so that the group gate enables
+    // and the admission need not wait for the pair positions, which only
+    // the data selects use.
+    wire [7:0] position_last = write_pairs & ~{1'b0, write_pairs[7:1]};
 
     // ------------------------------------------------------------------
     // Pair of each group
@@ -148,7 +144,7 @@ module mauke_compaction_buffer (
                 assign group_pair[8*slot_group + pair] = |(tail_distance & pair_position[8*pair +: 8]);
             end
 
-            assign group_write[slot_group] = write_request & (|group_pair[8*slot_group +: 8]);
+            assign group_write[slot_group] = write_request & (|(tail_distance & write_pairs));
             assign group_last[slot_group]  = |(tail_distance & position_last);
         end
     endgenerate

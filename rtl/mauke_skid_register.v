@@ -9,6 +9,7 @@ module mauke_skid_register (
     input          block_valid,
     input  [511:0] block_mask,
     input  [15:0]  block_survive,
+    input  [7:0]   block_pairs,
     input  [5:0]   block_triangle_id,
     input  [12:0]  block_quad_x,
     input  [12:0]  block_quad_y,
@@ -17,6 +18,7 @@ module mauke_skid_register (
     output         write_request,
     output [511:0] write_mask,
     output [15:0]  write_survive,
+    output [7:0]   write_pairs,
     output [5:0]   write_triangle_id,
     output [12:0]  write_quad_x,
     output [12:0]  write_quad_y,
@@ -29,6 +31,7 @@ module mauke_skid_register (
     wire         skid_clk;
     reg  [511:0] skid_mask_q;
     reg  [15:0]  skid_survive_q;
+    reg  [7:0]   skid_pairs_q;
     reg  [5:0]   skid_triangle_id_q;
     reg  [12:0]  skid_quad_x_q;
     reg  [12:0]  skid_quad_y_q;
@@ -77,6 +80,7 @@ module mauke_skid_register (
     always @(posedge skid_clk) begin
         skid_mask_q        <= block_mask;
         skid_survive_q     <= block_survive;
+        skid_pairs_q       <= block_pairs;
         skid_triangle_id_q <= block_triangle_id;
         skid_quad_x_q      <= block_quad_x;
         skid_quad_y_q      <= block_quad_y;
@@ -85,6 +89,7 @@ module mauke_skid_register (
     // Skid first
     assign write_mask        = skid_full_q ? skid_mask_q        : block_mask;
     assign write_survive     = skid_full_q ? skid_survive_q     : block_survive;
+    assign write_pairs       = skid_full_q ? skid_pairs_q       : block_pairs;
     assign write_triangle_id = skid_full_q ? skid_triangle_id_q : block_triangle_id;
     assign write_quad_x      = skid_full_q ? skid_quad_x_q      : block_quad_x;
     assign write_quad_y      = skid_full_q ? skid_quad_y_q      : block_quad_y;
