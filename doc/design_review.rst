@@ -518,7 +518,9 @@ table at the commit that the README names.
        on P36's global route and -126.6 ps after R10's route; the twelve
        pair groups of R31 read -351.5 ps there after P38's tree stage,
        from ``skid_full_q`` through the pair positions (about 1,050 ps of
-       logic), and have no global route yet
+       logic); the enables now take a registered pair count (commit
+       ``b0f82dc``, specification section 3.2), which has no layout
+       yet
    * - R30
      - Section 2.4 counts a block's latency in cycles without stall. In
        the review's model a light transfer reaches 14 wall cycles and a

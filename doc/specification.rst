@@ -390,7 +390,13 @@ Holding (``quad_ready`` low, beat on output)   when the group n - 1 places after
 The rule is the same for every block the buffer is offered: a block from
 the alignment output, the skid's block and the merged block of two-pass
 mode (section 4). The pairs of an offered block follow from its survive
-flags, which the skid keeps with a refused block.
+flags, which the skid keeps with a refused block. The block's pair count
+n is formed one cycle ahead from the inputs of the survive register and
+held beside it as a thermometer code (and in the skid with a refused
+block), so that the admission and the group gate enables, which need
+only n and the tail, start from registers. The pair positions within the
+block, which take the row compaction and the sums of the rows' pairs,
+drive only the group's data selects.
 
 A one-block skid register (16 masks, the block tag and a full flag) sits
 between the alignment output and the buffer. The skid is offered to the
@@ -1436,6 +1442,17 @@ placement (run P37). Synthesis of the changed top gives 45,280 cells and
 7,593.4 um² (commit ``8ee10b1``, with the sample increments' cone at its
 own synthesis target), against 40,144 cells and 6,949.2 um² at commit
 ``8e19d22``.
+
+The admission and the group gate enables then took the block's pair
+count from a register (section 3.2, review R29). After the tree stage of
+run P38 (SS, ``func``, propagated clocks on placement parasitics) every
+leading setup path ran from the skid's full flag through the skid's
+select of the survive flags, the row compaction and the pair positions
+into the enables of the twelve group gates, about 1,050 ps of logic,
+and missed by up to 351.5 ps. The ports are unchanged: the port
+comparison with commit ``b0cdf7b`` found no mismatch in 200,000 cycles
+with each of three seeds, at eight and at four lanes. Synthesis gives 45,720 cells and
+7,637.4 um² (commit ``b0f82dc``).
 
 From the freeze on, CI runs the sign-off's coverage check on both levels (90% of
 lines and branches) with the design, bench and mutant checks. A change to

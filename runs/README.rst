@@ -1449,7 +1449,7 @@ count (``scan_en`` at 0, 45 ps margin) and the worst hold of both corners
      - p38
    * - P38
      - top
-     - ``8ee10b1`` (per-lane stall term, increments' cone at 450 ps) from synthesis through the tree stage, four threads; the global route stage ends with the session unfinished
+     - ``8ee10b1`` (per-lane stall term, increments' cone at 450 ps) from synthesis through the tree stage, four threads; the global route stage was stopped unfinished
      - -351.5 after the tree stage (``skid_full_q`` to the group gate enables, R29); placed -119.4 (``transfer_edge_a_q`` to ``feed_base``)
      - -153,663.1 (placed -20,958.7)
      - -10.8 SS func, -13.9 SS shift, -40.9 FF func and shift

@@ -179,9 +179,13 @@ route. A group's enable needs only whether the group lies within the
 block's n pairs from the tail and whether the block fits, and both follow
 from n, which can be formed a cycle ahead from the survive flags'
 inputs and held with them (and with the skid's block), instead of from
-the pair positions that the data selects need. That change is not made
-here. P38's global route stage started at 11:19 UTC and ends with the
-session unfinished.
+the pair positions that the data selects need. Commit ``b0f82dc``
+makes that change. Its port comparison with ``b0cdf7b``
+(``tb/run_compare.sh``, 200,000 cycles with each of seeds 1 to 3) finds
+no mismatch at four or at eight lanes, every bench run passes at four
+lanes, and the top synthesizes to 45,720 cells and 7,637.4 um². It has no
+layout. P38's global route stage started at 11:19 UTC and was stopped at
+11:32 UTC, since it could not end before the landing.
 
 P39 and P40
 ===========

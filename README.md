@@ -26,7 +26,7 @@ checks passing, setup +9.4 ps at SS and hold +8.5 ps at FF, the figures
 of T19, with the 0 ps minimum input delay on `rst_n`, `stall` and
 `scan_in` that the specification's tile port budgets give.
 
-The top is not signed off. Its RTL of commit `e9af7c5` holds the
+The top is not signed off. Its RTL of commit `b0f82dc` holds the
 compaction buffer as twelve groups of two that keep pairs of a row's
 survivors, and raises the stall only when a block with a surviving quad
 will wait behind the skid (reviews R31 and R37, specification sections
@@ -35,11 +35,13 @@ eight and at four lanes, streams C, E, F, G1 and G2 among them, which
 failed on the row groups of commit `8e19d22`. Heavy streams that
 alternate two transfers can still fall short of four quads a cycle
 (review R38, below). The function figures below come from commit
-`b0cdf7b`, whose RTL is that of `e9af7c5` with later testbench runs. The
-RTL's layout, P38, was placed at -119.4 ps of setup (record
+`b0cdf7b`, whose RTL is that of `e9af7c5` with later testbench runs;
+`b0f82dc` changes no port against it (below). The layout of `e9af7c5`,
+P38, was placed at -119.4 ps of setup (record
 `runs/p38-pair-groups.rst`), and its tree stage ended at -351.5 ps at
-the buffer's group gate enables; its global route stage had not finished
-when these figures were written. No layout of this RTL, or of any RTL from
+the buffer's group gate enables; its global route stage was stopped
+unfinished. Commit `b0f82dc` then took those enables from a
+registered pair count, with no change at the ports, and has no layout. No layout of this RTL, or of any RTL from
 `274b096` on, has been routed to the end.
 
 The last top that was routed and signed off is F05 (run P33 of commit
@@ -74,7 +76,7 @@ Each run's record in `runs/` names its commit.
 | Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench, `b0cdf7b` |
 | Two passes at four lanes | a block per two cycles | block rate 50, mixed stream 8 cycles, latency 13 as counted | `make bench-lanes4`, `b0cdf7b` |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T21 |
-| Top cells (synthesis) | plan 16,000, size limit 48,000 | 45,280, 7,593.4 um² | synthesis of `e9af7c5` (P38) |
+| Top cells (synthesis) | plan 16,000, size limit 48,000 | 45,720, 7,637.4 um² (45,280 for P38's `e9af7c5`) | synthesis of `b0f82dc` |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +9.4 ps / +8.5 ps | T21 (tile of `b992696`) |
 | Tile router violations, DRC, LVS | none | 0, pass, pass | T21 |
 | Top placed WNS, SS func | -44 ps or better | -119.4 ps, TNS -20,958.7 ps, `transfer_edge_a_q` to `feed_base` (open; P36 of `274b096`: -10.5 ps) | P38, `e9af7c5` |
@@ -105,7 +107,7 @@ Each run's record in `runs/` names its commit.
 
 ## Open
 
-- The top's RTL of `e9af7c5` has no finished layout. P38 placed it at
+- The top's RTL has no finished layout. P38 placed that of `e9af7c5` at
   -119.4 ps of setup at SS (ideal clocks, TNS -20,958.7 ps), against a
   placement target of -44 ps: the front end's `transfer_edge_a_q` to
   `feed_base` (-119.4 ps) and the sample increments' cone (-114.8 ps)
@@ -118,9 +120,11 @@ Each run's record in `runs/` names its commit.
   `skid_full_q` through the pair positions and the admission into the
   enables of the twelve group gates, about 1,050 ps of logic (review
   R29; the six row groups read -90.1 ps there on P36's global route).
-  Forming the block's pair count a cycle ahead and deriving the enables
-  from it is the next change; it has not been made. P38's global route
-  stage had not finished when these figures were written. A full layout from an empty build folder (placement,
+  Commit `b0f82dc` forms the block's pair count a cycle ahead and
+  takes the admission and the gate enables from that register (no port
+  changes: the port comparison with `b0cdf7b` finds no mismatch at
+  either lane count); it has not been laid out. P38's global route stage
+  was stopped unfinished, since it could not end before this landing. A full layout from an empty build folder (placement,
   tree stage of about 2 h, global route stage of about 1.5 h, detailed
   route of 2 to 5 h, change and final stages, sign-off) takes longer
   than one working session on this machine.
