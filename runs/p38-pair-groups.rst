@@ -183,8 +183,11 @@ the pair positions that the data selects need. Commit ``b0f82dc``
 makes that change. Its port comparison with ``b0cdf7b``
 (``tb/run_compare.sh``, 200,000 cycles with each of seeds 1 to 3) finds
 no mismatch at four or at eight lanes, every bench run passes at four
-lanes, and the top synthesizes to 45,720 cells and 7,637.4 um². It has no
-layout. P38's global route stage started at 11:19 UTC and was stopped at
+lanes, and the top synthesizes to 45,720 cells and 7,637.4 um².
+Sign-off's function checks on ``735d88d`` (its RTL) pass with the same
+workload figures: bench 14 of 14, lines 273 of 273 and branches 105 of
+105 covered, 30 of 30 and 20 of 20 control mutants caught with one
+proved equivalent. It has no layout. P38's global route stage started at 11:19 UTC and was stopped at
 11:32 UTC, since it could not end before the landing.
 
 P39 and P40

@@ -34,9 +34,9 @@ will wait behind the skid (reviews R31 and R37, specification sections
 eight and at four lanes, streams C, E, F, G1 and G2 among them, which
 failed on the row groups of commit `8e19d22`. Heavy streams that
 alternate two transfers can still fall short of four quads a cycle
-(review R38, below). The function figures below come from commit
-`b0cdf7b`, whose RTL is that of `e9af7c5` with later testbench runs;
-`b0f82dc` changes no port against it (below). The layout of `e9af7c5`,
+(review R38, below). The function figures below come from sign-off's
+function checks on commit `735d88d` (eight lanes) and from
+`make bench-lanes4` on `b0f82dc`, which hold the RTL of `b0f82dc`. The layout of `e9af7c5`,
 P38, was placed at -119.4 ps of setup (record
 `runs/p38-pair-groups.rst`), and its tree stage ended at -351.5 ps at
 the buffer's group gate enables; its global route stage was stopped
@@ -66,15 +66,15 @@ Each run's record in `runs/` names its commit.
 
 | Item | Target | Measured | Run, commit |
 |---|---|---|---|
-| Block rate, sparse blocks | 100% | 100 | top bench, `b0cdf7b` |
-| Quad rate, full blocks | 100% | 100 | top bench, `b0cdf7b` |
-| Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench, `b0cdf7b` |
-| Streams of specification section 3.5 at or under the output's rate (light, A, B, C, W12 and W16 pairs) | 4 cycles a transfer | 4 for each at eight and at four lanes (C 5 on `8e19d22`; W12 and W16 4.50 on `16be685`) | top bench and `make bench-lanes4`, `b0cdf7b` |
-| Streams heavier than the output (E, G1, G2, H pair; F and P2 pair at eight lanes) | 4 quads a cycle | 100% for each (E 85%, F 96% on `8e19d22`; H 97% on `16be685`) | top bench and `make bench-lanes4`, `b0cdf7b` |
-| Two-pass streams F and P2 pair at four lanes | 8 cycles a transfer | 8 and 8 (F 9 on `8e19d22`, P2 8.50 on `16be685`) | `make bench-lanes4`, `b0cdf7b` |
+| Block rate, sparse blocks | 100% | 100 | top bench, `735d88d` |
+| Quad rate, full blocks | 100% | 100 | top bench, `735d88d` |
+| Mixed stream (1 full + 3 empty blocks) | 4 cycles a transfer | 4 | top bench, `735d88d` |
+| Streams of specification section 3.5 at or under the output's rate (light, A, B, C, W12 and W16 pairs) | 4 cycles a transfer | 4 for each at eight and at four lanes (C 5 on `8e19d22`; W12 and W16 4.50 on `16be685`) | top bench (`735d88d`) and `make bench-lanes4` (`b0f82dc`) |
+| Streams heavier than the output (E, G1, G2, H pair; F and P2 pair at eight lanes) | 4 quads a cycle | 100% for each (E 85%, F 96% on `8e19d22`; H 97% on `16be685`) | top bench (`735d88d`) and `make bench-lanes4` (`b0f82dc`) |
+| Two-pass streams F and P2 pair at four lanes | 8 cycles a transfer | 8 and 8 (F 9 on `8e19d22`, P2 8.50 on `16be685`) | `make bench-lanes4`, `b0f82dc` |
 | Heavy streams of two alternating transfers | 4 quads a cycle | 26 of 1,500 random pairs short at eight lanes in the review's cycle model (review R38) (open) | review model |
-| Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench, `b0cdf7b` |
-| Two passes at four lanes | a block per two cycles | block rate 50, mixed stream 8 cycles, latency 13 as counted | `make bench-lanes4`, `b0cdf7b` |
+| Block latency | at most 17 cycles | 12 as the bench counts it (11 by the specification) | top bench, `735d88d` |
+| Two passes at four lanes | a block per two cycles | block rate 50, mixed stream 8 cycles, latency 13 as counted | `make bench-lanes4`, `b0f82dc` |
 | Tile cells (synthesis) | plan 24,000 | 21,360 | T21 |
 | Top cells (synthesis) | plan 16,000, size limit 48,000 | 45,720, 7,637.4 um² (45,280 for P38's `e9af7c5`) | synthesis of `b0f82dc` |
 | Tile routed setup / hold, SS and FF | 0 ps / 0 ps | +9.4 ps / +8.5 ps | T21 (tile of `b992696`) |
@@ -100,7 +100,7 @@ Each run's record in `runs/` names its commit.
 | SLVT share | at most 35% | 0% tile, 6.4% top | check-die on RL03 |
 | Channel widths | at most 10 um | 9.936 um west, 5.40 um rows, 4.05 um north | check-die on RL03 |
 | Top scan shift | every chain shifts | 8 chains of 3,756 flops, 0 errors | scan shift on RL03 |
-| Mutants caught, coverage | every drawn mutant, 90% | top 50 of 51 caught (30 of 30 of all kinds, 20 of 20 control), one proved equivalent; lines 270 of 270 and branches 103 of 103 covered; tile 20 of 20 and 100% | function sign-off on `b0cdf7b` (`runs/p38-pair-groups.rst`); tile on `274b096` |
+| Mutants caught, coverage | every drawn mutant, 90% | top 50 of 51 caught (30 of 30 of all kinds, 20 of 20 control), one proved equivalent; lines 273 of 273 and branches 105 of 105 covered; tile 20 of 20 and 100% | function sign-off on `735d88d` (`runs/p38-pair-groups.rst`); tile on `274b096` |
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | T21 (tile of `b992696`, built at `8e19d22`) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 20 passing (open) | F05 |
 | Hand-off views | all from one signed-off run | written from RL03's final databases, not signed off (open) | HO01 |
